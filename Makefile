@@ -1,0 +1,36 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+THREADS ?= 4
+BUILD := build
+CONFIG := signoff/flow_cache.toml
+
+-include flow/flow.mk
+-include tb/bench.mk
+
+.PHONY: all ci model reference lock check-design
+
+all: place
+
+# murphi models, outside ci
+MODELS := $(wildcard model/*.m)
+model: $(MODELS:model/%.m=$(BUILD)/model/%.pass)
+
+$(BUILD)/model/%.pass: model/%.m
+	@mkdir -p $(BUILD)/model
+	rumur --output $(BUILD)/model/$*.c $<
+	cc -O2 -mcx16 -o $(BUILD)/model/$* $(BUILD)/model/$*.c -lpthread
+	timeout 300 $(BUILD)/model/$* --threads $(THREADS) | tee $(BUILD)/model/$*.log
+	grep -q "No error found" $(BUILD)/model/$*.log
+	touch $@
+
+reference:
+	python3 model/reference.py --check tests/cases
+
+lock:
+	signoff lock
+
+check-design:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-function
+
+ci: reference check-design place-ci early check-floorplan

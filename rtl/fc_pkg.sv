@@ -1,0 +1,52 @@
+package fc_pkg;
+
+  // table geometry
+  localparam int WAYS = 4;
+  localparam int WAY_ENTRIES = 512;
+  localparam int BANK_ENTRIES = 256;
+  localparam int STASH_SLOTS = 4;
+  localparam int INDEX_BITS = 9;
+  localparam int KEY_BITS = 128;
+  localparam int STATE_BITS = 128;
+  localparam int RECORD_BITS = 256;
+  localparam int LOCATION_BITS = 13;
+
+  // state word fields
+  localparam int STATE_PACKETS_LSB = 0;
+  localparam int STATE_BYTES_LSB = 32;
+  localparam int STATE_FIRST_LSB = 80;
+  localparam int STATE_LAST_LSB = 96;
+  localparam int STATE_HEAVY_BIT = 112;
+
+  // result location areas
+  localparam logic [1:0] AREA_TABLE = 2'd0;
+  localparam logic [1:0] AREA_STASH = 2'd1;
+  localparam logic [1:0] AREA_TRANSIT = 2'd2;
+  localparam logic [1:0] AREA_NONE = 2'd3;
+
+  // export record kinds
+  localparam logic [1:0] RECORD_TIMEOUT = 2'd0;
+  localparam logic [1:0] RECORD_EVICTED = 2'd1;
+  localparam logic [1:0] RECORD_INTERVAL = 2'd2;
+
+  // pipeline operations
+  typedef enum logic [2:0] {
+    OP_NONE = 3'd0,
+    OP_LOOKUP = 3'd1,
+    OP_KICK = 3'd2,
+    OP_RETRY = 3'd3,
+    OP_SCAN = 3'd4,
+    OP_ACCESS = 3'd5
+  } op_t;
+
+  // hash column constants: 9-bit LFSR x^9 + x^5 + 1, state after 128*way + bit + 1 steps from 1
+  function automatic logic [8:0] hash_column(input int way, input int bit_index);
+    logic [8:0] state;
+    state = 9'd1;
+    for (int step = 0; step < 128 * way + bit_index + 1; step++) begin
+      state = {state[7:0], state[8] ^ state[4]};
+    end
+    return state;
+  endfunction
+
+endpackage
