@@ -208,13 +208,19 @@ Way ``w`` of the table has 512 entries, and each key has one candidate entry in 
 
 ``index_w = (XOR over every j with in_key[j] = 1 of C_w[j]) XOR HASH_SEED_w[8:0]``
 
-where ``C_w[j]`` is the state of a 9-bit Fibonacci LFSR with polynomial x^9 + x^5 + 1 after
-``128*w + j + 1`` steps from state 1. One step shifts the state left by one bit and sets bit 0 to
-``state[8] XOR state[4]``. Entry ``index`` of way ``w`` lies in bank ``index[8]`` of that way, at
+where ``C_w[j]`` is bits ``28+9w+8`` to ``28+9w`` of the 64-bit product
+``(j + 1) * 0x9E3779B97F4A7C15 mod 2**64``. The 128 columns of 36 bits have rank 36, so the four
+indexes of a key are independent, and no three or four columns add to zero, so keys that differ in
+fewer than five bits never share all four candidates. Because the hash is linear, keys that differ
+only within a small group of bits (for example a counter in one field) fill the table unevenly, and
+the seeds, which move every index alike, do not change that.
+
+Entry ``index`` of way ``w`` lies in bank ``index[8]`` of that way, at
 macro address ``index[7:0]``.
 
 When all four candidates of a new flow are full and the transit register is free, the victim is the
-candidate in way ``victim_way``, a 2-bit counter that advances by one after every choice of a victim.
+candidate in way ``victim_way``, a 2-bit counter that is cleared by a core reset and advances by one
+each time a new flow takes a victim's entry.
 The victim's key and state move to the transit register, and the new flow takes its entry. The
 transit entry is then placed by KICK operations. Each KICK takes the first empty candidate of the
 transit key, if there is one; otherwise it swaps the transit entry with the candidate in way
@@ -247,17 +253,21 @@ The list holds up to ``TOP_COUNT_DEPTH`` flows (key, byte count and packet count
 count with the largest first. Every descriptor of a tracked flow offers its flow, with the counts
 after its update, in descriptor order, and each offer sees the list that the previous offer left:
 
-- A member takes the new counts and moves up past every entry whose byte count is lower.
+- A member takes the new counts and is moved to the place that they give it.
 - A non-member enters when the list is not full, or when its byte count is greater than that of
-  the last entry, which then leaves the list. It is placed below every entry whose byte count is
-  equal or greater.
+  the last entry, which then leaves the list.
 - Otherwise the list is unchanged.
+
+An entry that is moved or enters is placed below every other entry whose byte count is equal or
+greater, and above every entry whose byte count is lower, so the list stays sorted even when a
+member's byte count falls (a flow removed and created again while it is on the list) or stays the
+same (a zero-length packet).
 
 An interval ends at the first offer whose ``in_timestamp`` is at least ``INTERVAL`` after the start
 of the interval, modulo 2**32, while the report buffer is empty and ``CONTROL.report`` is set. The
 list as it stood before that offer is copied to the report buffer, the list is cleared, the offer
 is then applied to the empty list, and that offer's timestamp becomes the start of the next
-interval. The first offer after a core reset starts the first interval. The report buffer is
+interval. The first offer after a core reset starts the first interval, which is numbered 0. The report buffer is
 exported, one record for each member in rank order, as the export queue has room. An interval with
 an empty list exports nothing. ``INTERVAL`` set to zero ends no interval.
 

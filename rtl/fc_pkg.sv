@@ -39,14 +39,12 @@ package fc_pkg;
     OP_ACCESS = 3'd5
   } op_t;
 
-  // hash column constants: 9-bit LFSR x^9 + x^5 + 1, state after 128*way + bit + 1 steps from 1
+  // hash column constants: bit j of the key adds column j, bits 28 to 63 of (j + 1) times the
+  // 64-bit golden-ratio constant, and way w takes nine of them starting at bit 28 + 9w
   function automatic logic [8:0] hash_column(input int way, input int bit_index);
-    logic [8:0] state;
-    state = 9'd1;
-    for (int step = 0; step < 128 * way + bit_index + 1; step++) begin
-      state = {state[7:0], state[8] ^ state[4]};
-    end
-    return state;
+    logic [63:0] product;
+    product = 64'(bit_index + 1) * 64'h9E3779B97F4A7C15;
+    return product[28 + 9 * way +: 9];
   endfunction
 
 endpackage

@@ -1,0 +1,112 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, before any design work, in three
+independent readings by reviewers who took no part in writing it. Each reading hunted one kind of
+fault across the whole design: ordinary operation, limits and mode changes, and budgets. Only
+faults that could be shown with a concrete failing case were kept. The plan was then fixed, and
+the specification describes the fixed design. Bench runs are named by their plusargs, and
+placement and routing runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - New flow X picks victim V in P3 while a packet of V is in P2. V misses everywhere and is
+       inserted twice with its counts split. The second packet of a new flow is duplicated the
+       same way.
+     - serious
+     - Every P3 decision is made against all older operations, the one in P4 included, with
+       their victim and stash-bound keys.
+     - ``test=new_flow``, ``model/pipeline.m``
+   * - R2
+     - The top-count was updated after P7, so a non-member entered against a stale smallest
+       member and either kept a heavy flag it never lost or displaced a heavier flow.
+     - serious
+     - The top-count decision and sorted update form one single-cycle loop in P7. The heavy flag
+       is the membership after the offer. The loop has its own critical-path budget.
+     - ``test=topcount``, timing of the P7 loop in the placement runs in ``runs/``
+   * - R3
+     - A flow displaced from the top-count returned before its demotion reached P7, and the late
+       demotion cleared the flag of a member.
+     - serious
+     - Demotion removed. Every update writes the heavy bit as the membership, and a displaced
+       flow is corrected by its own next update.
+     - ``test=topcount`` (a displaced flow re-enters within eight cycles)
+   * - R4
+     - With 2% new flows and the table full, every insert ran an eight-kick chain, and 100
+       descriptors took 116 slots (0.86 per cycle).
+     - serious
+     - Kick bound of 4 (up to 15 by ``KICK_LIMIT``). KICK and RETRY take at most one slot in 12
+       while descriptors wait, which gives at least 0.92.
+     - ``test=full_table`` (throughput asserted with the table full), ``test=workload``
+       (``desc_per_cycle_new2``)
+   * - R5
+     - An internal operation won P0 in the cycle after a transfer, the descriptor waited in a
+       skid buffer, and its result left one cycle late.
+     - serious
+     - ``in_ready`` is a register and internal operations book their slot one cycle ahead, so an
+       accepted descriptor never waits.
+     - latency assertion on every result in every run, ``test=workload``
+       (``result_latency_cycles``)
+   * - R6
+     - ``hresetn`` released through a synchronizer held the slave for two cycles after the
+       master's first address phase, which completed OKAY and was lost.
+     - serious
+     - ``hresetn`` is used directly as the fabric domain's synchronous reset.
+     - ``test=fabric_reset`` (a write in the first cycle after release, then read back)
+   * - R7
+     - A fabric reset during access A, then access B. The core finished A and acknowledged, and
+       the fabric took the acknowledge as B's. A short core reset did the same the other way.
+     - serious
+     - The core acknowledges only if it saw no drop of the request. The fabric raises a new
+       request only when the acknowledge is low and the request has been low for four ``hclk``
+       cycles. Request registers have no reset.
+     - ``model/handshake.m``, ``test=fabric_reset``, ``test=core_reset``
+   * - R8
+     - One flow at full rate read and wrote the same state bank every cycle, the write buffer
+       never drained, and throughput fell to 0.5.
+     - serious
+     - The P4 read skips the macro when a newer copy is in flight, and a write to a buffered
+       location replaces that entry.
+     - ``test=single_flow``, ``test=bank_pair`` (throughput asserted at one per cycle)
+   * - R9
+     - ``rst_n`` fell between edges while ``in_ready``, a synchronously reset flop, stayed high to
+       the next edge. The parser counted a transfer there, and the reset dropped it.
+     - serious
+     - ``in_ready``, ``res_valid`` and ``exp_valid`` are gated at the ports by the reset
+       synchronizer's output, which falls at once.
+     - ``test=core_reset``
+   * - R10
+     - Counted by unit, the design was about 58,000 placed cells at a top-count depth of 32, and
+       the outline was sized for 8,500 um\ :sup:`2` of cells.
+     - serious
+     - Unit table in the plan, shared write buffers, outline from 10,000 um\ :sup:`2`. The depth
+       is set from the first synthesis to come nearest 48,000 placed cells.
+     - first synthesis and placement, cells and flops by unit in ``runs/``
+   * - R11
+     - At full load a flow parked in the stash that stopped sending was never aged, and four such
+       flows filled the stash for good.
+     - moderate
+     - SCAN walks the four stash slots too.
+     - ``test=aging`` (an idle flow in the stash)
+   * - R12
+     - Clocking macro-input registers 40 ps late at FF became 64 to 74 ps at SS, which left almost
+       none of the 80 ps skew limit.
+     - moderate
+     - Macro hold is met by delay cells on the inputs, and any useful skew is counted at SS.
+     - ``scripts/clock_report.py`` (insertion and skew at SS and FF, after the clock tree and
+       after routing)
+   * - R13
+     - SCAN removed an entry that a younger insert had chosen as its victim, so the flow was
+       exported as timed out and also moved to transit, and its counts were exported twice.
+     - moderate
+     - SCAN cancels its removal when a younger operation in P3 to P6 hit the location or chose
+       it as a victim.
+     - ``model/pipeline.m``, ``test=aging`` (SCAN against inserts)

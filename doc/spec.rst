@@ -1,0 +1,649 @@
+Specification
+=============
+
+The flow cache slice tracks the flows of one 400G ingress port of the packet-broker chip. It holds
+up to 2,052 flows in a 4-way cuckoo table of 4 x 512 entries and a 4-entry stash. Every accepted
+descriptor is looked up by its 128-bit key, the flow's packet count, byte count and last-seen time
+are updated, and a result with the flow's location and its new and heavy flags leaves exactly 8
+cycles after the transfer. Flows that time out, flows that are evicted and each interval's heaviest
+flows leave as 256-bit export records. Configuration, counters and indirect table access sit
+behind a 32-bit AHB-Lite slave on the fabric clock.
+
+The block is one hardened level, ``flow_cache``, in the ASAP7 PDK at 1.0 GHz. Rev B
+(``flow_cache_revb``) is the same logic on a shorter outline, built by a script from Rev A's
+routed database. Ports, result and record formats, registers and the outcome of each reset are
+given in Interface, and are not repeated here.
+
+Flow table
+----------
+
+Each way has 512 entries split over two banks of 256 (bank ``index[8]``, address ``index[7:0]``).
+A table entry is a key word and a state word at the same address of one key macro and one state
+macro. The valid bit of every entry is a flop, so a lookup learns which candidates are empty
+without reading a macro. The stash holds four entries and the transit register one, both in flops
+with their keys, state words and valid bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Storage
+     - Macro
+     - Count
+     - Contents
+   * - keys
+     - ``fakeram_256x128``
+     - 8
+     - way ``w``, bank ``b`` holds entries ``b*256`` to ``b*256+255`` of way ``w``
+   * - state
+     - ``fakeram_256x128``
+     - 8
+     - same arrangement as the keys
+   * - export queue
+     - ``fakeram7_64x256``
+     - 1
+     - 64 export records
+   * - valid bits
+     - flops
+     - 2,048
+     - one per table entry
+
+Four hash units, one per way, compute the candidate indexes from the key with fixed XOR matrices
+and the ``HASH_SEED`` registers, by the formula in Interface (Hashing and placement).
+
+The 36-bit columns of the four matrices come from one multiplicative sequence, so the four
+indexes of a key are independent and no two keys that differ in fewer than five bits share all four
+candidates. An earlier formula took each way's columns from consecutive states of one 9-bit LFSR,
+which made every way's index a fixed function of the way 0 index. The table then behaved as 512
+sets of four entries and kicks could never free a slot (the reference model evicted 170 of 1,536
+random keys), so the formula was replaced before any RTL used it.
+
+Because the hash is linear, keys that differ only within a few bits (a counter in one field) fill
+the table unevenly. The seeds move every index
+alike and do not help. A chip that expects such keys must scramble them before the slice.
+
+Pipeline
+--------
+
+Every table operation passes through one in-order pipeline of eight stages, P0 to P7. An operation
+code travels with each operation and is decoded in each stage beside the logic that it drives,
+so no central sequencer is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Source
+     - Work
+   * - LOOKUP
+     - descriptor on ``in_``
+     - find or insert the flow, update its state, offer it to the top-count list, give a result
+   * - KICK
+     - insert engine
+     - place the transit entry, or swap it with a candidate
+   * - RETRY
+     - insert engine
+     - move a stash entry to an empty candidate
+   * - SCAN
+     - aging scanner
+     - examine one table entry or stash slot and remove it when it has timed out
+   * - ACCESS
+     - configuration registers
+     - indirect read or write of one table entry
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Decides
+     - Registers at its end
+   * - P0
+     - which operation takes the slot: the descriptor accepted at this edge, or the internal
+       operation that booked it
+     - operation code, key, length, timestamp, target location of an internal operation
+   * - P1
+     - four 9-bit candidate indexes from the hash units
+     - indexes, key
+   * - P2
+     - reads the key macro of each way at its candidate (one bank per way), reads the four
+       candidates' valid bits, starts the stash and transit key compares
+     - valid bits, stash and transit match bits
+   * - P3
+     - 128-bit compare beside each way's macros, then hit, empty candidate or victim, against
+       every older operation's decision
+     - chosen location, hit and new flags, victim key
+   * - P4
+     - reads the state macro at the chosen location, unless a newer copy is in flight, and
+       matches the location against every older write
+     - forward select
+   * - P5
+     - none
+     - state word from the macro
+   * - P6
+     - forward select, 48-bit byte add, 32-bit packet add, last-seen update
+     - updated state word
+   * - P7
+     - top-count offer and sorted update, table write (key, state, valid), stash and transit
+       update
+     - result
+
+The result register is loaded at the edge that ends P7, which is the eighth edge after the
+transfer edge, so ``res_valid`` is high in the cycle that begins exactly 8 edges after the
+transfer.
+
+Slot booking
+~~~~~~~~~~~~
+
+``in_ready`` is a register. An internal operation books its P0 slot one cycle ahead and clears
+``in_ready`` for that cycle, so the descriptor that would collide with it is never transferred.
+An accepted descriptor therefore never waits, and no skid buffer is used. KICK and RETRY together
+book at most one slot in ``INTERNAL_SHARE`` cycles while ``in_valid`` is high, and also take any
+idle slot. A SCAN takes idle slots, and books one only when ``SCAN_RATE`` is not zero and no SCAN
+has run for ``SCAN_RATE`` cycles. An ACCESS books the next slot.
+
+Hazards and forwarding
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline resolves every hazard inside its fixed depth, or by holding ``in_ready`` low before a
+transfer. The rules are as follows.
+
+1. Every P3 decision is made against the table as every older operation has decided to leave it,
+   including the operation in P4 that decided in the previous cycle.
+2. A location is a table way and index, a stash slot or the transit register. Each P3 decision
+   compares its candidates, and the key being looked up, against the writes and the victim and
+   stash-bound keys of every older operation in P4 to P7 and in the write buffers. This applies to
+   keys, valid bits and state alike, and the newest match wins.
+3. The P4 state read follows the same rule. When a newer copy of the state is in flight, the read
+   of the macro is skipped and the copy is forwarded, so one flow at full rate never reads and
+   writes one bank in the same cycle.
+4. Key writes and state writes are posted to two shared write buffers of four entries each. A write
+   to a location already buffered replaces that entry. A buffered write drains to its macro in
+   any cycle in which that macro is not read. A full buffer holds ``in_ready`` low.
+5. The P6 update is a one-cycle loop. Its forward select takes the newest state of the location,
+   including the word that P6 itself produced in the previous cycle, so consecutive descriptors of
+   one flow each update it exactly once.
+
+Rules 1 and 2 cover the second packet of a new flow, which must hit the entry that the first
+packet is still inserting, and a packet of a flow that an older insert has just chosen as its
+victim, which must find the flow in the transit register.
+
+Insert engine
+-------------
+
+A new flow takes the first empty candidate in way order 0 to 3. When all four candidates are full
+and the transit register is free, the flow takes the candidate in way ``victim_way`` and the
+victim's key and state move to the transit register. ``victim_way`` is a 2-bit counter that is
+cleared by the core reset and advances by one each time a new flow takes a victim's entry. A KICK
+does not advance it. When all four candidates are full and the transit register is busy, the new
+flow goes to the lowest free stash slot, and with the stash full it is not tracked.
+
+At most one kick chain runs at a time. Each KICK takes the first empty candidate of the transit
+key if there is one. Otherwise it swaps the transit entry with the candidate in way
+``victim_way``, or in the next way when that is the way the transit entry came from. After
+``KICK_LIMIT`` KICK operations without an empty candidate, the transit entry moves to the lowest
+free stash slot, or, with the stash full, is removed and exported as an evicted record. RETRY
+operations move stash entries, lowest slot first, to the first empty candidate of their key.
+
+A new flow costs at most ``KICK_LIMIT`` internal slots, whatever the state of the table. Results
+report the flow's location after its own descriptor, so a flow that a later KICK moves is found
+by its next lookup at the new location.
+
+Aging
+-----
+
+SCAN operations walk the table from way 0 index 0 to way 3 index 511, then stash slots 0 to 3, and
+start again. The current time is the stored time of the latest accepted descriptor, and the state
+word keeps 16 bits of the timestamp shifted right by ``TIME_SHIFT``. A SCAN removes a valid entry
+whose age is greater than ``TIMEOUT`` and exports it as timed out. An entry whose age equals
+``TIMEOUT`` stays.
+
+The removal is cancelled when a younger operation in P3 to P6 has hit the same location or chosen
+it as a victim, or when the export queue is full. The entry is then examined again on the next
+pass. Scanning the stash slots keeps an idle flow from holding a stash slot for good at full load.
+Aging runs only while ``CONTROL.aging`` is set.
+
+Top-count list
+--------------
+
+The list holds ``TOP_COUNT_DEPTH`` entries of key, byte count and packet count in flops, sorted by
+byte count with the largest first. Every LOOKUP of a tracked flow offers the flow at P7 with its
+updated counts. The key compare against every entry, the decision and the sorted update are done
+in that one cycle, so each offer sees the list that the previous offer left. The member, entry and
+tie rules are given in Interface (Top-count list).
+
+The heavy flag of the result, and the heavy bit written back in the same P7, are the flow's
+membership after its offer. A flow that drops off the list keeps its heavy bit set in the table
+until its own next update writes it low, so no extra table write is needed.
+
+An interval ends at the first offer whose timestamp is ``INTERVAL`` or more after the start of the
+interval. The list as it stood is copied to the report buffer and cleared, and the offer is then
+applied to the empty list. The report buffer drains into the export queue, one record for each
+member in rank order. While the report buffer holds records, no interval ends.
+
+``TOP_COUNT_DEPTH`` is a parameter of ``flow_cache`` (32 in the RTL). It is set from the first
+synthesis to the value that comes nearest 48,000 placed cells, within the accepted range of 16 to
+48 (see Size).
+
+Export path
+-----------
+
+Export records come from SCAN (timed out), from kick chains with the stash full (evicted) and from
+the report buffer (interval). They queue in the 64-entry macro and leave through a two-entry flop
+buffer, so ``exp_data`` is driven from flops. The single-port macro alternates writes and reads.
+When the queue is full, a SCAN leaves the entry in place, the report buffer waits, and an evicted
+record is dropped and counted in ``EXPORT_DROPS``. Back-pressure on ``exp_ready`` never stops
+descriptors.
+
+Configuration path
+------------------
+
+The fabric domain holds only the AHB-Lite slave and one request register. Every AHB access
+becomes a request (address, write data, direction) that a four-phase handshake carries to the core
+domain. The request level is synchronized into the core and the acknowledge level back into the
+fabric, each by a two-flop synchronizer, and the address and data are held stable while the
+request is high. The request's address and data registers have no reset.
+
+The core acknowledges a request only if it saw no drop of the request while performing it. After
+a reset, or after an ERROR response, the fabric raises a new request only once the acknowledge
+reads low and the request has been low for four ``hclk`` cycles, and inserts wait states
+meanwhile. These two rules keep a stale acknowledge from answering a later access.
+
+Registers, counters and indirect table access live in the core domain. An indirect access uses an
+ACCESS slot in the pipeline, so it is ordered among descriptors by that slot.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a two-stage synchronizer
+(``fc_reset_sync``), which ``test_mode`` bypasses. Core flops that have a reset use its output as a
+synchronous reset. ``in_ready``, ``res_valid`` and ``exp_valid`` are ANDed with that output at the
+ports, so they fall as soon as ``rst_n`` is asserted and no transfer is taken at the edge where the
+reset reaches the logic.
+
+A core reset alone empties the pipeline, clears the valid bits, the stash, the transit register,
+``victim_way``, the top-count list, the report buffer and the export queue pointers, and returns
+every register and counter to its reset value. The fabric side is not reset, but every access
+that meets a core reset gets an ERROR response.
+
+``hresetn`` is released by the chip synchronously to ``hclk``, as AHB-Lite expects, and is used
+directly as the fabric domain's synchronous reset. A release synchronizer would hold the slave
+for two cycles after the master may issue its first address phase. A fabric reset alone returns
+the slave to idle and leaves traffic on the ``in_``, ``res_`` and ``exp_`` ports untouched. A
+request already taken by the core is still performed.
+
+Clocks and modes
+----------------
+
+The two clocks are asynchronous in every mode, and every path between them is a synchronized
+crossing with a bounded delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``hclk``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - 1.0 ns
+     - 2.5 ns
+     - mission clocks and port budgets
+   * - ``capture``
+     - 1
+     - 0
+     - 10 ns
+     - 10 ns
+     - stuck-at capture, reset synchronizer bypassed, SRAMs isolated
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+     - scan shift
+
+Clock uncertainty is 30 ps for setup on ``clk``, 75 ps for setup on ``hclk`` and 10 ps for hold
+on both. Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5%
+OCV on cells and nets and 10% on the SRAMs, whose views are typical only.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers, so the clock insertion delay does
+not reduce them. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Delay outside (``func``)
+     - Time inside, before setup and OCV
+   * - west
+     - ``in_valid``, ``in_key``, ``in_length``, ``in_timestamp``
+     - 450 ps input
+     - 520 ps to the input registers
+   * - west
+     - ``in_ready``
+     - 450 ps output
+     - 520 ps from its register
+   * - east
+     - ``res_valid``, ``res_location``, ``res_new``, ``res_heavy``, ``exp_valid``, ``exp_data``
+     - 500 ps output
+     - 470 ps from the output registers
+   * - east
+     - ``exp_ready``
+     - 500 ps input
+     - 470 ps to the export buffer
+   * - north
+     - ``h*`` and ``hresetn`` on ``hclk``
+     - 1.0 ns input and output
+     - 1.425 ns
+   * - south
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 40% of the period
+     - 570 ps (``clk``), 1.425 ns (``hclk``)
+
+The ``exp_ready`` budget is not given by the customer and is taken equal to the other east ports.
+``rst_n`` is asynchronous, and its path to the synchronizer is bounded by a maximum delay instead.
+Every port is a register or feeds registers directly, with no logic between, so these budgets leave
+room for wire and buffers alone. In ``capture`` and ``shift`` every port is held to 40% of the
+10 ns period.
+
+Memories
+--------
+
+All 17 macros are single-port with one address and registered read data. The views give 218 ps
+from clock to read data and 50 ps of setup and hold at every corner. These figures come from a
+typical view only, so every margin that rests on them is an estimate. The kit ships no model for
+``fakeram7_64x256``, and the project provides one (``models/fakeram7_64x256.sv``).
+
+Each macro sits behind a wrapper that holds ``ce_in`` low and forces the read data to zero while
+``test_mode`` is high, so the macros are isolated in both test modes and their outputs are known
+during capture.
+
+Physical plan
+-------------
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Cells
+   * - top-count, per entry
+     - 209
+     - 710
+   * - valid bits
+     - 2,048
+     - 6,800
+   * - stash and transit
+     - 1,340
+     - 2,600
+   * - hash units, key compares, forwarding
+     - 400
+     - 7,900
+   * - input and pipeline registers, two write buffers
+     - 3,100
+     - 6,000
+   * - update, insert engine, aging, control
+     - 500
+     - 3,500
+   * - export path
+     - 800
+     - 2,600
+   * - CSRs, counters, AHB slave, handshake
+     - 1,000
+     - 3,600
+   * - macro input delay cells
+     -
+     - 2,400
+
+Without the top-count the units come to 9,188 flops and 35,400 cells. Each top-count entry adds
+209 flops (key, byte count, packet count and a valid bit) and about 710 cells. A depth of 16 gives
+about 46,800 cells, 18 about 48,200, 32 about 58,100 and 48 about 69,500. The depth is therefore
+expected to be set between 16 and 20 at the first synthesis, and the planned outline is corrected
+from that synthesis and again at RTL freeze.
+
+Outline
+~~~~~~~
+
+The standard cells of a 48,000-cell design are planned at about 10,000 um\ :sup:`2`. The macros
+take 16 x 16.72 x 84 + 33.25 x 46.8 = 22,472 + 1,556 = 24,028 um\ :sup:`2`. At 50% utilization
+(standard cells and taps plus macros over the core), the core is 2 x 34,028 = 68,056 um\ :sup:`2`.
+At 1.4:1 this is 308.7 x 220.5 um, and the core is planned at 308 x 220 um. The outline is fixed
+from the first synthesis and corrected at RTL freeze, when it joins the specification's limits.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the data from west to east. The widths below are planned values for the
+308 um core. The floorplan script places the macros by query and derives the positions from the
+core size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+     - Width
+   * - west
+     - input registers, hash units (P0, P1)
+     - 26 um
+   * - keys
+     - eight key macros in two rows of four, P2 and P3 compares in their channels
+     - 107 um
+   * - center
+     - valid bits, stash, transit register, forwarding and decision control (P3, P4), write
+       buffers, clock entry
+     - 34 um
+   * - state
+     - eight state macros in two rows of four
+     - 95 um
+   * - east
+     - P5 and P6 registers, update loop, top-count list, export queue macro, output registers
+     - 46 um
+
+The key and state macros form two rows. The lower row is flush with the south core edge and the
+upper row abuts it, so the macros end 168 um above the south edge (76% of the core height). The
+band above them holds the CSRs and counters below the 85% line and the AHB slave above it.
+
+Macro orientation and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every pin of ``fakeram_256x128`` lies on its west edge on M4. Each way's two key macros are
+placed as a facing pair, bank 0 mirrored about the y axis and bank 1 unmirrored, so the two pin
+edges face one channel. The way's comparator sits in that channel, where both read buses meet it,
+and only the hit bits and one selected victim key leave the channel. Each row holds two such
+pairs, and the state macros are paired the same way.
+
+A macro input carries 50 ps of hold, met by one delay cell (``HB1xp67``, freed from the dont-use
+list) or two small buffers, and each channel leaves room for about five hold buffers per macro
+input. A pair has 2 x 138 inputs, so this is about 1,400 buffer sites, or 80 um\ :sup:`2` of
+``HB1xp67`` cells. Key channels are planned at 20 um, because they also hold two 128-bit read buses
+and the comparator, and state channels at 14 um. Gaps between macros that are narrower than 14 um
+are blocked for standard cells. The export queue macro sits in the east column with its pin edge
+toward the output registers.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+   * - west
+     - ``in_valid``, ``in_ready``, ``in_key``, ``in_length``, ``in_timestamp``
+     - 178
+   * - east
+     - ``res_valid``, ``res_location``, ``res_new``, ``res_heavy``, ``exp_valid``, ``exp_ready``,
+       ``exp_data``
+     - 274
+   * - north
+     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``, ``hprot``,
+       ``hwdata``, ``hready``, ``hreadyout``, ``hresp``, ``hrdata``
+     - 93
+   * - south
+     - ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 38
+
+Every west, east and south pin lies below 85% of the core height (187 um for a 220 um core).
+``clk`` enters at the center of the south edge. Signals are routed on M2 to M7.
+
+Rev B
+~~~~~
+
+Rev B removes a full-width strip from the north edge. The strip is sized at RTL freeze so that the
+same cells reach 55% utilization. For the planned figures this is a core of 34,028 / 0.55 =
+61,869 um\ :sup:`2`, which at 308 um wide is 200.9 um high, so the strip is about 19 um (9% of the
+height). From the first floorplan, every macro and every west, east and south pin stays below
+the 85% line, and the strip holds at most 5% of the standard cells (the AHB slave). North pins
+keep their order and x positions on the new edge.
+
+Rev B may change buffers and sizes only, may move macros, and may move at most a fifth of the
+standard cells. Every target, the insertion delay cap included, holds for both revisions.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's supply pins.
+Strap pitch is tighter over the macros and the top-count list and wider over the key channels,
+where routing is densest. Static IR drop must stay within 3% of the supply on each rail, measured
+from the M7 pins. The analysis assumes 3 mW for each ``fakeram_256x128`` and 2 mW for the export
+macro (50 mW in all), so the drop figures are estimates.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock is built as one tree from the south pin to every register and every macro clock
+pin, with no separate macro tree. Insertion delay must be at most 350 ps and skew at most 80 ps at
+every corner, so that the chip can balance each slice against its neighbors. Tree delays at SS
+are 1.6 to 1.75 times those at FF, so any useful skew is counted at SS. Macro hold is met by delay
+cells on the macro inputs, not by clocking the input registers late, because 40 ps of late clock
+at FF becomes 64 to 74 ps at SS and uses almost all of the skew limit. The ``hclk`` tree drives
+only the fabric domain and has no insertion limit of its own.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Flops and clock buffers use LVT. Logic starts in LVT and RVT, and SLVT is used only on paths that
+placement shows to be short of time. SLVT cells must be at most 25% of all cells.
+
+Sizes and margins
+-----------------
+
+Latency
+~~~~~~~
+
+The pipeline has eight stages and the result register is loaded at the eighth edge after the
+transfer, so the latency is 8 cycles against the limit of 11. The 3 cycles of margin are kept for
+timing repair and are not used by the design. Because an accepted descriptor never waits, the
+latency does not vary.
+
+Throughput
+~~~~~~~~~~
+
+With no new flows and no internal work every cycle carries a descriptor. One flow at full rate does
+not stall, because its state is forwarded instead of read (hazard rule 3), and the write buffers
+drain whenever their macro is idle.
+
+With new flows, KICK and RETRY take at most one slot in ``INTERNAL_SHARE`` (12) while
+descriptors wait, so descriptors get at least 11 of every 12 slots (0.917) in any state of the
+table. A new flow costs at most ``KICK_LIMIT`` (4) slots, so 2% new flows need at most 8 internal
+slots per 100 descriptors, and throughput is at least 100 / 108 = 0.926. ``SCAN_RATE`` is zero in
+this measurement, so SCAN takes only idle slots.
+
+Critical paths
+~~~~~~~~~~~~~~
+
+The budgets below are at SS after 5% OCV, against 970 ps (the period less setup uncertainty).
+Paths that start at a macro use its typical-only clock-to-output time and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Total
+   * - key macro output, bank select, 128-bit compare, hit register
+     - 240 + 60 + 160 + 40 ps
+     - 500 ps
+   * - P6 loop, forward select and 48-bit add back to its register
+     - 70 + 330 + 40 ps
+     - 440 ps
+   * - state macro output across the state block into P5
+     - 240 + 120 ps
+     - 360 ps
+   * - P7 top-count loop, key and byte compares across all entries, position select, shift
+       enables to every entry
+     - 200 + 60 + 120 + 50 ps
+     - 430 ps
+
+The top-count loop grows with the depth, since its compares and enables span every entry. It is
+the path to watch when the depth is set.
+
+Scan and clock gating
+---------------------
+
+Full scan uses 16 chains. Chain 0 holds the fabric domain's flops and is clocked by ``hclk``.
+Chains 1 to 15 hold the core's flops, balanced, so no chain changes clock. Shift and capture run
+at 100 MHz. Flops are mapped to cells that have a scan twin and are swapped to ``SDFH`` cells by
+the project's own script after synthesis. Those scan cells have no asynchronous reset, so the RTL
+uses synchronous resets everywhere except in the reset synchronizers, whose flops are left out of
+the chains and listed.
+
+Clock gates (``fc_clock_gate``) sit on the top-count rows, the valid-bit groups, the stash and
+transit register, the CSRs and the wide pipeline registers. Their test enable is ``scan_en``.
+Clock gates and synchronizers are wrapper modules.
+
+Verification
+------------
+
+The workload run of the testbench measures the goals below over a steady window. Latency and
+throughput are goals. The latency also holds as an assertion on every result of every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Condition
+   * - ``desc_per_cycle_hits``
+     - 1.0
+     - no new flows
+   * - ``desc_per_cycle_new2``
+     - at least 0.9
+     - 2% new flows, table occupancy at least 75%, ``SCAN_RATE`` zero
+   * - ``result_latency_cycles``
+     - at most 11 (8 by design)
+     - every result
+
+The testbench checks every result and export record against its own scoreboard, written from
+this specification and Interface. Its runs and the findings that they cover are listed in Design
+review.
+
+The reference model (``model/reference.py``) is a transaction-level model of the table, insert
+engine, aging, top-count list, export records and counters. Its timing is abstract, so a kick chain
+and any retries finish before the next descriptor, and the export queue never fills. A trace holds
+one descriptor per line (key in hex, length, timestamp), and may set a register (``set NAME
+VALUE``, ``TOP_COUNT_DEPTH`` before the first descriptor) or give idle slots to the aging scanner
+(``idle N``). ``make reference`` compares the model's output for each trace in ``tests/cases``
+with the expected output worked out by hand, and fails on any difference.
+
+Scripts of the project check the scan shift through every chain, four-state reset behaviour,
+utilization, the SLVT share, insertion delay and skew, pin placement, and Rev B's moved cells and
+pins.
+
+Model checking
+--------------
+
+The table-update pipeline and the configuration handshake are model-checked in Murphi. The models,
+their sizes, what they leave out and the decisions that followed are described in Model checking.

@@ -1,0 +1,64 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set out $::env(BUILD_DIR)
+set reports $out/reports
+file mkdir $reports
+
+set_thread_count $::env(THREADS)
+
+proc read_physical {} {
+  global lef_dir
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $lef_dir/fakeram_256x128.lef
+  read_lef $lef_dir/fakeram7_64x256.lef
+}
+
+# Standard cells first, so that the session works in their ps and fF.
+# The SRAM views are typical only and serve both corners.
+proc corner_libs {corner} {
+  global lib_dir
+  set libs {}
+  foreach vt {L R SL} {
+    foreach group {SEQ_LVT_@_nldm_220123.lib AO_LVT_@_nldm_211120.lib.gz INVBUF_LVT_@_nldm_220122.lib.gz OA_LVT_@_nldm_211120.lib.gz SIMPLE_LVT_@_nldm_211120.lib.gz} {
+      lappend libs $lib_dir/asap7sc7p5t_[string map [list LVT ${vt}VT @ $corner] $group]
+    }
+  }
+  lappend libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib
+  return $libs
+}
+
+proc read_timing {} {
+  define_corners ss ff
+  foreach corner {ss ff} upper {SS FF} {
+    foreach lib [corner_libs $upper] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# The platform bars *xp* cells, HB1xp67 included; it is freed here for hold repair on the macro inputs.
+# SLVT stays out until placement shows which paths need it.
+proc set_cell_rules {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* ASYNC_DFFH* *_ASAP7_75t_SL}
+  unset_dont_use {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
+}
+
+proc set_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}
+
+# Any warning while the SDC is read, such as a name that matches nothing, stops the run.
+proc read_sdc_strict {path} {
+  utl::teeStringBegin
+  read_sdc $path
+  set log [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^\[WARNING STA-.*$} $log]
+  if {[llength $warnings]} {
+    error "$path: [join $warnings {; }]"
+  }
+}

@@ -1,0 +1,185 @@
+module fc_topcount
+  import fc_pkg::*;
+#(
+  parameter int DEPTH = 32
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   offer_valid,
+  input  logic [KEY_BITS-1:0]    offer_key,
+  input  logic [47:0]            offer_bytes,
+  input  logic [31:0]            offer_packets,
+  input  logic [31:0]            offer_timestamp,
+  output logic                   offer_heavy,
+
+  input  logic [31:0]            cfg_interval,
+  input  logic                   cfg_report_enable,
+
+  output logic                   report_valid,
+  output logic [RECORD_BITS-1:0] report_data,
+  input  logic                   report_ready,
+
+  output logic                   count_interval
+);
+
+  function automatic logic [DEPTH-1:0] prefix_or(input logic [DEPTH-1:0] bits);
+    logic [DEPTH-1:0] result;
+    result = bits;
+    for (int span = 1; span < DEPTH; span = span * 2) begin
+      for (int index = DEPTH - 1; index >= span; index--) begin
+        result[index] = result[index] | result[index - span];
+      end
+    end
+    return result;
+  endfunction
+
+  logic [DEPTH-1:0]               valid;
+  logic [DEPTH-1:0][KEY_BITS-1:0] row_key;
+  logic [DEPTH-1:0][47:0]         row_bytes;
+  logic [DEPTH-1:0][31:0]         row_packets;
+  logic [DEPTH-1:0]               key_equal;
+  logic [DEPTH-1:0]               offer_greater;
+
+  logic [DEPTH-1:0] member_hit;
+  logic [DEPTH-1:0] member_through;
+  logic [DEPTH-1:0] position_hit;
+  logic [DEPTH-1:0] at_or_below;
+  logic [DEPTH-1:0] take_new;
+  logic [DEPTH-1:0] take_above;
+  logic [DEPTH-1:0] row_load;
+  logic             member;
+  logic             enters;
+  logic             update;
+
+  logic        interval_started;
+  logic [31:0] interval_start;
+  logic [31:0] interval_elapsed;
+  logic [7:0]  interval_number;
+  logic        interval_end;
+
+  // interval boundary
+  assign interval_elapsed = offer_timestamp - interval_start;
+  assign interval_end = offer_valid & interval_started & cfg_report_enable & (cfg_interval != 32'd0) & ~report_valid & (interval_elapsed >= cfg_interval);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      interval_started <= 1'b0;
+      interval_start <= '0;
+      interval_number <= '0;
+      count_interval <= 1'b0;
+    end else begin
+      count_interval <= interval_end;
+      if (offer_valid & (interval_end | ~interval_started)) begin
+        interval_started <= 1'b1;
+        interval_start <= offer_timestamp;
+      end
+      if (interval_end) begin
+        interval_number <= interval_number + 8'd1;
+      end
+    end
+  end
+
+  // match and position vectors
+  // Empty rows count as smaller than any offer, so the first position hit of a
+  // non-member is its insertion point and the list is full when the last row is valid.
+  assign member_hit = valid & key_equal;
+  assign position_hit = member_hit | offer_greater | ~valid;
+  assign member = member_through[DEPTH-1];
+  assign enters = offer_greater[DEPTH-1] | ~valid[DEPTH-1];
+  assign update = offer_valid & (member | enters);
+
+  assign at_or_below = prefix_or(position_hit);
+  assign member_through = prefix_or(member_hit);
+
+  // row selects
+  // A member row is the lowest row that moves, because the member itself leaves it.
+  assign take_new[0] = at_or_below[0];
+  assign take_above[0] = 1'b0;
+  for (genvar row = 1; row < DEPTH; row++) begin : g_select
+    assign take_new[row] = at_or_below[row] & ~at_or_below[row - 1];
+    assign take_above[row] = at_or_below[row - 1] & ~member_through[row - 1];
+  end
+
+  assign row_load[0] = offer_valid & (interval_end | (update & take_new[0]));
+  for (genvar row = 1; row < DEPTH; row++) begin : g_load
+    assign row_load[row] = update & ~interval_end & (take_new[row] | (take_above[row] & valid[row - 1]));
+  end
+
+  assign offer_heavy = offer_valid & (interval_end | member | enters);
+
+  // valid bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else if (interval_end) begin
+      valid <= {{(DEPTH - 1){1'b0}}, 1'b1};
+    end else if (update) begin
+      if (take_new[0]) begin
+        valid[0] <= 1'b1;
+      end
+      for (int row = 1; row < DEPTH; row++) begin
+        if (take_new[row]) begin
+          valid[row] <= 1'b1;
+        end else if (take_above[row]) begin
+          valid[row] <= valid[row - 1];
+        end
+      end
+    end
+  end
+
+  // list rows
+  for (genvar row = 0; row < DEPTH; row++) begin : g_row
+    logic [KEY_BITS-1:0] above_key;
+    logic [47:0]         above_bytes;
+    logic [31:0]         above_packets;
+
+    if (row == 0) begin : g_first
+      assign above_key = offer_key;
+      assign above_bytes = offer_bytes;
+      assign above_packets = offer_packets;
+    end else begin : g_next
+      assign above_key = row_key[row - 1];
+      assign above_bytes = row_bytes[row - 1];
+      assign above_packets = row_packets[row - 1];
+    end
+
+    fc_topcount_row u_row (
+      .clk           (clk),
+      .scan_en       (scan_en),
+      .load          (row_load[row]),
+      .take_above    (take_above[row]),
+      .offer_key     (offer_key),
+      .offer_bytes   (offer_bytes),
+      .offer_packets (offer_packets),
+      .above_key     (above_key),
+      .above_bytes   (above_bytes),
+      .above_packets (above_packets),
+      .key           (row_key[row]),
+      .bytes         (row_bytes[row]),
+      .packets       (row_packets[row]),
+      .key_equal     (key_equal[row]),
+      .offer_greater (offer_greater[row])
+    );
+  end
+
+  // report buffer
+  fc_topcount_report #(
+    .DEPTH (DEPTH)
+  ) u_report (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .copy            (interval_end),
+    .list_valid      (valid),
+    .list_key        (row_key),
+    .list_bytes      (row_bytes),
+    .list_packets    (row_packets),
+    .interval_number (interval_number),
+    .report_valid    (report_valid),
+    .report_data     (report_data),
+    .report_ready    (report_ready)
+  );
+
+endmodule

@@ -1,0 +1,118 @@
+module fc_write_buffer
+  import fc_pkg::*;
+#(
+  parameter int DEPTH = 8,
+  parameter int FULL_LEVEL = 4
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+
+  input  logic                            push,
+  input  logic [1:0]                      push_way,
+  input  logic [INDEX_BITS-1:0]           push_index,
+  input  logic [127:0]                    push_data,
+
+  input  logic [2*WAYS-1:0]               macro_busy,
+  output logic                            drain_valid,
+  output logic [1:0]                      drain_way,
+  output logic [INDEX_BITS-1:0]           drain_index,
+  output logic [127:0]                    drain_data,
+
+  output logic [DEPTH-1:0]                entry_valid,
+  output logic [DEPTH-1:0][1:0]           entry_way,
+  output logic [DEPTH-1:0][INDEX_BITS-1:0] entry_index,
+  output logic [DEPTH-1:0][127:0]         entry_data,
+
+  output logic                            full_next
+);
+
+  logic [DEPTH-1:0] eligible;
+  logic [DEPTH-1:0] drain_select;
+  logic [DEPTH-1:0] same_location;
+  logic [DEPTH-1:0] free_select;
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] valid_next;
+  logic             merge;
+  logic [$clog2(DEPTH+1)-1:0] level_next;
+
+  // drain one entry whose macro is idle this cycle
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_eligible
+    assign eligible[entry] = entry_valid[entry] & ~macro_busy[{entry_way[entry], entry_index[entry][8]}];
+  end
+
+  always_comb begin
+    drain_select = '0;
+    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+      if (eligible[entry]) begin
+        drain_select = '0;
+        drain_select[entry] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    drain_way = '0;
+    drain_index = '0;
+    drain_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (drain_select[entry]) begin
+        drain_way = drain_way | entry_way[entry];
+        drain_index = drain_index | entry_index[entry];
+        drain_data = drain_data | entry_data[entry];
+      end
+    end
+  end
+
+  assign drain_valid = |eligible;
+
+  // a write to a buffered location replaces that entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
+    assign same_location[entry] = entry_valid[entry] & (entry_way[entry] == push_way) & (entry_index[entry] == push_index);
+  end
+
+  assign merge = |same_location;
+
+  always_comb begin
+    free_select = '0;
+    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+      if (!entry_valid[entry]) begin
+        free_select = '0;
+        free_select[entry] = 1'b1;
+      end
+    end
+  end
+
+  assign write_select = push ? (merge ? same_location : free_select) : '0;
+  assign valid_next = (entry_valid & ~drain_select) | write_select;
+
+  always_comb begin
+    level_next = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      level_next = level_next + valid_next[entry];
+    end
+  end
+
+  assign full_next = level_next >= FULL_LEVEL;
+
+  // entries
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      entry_valid <= valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (write_select[entry]) begin
+        entry_way[entry] <= push_way;
+        entry_index[entry] <= push_index;
+        entry_data[entry] <= push_data;
+      end
+    end
+  end
+
+  overflow : assert property (@(posedge clk) disable iff (!rst_n) !(push && !merge && (&entry_valid)));
+
+endmodule

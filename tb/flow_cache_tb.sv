@@ -1,0 +1,1738 @@
+module flow_cache_tb;
+
+  import fc_tb_pkg::*;
+
+  localparam real HCLK_PERIOD_NS = 2.5;
+  localparam real HCLK_OFFSET_NS = 0.37;
+  localparam real DRIVE_DELAY_NS = 0.1;
+  localparam real SAMPLE_LEAD_NS = 0.05;
+  localparam real WATCHDOG_NS = 200000.0;
+
+  // clocks and resets
+  real  period_ns = 1.0;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  // descriptor link
+  logic         in_valid = 1'b0;
+  logic         in_ready;
+  logic [127:0] in_key = '0;
+  logic [15:0]  in_length = '0;
+  logic [31:0]  in_timestamp = '0;
+
+  // results and export
+  logic         res_valid;
+  logic [12:0]  res_location;
+  logic         res_new;
+  logic         res_heavy;
+  logic         exp_valid;
+  logic         exp_ready = 1'b1;
+  logic [255:0] exp_data;
+
+  // AHB-Lite
+  logic        hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0]  htrans = 2'b00;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  logic        hready;
+  logic        hreadyout;
+  logic        hresp;
+  logic [31:0] hrdata;
+  logic [15:0] scan_out;
+
+  // single slave on the bus
+  assign hready = hreadyout;
+
+  flow_cache dut (
+    .clk          (clk),
+    .hclk         (hclk),
+    .rst_n        (rst_n),
+    .hresetn      (hresetn),
+    .test_mode    (1'b0),
+    .scan_en      (1'b0),
+    .scan_in      (16'h0000),
+    .scan_out     (scan_out),
+    .in_valid     (in_valid),
+    .in_ready     (in_ready),
+    .in_key       (in_key),
+    .in_length    (in_length),
+    .in_timestamp (in_timestamp),
+    .res_valid    (res_valid),
+    .res_location (res_location),
+    .res_new      (res_new),
+    .res_heavy    (res_heavy),
+    .exp_valid    (exp_valid),
+    .exp_ready    (exp_ready),
+    .exp_data     (exp_data),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hburst       (3'b000),
+    .hprot        (4'b0011),
+    .hwdata       (hwdata),
+    .hready       (hready),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp),
+    .hrdata       (hrdata)
+  );
+
+  // error reporting
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("BENCH FAIL cycle %0d: %s", edge_count, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // random numbers
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [63:0] random64();
+    random_state ^= random_state >> 12;
+    random_state ^= random_state << 25;
+    random_state ^= random_state >> 27;
+    return random_state * 64'h2545_F491_4F6C_DD1D;
+  endfunction
+
+  function automatic int random_below(int limit);
+    logic [63:0] value;
+    value = random64();
+    return int'(value[62:32] % limit);
+  endfunction
+
+  function automatic key_t new_key();
+    return {random64(), random64()};
+  endfunction
+
+  function automatic logic [15:0] random_length();
+    return 16'(64 + random_below(1437));
+  endfunction
+
+  // configuration as written by the bench
+  logic [31:0] shadow_control;
+  logic [8:0]  shadow_seed [4];
+  logic [15:0] shadow_timeout;
+  logic [4:0]  shadow_time_shift;
+  logic [31:0] shadow_interval;
+  logic [3:0]  shadow_kick_limit;
+  logic [4:0]  shadow_internal_share;
+  logic [15:0] shadow_scan_rate;
+  int          depth = 32;
+
+  function automatic void shadow_defaults();
+    shadow_control = 32'h3;
+    foreach (shadow_seed[way]) shadow_seed[way] = '0;
+    shadow_timeout = 16'h0100;
+    shadow_time_shift = 5'hA;
+    shadow_interval = 32'h0010_0000;
+    shadow_kick_limit = 4'h4;
+    shadow_internal_share = 5'hC;
+    shadow_scan_rate = 16'h0;
+  endfunction
+
+  // hashing
+  logic [8:0]   hash_column [4][128];
+  logic [127:0] kernel [$];
+
+  function automatic void build_hash_tables();
+    logic [8:0]   state;
+    logic [35:0]  pivot_vector [36];
+    logic [127:0] pivot_keys [36];
+    bit           pivot_used [36];
+    logic [35:0]  vector;
+    logic [127:0] keys;
+
+    state = 9'd1;
+    for (int step = 0; step < 512; step++) begin
+      state = {state[7:0], state[8] ^ state[4]};
+      hash_column[step / 128][step % 128] = state;
+    end
+
+    // keys whose four indexes do not move: the null space of the hash matrix
+    foreach (pivot_used[bit_index]) pivot_used[bit_index] = 0;
+    for (int column = 0; column < 128; column++) begin
+      vector = {hash_column[3][column], hash_column[2][column], hash_column[1][column], hash_column[0][column]};
+      keys = 128'd1 << column;
+      for (int bit_index = 35; bit_index >= 0; bit_index--) begin
+        if (vector[bit_index]) begin
+          if (pivot_used[bit_index]) begin
+            vector ^= pivot_vector[bit_index];
+            keys ^= pivot_keys[bit_index];
+          end else begin
+            pivot_used[bit_index] = 1;
+            pivot_vector[bit_index] = vector;
+            pivot_keys[bit_index] = keys;
+            break;
+          end
+        end
+      end
+      if (vector == '0) begin
+        kernel.push_back(keys);
+      end
+    end
+  endfunction
+
+  function automatic logic [8:0] way_index(key_t key, int way);
+    logic [8:0] index;
+    index = shadow_seed[way];
+    for (int bit_index = 0; bit_index < 128; bit_index++) begin
+      if (key[bit_index]) begin
+        index ^= hash_column[way][bit_index];
+      end
+    end
+    return index;
+  endfunction
+
+  // scoreboard
+  typedef struct {
+    key_t        key;
+    logic [47:0] bytes;
+    logic [31:0] packets;
+  } member_t;
+
+  accepted_t     expected [$];
+  flow_t         tracked [key_t];
+  removed_t      removed [$];
+  member_t       top_list [$];
+  report_t       report_expected [$];
+  logic [12:0]   last_location [key_t];
+  logic [12:0]   expect_first_location [key_t];
+  bit            interval_open;
+  logic [31:0]   interval_start;
+  int            interval_number;
+  logic [15:0]   current_time;
+  bit            evictions_expected;
+
+  // a flow whose every intermediate state is kept, for indirect reads under traffic
+  key_t          watch_key;
+  bit            watch_on;
+  flow_t         watch_history [$];
+  bit            watch_heavy [$];
+
+  int descriptors_seen;
+  int new_seen;
+  int not_tracked_seen;
+  int stash_new_seen;
+  int timeout_records;
+  int evicted_records;
+  int export_records_seen;
+  int intervals_ended;
+  longint last_record_edge;
+
+  function automatic void scoreboard_reset();
+    expected.delete();
+    tracked.delete();
+    removed.delete();
+    top_list.delete();
+    report_expected.delete();
+    last_location.delete();
+    expect_first_location.delete();
+    interval_open = 0;
+    interval_start = '0;
+    interval_number = 0;
+    current_time = '0;
+    descriptors_seen = 0;
+    new_seen = 0;
+    not_tracked_seen = 0;
+    stash_new_seen = 0;
+    timeout_records = 0;
+    evicted_records = 0;
+    export_records_seen = 0;
+    intervals_ended = 0;
+    watch_history.delete();
+    watch_heavy.delete();
+    shadow_defaults();
+  endfunction
+
+  function automatic bit topcount_offer(key_t key, logic [47:0] bytes, logic [31:0] packets, logic [31:0] timestamp);
+    int      position;
+    member_t member;
+
+    // interval boundary
+    if (!interval_open) begin
+      interval_open = 1;
+      interval_start = timestamp;
+    end else if (shadow_control[1] && shadow_interval != 0 && (timestamp - interval_start) >= shadow_interval
+                 && report_expected.size() == 0) begin
+      foreach (top_list[rank]) begin
+        report_expected.push_back('{top_list[rank].key, top_list[rank].packets, top_list[rank].bytes,
+                                    6'(rank), 8'(interval_number)});
+      end
+      interval_number++;
+      intervals_ended++;
+      top_list.delete();
+      interval_start = timestamp;
+    end
+
+    position = -1;
+    foreach (top_list[index]) begin
+      if (top_list[index].key == key) position = index;
+    end
+
+    // member moves up past every lower entry
+    if (position >= 0) begin
+      top_list[position].bytes = bytes;
+      top_list[position].packets = packets;
+      while (position > 0 && top_list[position - 1].bytes < bytes) begin
+        member = top_list[position - 1];
+        top_list[position - 1] = top_list[position];
+        top_list[position] = member;
+        position--;
+      end
+      return 1;
+    end
+
+    // non-member enters below every equal or larger entry
+    if (top_list.size() >= depth) begin
+      if (bytes <= top_list[top_list.size() - 1].bytes) return 0;
+      void'(top_list.pop_back());
+    end
+    position = top_list.size();
+    while (position > 0 && top_list[position - 1].bytes < bytes) position--;
+    top_list.insert(position, '{key, bytes, packets});
+    return 1;
+  endfunction
+
+  function automatic bit timed_out(flow_t flow, logic [15:0] now);
+    logic [15:0] age;
+    age = now - flow.last_seen;
+    return shadow_control[0] && age > shadow_timeout;
+  endfunction
+
+  function automatic void check_result(accepted_t descriptor, logic [12:0] location, logic is_new, logic heavy);
+    logic [1:0]  area;
+    logic [1:0]  slot;
+    logic [8:0]  index;
+    logic [15:0] stamp;
+    flow_t       flow;
+    bit          model_heavy;
+    key_t        key;
+
+    key = descriptor.key;
+    area = location[12:11];
+    slot = location[10:9];
+    index = location[8:0];
+    stamp = stored_time(descriptor.timestamp, shadow_time_shift);
+
+    // location format
+    case (area)
+      AREA_TABLE: begin
+        if (index != way_index(key, slot)) begin
+          fail($sformatf("res_location way %0d index %0d is not a candidate of key %h (expected index %0d)",
+                         slot, index, key, way_index(key, slot)));
+        end
+      end
+      AREA_STASH: begin
+        if (index != 0) fail($sformatf("stash res_location %h has a nonzero index", location));
+      end
+      default: begin
+        if (slot != 0 || index != 0) fail($sformatf("res_location %h has nonzero way or index", location));
+      end
+    endcase
+    if (expect_first_location.exists(key)) begin
+      if (location != expect_first_location[key]) begin
+        fail($sformatf("key %h placed at %h, expected %h", key, location, expect_first_location[key]));
+      end
+      expect_first_location.delete(key);
+    end
+    last_location[key] = location;
+
+    // tracking
+    if (is_new) begin
+      new_seen++;
+      if (tracked.exists(key)) begin
+        flow = tracked[key];
+        if (!timed_out(flow, stamp) && !evictions_expected) begin
+          fail($sformatf("res_new high for tracked key %h (packets %0d)", key, flow.packets));
+        end
+        removed.push_back('{key, flow, timed_out(flow, stamp)});
+        tracked.delete(key);
+      end
+      if (area == AREA_NONE) begin
+        not_tracked_seen++;
+        if (heavy) fail($sformatf("res_heavy high for untracked key %h", key));
+        return;
+      end
+      if (area == AREA_STASH) stash_new_seen++;
+      flow.packets = 1;
+      flow.bytes = 48'(descriptor.length);
+      flow.first_seen = stamp;
+      flow.last_seen = stamp;
+    end else begin
+      if (!tracked.exists(key)) begin
+        fail($sformatf("res_new low for key %h, which is not tracked", key));
+        return;
+      end
+      if (area == AREA_NONE) fail($sformatf("hit on key %h reported as not tracked", key));
+      flow = tracked[key];
+      flow.packets += 1;
+      flow.bytes += 48'(descriptor.length);
+      flow.last_seen = stamp;
+    end
+    tracked[key] = flow;
+
+    // top-count
+    model_heavy = topcount_offer(key, flow.bytes, flow.packets, descriptor.timestamp);
+    if (heavy != model_heavy) begin
+      fail($sformatf("res_heavy %0d for key %h, expected %0d (bytes %0d)", heavy, key, model_heavy, flow.bytes));
+    end
+    if (watch_on && key == watch_key) begin
+      watch_history.push_back(flow);
+      watch_heavy.push_back(model_heavy);
+    end
+  endfunction
+
+  function automatic void check_record(logic [255:0] record);
+    logic [1:0]   kind;
+    key_t         key;
+    logic [255:0] wanted;
+    report_t      report;
+    int           match;
+
+    export_records_seen++;
+    last_record_edge = edge_count;
+    kind = record[241:240];
+    key = record[127:0];
+
+    // interval report
+    if (kind == KIND_INTERVAL) begin
+      if (report_expected.size() == 0) begin
+        fail($sformatf("interval record for key %h with no interval ended", key));
+        return;
+      end
+      report = report_expected.pop_front();
+      wanted = '0;
+      wanted[127:0] = report.key;
+      wanted[159:128] = report.packets;
+      wanted[207:160] = report.bytes;
+      wanted[241:240] = KIND_INTERVAL;
+      wanted[247:242] = report.rank;
+      wanted[255:248] = report.number;
+      if (record != wanted) begin
+        fail($sformatf("interval record %h, expected %h", record, wanted));
+      end
+      return;
+    end
+    if (kind != KIND_TIMEOUT && kind != KIND_EVICTED) begin
+      fail($sformatf("export record of kind 3: %h", record));
+      return;
+    end
+
+    // removed flows first, oldest first
+    match = -1;
+    foreach (removed[index]) begin
+      if (match < 0 && removed[index].key == key && flow_record(key, removed[index].flow, kind) == record) match = index;
+    end
+    if (match >= 0) begin
+      if (kind == KIND_TIMEOUT && !removed[match].aged) begin
+        fail($sformatf("key %h exported as timed out after it had been reported new, though it was not aged then", key));
+      end
+      removed.delete(match);
+    end else if (tracked.exists(key) && flow_record(key, tracked[key], kind) == record) begin
+      if (kind == KIND_TIMEOUT && !timed_out(tracked[key], current_time)) begin
+        fail($sformatf("key %h exported as timed out at age %0d, TIMEOUT %0d", key,
+                       16'(current_time - tracked[key].last_seen), shadow_timeout));
+      end
+      if (kind == KIND_EVICTED && !evictions_expected) begin
+        fail($sformatf("key %h evicted in a run that cannot fill the stash", key));
+      end
+      tracked.delete(key);
+    end else begin
+      if (tracked.exists(key)) begin
+        fail($sformatf("record %h, expected %h", record, flow_record(key, tracked[key], kind)));
+        tracked.delete(key);
+      end else begin
+        fail($sformatf("record %h for a key that is not tracked", record));
+      end
+      return;
+    end
+    if (kind == KIND_TIMEOUT) timeout_records++;
+    else evicted_records++;
+  endfunction
+
+  // core cycle: drive after the edge, sample just before the next one
+  longint      edge_count = 0;
+  descriptor_t send_queue [$];
+  accepted_t   presented;
+  bit          presenting = 0;
+  bit          taken = 0;
+  logic [31:0] timestamp_now = 32'h0000_1000;
+  int          export_mode = 0;
+  int          export_ready_percent = 50;
+  bit          export_hold = 0;
+  logic [255:0] export_held;
+  int          edges_after_release = 0;
+  int          first_transfer_after_release = 0;
+  bit          window_on = 0;
+  int          window_cycles;
+  int          window_valid;
+  int          window_transfers;
+  bit          ready_watch = 0;
+
+  task automatic drive_inputs();
+    descriptor_t next;
+
+    if (taken) begin
+      presenting = 0;
+      taken = 0;
+    end
+    timestamp_now += 1;
+    if (!presenting && send_queue.size() > 0) begin
+      next = send_queue.pop_front();
+      if (next.gap > 0) begin
+        next.gap--;
+        send_queue.push_front(next);
+      end else begin
+        presented.key = next.key;
+        presented.length = next.length;
+        presented.timestamp = timestamp_now;
+        presenting = 1;
+      end
+    end
+    in_valid = presenting;
+    if (presenting) begin
+      in_key = presented.key;
+      in_length = presented.length;
+      in_timestamp = presented.timestamp;
+    end
+
+    case (export_mode)
+      0: exp_ready = 1'b1;
+      1: exp_ready = 1'b0;
+      default: exp_ready = random_below(100) < export_ready_percent;
+    endcase
+  endtask
+
+  task automatic sample_outputs(longint edge_number);
+    bit        transfer;
+    accepted_t result_of;
+
+    // reset behaviour
+    if (!rst_n) begin
+      if (in_ready) fail("in_ready high while rst_n is asserted");
+      if (res_valid) fail("res_valid high while rst_n is asserted");
+      if (exp_valid) fail("exp_valid high while rst_n is asserted");
+      edges_after_release = 0;
+      first_transfer_after_release = 0;
+      export_hold = 0;
+      return;
+    end
+    if (edges_after_release < 1000000) edges_after_release++;
+
+    // descriptor transfer
+    transfer = in_valid && in_ready;
+    if (transfer) begin
+      if (edges_after_release <= 3) begin
+        fail($sformatf("descriptor taken %0d edges after rst_n release, before the core left reset", edges_after_release));
+      end
+      if (first_transfer_after_release == 0) first_transfer_after_release = edges_after_release;
+      presented.transfer_edge = edge_number;
+      expected.push_back(presented);
+      descriptors_seen++;
+      current_time = stored_time(presented.timestamp, shadow_time_shift);
+      taken = 1;
+    end
+    if (ready_watch && !hresetn && in_valid && !in_ready) fail("in_ready low while only the fabric is in reset");
+    if (window_on) begin
+      window_cycles++;
+      if (in_valid) window_valid++;
+      if (transfer) window_transfers++;
+    end
+
+    // results, exactly RESULT_LATENCY edges after the transfer edge
+    while (expected.size() > 0 && expected[0].transfer_edge + RESULT_LATENCY + 1 < edge_number) begin
+      fail($sformatf("no result for key %h taken at edge %0d", expected[0].key, expected[0].transfer_edge));
+      void'(expected.pop_front());
+    end
+    if (res_valid) begin
+      if (expected.size() == 0 || expected[0].transfer_edge + RESULT_LATENCY + 1 != edge_number) begin
+        fail("result with no descriptor due");
+      end else begin
+        result_of = expected.pop_front();
+        check_result(result_of, res_location, res_new, res_heavy);
+      end
+    end
+
+    // export records hold until taken
+    if (export_hold && (!exp_valid || exp_data != export_held)) begin
+      fail("export record changed or withdrawn before it was taken");
+    end
+    export_hold = 0;
+    if (exp_valid) begin
+      if (exp_ready) begin
+        check_record(exp_data);
+      end else begin
+        export_hold = 1;
+        export_held = exp_data;
+      end
+    end
+  endtask
+
+  initial begin : clock_core
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin : clock_fabric
+    #(HCLK_OFFSET_NS);
+    forever begin
+      hclk = 1'b1;
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = 1'b0;
+      #(HCLK_PERIOD_NS / 2.0);
+    end
+  end
+
+  initial begin : core_cycle
+    forever begin
+      @(posedge clk);
+      edge_count++;
+      #(DRIVE_DELAY_NS);
+      drive_inputs();
+      #(period_ns - DRIVE_DELAY_NS - SAMPLE_LEAD_NS);
+      sample_outputs(edge_count + 1);
+    end
+  end
+
+  initial begin : watchdog
+    #(WATCHDOG_NS);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  // descriptor helpers
+  task automatic send(key_t key, logic [15:0] length, int gap = 0);
+    send_queue.push_back('{key, length, gap});
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_sent();
+    while (send_queue.size() > 0 || presenting) @(posedge clk);
+  endtask
+
+  task automatic wait_results();
+    wait_sent();
+    cycles(2);
+    while (expected.size() > 0) @(posedge clk);
+    cycles(2);
+  endtask
+
+  task automatic measure(int count, output real throughput);
+    @(posedge clk);
+    window_cycles = 0;
+    window_valid = 0;
+    window_transfers = 0;
+    window_on = 1;
+    cycles(count);
+    window_on = 0;
+    if (window_valid != window_cycles) begin
+      fail($sformatf("in_valid low in %0d of %0d measured cycles", window_cycles - window_valid, window_cycles));
+    end
+    throughput = real'(window_transfers) / real'(window_cycles);
+  endtask
+
+  function automatic key_t pick(ref key_t pool [$]);
+    if (pool.size() > 40 && random_below(100) < 30) return pool[random_below(40)];
+    return pool[random_below(pool.size())];
+  endfunction
+
+  function automatic void tracked_keys(ref key_t pool [$]);
+    pool.delete();
+    foreach (tracked[key]) pool.push_back(key);
+  endfunction
+
+  // AHB-Lite master, always at 100 ps after an hclk edge between calls
+  logic        sampled_hreadyout;
+  logic        sampled_hresp;
+  logic [31:0] sampled_hrdata;
+  bit          ahb_address_taken = 0;
+  int          ahb_transfers = 0;
+
+  task automatic ahb_align();
+    @(posedge hclk);
+    #(DRIVE_DELAY_NS);
+  endtask
+
+  task automatic ahb_step();
+    #(HCLK_PERIOD_NS - DRIVE_DELAY_NS - SAMPLE_LEAD_NS);
+    sampled_hreadyout = hreadyout;
+    sampled_hresp = hresp;
+    sampled_hrdata = hrdata;
+    #(SAMPLE_LEAD_NS + DRIVE_DELAY_NS);
+  endtask
+
+  task automatic ahb_address(bit write, logic [11:0] address, logic [2:0] size = 3'd2, logic [1:0] trans = 2'b10);
+    hsel = 1'b1;
+    haddr = address;
+    hwrite = write;
+    hsize = size;
+    htrans = trans;
+  endtask
+
+  task automatic ahb_bus_idle();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    haddr = '0;
+    hsize = 3'd2;
+  endtask
+
+  task automatic ahb_data_phase(bit write, logic [31:0] write_data, output logic [31:0] read_data,
+                                output ahb_status_t status);
+    bit error_seen;
+    int waits;
+
+    ahb_bus_idle();
+    hwdata = write ? write_data : 32'h0;
+    error_seen = 0;
+    waits = 0;
+    read_data = '0;
+    forever begin
+      ahb_step();
+      if (!hresetn) begin
+        status = AHB_ABORTED;
+        return;
+      end
+      if (sampled_hreadyout) begin
+        if (sampled_hresp && !error_seen) fail("ERROR response lasted one cycle");
+        if (!sampled_hresp && error_seen) fail("ERROR response not held in its second cycle");
+        status = sampled_hresp ? AHB_ERROR : AHB_OKAY;
+        read_data = sampled_hrdata;
+        ahb_transfers++;
+        return;
+      end
+      if (error_seen) fail("ERROR response longer than two cycles");
+      error_seen = sampled_hresp;
+      waits++;
+      if (waits > 4000) begin
+        fail("AHB transfer never completed");
+        status = AHB_ERROR;
+        return;
+      end
+    end
+  endtask
+
+  task automatic ahb_transfer(bit write, logic [11:0] address, logic [31:0] write_data,
+                              output logic [31:0] read_data, output ahb_status_t status,
+                              input logic [2:0] size = 3'd2, input bit aligned = 0);
+    int waits;
+
+    if (!aligned) ahb_align();
+    ahb_address(write, address, size);
+    waits = 0;
+    forever begin
+      ahb_step();
+      if (!hresetn) begin
+        ahb_bus_idle();
+        status = AHB_ABORTED;
+        return;
+      end
+      if (sampled_hreadyout) break;
+      waits++;
+      if (waits > 4000) begin
+        fail("AHB address phase never accepted");
+        status = AHB_ERROR;
+        return;
+      end
+    end
+    ahb_address_taken = 1;
+    ahb_data_phase(write, write_data, read_data, status);
+    ahb_address_taken = 0;
+  endtask
+
+  function automatic logic [31:0] register_mask(logic [11:0] address);
+    case (address)
+      REG_CONTROL: return 32'h3;
+      REG_HASH_SEED0, REG_HASH_SEED0 + 4, REG_HASH_SEED0 + 8, REG_HASH_SEED0 + 12: return 32'h1FF;
+      REG_TIMEOUT, REG_SCAN_RATE: return 32'hFFFF;
+      REG_TIME_SHIFT, REG_INTERNAL_SHARE: return 32'h1F;
+      REG_KICK_LIMIT: return 32'hF;
+      REG_INTERVAL: return 32'hFFFF_FFFF;
+      REG_ACCESS_LOCATION: return 32'h7FF;
+      REG_ACCESS_VALID: return 32'h1;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic void shadow_write(logic [11:0] address, logic [31:0] data);
+    case (address)
+      REG_CONTROL: shadow_control = data & 32'h3;
+      REG_HASH_SEED0: shadow_seed[0] = data[8:0];
+      REG_HASH_SEED0 + 4: shadow_seed[1] = data[8:0];
+      REG_HASH_SEED0 + 8: shadow_seed[2] = data[8:0];
+      REG_HASH_SEED0 + 12: shadow_seed[3] = data[8:0];
+      REG_TIMEOUT: shadow_timeout = data[15:0];
+      REG_TIME_SHIFT: shadow_time_shift = data[4:0];
+      REG_INTERVAL: shadow_interval = data;
+      REG_KICK_LIMIT: shadow_kick_limit = data[3:0];
+      REG_INTERNAL_SHARE: shadow_internal_share = data[4:0];
+      REG_SCAN_RATE: shadow_scan_rate = data[15:0];
+      default: ;
+    endcase
+  endfunction
+
+  task automatic csr_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    ahb_status_t status;
+    ahb_transfer(1, address, data, unused, status);
+    if (status != AHB_OKAY) fail($sformatf("write of %h to %h got %s", data, address, status.name()));
+    else shadow_write(address, data);
+  endtask
+
+  task automatic csr_read(logic [11:0] address, output logic [31:0] data);
+    ahb_status_t status;
+    ahb_transfer(0, address, 32'h0, data, status);
+    if (status != AHB_OKAY) fail($sformatf("read of %h got %s", address, status.name()));
+  endtask
+
+  task automatic csr_expect(logic [11:0] address, logic [31:0] value, string name);
+    logic [31:0] data;
+    csr_read(address, data);
+    if (data != value) fail($sformatf("%s reads %h, expected %h", name, data, value));
+  endtask
+
+  // resets
+  task automatic reset_all();
+    fork
+      begin
+        @(posedge clk);
+        #(DRIVE_DELAY_NS);
+        rst_n = 1'b0;
+      end
+      begin
+        @(posedge hclk);
+        #(DRIVE_DELAY_NS);
+        hresetn = 1'b0;
+      end
+    join
+    scoreboard_reset();
+    cycles(20);
+    ahb_align();
+    hresetn = 1'b1;
+    @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    rst_n = 1'b1;
+    cycles(10);
+  endtask
+
+  task automatic read_depth();
+    logic [31:0] data;
+    csr_read(REG_CAPABILITY, data);
+    depth = int'(data[5:0]);
+    if (depth < 16 || depth > 48) fail($sformatf("CAPABILITY gives a top-count depth of %0d", depth));
+    if (depth == 0) depth = 32;
+  endtask
+
+  // end of run: age every flow out and reconcile records and counters
+  task automatic sweep_and_check();
+    key_t        sentinel;
+    logic [31:0] value;
+    logic [31:0] drops;
+    logic [31:0] evictions;
+    int          outstanding;
+
+    wait_results();
+    export_mode = 0;
+    csr_write(REG_TIMEOUT, 32'h0);
+    csr_write(REG_CONTROL, shadow_control | 32'h1);
+    cycles(20);
+
+    // one descriptor two stored time units ahead makes every other flow older than TIMEOUT
+    timestamp_now += 32'(2) << shadow_time_shift;
+    sentinel = new_key();
+    send(sentinel, 16'd64);
+    wait_results();
+
+    last_record_edge = edge_count;
+    forever begin
+      outstanding = removed.size() + tracked.size() - (tracked.exists(sentinel) ? 1 : 0);
+      if (outstanding == 0 && report_expected.size() == 0) break;
+      if (edge_count - last_record_edge > 6000) break;
+      cycles(16);
+    end
+    cycles(100);
+
+    csr_read(REG_EXPORT_DROPS, drops);
+    outstanding = removed.size() + tracked.size() - (tracked.exists(sentinel) ? 1 : 0);
+    if (outstanding != int'(drops)) begin
+      fail($sformatf("%0d flows never exported, EXPORT_DROPS is %0d", outstanding, drops));
+      foreach (tracked[key]) begin
+        if (key != sentinel && errors < 30) fail($sformatf("still tracked: %h packets %0d", key, tracked[key].packets));
+      end
+    end
+    if (report_expected.size() != 0) fail($sformatf("%0d interval records never exported", report_expected.size()));
+
+    // counters
+    csr_expect(REG_DESCRIPTORS, descriptors_seen, "DESCRIPTORS");
+    csr_expect(REG_NEW_FLOWS, new_seen, "NEW_FLOWS");
+    csr_expect(REG_NOT_TRACKED, not_tracked_seen, "NOT_TRACKED");
+    csr_expect(REG_TIMEOUTS, timeout_records, "TIMEOUTS");
+    csr_expect(REG_EXPORT_RECORDS, export_records_seen, "EXPORT_RECORDS");
+    csr_expect(REG_INTERVALS, intervals_ended, "INTERVALS");
+    csr_read(REG_EVICTIONS, evictions);
+    if (evictions != evicted_records + drops) begin
+      fail($sformatf("EVICTIONS %0d, but %0d evicted records and %0d drops", evictions, evicted_records, drops));
+    end
+    csr_read(REG_STASH_INSERTS, value);
+    if (value < stash_new_seen) fail($sformatf("STASH_INSERTS %0d below %0d new flows placed in the stash", value, stash_new_seen));
+    csr_read(REG_KICKS, value);
+    if (value < evictions * shadow_kick_limit) fail($sformatf("KICKS %0d too low for %0d evictions", value, evictions));
+    csr_read(REG_STATUS, value);
+    if (value[0] || value[22:16] != 0 || value[6:4] > 1) fail($sformatf("STATUS %h after the sweep", value));
+    $display("sweep: %0d descriptors, %0d new, %0d not tracked, %0d timed out, %0d evicted, %0d dropped, %0d intervals",
+             descriptors_seen, new_seen, not_tracked_seen, timeout_records, evicted_records, drops, intervals_ended);
+  endtask
+
+  task automatic write_seeds();
+    for (int way = 0; way < 4; way++) begin
+      csr_write(REG_HASH_SEED0 + 12'(4 * way), 32'(random_below(512)));
+    end
+  endtask
+
+  // sustained workload
+  task automatic test_workload();
+    key_t pool [$];
+    key_t hits [$];
+    key_t key;
+    real  hits_rate;
+    real  new_rate;
+    int   window;
+
+    write_seeds();
+    csr_write(REG_INTERVAL, 32'd5000);
+    evictions_expected = 1;
+
+    // fill to more than three quarters
+    while (tracked.size() < 1650) begin
+      repeat (400) begin
+        if (pool.size() < 20 || random_below(100) < 45) begin
+          key = new_key();
+          pool.push_back(key);
+          send(key, random_length());
+        end else begin
+          send(pick(pool), random_length());
+        end
+      end
+      wait_results();
+      if (edge_count > 40000) break;
+    end
+    cycles(300);
+    $display("workload: %0d flows tracked after the fill", tracked.size());
+
+    // hits only
+    tracked_keys(hits);
+    repeat (3000) send(pick(hits), random_length());
+    cycles(200);
+    measure(2400, hits_rate);
+    wait_results();
+
+    // 2% new flows
+    if (tracked.size() < 1536) fail($sformatf("only %0d flows tracked before the 2%% window", tracked.size()));
+    tracked_keys(hits);
+    for (int count = 0; count < 6000; count++) begin
+      if (count % 50 == 25) send(new_key(), random_length());
+      else send(pick(hits), random_length());
+    end
+    cycles(300);
+    measure(5000, new_rate);
+    wait_results();
+
+    $display("FIGURE desc_per_cycle_hits %0.4f", hits_rate);
+    $display("FIGURE desc_per_cycle_new2 %0.4f", new_rate);
+    $display("FIGURE result_latency_cycles %0d", RESULT_LATENCY);
+    if (hits_rate < 1.0) fail($sformatf("desc_per_cycle_hits %0.4f below 1.0", hits_rate));
+    if (new_rate < 0.9) fail($sformatf("desc_per_cycle_new2 %0.4f below 0.9", new_rate));
+
+    sweep_and_check();
+  endtask
+
+  // one flow at full rate
+  task automatic test_single_flow();
+    key_t flow;
+    key_t other;
+    real  rate;
+
+    flow = new_key();
+    other = new_key();
+    expect_first_location[flow] = {AREA_TABLE, 2'd0, way_index(flow, 0)};
+    repeat (3000) send(flow, random_length());
+    cycles(200);
+    measure(2500, rate);
+    wait_results();
+    $display("single_flow: %0.4f descriptors per cycle", rate);
+    if (rate < 1.0) fail($sformatf("one flow at full rate gives %0.4f descriptors per cycle", rate));
+
+    // every forwarding distance
+    for (int gap = 0; gap < 10; gap++) begin
+      repeat (20) send(flow, random_length(), gap);
+    end
+    for (int gap = 0; gap < 10; gap++) begin
+      repeat (20) begin
+        send(flow, random_length(), gap);
+        send(other, random_length(), gap);
+      end
+    end
+    wait_results();
+    sweep_and_check();
+  endtask
+
+  // two and three flows in one state bank
+  task automatic test_bank_pair();
+    key_t flows [$];
+    key_t key;
+    logic [8:0] index;
+    real  rate;
+
+    flows.push_back(new_key());
+    while (flows.size() < 3) begin
+      key = new_key();
+      index = way_index(key, 0);
+      if (index[8] == way_index(flows[0], 0) >> 8) begin
+        foreach (flows[other]) if (way_index(flows[other], 0) == index) index = 9'h1FF;
+        if (index != 9'h1FF) flows.push_back(key);
+      end
+    end
+    foreach (flows[number]) expect_first_location[flows[number]] = {AREA_TABLE, 2'd0, way_index(flows[number], 0)};
+
+    repeat (1500) begin
+      send(flows[0], random_length());
+      send(flows[1], random_length());
+    end
+    cycles(200);
+    measure(2500, rate);
+    wait_results();
+    $display("bank_pair: %0.4f descriptors per cycle", rate);
+    if (rate < 1.0) fail($sformatf("two flows in one bank give %0.4f descriptors per cycle", rate));
+
+    repeat (300) begin
+      send(flows[0], random_length());
+      send(flows[0], random_length());
+      send(flows[1], random_length());
+      send(flows[1], random_length());
+    end
+    repeat (300) begin
+      send(flows[0], random_length());
+      send(flows[1], random_length());
+      send(flows[1], random_length());
+      send(flows[0], random_length());
+    end
+    repeat (1000) send(flows[random_below(3)], random_length());
+    cycles(100);
+    measure(800, rate);
+    wait_results();
+    if (rate < 1.0) fail($sformatf("three flows in one bank give %0.4f descriptors per cycle", rate));
+    sweep_and_check();
+  endtask
+
+  // keys that share all four candidate entries with base
+  function automatic void make_group(key_t base, int count, ref key_t group [$]);
+    group.delete();
+    for (int member = 0; member < count; member++) begin
+      group.push_back(base ^ kernel[(member * 7 + random_below(5)) % kernel.size()]);
+    end
+  endfunction
+
+  function automatic bit group_distinct(ref key_t group [$]);
+    foreach (group[first]) begin
+      for (int second = first + 1; second < group.size(); second++) begin
+        if (group[first] == group[second]) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // new flows against older operations
+  task automatic test_new_flow();
+    key_t group [$];
+    key_t pool [$];
+    key_t used [$];
+    key_t key;
+    key_t second;
+    bit   clash;
+
+    evictions_expected = 1;
+
+    // victims: four residents, then a fifth key and a packet of each resident right behind it
+    for (int round = 0; round < 4; round++) begin
+      do begin
+        make_group(new_key(), 8, group);
+        clash = !group_distinct(group);
+        foreach (used[index]) begin
+          for (int way = 0; way < 4; way++) begin
+            if (way_index(used[index], way) == way_index(group[0], way)) clash = 1;
+          end
+        end
+      end while (clash);
+      used.push_back(group[0]);
+      for (int way = 0; way < 4; way++) begin
+        expect_first_location[group[way]] = {AREA_TABLE, 2'(way), way_index(group[way], way)};
+        send(group[way], random_length(), 30);
+      end
+      wait_results();
+      send(group[4], random_length(), 10);
+      for (int offset = 0; offset < 4; offset++) send(group[(round + offset) % 4], random_length());
+      cycles(80);
+      for (int extra = 5; extra < 8; extra++) begin
+        send(group[extra], random_length());
+        send(group[random_below(extra)], random_length());
+        send(group[random_below(extra)], random_length());
+      end
+      repeat (40) send(group[random_below(8)], random_length(), random_below(3));
+      wait_results();
+      cycles(100);
+    end
+
+    // back-to-back packets of new flows
+    repeat (40) pool.push_back(new_key());
+    foreach (pool[index]) send(pool[index], random_length(), 1);
+    for (int round = 0; round < 300; round++) begin
+      key = new_key();
+      second = new_key();
+      case (round % 6)
+        0: repeat (2) send(key, random_length());
+        1: repeat (4) send(key, random_length());
+        2: begin
+          send(key, random_length());
+          send(pick(pool), random_length());
+          send(key, random_length());
+        end
+        3: begin
+          send(key, random_length());
+          send(pick(pool), random_length());
+          send(pick(pool), random_length());
+          send(key, random_length());
+        end
+        4: begin
+          send(key, random_length());
+          send(second, random_length());
+          send(key, random_length());
+          send(second, random_length());
+        end
+        default: begin
+          send(key, random_length());
+          send(key, random_length(), 1 + random_below(9));
+        end
+      endcase
+      send(pick(pool), random_length(), random_below(2));
+    end
+    wait_results();
+    sweep_and_check();
+  endtask
+
+  // full table, kick chains, stash overflow and evictions
+  task automatic test_full_table();
+    key_t pool [$];
+    key_t hits [$];
+    key_t group [$];
+    key_t key;
+    real  rate;
+    logic [31:0] value;
+
+    evictions_expected = 1;
+    write_seeds();
+
+    for (int count = 0; count < 2600; count++) begin
+      if (pool.size() < 20 || random_below(100) < 85) begin
+        key = new_key();
+        pool.push_back(key);
+        send(key, random_length());
+      end else begin
+        send(pick(pool), random_length());
+      end
+    end
+    wait_results();
+    cycles(600);
+    $display("full_table: %0d flows tracked, %0d not tracked", tracked.size(), not_tracked_seen);
+    if (tracked.size() < 2000) fail($sformatf("only %0d flows tracked after the fill", tracked.size()));
+
+    // 2% new flows with the table full
+    tracked_keys(hits);
+    for (int count = 0; count < 6000; count++) begin
+      if (count % 50 == 25) send(new_key(), random_length());
+      else send(pick(hits), random_length());
+    end
+    cycles(300);
+    measure(5000, rate);
+    wait_results();
+    $display("full_table: %0.4f descriptors per cycle at 2%% new flows", rate);
+    if (rate < 0.9) fail($sformatf("2%% new flows with the table full give %0.4f descriptors per cycle", rate));
+
+    // one candidate set overloaded
+    make_group(new_key(), 12, group);
+    foreach (group[index]) send(group[index], random_length(), 2);
+    repeat (60) send(group[random_below(12)], random_length());
+    wait_results();
+    cycles(200);
+
+    csr_read(REG_STATUS, value);
+    $display("full_table: STATUS %h", value);
+    sweep_and_check();
+    if (not_tracked_seen == 0) fail("no new flow was refused with the stash full");
+    csr_read(REG_EVICTIONS, value);
+    if (value == 0) fail("no transit entry was evicted");
+  endtask
+
+  // aging: idle flow in the stash, inserts against SCAN, export back-pressure
+  task automatic test_aging();
+    key_t group [$];
+    key_t live [$];
+    key_t pool [$];
+    key_t parked;
+    key_t key;
+    bit   found;
+    real  rate;
+    logic [31:0] value;
+    key_t groups [6][$];
+
+    evictions_expected = 1;
+    csr_write(REG_CONTROL, 32'h1);
+    csr_write(REG_TIME_SHIFT, 32'd4);
+    csr_write(REG_TIMEOUT, 32'd40);
+
+    // a flow parked in the stash stops sending while the link runs at full load
+    make_group(new_key(), 5, group);
+    foreach (group[index]) send(group[index], random_length(), 20);
+    wait_results();
+    cycles(100);
+    foreach (group[index]) send(group[index], random_length(), 4);
+    wait_results();
+    found = 0;
+    foreach (group[index]) begin
+      if (last_location[group[index]][12:11] == AREA_STASH) begin
+        parked = group[index];
+        found = 1;
+      end
+    end
+    if (!found) begin
+      fail("no key of a five-key candidate set was placed in the stash");
+    end else begin
+      csr_write(REG_SCAN_RATE, 32'd1);
+      repeat (40) live.push_back(new_key());
+      foreach (group[index]) if (group[index] != parked) live.push_back(group[index]);
+      repeat (7000) send(live[random_below(live.size())], random_length());
+      wait_results();
+      if (tracked.exists(parked)) fail($sformatf("idle key %h in the stash was not aged at full load", parked));
+      csr_write(REG_SCAN_RATE, 32'd0);
+    end
+
+    // aging with inserts, SCAN against victims and hits
+    repeat (300) pool.push_back(new_key());
+    for (int round = 0; round < 36; round++) begin
+      if (round % 6 == 0) begin
+        make_group(new_key(), 6, groups[round / 6]);
+        for (int way = 0; way < 4; way++) send(groups[round / 6][way], random_length(), 1);
+      end
+      if (round % 6 == 5) begin
+        send(groups[round / 6][4], random_length(), random_below(3));
+        for (int way = 0; way < 4; way++) send(groups[round / 6][way], random_length(), random_below(2));
+        send(groups[round / 6][5], random_length());
+      end
+      for (int count = 0; count < 150; count++) begin
+        key = pool[(round * 8 + random_below(80)) % pool.size()];
+        send(key, random_length(), random_below(3) == 0 ? 1 : 0);
+      end
+    end
+    wait_results();
+
+    // export back-pressure
+    export_mode = 1;
+    live.delete();
+    repeat (30) live.push_back(new_key());
+    foreach (live[index]) send(live[index], random_length());
+    repeat (1500) send(live[random_below(live.size())], random_length(), random_below(2));
+    wait_results();
+    repeat (1500) send(live[random_below(live.size())], random_length());
+    cycles(300);
+    measure(1000, rate);
+    if (rate < 1.0) fail($sformatf("export back-pressure slowed descriptors to %0.4f per cycle", rate));
+    wait_results();
+    csr_read(REG_STATUS, value);
+    if (value[22:16] == 0) fail($sformatf("STATUS %h shows no export records queued under back-pressure", value));
+    make_group(new_key(), 12, group);
+    foreach (group[index]) send(group[index], random_length(), 3);
+    repeat (50) send(group[random_below(12)], random_length(), 1);
+    wait_results();
+    cycles(200);
+    export_mode = 2;
+    export_ready_percent = 30;
+    repeat (2000) send(live[random_below(live.size())], random_length(), random_below(2));
+    wait_results();
+    export_mode = 0;
+    sweep_and_check();
+  endtask
+
+  // top-count churn, ties, re-entry and interval rollover
+  task automatic test_topcount();
+    key_t contenders [$];
+    key_t candidate;
+    member_t last;
+    logic [47:0] needed;
+    bit   found;
+
+    csr_write(REG_INTERVAL, 32'd2500);
+    repeat (depth + 8) contenders.push_back(new_key());
+    foreach (contenders[index]) send(contenders[index], 16'(64 + random_below(64)));
+
+    repeat (5000) send(contenders[random_below(contenders.size())], 16'(64 + random_below(64)));
+    repeat (3000) send(contenders[random_below(contenders.size())], 16'd64);
+    wait_results();
+
+    // displaced flow back within eight cycles
+    for (int round = 0; round < 24; round++) begin
+      wait_results();
+      if (top_list.size() < depth) begin
+        repeat (100) send(contenders[random_below(contenders.size())], 16'd64);
+        continue;
+      end
+      last = top_list[top_list.size() - 1];
+      found = 0;
+      foreach (contenders[index]) begin
+        if (!found && tracked.exists(contenders[index])) begin
+          candidate = contenders[index];
+          found = 1;
+          foreach (top_list[rank]) if (top_list[rank].key == candidate) found = 0;
+        end
+      end
+      if (!found) continue;
+      needed = last.bytes - tracked[candidate].bytes + 48'd1 + 48'(round % 2);
+      if (needed > 48'd60000) needed = 48'd60000;
+      send(candidate, needed[15:0]);
+      send(last.key, 16'(100 + round), round % 8);
+    end
+    repeat (2000) send(contenders[random_below(contenders.size())], 16'(64 + 64 * random_below(2)));
+    wait_results();
+    sweep_and_check();
+    if (intervals_ended < 3) fail($sformatf("only %0d intervals ended", intervals_ended));
+  endtask
+
+  // registers, errors and indirect access under traffic
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] value;
+    string       name;
+  } register_t;
+
+  task automatic test_ahb();
+    register_t   defaults [$];
+    logic [11:0] writable [$];
+    logic [11:0] read_only [$];
+    logic [11:0] unmapped [$];
+    logic [31:0] data;
+    logic [31:0] before;
+    ahb_status_t status;
+    key_t        pool [$];
+    key_t        written;
+    key_t        dropped;
+    logic [12:0] location;
+    logic [10:0] entry;
+    int          history_start;
+    bit          matched;
+    flow_t       state;
+    logic [31:0] state_words [4];
+
+    // reset values
+    defaults = '{
+      '{REG_ID, ID_VALUE, "ID"}, '{REG_CONTROL, 32'h3, "CONTROL"}, '{REG_STATUS, 32'h0, "STATUS"},
+      '{REG_HASH_SEED0, 32'h0, "HASH_SEED0"}, '{REG_HASH_SEED0 + 4, 32'h0, "HASH_SEED1"},
+      '{REG_HASH_SEED0 + 8, 32'h0, "HASH_SEED2"}, '{REG_HASH_SEED0 + 12, 32'h0, "HASH_SEED3"},
+      '{REG_TIMEOUT, 32'h100, "TIMEOUT"}, '{REG_TIME_SHIFT, 32'hA, "TIME_SHIFT"},
+      '{REG_INTERVAL, 32'h0010_0000, "INTERVAL"}, '{REG_KICK_LIMIT, 32'h4, "KICK_LIMIT"},
+      '{REG_INTERNAL_SHARE, 32'hC, "INTERNAL_SHARE"}, '{REG_SCAN_RATE, 32'h0, "SCAN_RATE"},
+      '{REG_DESCRIPTORS, 32'h0, "DESCRIPTORS"}, '{REG_NEW_FLOWS, 32'h0, "NEW_FLOWS"},
+      '{REG_NOT_TRACKED, 32'h0, "NOT_TRACKED"}, '{REG_STASH_INSERTS, 32'h0, "STASH_INSERTS"},
+      '{REG_EVICTIONS, 32'h0, "EVICTIONS"}, '{REG_TIMEOUTS, 32'h0, "TIMEOUTS"},
+      '{REG_EXPORT_DROPS, 32'h0, "EXPORT_DROPS"}, '{REG_KICKS, 32'h0, "KICKS"},
+      '{REG_EXPORT_RECORDS, 32'h0, "EXPORT_RECORDS"}, '{REG_INTERVALS, 32'h0, "INTERVALS"},
+      '{REG_ACCESS_LOCATION, 32'h0, "ACCESS_LOCATION"},
+      '{REG_ACCESS_KEY0, 32'h0, "ACCESS_KEY0"}, '{REG_ACCESS_KEY0 + 4, 32'h0, "ACCESS_KEY1"},
+      '{REG_ACCESS_KEY0 + 8, 32'h0, "ACCESS_KEY2"}, '{REG_ACCESS_KEY0 + 12, 32'h0, "ACCESS_KEY3"},
+      '{REG_ACCESS_STATE0, 32'h0, "ACCESS_STATE0"}, '{REG_ACCESS_STATE0 + 4, 32'h0, "ACCESS_STATE1"},
+      '{REG_ACCESS_STATE0 + 8, 32'h0, "ACCESS_STATE2"}, '{REG_ACCESS_STATE0 + 12, 32'h0, "ACCESS_STATE3"},
+      '{REG_ACCESS_VALID, 32'h0, "ACCESS_VALID"}
+    };
+    foreach (defaults[index]) csr_expect(defaults[index].address, defaults[index].value, defaults[index].name);
+    csr_read(REG_CAPABILITY, data);
+    if (data[31:6] != 0 || data[5:0] < 16 || data[5:0] > 48) fail($sformatf("CAPABILITY reads %h", data));
+
+    // read and write
+    writable = '{REG_CONTROL, REG_HASH_SEED0, REG_HASH_SEED0 + 4, REG_HASH_SEED0 + 8, REG_HASH_SEED0 + 12,
+                 REG_TIMEOUT, REG_INTERVAL, REG_KICK_LIMIT, REG_INTERNAL_SHARE, REG_SCAN_RATE,
+                 REG_ACCESS_LOCATION, REG_ACCESS_KEY0, REG_ACCESS_KEY0 + 4, REG_ACCESS_KEY0 + 8,
+                 REG_ACCESS_KEY0 + 12, REG_ACCESS_STATE0, REG_ACCESS_STATE0 + 4, REG_ACCESS_STATE0 + 8,
+                 REG_ACCESS_VALID};
+    foreach (writable[index]) begin
+      csr_write(writable[index], 32'hFFFF_FFFF);
+      csr_expect(writable[index], register_mask(writable[index]), $sformatf("register %h after all ones", writable[index]));
+      csr_write(writable[index], 32'h5A5A_A5A5);
+      csr_expect(writable[index], 32'h5A5A_A5A5 & register_mask(writable[index]), $sformatf("register %h after a pattern", writable[index]));
+    end
+    csr_write(REG_TIME_SHIFT, 32'hFFFF_FFF0);
+    csr_expect(REG_TIME_SHIFT, 32'h10, "TIME_SHIFT after 16");
+    csr_write(REG_ACCESS_STATE0 + 12, 32'h0001_FFFF);
+    csr_expect(REG_ACCESS_STATE0 + 12, 32'h0001_FFFF, "ACCESS_STATE3");
+
+    // writes to read-only registers are ignored
+    read_only = '{REG_ID, REG_STATUS, REG_CAPABILITY, REG_DESCRIPTORS, REG_NEW_FLOWS, REG_NOT_TRACKED,
+                  REG_STASH_INSERTS, REG_EVICTIONS, REG_TIMEOUTS, REG_EXPORT_DROPS, REG_KICKS,
+                  REG_EXPORT_RECORDS, REG_INTERVALS};
+    foreach (read_only[index]) begin
+      csr_read(read_only[index], before);
+      csr_write(read_only[index], ~before);
+      csr_expect(read_only[index], before, $sformatf("read-only register %h after a write", read_only[index]));
+    end
+
+    // error responses
+    unmapped = '{12'h038, 12'h03C, 12'h068, 12'h07C, 12'h088, 12'h08C, 12'h0B4, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[index]) begin
+      ahb_transfer(0, unmapped[index], 32'h0, data, status);
+      if (status != AHB_ERROR) fail($sformatf("read of unmapped %h got %s", unmapped[index], status.name()));
+      ahb_transfer(1, unmapped[index], 32'h1, data, status);
+      if (status != AHB_ERROR) fail($sformatf("write to unmapped %h got %s", unmapped[index], status.name()));
+    end
+    csr_write(REG_CONTROL, 32'h3);
+    for (int size = 0; size < 4; size++) begin
+      if (size == 2) continue;
+      ahb_transfer(1, REG_CONTROL, 32'h0, data, status, 3'(size));
+      if (status != AHB_ERROR) fail($sformatf("write of size %0d got %s", size, status.name()));
+      ahb_transfer(0, REG_CONTROL, 32'h0, data, status, 3'(size));
+      if (status != AHB_ERROR) fail($sformatf("read of size %0d got %s", size, status.name()));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb_transfer(1, REG_CONTROL + 12'(offset), 32'h0, data, status);
+      if (status != AHB_ERROR) fail($sformatf("misaligned write at %h got %s", REG_CONTROL + 12'(offset), status.name()));
+    end
+    csr_expect(REG_CONTROL, 32'h3, "CONTROL after refused writes");
+
+    // IDLE and BUSY take no wait state
+    for (int trans = 0; trans < 2; trans++) begin
+      ahb_align();
+      ahb_address(1, REG_CONTROL, 3'd2, 2'(trans));
+      ahb_step();
+      ahb_bus_idle();
+      hwdata = 32'h0;
+      ahb_step();
+      if (!sampled_hreadyout || sampled_hresp) fail($sformatf("htrans %0d did not get a zero-wait OKAY", trans));
+    end
+    csr_expect(REG_CONTROL, 32'h3, "CONTROL after IDLE and BUSY");
+
+    // restore defaults
+    csr_write(REG_TIME_SHIFT, 32'hA);
+    foreach (writable[index]) begin
+      foreach (defaults[number]) if (defaults[number].address == writable[index]) csr_write(writable[index], defaults[number].value);
+    end
+
+    // traffic for the indirect accesses
+    repeat (48) pool.push_back(new_key());
+    foreach (pool[index]) send(pool[index], random_length(), 2);
+    wait_results();
+    foreach (pool[index]) begin
+      if (last_location[pool[index]][12:11] != AREA_TABLE) fail($sformatf("key %h not in the table at low load", pool[index]));
+    end
+
+    // indirect read of a flow that keeps receiving packets
+    watch_key = pool[0];
+    watch_on = 1;
+    watch_history.push_back(tracked[watch_key]);
+    watch_heavy.push_back(0);
+    repeat (4000) send(pool[random_below(8)], random_length());
+    cycles(200);
+    for (int round = 0; round < 6; round++) begin
+      location = last_location[watch_key];
+      history_start = watch_history.size() - 1;
+      csr_write(REG_ACCESS_LOCATION, {21'h0, location[10:0]});
+      csr_write(REG_ACCESS_CONTROL, 32'h1);
+      csr_expect(REG_ACCESS_VALID, 32'h1, "ACCESS_VALID of a tracked flow");
+      for (int word = 0; word < 4; word++) begin
+        csr_read(REG_ACCESS_KEY0 + 12'(4 * word), data);
+        if (data != watch_key[32 * word +: 32]) fail($sformatf("ACCESS_KEY%0d reads %h", word, data));
+        csr_read(REG_ACCESS_STATE0 + 12'(4 * word), state_words[word]);
+      end
+      matched = 0;
+      for (int index = history_start; index < watch_history.size(); index++) begin
+        state = watch_history[index];
+        if ({state_words[3], state_words[2], state_words[1], state_words[0]} ==
+            {15'h0, watch_heavy[index], state.last_seen, state.first_seen, state.bytes, state.packets}) matched = 1;
+      end
+      if (!matched) begin
+        fail($sformatf("indirect read gives state %h%h%h%h, which the flow never had during the read",
+                       state_words[3], state_words[2], state_words[1], state_words[0]));
+      end
+    end
+    wait_results();
+    watch_on = 0;
+
+    // indirect read of an empty entry
+    entry = 11'h0;
+    for (int index = 0; index < 512; index++) begin
+      matched = 0;
+      foreach (last_location[key]) if (last_location[key] == {2'b00, 2'd3, 9'(index)}) matched = 1;
+      if (!matched) begin
+        entry = {2'd3, 9'(index)};
+        break;
+      end
+    end
+    csr_write(REG_ACCESS_LOCATION, {21'h0, entry});
+    csr_write(REG_ACCESS_CONTROL, 32'h1);
+    csr_expect(REG_ACCESS_VALID, 32'h0, "ACCESS_VALID of an empty entry");
+
+    // indirect write of a new entry while other flows run
+    repeat (3000) send(pool[8 + random_below(40)], random_length());
+    do begin
+      written = new_key();
+      matched = 0;
+      foreach (last_location[key]) if (last_location[key][12:9] == 4'd3 && last_location[key][8:0] == way_index(written, 3)) matched = 1;
+    end while (matched);
+    state.packets = 32'd1000;
+    state.bytes = 48'd1_500_000;
+    state.first_seen = current_time;
+    state.last_seen = current_time;
+    csr_write(REG_ACCESS_LOCATION, {21'h0, 2'd3, way_index(written, 3)});
+    for (int word = 0; word < 4; word++) csr_write(REG_ACCESS_KEY0 + 12'(4 * word), written[32 * word +: 32]);
+    csr_write(REG_ACCESS_STATE0, state.packets);
+    csr_write(REG_ACCESS_STATE0 + 4, {state.bytes[15:0], 16'h0});
+    csr_write(REG_ACCESS_STATE0 + 8, {state.last_seen, state.bytes[47:16]} >> 16);
+    csr_write(REG_ACCESS_STATE0 + 12, {16'h0, state.last_seen});
+    csr_write(REG_ACCESS_VALID, 32'h1);
+    csr_write(REG_ACCESS_CONTROL, 32'h2);
+    tracked[written] = state;
+    expect_first_location[written] = {AREA_TABLE, 2'd3, way_index(written, 3)};
+    repeat (20) send(written, random_length(), random_below(2));
+
+    // indirect write that invalidates a flow
+    wait_results();
+    dropped = pool[47];
+    location = last_location[dropped];
+    csr_write(REG_ACCESS_LOCATION, {21'h0, location[10:0]});
+    csr_write(REG_ACCESS_CONTROL, 32'h1);
+    csr_expect(REG_ACCESS_VALID, 32'h1, "ACCESS_VALID before invalidation");
+    csr_write(REG_ACCESS_VALID, 32'h0);
+    csr_write(REG_ACCESS_CONTROL, 32'h2);
+    tracked.delete(dropped);
+    send(dropped, random_length());
+    repeat (500) send(pool[random_below(46)], random_length());
+    wait_results();
+    sweep_and_check();
+  endtask
+
+  // core reset alone
+  task automatic core_reset_pulse(real low_ns);
+    rst_n = 1'b0;
+    scoreboard_reset();
+    #0.01;
+    if (in_ready || res_valid || exp_valid) fail("port handshakes did not fall with rst_n");
+    #(low_ns - 0.01);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic test_core_reset();
+    key_t        pool [$];
+    logic [31:0] data;
+    ahb_status_t status;
+    realtime     release_time;
+    realtime     core_out_time;
+    realtime     sample_time;
+
+    csr_write(REG_TIMEOUT, 32'h200);
+    csr_write(REG_INTERVAL, 32'd1500);
+    repeat (200) pool.push_back(new_key());
+    foreach (pool[index]) send(pool[index], random_length());
+    repeat (6000) send(pool[random_below(200)], random_length());
+    cycles(1800);
+
+    // rst_n falls mid-cycle while a descriptor is offered
+    @(posedge clk);
+    #0.4;
+    if (!(in_valid && in_ready)) fail("no descriptor offered when rst_n fell");
+    rst_n = 1'b0;
+    scoreboard_reset();
+    #0.01;
+    if (in_ready || res_valid || exp_valid) fail("port handshakes did not fall with rst_n");
+    cycles(5);
+    ahb_transfer(0, REG_TIMEOUT, 32'h0, data, status);
+    if (status != AHB_ERROR) fail($sformatf("access during core reset got %s", status.name()));
+    cycles(20);
+
+    // release with an access in the first hclk cycle after it
+    ahb_align();
+    ahb_address(1, REG_CONTROL);
+    #0.2;
+    rst_n = 1'b1;
+    release_time = $realtime;
+    fork
+      begin
+        @(posedge clk);
+        @(posedge clk);
+        core_out_time = $realtime;
+      end
+    join_none
+    #(HCLK_PERIOD_NS - 0.2 - DRIVE_DELAY_NS - SAMPLE_LEAD_NS);
+    sample_time = $realtime + SAMPLE_LEAD_NS;
+    #(SAMPLE_LEAD_NS + DRIVE_DELAY_NS);
+    ahb_data_phase(1, 32'h1, data, status);
+    if (status == AHB_OKAY) begin
+      shadow_write(REG_CONTROL, 32'h1);
+    end else if (sample_time > release_time + 2.0 * period_ns) begin
+      fail($sformatf("access in the first hclk cycle after the core left reset got %s", status.name()));
+    end
+    csr_expect(REG_TIMEOUT, 32'h100, "TIMEOUT after a core reset");
+    csr_expect(REG_CONTROL, shadow_control, "CONTROL written in the first cycle after release");
+    wait (first_transfer_after_release != 0);
+    $display("core_reset: first descriptor taken %0d edges after release", first_transfer_after_release);
+    if (first_transfer_after_release > 6) fail($sformatf("first descriptor taken only %0d edges after release", first_transfer_after_release));
+    cycles(1500);
+
+    // short reset under an outstanding access, then a second access
+    fork
+      ahb_transfer(0, REG_ID, 32'h0, data, status);
+      begin
+        wait (ahb_address_taken);
+        #0.4;
+        core_reset_pulse(1.5);
+      end
+    join
+    if (status != AHB_ERROR) fail($sformatf("access outstanding at a core reset got %s", status.name()));
+    csr_expect(REG_TIMEOUT, 32'h100, "TIMEOUT read after an access lost to a core reset");
+    csr_expect(REG_CONTROL, 32'h3, "CONTROL after the second core reset");
+
+    // reset just before the sample point
+    cycles(1000);
+    @(posedge clk);
+    #(period_ns - 0.1);
+    core_reset_pulse(3.3);
+    cycles(1000);
+    sweep_and_check();
+  endtask
+
+  // fabric reset alone
+  task automatic test_fabric_reset();
+    key_t        pool [$];
+    logic [31:0] data;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] old_first;
+    ahb_status_t status;
+    bit          done;
+    int          low_cycles;
+
+    repeat (64) pool.push_back(new_key());
+    foreach (pool[index]) send(pool[index], random_length());
+    wait_results();
+    repeat (14000) send(pool[random_below(64)], random_length());
+    cycles(100);
+    ready_watch = 1;
+    old_first = 32'h0;
+
+    for (int round = 0; round < 16; round++) begin
+      first_value = random64();
+      second_value = random64();
+
+      // access A, cut by hresetn after some wait states
+      ahb_align();
+      if (round % 2 == 0) ahb_address(0, REG_ID);
+      else ahb_address(1, REG_ACCESS_KEY0);
+      do ahb_step(); while (!sampled_hreadyout);
+      ahb_bus_idle();
+      hwdata = first_value;
+      done = 0;
+      for (int wait_state = 0; wait_state < round; wait_state++) begin
+        ahb_step();
+        if (sampled_hreadyout) begin
+          done = 1;
+          break;
+        end
+      end
+      hresetn = 1'b0;
+      low_cycles = 1 + round % 3;
+      ahb_step();
+      for (int held = 1; held < low_cycles; held++) begin
+        ahb_step();
+        if (!sampled_hreadyout || sampled_hresp) fail("slave not idle with OKAY during hresetn");
+      end
+
+      // access B in the first cycle after release
+      hresetn = 1'b1;
+      ahb_transfer(1, REG_ACCESS_KEY0 + 4, second_value, data, status, 3'd2, 1);
+      if (status != AHB_OKAY) fail($sformatf("write in the first cycle after hresetn got %s", status.name()));
+      csr_expect(REG_ACCESS_KEY0 + 4, second_value, "ACCESS_KEY1 written in the first cycle after hresetn");
+      csr_read(REG_ACCESS_KEY0, data);
+      if (round % 2 == 1) begin
+        if (data != first_value && data != old_first) fail($sformatf("ACCESS_KEY0 reads %h after an interrupted write", data));
+        old_first = data;
+      end else if (data != old_first) begin
+        fail($sformatf("ACCESS_KEY0 reads %h, expected %h", data, old_first));
+      end
+      csr_expect(REG_ID, ID_VALUE, "ID after a fabric reset");
+    end
+
+    // fabric reset while idle in mid-traffic
+    ahb_align();
+    hresetn = 1'b0;
+    repeat (3) ahb_step();
+    hresetn = 1'b1;
+    ahb_transfer(0, REG_ID, 32'h0, data, status, 3'd2, 1);
+    if (status != AHB_OKAY || data != ID_VALUE) fail($sformatf("read of ID after an idle hresetn gave %h %s", data, status.name()));
+    wait_results();
+    ready_watch = 0;
+    sweep_and_check();
+  endtask
+
+  initial begin : run
+    string  test_name;
+    int     seed;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) random_state ^= 64'(seed) * 64'h1000_0000_01B3;
+    build_hash_tables();
+    shadow_defaults();
+    scoreboard_reset();
+    evictions_expected = 0;
+    watch_on = 0;
+
+    reset_all();
+    read_depth();
+    $display("test %s, top-count depth %0d, %0d null-space keys", test_name, depth, kernel.size());
+
+    case (test_name)
+      "workload": test_workload();
+      "single_flow": test_single_flow();
+      "bank_pair": test_bank_pair();
+      "new_flow": test_new_flow();
+      "full_table": test_full_table();
+      "aging": test_aging();
+      "topcount": test_topcount();
+      "ahb": test_ahb();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("%0d cycles", edge_count);
+    finish_run();
+  end
+
+endmodule
