@@ -161,7 +161,7 @@ descriptor never waits. Results leave in transfer order.
      - table index 0 to 511, else 0
 
 ``res_new`` is high when the key was found in no table entry, stash slot or transit register. A new
-flow is placed, in this order of preference, in the first empty candidate entry in way order 0 to 3,
+flow is placed, in this order of preference, in the first empty candidate entry (see Hashing and placement),
 in the entry of a victim (when all four candidates are full and the transit register is free), in
 the lowest free stash slot (when the transit register is busy), or nowhere (stash full), in which
 case the area is 3 and the flow is not tracked. ``res_heavy`` is the flow's top-count membership
@@ -218,11 +218,16 @@ the seeds, which move every index alike, do not change that.
 Entry ``index`` of way ``w`` lies in bank ``index[8]`` of that way, at
 macro address ``index[7:0]``.
 
+An empty candidate is taken in way order starting at way ``insert_way``, a 2-bit counter that is
+cleared by a core reset and advances by one after every placement into an empty entry (by a new
+flow, a KICK or a RETRY). The rotation spreads flows over all eight state macros, so that the state
+read and the posted state write of a descriptor rarely wait for the same macro.
+
 When all four candidates of a new flow are full and the transit register is free, the victim is the
 candidate in way ``victim_way``, a 2-bit counter that is cleared by a core reset and advances by one
 each time a new flow takes a victim's entry.
 The victim's key and state move to the transit register, and the new flow takes its entry. The
-transit entry is then placed by KICK operations. Each KICK takes the first empty candidate of the
+transit entry is then placed by KICK operations. Each KICK takes an empty candidate of the
 transit key, if there is one; otherwise it swaps the transit entry with the candidate in way
 ``victim_way``, or in the next way if that is the way the transit entry came from. After
 ``KICK_LIMIT`` KICK operations without an empty candidate, the transit entry moves to the lowest free
@@ -253,15 +258,16 @@ The list holds up to ``TOP_COUNT_DEPTH`` flows (key, byte count and packet count
 count with the largest first. Every descriptor of a tracked flow offers its flow, with the counts
 after its update, in descriptor order, and each offer sees the list that the previous offer left:
 
-- A member takes the new counts and is moved to the place that they give it.
+- A member takes the new counts and moves up past every entry above it whose byte count is lower.
 - A non-member enters when the list is not full, or when its byte count is greater than that of
-  the last entry, which then leaves the list.
+  the last entry, which then leaves the list. It is placed at the end and moves up past every entry
+  whose byte count is lower.
 - Otherwise the list is unchanged.
 
-An entry that is moved or enters is placed below every other entry whose byte count is equal or
-greater, and above every entry whose byte count is lower, so the list stays sorted even when a
-member's byte count falls (a flow removed and created again while it is on the list) or stays the
-same (a zero-length packet).
+An entry never moves down. A flow that is removed from the table and created again while it is on
+the list therefore keeps its place with its new, smaller counts, and the list is out of order until
+that entry moves up again or leaves from the end. Ties keep their order, so an entry that reaches
+the byte count of the one above it stays below it.
 
 An interval ends at the first offer whose ``in_timestamp`` is at least ``INTERVAL`` after the start
 of the interval, modulo 2**32, while the report buffer is empty and ``CONTROL.report`` is set. The

@@ -169,7 +169,7 @@ victim, which must find the flow in the transit register.
 Insert engine
 -------------
 
-A new flow takes the first empty candidate in way order 0 to 3. When all four candidates are full
+A new flow takes the first empty candidate in way order from the rotating ``insert_way`` (Interface, Hashing and placement), which spreads flows over all eight state macros. When all four candidates are full
 and the transit register is free, the flow takes the candidate in way ``victim_way`` and the
 victim's key and state move to the transit register. ``victim_way`` is a 2-bit counter that is
 cleared by the core reset and advances by one each time a new flow takes a victim's entry. A KICK

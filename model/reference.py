@@ -81,6 +81,7 @@ class FlowCache:
         self.transit = None
         self.transit_way = 0
         self.victim_way = 0
+        self.insert_way = 0
         self.members = []
         self.interval_start = None
         self.current_time = 0
@@ -160,12 +161,20 @@ class FlowCache:
         self.run_kicks()
         self.run_retries()
 
+    def empty_way(self, indexes):
+        for step in range(WAYS):
+            way = (self.insert_way + step) % WAYS
+            if self.table[way][indexes[way]] is None:
+                self.insert_way = (self.insert_way + 1) % WAYS
+                return way
+        return None
+
     def place_new(self, flow):
         indexes = self.candidates(flow.key)
-        for way, index in enumerate(indexes):
-            if self.table[way][index] is None:
-                self.table[way][index] = flow
-                return 0, way, index
+        way = self.empty_way(indexes)
+        if way is not None:
+            self.table[way][indexes[way]] = flow
+            return 0, way, indexes[way]
 
         if self.transit is None:
             way = self.victim_way
@@ -197,9 +206,8 @@ class FlowCache:
             self.counters["KICKS"] += 1
             indexes = self.candidates(self.transit.key)
 
-            empty = [way for way in range(WAYS) if self.table[way][indexes[way]] is None]
-            if empty:
-                way = empty[0]
+            way = self.empty_way(indexes)
+            if way is not None:
                 self.table[way][indexes[way]] = self.transit
                 self.transit = None
                 return
@@ -229,11 +237,10 @@ class FlowCache:
             if flow is None:
                 continue
             indexes = self.candidates(flow.key)
-            for way in range(WAYS):
-                if self.table[way][indexes[way]] is None:
-                    self.table[way][indexes[way]] = flow
-                    self.stash[slot] = None
-                    break
+            way = self.empty_way(indexes)
+            if way is not None:
+                self.table[way][indexes[way]] = flow
+                self.stash[slot] = None
 
     # aging
 
@@ -272,7 +279,8 @@ class FlowCache:
             member = self.members.pop(position)
             member.bytes = flow.bytes
             member.packets = flow.packets
-            position = sum(1 for other in self.members if other.bytes >= member.bytes)
+            while position > 0 and self.members[position - 1].bytes < member.bytes:
+                position -= 1
             self.members.insert(position, member)
             return 1
 
@@ -281,7 +289,9 @@ class FlowCache:
             return 0
         if full:
             self.members.pop()
-        position = sum(1 for other in self.members if other.bytes >= flow.bytes)
+        position = len(self.members)
+        while position > 0 and self.members[position - 1].bytes < flow.bytes:
+            position -= 1
         self.members.insert(position, Member(flow.key, flow.bytes, flow.packets))
         return 1
 

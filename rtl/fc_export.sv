@@ -72,19 +72,19 @@ module fc_export
   assign incoming_data = record_valid ? record_data : report_data;
 
   // macro arbitration
-  // A read is issued only if the output buffer has a free place for it when its data
-  // returns two cycles later, so no decision here depends on exp_ready.
+  // a read is issued only when the output buffer is sure to have a place for its data
+  // two cycles later, which keeps exp_ready out of the macro and record_room paths
   assign out_count = {1'b0, out_valid[0]} + {1'b0, out_valid[1]};
   assign in_flight = {1'b0, sram_read} + {1'b0, read_returning};
-  assign read_wanted = (stored != 7'd0) & ((out_count + in_flight) < 2'd2);
+  assign read_wanted = (stored != 7'd0) & (({1'b0, out_count} + {1'b0, in_flight}) < 3'd2);
   assign write_wanted = hold_valid | incoming_valid;
   assign issue_read = read_wanted & (~write_wanted | last_write);
   assign issue_write = write_wanted & ~issue_read;
 
-  // A record is refused when the macro is reserved in full, and also when the hold
-  // register is busy and this cycle goes to a read, because the record would have nowhere to wait.
+  // refuse a record while the macro is fully reserved, and also when the hold register
+  // is busy in a read cycle, because the record would have nowhere to wait
   assign reserved = stored + {6'd0, hold_valid};
-  assign record_room = (reserved < 7'(QUEUE_ENTRIES)) & ~(hold_valid & last_write & read_wanted);
+  assign record_room = rst_n & (reserved < 7'(QUEUE_ENTRIES)) & ~(hold_valid & last_write & read_wanted);
 
   // hold register
   assign hold_load = incoming_valid & (hold_valid ? issue_write : ~issue_write);

@@ -18,9 +18,9 @@ module fc_pipe_decide
   input  logic [1:0]             transit_origin,
   input  logic [3:0]             transit_kicks,
   input  logic [1:0]             victim_way,
+  input  logic [1:0]             insert_way,
   input  logic [3:0]             kick_limit,
 
-  output logic             hit,
   output logic             new_flow,
   output logic             not_tracked,
   output logic [1:0]       area,
@@ -51,12 +51,15 @@ module fc_pipe_decide
   output logic [3:0]       transit_load_kicks,
   output logic             transit_release,
   output logic             victim_advance,
+  output logic             insert_advance,
   output logic             stash_insert,
-  output logic             kick_evict
+  output logic             kick_evict,
+  output logic             kick_counted
 );
 
   localparam logic [2:0] TRANSIT = 3'd4;
 
+  logic       hit;
   logic [1:0] hit_way;
   logic [1:0] hit_slot;
   logic [1:0] empty_way;
@@ -65,20 +68,26 @@ module fc_pipe_decide
   logic       any_free;
   logic       table_hit;
   logic       stash_hit_any;
-  logic [4:0] kicks_after;
   logic       limit_reached;
   logic [1:0] swap_way;
 
   // priority encoders
   always_comb begin
     hit_way = '0;
-    empty_way = '0;
     for (int way = WAYS - 1; way >= 0; way--) begin
       if (candidate_hit[way]) begin
         hit_way = 2'(way);
       end
-      if (!candidate_valid[way]) begin
-        empty_way = 2'(way);
+    end
+  end
+
+  // empty entries are taken in way order from insert_way, which spreads flows over all
+  // eight state macros, so that reads and posted writes of one bank rarely collide
+  always_comb begin
+    empty_way = insert_way;
+    for (int step = WAYS - 1; step >= 0; step--) begin
+      if (!candidate_valid[insert_way + 2'(step)]) begin
+        empty_way = insert_way + 2'(step);
       end
     end
   end
@@ -101,9 +110,9 @@ module fc_pipe_decide
   assign any_empty = ~&candidate_valid;
   assign any_free = ~&stash_valid;
 
-  // kick bound and swap target
-  assign kicks_after = {1'b0, transit_kicks} + 5'd1;
-  assign limit_reached = kicks_after >= {1'b0, kick_limit};
+  // A chain parks its transit entry on the KICK after the last counted one,
+  // without looking for an empty candidate again.
+  assign limit_reached = transit_kicks >= kick_limit;
   assign swap_way = (victim_way == transit_origin) ? victim_way + 2'd1 : victim_way;
 
   always_comb begin
@@ -134,8 +143,10 @@ module fc_pipe_decide
     transit_load_kicks = '0;
     transit_release = 1'b0;
     victim_advance = 1'b0;
+    insert_advance = 1'b0;
     stash_insert = 1'b0;
     kick_evict = 1'b0;
+    kick_counted = 1'b0;
 
     if (op_valid) begin
       case (op)
@@ -173,6 +184,7 @@ module fc_pipe_decide
             valid_write = 1'b1;
             init = 1'b1;
             own_in_table = 1'b1;
+            insert_advance = 1'b1;
           end else if (!transit_valid) begin
             area = AREA_TABLE;
             way_or_slot = victim_way;
@@ -203,14 +215,7 @@ module fc_pipe_decide
         OP_KICK: begin
           if (transit_hit) begin
             flop_read = 1'b1;
-            if (any_empty) begin
-              table_touch = 1'b1;
-              table_way = empty_way;
-              table_write = 1'b1;
-              key_write = 1'b1;
-              valid_write = 1'b1;
-              transit_release = 1'b1;
-            end else if (limit_reached) begin
+            if (limit_reached) begin
               transit_release = 1'b1;
               if (any_free) begin
                 flop_write = 1'b1;
@@ -220,7 +225,17 @@ module fc_pipe_decide
               end else begin
                 kick_evict = 1'b1;
               end
+            end else if (any_empty) begin
+              kick_counted = 1'b1;
+              table_touch = 1'b1;
+              table_way = empty_way;
+              insert_advance = 1'b1;
+              table_write = 1'b1;
+              key_write = 1'b1;
+              valid_write = 1'b1;
+              transit_release = 1'b1;
             end else begin
+              kick_counted = 1'b1;
               table_touch = 1'b1;
               table_way = swap_way;
               table_read = 1'b1;
@@ -228,7 +243,7 @@ module fc_pipe_decide
               key_write = 1'b1;
               flop_write = 1'b1;
               transit_load = 1'b1;
-              transit_load_kicks = kicks_after[3:0];
+              transit_load_kicks = transit_kicks + 4'd1;
             end
           end
         end
@@ -237,6 +252,7 @@ module fc_pipe_decide
           if (stash_hit[slot] && any_empty) begin
             table_touch = 1'b1;
             table_way = empty_way;
+            insert_advance = 1'b1;
             table_write = 1'b1;
             key_write = 1'b1;
             valid_write = 1'b1;

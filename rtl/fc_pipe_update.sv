@@ -25,7 +25,7 @@ module fc_pipe_update
 
   logic [STATE_BITS-1:0] base;
   logic [STATE_BITS-1:0] updated;
-  logic [STATE_BITS-1:0] scanned;
+  logic [15:0]           scanned_last;
   logic [15:0]           age;
 
   // same-flow update, the one-cycle loop
@@ -66,8 +66,8 @@ module fc_pipe_update
   end
 
   // aging
-  assign scanned = scan_stash ? flop_in : table_in;
-  assign age = current_time - scanned[STATE_LAST_LSB +: 16];
+  assign scanned_last = scan_stash ? flop_in[STATE_LAST_LSB +: 16] : table_in[STATE_LAST_LSB +: 16];
+  assign age = current_time - scanned_last;
   assign expire = (op == OP_SCAN) & entry_valid & (age > timeout);
 
 endmodule

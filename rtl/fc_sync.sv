@@ -2,21 +2,17 @@ module fc_sync #(
   parameter int WIDTH = 1
 ) (
   input  logic             clk,
-  input  logic             rst_n,
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
 
   logic [WIDTH-1:0] first_stage;
 
+  // Left without reset, because a synchronous reset would put a gate between
+  // the stages.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_stage <= '0;
-      q <= '0;
-    end else begin
-      first_stage <= d;
-      q <= first_stage;
-    end
+    first_stage <= d;
+    q <= first_stage;
   end
 
 endmodule

@@ -35,6 +35,21 @@ module fc_topcount
     return result;
   endfunction
 
+  // generate and propagate scan from the last row upward
+  function automatic logic [DEPTH-1:0] suffix_scan(input logic [DEPTH-1:0] generate_bits, input logic [DEPTH-1:0] propagate_bits);
+    logic [DEPTH-1:0] carry;
+    logic [DEPTH-1:0] pass;
+    carry = generate_bits;
+    pass = propagate_bits;
+    for (int span = 1; span < DEPTH; span = span * 2) begin
+      for (int index = 0; index < DEPTH - span; index++) begin
+        carry[index] = carry[index] | (pass[index] & carry[index + span]);
+        pass[index] = pass[index] & pass[index + span];
+      end
+    end
+    return carry;
+  endfunction
+
   logic [DEPTH-1:0]               valid;
   logic [DEPTH-1:0][KEY_BITS-1:0] row_key;
   logic [DEPTH-1:0][47:0]         row_bytes;
@@ -44,8 +59,8 @@ module fc_topcount
 
   logic [DEPTH-1:0] member_hit;
   logic [DEPTH-1:0] member_through;
-  logic [DEPTH-1:0] position_hit;
-  logic [DEPTH-1:0] at_or_below;
+  logic [DEPTH-1:0] stays_above;
+  logic [DEPTH-1:0] above_insert;
   logic [DEPTH-1:0] take_new;
   logic [DEPTH-1:0] take_above;
   logic [DEPTH-1:0] row_load;
@@ -82,24 +97,25 @@ module fc_topcount
   end
 
   // match and position vectors
-  // Empty rows count as smaller than any offer, so the first position hit of a
-  // non-member is its insertion point and the list is full when the last row is valid.
+  // the offer goes in just below the lowest row that keeps its place above it, searching
+  // up from the member's own row or from the last row, which also holds when a flow came
+  // back with smaller counts and left the list out of order
   assign member_hit = valid & key_equal;
-  assign position_hit = member_hit | offer_greater | ~valid;
+  assign stays_above = valid & ~offer_greater & ~member_hit;
+
+  assign member_through = prefix_or(member_hit);
+  assign above_insert = suffix_scan(stays_above, ~member_hit);
+
   assign member = member_through[DEPTH-1];
-  assign enters = offer_greater[DEPTH-1] | ~valid[DEPTH-1];
+  assign enters = ~stays_above[DEPTH-1];
   assign update = offer_valid & (member | enters);
 
-  assign at_or_below = prefix_or(position_hit);
-  assign member_through = prefix_or(member_hit);
-
   // row selects
-  // A member row is the lowest row that moves, because the member itself leaves it.
-  assign take_new[0] = at_or_below[0];
+  assign take_new[0] = ~above_insert[0];
   assign take_above[0] = 1'b0;
   for (genvar row = 1; row < DEPTH; row++) begin : g_select
-    assign take_new[row] = at_or_below[row] & ~at_or_below[row - 1];
-    assign take_above[row] = at_or_below[row - 1] & ~member_through[row - 1];
+    assign take_new[row] = ~above_insert[row] & above_insert[row - 1] & ~member_through[row - 1];
+    assign take_above[row] = ~above_insert[row - 1] & ~member_through[row - 1];
   end
 
   assign row_load[0] = offer_valid & (interval_end | (update & take_new[0]));

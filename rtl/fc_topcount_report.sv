@@ -25,12 +25,12 @@ module fc_topcount_report
   logic [DEPTH-1:0][31:0]         held_packets;
   logic [5:0]                     rank;
   logic [7:0]                     number;
-  logic                           advance;
+  logic [DEPTH-1:0]               select;
+  logic [KEY_BITS-1:0]            picked_key;
+  logic [47:0]                    picked_bytes;
+  logic [31:0]                    picked_packets;
 
-  assign report_valid = held[0];
-  assign advance = held[0] & report_ready;
-
-  // occupancy and record fields
+  // record order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= '0;
@@ -40,51 +40,35 @@ module fc_topcount_report
       held <= list_valid;
       rank <= '0;
       number <= interval_number;
-    end else if (advance) begin
-      held <= held >> 1;
+    end else if (report_valid & report_ready) begin
       rank <= rank + 6'd1;
     end
   end
 
-  // buffer rows, shifted toward row 0 as records leave
+  for (genvar row = 0; row < DEPTH; row++) begin : g_select
+    assign select[row] = (rank == 6'(row));
+  end
+
+  assign report_valid = |(select & held);
+
+  // buffer rows, loaded only at the copy
   for (genvar row = 0; row < DEPTH; row++) begin : g_row
-    logic row_load;
-    logic row_clk;
+    logic                row_clk;
     logic [KEY_BITS-1:0] row_key;
     logic [47:0]         row_bytes;
     logic [31:0]         row_packets;
 
-    if (row == DEPTH - 1) begin : g_last
-      assign row_load = copy;
-    end else begin : g_inner
-      assign row_load = copy | (advance & held[row + 1]);
-    end
-
     fc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (row_load),
+      .enable      (copy & list_valid[row]),
       .test_enable (scan_en),
       .gated_clk   (row_clk)
     );
 
-    if (row == DEPTH - 1) begin : g_last_data
-      always_ff @(posedge row_clk) begin
-        row_key <= list_key[row];
-        row_bytes <= list_bytes[row];
-        row_packets <= list_packets[row];
-      end
-    end else begin : g_inner_data
-      always_ff @(posedge row_clk) begin
-        if (copy) begin
-          row_key <= list_key[row];
-          row_bytes <= list_bytes[row];
-          row_packets <= list_packets[row];
-        end else begin
-          row_key <= held_key[row + 1];
-          row_bytes <= held_bytes[row + 1];
-          row_packets <= held_packets[row + 1];
-        end
-      end
+    always_ff @(posedge row_clk) begin
+      row_key <= list_key[row];
+      row_bytes <= list_bytes[row];
+      row_packets <= list_packets[row];
     end
 
     assign held_key[row] = row_key;
@@ -92,6 +76,18 @@ module fc_topcount_report
     assign held_packets[row] = row_packets;
   end
 
-  assign report_data = {number, rank, RECORD_INTERVAL, 16'd0, 16'd0, held_bytes[0], held_packets[0], held_key[0]};
+  // record select
+  always_comb begin
+    picked_key = '0;
+    picked_bytes = '0;
+    picked_packets = '0;
+    for (int row = 0; row < DEPTH; row++) begin
+      picked_key = picked_key | (held_key[row] & {KEY_BITS{select[row]}});
+      picked_bytes = picked_bytes | (held_bytes[row] & {48{select[row]}});
+      picked_packets = picked_packets | (held_packets[row] & {32{select[row]}});
+    end
+  end
+
+  assign report_data = {number, rank, RECORD_INTERVAL, 16'd0, 16'd0, picked_bytes, picked_packets, picked_key};
 
 endmodule

@@ -18,6 +18,12 @@ module fc_valid_array
 );
 
   logic [WAYS-1:0][WAY_ENTRIES-1:0] valid;
+  logic [WAY_ENTRIES-1:0]           write_row;
+  logic [WAY_ENTRIES-1:0]           clear_row;
+
+  // shared row decoders
+  assign write_row = WAY_ENTRIES'(1) << write_index;
+  assign clear_row = WAY_ENTRIES'(1) << clear_index;
 
   // reads
   for (genvar way = 0; way < WAYS; way++) begin : g_read
@@ -30,8 +36,8 @@ module fc_valid_array
       logic write_here;
       logic clear_here;
 
-      assign write_here = write_enable & (write_way == 2'(way)) & (write_index == INDEX_BITS'(entry));
-      assign clear_here = clear_enable & (clear_way == 2'(way)) & (clear_index == INDEX_BITS'(entry));
+      assign write_here = write_enable & (write_way == 2'(way)) & write_row[entry];
+      assign clear_here = clear_enable & (clear_way == 2'(way)) & clear_row[entry];
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin

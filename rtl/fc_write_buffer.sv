@@ -13,10 +13,10 @@ module fc_write_buffer
   input  logic [127:0]                    push_data,
 
   input  logic [2*WAYS-1:0]               macro_busy,
-  output logic                            drain_valid,
-  output logic [1:0]                      drain_way,
-  output logic [INDEX_BITS-1:0]           drain_index,
-  output logic [127:0]                    drain_data,
+  output logic [1:0]                      drain_valid,
+  output logic [1:0][1:0]                 drain_way,
+  output logic [1:0][7:0]                 drain_address,
+  output logic [1:0][127:0]               drain_data,
 
   output logic [DEPTH-1:0]                entry_valid,
   output logic [DEPTH-1:0][1:0]           entry_way,
@@ -26,44 +26,49 @@ module fc_write_buffer
   output logic                            full_next
 );
 
-  logic [DEPTH-1:0] eligible;
-  logic [DEPTH-1:0] drain_select;
-  logic [DEPTH-1:0] same_location;
-  logic [DEPTH-1:0] free_select;
-  logic [DEPTH-1:0] write_select;
-  logic [DEPTH-1:0] valid_next;
-  logic             merge;
+  logic [1:0][DEPTH-1:0] eligible;
+  logic [1:0][DEPTH-1:0] bank_select;
+  logic [DEPTH-1:0]      drain_select;
+  logic [DEPTH-1:0]      same_location;
+  logic [DEPTH-1:0]      free_select;
+  logic [DEPTH-1:0]      write_select;
+  logic [DEPTH-1:0]      valid_next;
+  logic                  merge;
   logic [$clog2(DEPTH+1)-1:0] level_next;
 
-  // drain one entry whose macro is idle this cycle
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_eligible
-    assign eligible[entry] = entry_valid[entry] & ~macro_busy[{entry_way[entry], entry_index[entry][8]}];
-  end
+  // drain up to one entry per bank, each to a macro that is idle this cycle
+  for (genvar bank = 0; bank < 2; bank++) begin : g_drain
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_eligible
+      assign eligible[bank][entry] = entry_valid[entry] & (entry_index[entry][8] == 1'(bank)) & ~macro_busy[{entry_way[entry], 1'(bank)}];
+    end
 
-  always_comb begin
-    drain_select = '0;
-    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
-      if (eligible[entry]) begin
-        drain_select = '0;
-        drain_select[entry] = 1'b1;
+    always_comb begin
+      bank_select[bank] = '0;
+      for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+        if (eligible[bank][entry]) begin
+          bank_select[bank] = '0;
+          bank_select[bank][entry] = 1'b1;
+        end
       end
     end
-  end
 
-  always_comb begin
-    drain_way = '0;
-    drain_index = '0;
-    drain_data = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (drain_select[entry]) begin
-        drain_way = drain_way | entry_way[entry];
-        drain_index = drain_index | entry_index[entry];
-        drain_data = drain_data | entry_data[entry];
+    always_comb begin
+      drain_way[bank] = '0;
+      drain_address[bank] = '0;
+      drain_data[bank] = '0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (bank_select[bank][entry]) begin
+          drain_way[bank] = drain_way[bank] | entry_way[entry];
+          drain_address[bank] = drain_address[bank] | entry_index[entry][7:0];
+          drain_data[bank] = drain_data[bank] | entry_data[entry];
+        end
       end
     end
+
+    assign drain_valid[bank] = |eligible[bank];
   end
 
-  assign drain_valid = |eligible;
+  assign drain_select = bank_select[0] | bank_select[1];
 
   // a write to a buffered location replaces that entry
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
@@ -92,7 +97,7 @@ module fc_write_buffer
     end
   end
 
-  assign full_next = level_next >= FULL_LEVEL;
+  assign full_next = level_next >= ($clog2(DEPTH+1))'(FULL_LEVEL);
 
   // entries
   always_ff @(posedge clk) begin

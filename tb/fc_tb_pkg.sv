@@ -79,16 +79,6 @@ package fc_tb_pkg;
 
   typedef enum int {AHB_OKAY, AHB_ERROR, AHB_ABORTED} ahb_status_t;
 
-  // hash columns: 9-bit Fibonacci LFSR x^9 + x^5 + 1 from state 1
-  function automatic logic [8:0] lfsr_state(int steps);
-    logic [8:0] state;
-    state = 9'd1;
-    for (int step = 0; step < steps; step++) begin
-      state = {state[7:0], state[8] ^ state[4]};
-    end
-    return state;
-  endfunction
-
   function automatic logic [15:0] stored_time(logic [31:0] timestamp, logic [4:0] shift);
     logic [31:0] shifted;
     shifted = timestamp >> shift;

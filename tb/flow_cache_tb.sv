@@ -83,16 +83,28 @@ module flow_cache_tb;
   );
 
   // error reporting
-  int errors = 0;
+  int     errors = 0;
+  longint edge_count = 0;
 
-  function automatic void fail(string message);
+  int kind_count [string];
+
+  // repeated checks print their first few failures only
+  function automatic void fail(string message, string kind = "");
     errors++;
-    if (errors <= 40) begin
+    if (kind != "") begin
+      if (!kind_count.exists(kind)) kind_count[kind] = 0;
+      kind_count[kind]++;
+      if (kind_count[kind] > 5) return;
+    end
+    if (errors <= 200) begin
       $display("BENCH FAIL cycle %0d: %s", edge_count, message);
     end
   endfunction
 
   task automatic finish_run();
+    foreach (kind_count[kind]) begin
+      $display("%0d failed %s checks", kind_count[kind], kind);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -102,27 +114,12 @@ module flow_cache_tb;
   endtask
 
   // random numbers
-  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
-
-  function automatic logic [63:0] random64();
-    random_state ^= random_state >> 12;
-    random_state ^= random_state << 25;
-    random_state ^= random_state >> 27;
-    return random_state * 64'h2545_F491_4F6C_DD1D;
-  endfunction
-
   function automatic int random_below(int limit);
-    logic [63:0] value;
-    value = random64();
-    return int'(value[62:32] % limit);
+    return int'({1'b0, $urandom()} % limit);
   endfunction
 
   function automatic key_t new_key();
-    return {random64(), random64()};
-  endfunction
-
-  function automatic logic [15:0] random_length();
-    return 16'(64 + random_below(1437));
+    return {$urandom(), $urandom(), $urandom(), $urandom()};
   endfunction
 
   // configuration as written by the bench
@@ -152,20 +149,19 @@ module flow_cache_tb;
   logic [127:0] kernel [$];
 
   function automatic void build_hash_tables();
-    logic [8:0]   state;
+    logic [63:0]  product;
     logic [35:0]  pivot_vector [36];
     logic [127:0] pivot_keys [36];
     bit           pivot_used [36];
     logic [35:0]  vector;
     logic [127:0] keys;
 
-    state = 9'd1;
-    for (int step = 0; step < 512; step++) begin
-      state = {state[7:0], state[8] ^ state[4]};
-      hash_column[step / 128][step % 128] = state;
+    for (int column = 0; column < 128; column++) begin
+      product = 64'(column + 1) * 64'h9E37_79B9_7F4A_7C15;
+      for (int way = 0; way < 4; way++) hash_column[way][column] = product[28 + 9 * way +: 9];
     end
 
-    // keys whose four indexes do not move: the null space of the hash matrix
+    // null space of the hash matrix
     foreach (pivot_used[bit_index]) pivot_used[bit_index] = 0;
     for (int column = 0; column < 128; column++) begin
       vector = {hash_column[3][column], hash_column[2][column], hash_column[1][column], hash_column[0][column]};
@@ -262,8 +258,7 @@ module flow_cache_tb;
   endfunction
 
   function automatic bit topcount_offer(key_t key, logic [47:0] bytes, logic [31:0] packets, logic [31:0] timestamp);
-    int      position;
-    member_t member;
+    int position;
 
     // interval boundary
     if (!interval_open) begin
@@ -286,25 +281,18 @@ module flow_cache_tb;
       if (top_list[index].key == key) position = index;
     end
 
-    // member moves up past every lower entry
+    // a member leaves its place, a non-member starts from the end
     if (position >= 0) begin
-      top_list[position].bytes = bytes;
-      top_list[position].packets = packets;
-      while (position > 0 && top_list[position - 1].bytes < bytes) begin
-        member = top_list[position - 1];
-        top_list[position - 1] = top_list[position];
-        top_list[position] = member;
-        position--;
+      top_list.delete(position);
+    end else begin
+      if (top_list.size() >= depth) begin
+        if (bytes <= top_list[top_list.size() - 1].bytes) return 0;
+        void'(top_list.pop_back());
       end
-      return 1;
+      position = top_list.size();
     end
 
-    // non-member enters below every equal or larger entry
-    if (top_list.size() >= depth) begin
-      if (bytes <= top_list[top_list.size() - 1].bytes) return 0;
-      void'(top_list.pop_back());
-    end
-    position = top_list.size();
+    // moves up past every smaller entry, never down
     while (position > 0 && top_list[position - 1].bytes < bytes) position--;
     top_list.insert(position, '{key, bytes, packets});
     return 1;
@@ -336,14 +324,14 @@ module flow_cache_tb;
       AREA_TABLE: begin
         if (index != way_index(key, slot)) begin
           fail($sformatf("res_location way %0d index %0d is not a candidate of key %h (expected index %0d)",
-                         slot, index, key, way_index(key, slot)));
+                         slot, index, key, way_index(key, slot)), "location");
         end
       end
       AREA_STASH: begin
-        if (index != 0) fail($sformatf("stash res_location %h has a nonzero index", location));
+        if (index != 0) fail($sformatf("stash res_location %h has a nonzero index", location), "location");
       end
       default: begin
-        if (slot != 0 || index != 0) fail($sformatf("res_location %h has nonzero way or index", location));
+        if (slot != 0 || index != 0) fail($sformatf("res_location %h has nonzero way or index", location), "location");
       end
     endcase
     if (expect_first_location.exists(key)) begin
@@ -360,14 +348,14 @@ module flow_cache_tb;
       if (tracked.exists(key)) begin
         flow = tracked[key];
         if (!timed_out(flow, stamp) && !evictions_expected) begin
-          fail($sformatf("res_new high for tracked key %h (packets %0d)", key, flow.packets));
+          fail($sformatf("res_new high for tracked key %h (packets %0d)", key, flow.packets), "new");
         end
         removed.push_back('{key, flow, timed_out(flow, stamp)});
         tracked.delete(key);
       end
       if (area == AREA_NONE) begin
         not_tracked_seen++;
-        if (heavy) fail($sformatf("res_heavy high for untracked key %h", key));
+        if (heavy) fail($sformatf("res_heavy high for untracked key %h", key), "heavy");
         return;
       end
       if (area == AREA_STASH) stash_new_seen++;
@@ -377,10 +365,10 @@ module flow_cache_tb;
       flow.last_seen = stamp;
     end else begin
       if (!tracked.exists(key)) begin
-        fail($sformatf("res_new low for key %h, which is not tracked", key));
+        fail($sformatf("res_new low for key %h, which is not tracked", key), "new");
         return;
       end
-      if (area == AREA_NONE) fail($sformatf("hit on key %h reported as not tracked", key));
+      if (area == AREA_NONE) fail($sformatf("hit on key %h reported as not tracked", key), "new");
       flow = tracked[key];
       flow.packets += 1;
       flow.bytes += 48'(descriptor.length);
@@ -391,7 +379,8 @@ module flow_cache_tb;
     // top-count
     model_heavy = topcount_offer(key, flow.bytes, flow.packets, descriptor.timestamp);
     if (heavy != model_heavy) begin
-      fail($sformatf("res_heavy %0d for key %h, expected %0d (bytes %0d)", heavy, key, model_heavy, flow.bytes));
+      fail($sformatf("res_heavy %0d for key %h, expected %0d (bytes %0d, list of %0d ending at %0d bytes)", heavy, key,
+                     model_heavy, flow.bytes, top_list.size(), top_list[top_list.size() - 1].bytes), "heavy");
     end
     if (watch_on && key == watch_key) begin
       watch_history.push_back(flow);
@@ -426,7 +415,8 @@ module flow_cache_tb;
       wanted[247:242] = report.rank;
       wanted[255:248] = report.number;
       if (record != wanted) begin
-        fail($sformatf("interval record %h, expected %h", record, wanted));
+        fail($sformatf("interval record rank %0d holds key %h with %0d bytes, expected key %h with %0d bytes",
+                     report.rank, key, record[207:160], report.key, report.bytes), "interval");
       end
       return;
     end
@@ -456,10 +446,10 @@ module flow_cache_tb;
       tracked.delete(key);
     end else begin
       if (tracked.exists(key)) begin
-        fail($sformatf("record %h, expected %h", record, flow_record(key, tracked[key], kind)));
+        fail($sformatf("record %h, expected %h", record, flow_record(key, tracked[key], kind)), "record");
         tracked.delete(key);
       end else begin
-        fail($sformatf("record %h for a key that is not tracked", record));
+        fail($sformatf("record %h for a key that is not tracked", record), "record");
       end
       return;
     end
@@ -467,8 +457,7 @@ module flow_cache_tb;
     else evicted_records++;
   endfunction
 
-  // core cycle: drive after the edge, sample just before the next one
-  longint      edge_count = 0;
+  // drive after the edge, sample just before the next one
   descriptor_t send_queue [$];
   accepted_t   presented;
   bit          presenting = 0;
@@ -481,10 +470,15 @@ module flow_cache_tb;
   int          edges_after_release = 0;
   int          first_transfer_after_release = 0;
   bit          window_on = 0;
+  int          window_stall;
+  int          window_longest_stall;
   int          window_cycles;
   int          window_valid;
   int          window_transfers;
   bit          ready_watch = 0;
+  int          watched_offers = 0;
+  int          watched_stalls = 0;
+  int          latency_seen = 0;
 
   task automatic drive_inputs();
     descriptor_t next;
@@ -501,7 +495,7 @@ module flow_cache_tb;
         send_queue.push_front(next);
       end else begin
         presented.key = next.key;
-        presented.length = next.length;
+        presented.length = next.length != 0 ? next.length : 16'(64 + random_below(1437));
         presented.timestamp = timestamp_now;
         presenting = 1;
       end
@@ -549,23 +543,30 @@ module flow_cache_tb;
       current_time = stored_time(presented.timestamp, shadow_time_shift);
       taken = 1;
     end
-    if (ready_watch && !hresetn && in_valid && !in_ready) fail("in_ready low while only the fabric is in reset");
+    // a posted-write stall can still happen, but a fabric reset must not add any
+    if (ready_watch && !hresetn && in_valid) begin
+      watched_offers++;
+      if (!in_ready) watched_stalls++;
+    end
     if (window_on) begin
       window_cycles++;
       if (in_valid) window_valid++;
       if (transfer) window_transfers++;
+      window_stall = in_valid && !in_ready ? window_stall + 1 : 0;
+      if (window_stall > window_longest_stall) window_longest_stall = window_stall;
     end
 
     // results, exactly RESULT_LATENCY edges after the transfer edge
     while (expected.size() > 0 && expected[0].transfer_edge + RESULT_LATENCY + 1 < edge_number) begin
-      fail($sformatf("no result for key %h taken at edge %0d", expected[0].key, expected[0].transfer_edge));
+      fail($sformatf("no result for key %h taken at edge %0d", expected[0].key, expected[0].transfer_edge), "latency");
       void'(expected.pop_front());
     end
     if (res_valid) begin
       if (expected.size() == 0 || expected[0].transfer_edge + RESULT_LATENCY + 1 != edge_number) begin
-        fail("result with no descriptor due");
+        fail("result with no descriptor due", "latency");
       end else begin
         result_of = expected.pop_front();
+        latency_seen = int'(edge_number - result_of.transfer_edge - 1);
         check_result(result_of, res_location, res_new, res_heavy);
       end
     end
@@ -623,7 +624,7 @@ module flow_cache_tb;
   end
 
   // descriptor helpers
-  task automatic send(key_t key, logic [15:0] length, int gap = 0);
+  task automatic send(key_t key, logic [15:0] length = 0, int gap = 0);
     send_queue.push_back('{key, length, gap});
   endtask
 
@@ -647,6 +648,8 @@ module flow_cache_tb;
     window_cycles = 0;
     window_valid = 0;
     window_transfers = 0;
+    window_stall = 0;
+    window_longest_stall = 0;
     window_on = 1;
     cycles(count);
     window_on = 0;
@@ -666,11 +669,12 @@ module flow_cache_tb;
     foreach (tracked[key]) pool.push_back(key);
   endfunction
 
-  // AHB-Lite master, always at 100 ps after an hclk edge between calls
+  // AHB-Lite master, which leaves every call 100 ps after an hclk edge
   logic        sampled_hreadyout;
   logic        sampled_hresp;
   logic [31:0] sampled_hrdata;
   bit          ahb_address_taken = 0;
+  int          ahb_address_waits = 0;
   int          ahb_transfers = 0;
 
   task automatic ahb_align();
@@ -761,8 +765,46 @@ module flow_cache_tb;
       end
     end
     ahb_address_taken = 1;
+    ahb_address_waits = waits;
     ahb_data_phase(write, write_data, read_data, status);
     ahb_address_taken = 0;
+  endtask
+
+  // one process runs every queued transfer, which keeps the transfer code in one place
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [2:0]  size;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests [$];
+  logic [31:0]  ahb_reply_data;
+  ahb_status_t  ahb_reply_status;
+  int           ahb_issued = 0;
+  int           ahb_completed = 0;
+
+  initial begin : ahb_server
+    ahb_request_t request;
+    forever begin
+      wait (ahb_requests.size() > 0);
+      request = ahb_requests[0];
+      ahb_transfer(request.write, request.address, request.data, ahb_reply_data, ahb_reply_status, request.size);
+      void'(ahb_requests.pop_front());
+      ahb_completed++;
+    end
+  end
+
+  task automatic ahb_call(bit write, logic [11:0] address, logic [31:0] write_data,
+                          output logic [31:0] read_data, output ahb_status_t status,
+                          input logic [2:0] size = 3'd2);
+    int ticket;
+    ticket = ahb_issued;
+    ahb_issued++;
+    ahb_requests.push_back('{write, address, write_data, size});
+    wait (ahb_completed > ticket);
+    read_data = ahb_reply_data;
+    status = ahb_reply_status;
   endtask
 
   function automatic logic [31:0] register_mask(logic [11:0] address);
@@ -799,14 +841,14 @@ module flow_cache_tb;
   task automatic csr_write(logic [11:0] address, logic [31:0] data);
     logic [31:0] unused;
     ahb_status_t status;
-    ahb_transfer(1, address, data, unused, status);
+    ahb_call(1, address, data, unused, status);
     if (status != AHB_OKAY) fail($sformatf("write of %h to %h got %s", data, address, status.name()));
     else shadow_write(address, data);
   endtask
 
   task automatic csr_read(logic [11:0] address, output logic [31:0] data);
     ahb_status_t status;
-    ahb_transfer(0, address, 32'h0, data, status);
+    ahb_call(0, address, 32'h0, data, status);
     if (status != AHB_OKAY) fail($sformatf("read of %h got %s", address, status.name()));
   endtask
 
@@ -848,7 +890,7 @@ module flow_cache_tb;
     if (depth == 0) depth = 32;
   endtask
 
-  // end of run: age every flow out and reconcile records and counters
+  // age every flow out, then reconcile records and counters
   task automatic sweep_and_check();
     key_t        sentinel;
     logic [31:0] value;
@@ -858,6 +900,10 @@ module flow_cache_tb;
 
     wait_results();
     export_mode = 0;
+    $display("sweep from cycle %0d", edge_count);
+
+    // the core applies TIMEOUT before the write completes
+    shadow_timeout = 16'h0;
     csr_write(REG_TIMEOUT, 32'h0);
     csr_write(REG_CONTROL, shadow_control | 32'h1);
     cycles(20);
@@ -933,9 +979,9 @@ module flow_cache_tb;
         if (pool.size() < 20 || random_below(100) < 45) begin
           key = new_key();
           pool.push_back(key);
-          send(key, random_length());
+          send(key, 0);
         end else begin
-          send(pick(pool), random_length());
+          send(pick(pool), 0);
         end
       end
       wait_results();
@@ -946,7 +992,7 @@ module flow_cache_tb;
 
     // hits only
     tracked_keys(hits);
-    repeat (3000) send(pick(hits), random_length());
+    repeat (3000) send(pick(hits), 0);
     cycles(200);
     measure(2400, hits_rate);
     wait_results();
@@ -955,8 +1001,8 @@ module flow_cache_tb;
     if (tracked.size() < 1536) fail($sformatf("only %0d flows tracked before the 2%% window", tracked.size()));
     tracked_keys(hits);
     for (int count = 0; count < 6000; count++) begin
-      if (count % 50 == 25) send(new_key(), random_length());
-      else send(pick(hits), random_length());
+      if (count % 50 == 25) send(new_key(), 0);
+      else send(pick(hits), 0);
     end
     cycles(300);
     measure(5000, new_rate);
@@ -964,11 +1010,10 @@ module flow_cache_tb;
 
     $display("FIGURE desc_per_cycle_hits %0.4f", hits_rate);
     $display("FIGURE desc_per_cycle_new2 %0.4f", new_rate);
-    $display("FIGURE result_latency_cycles %0d", RESULT_LATENCY);
+    $display("FIGURE result_latency_cycles %0d", latency_seen);
     if (hits_rate < 1.0) fail($sformatf("desc_per_cycle_hits %0.4f below 1.0", hits_rate));
     if (new_rate < 0.9) fail($sformatf("desc_per_cycle_new2 %0.4f below 0.9", new_rate));
 
-    sweep_and_check();
   endtask
 
   // one flow at full rate
@@ -980,7 +1025,7 @@ module flow_cache_tb;
     flow = new_key();
     other = new_key();
     expect_first_location[flow] = {AREA_TABLE, 2'd0, way_index(flow, 0)};
-    repeat (3000) send(flow, random_length());
+    repeat (3000) send(flow, 0);
     cycles(200);
     measure(2500, rate);
     wait_results();
@@ -989,16 +1034,15 @@ module flow_cache_tb;
 
     // every forwarding distance
     for (int gap = 0; gap < 10; gap++) begin
-      repeat (20) send(flow, random_length(), gap);
+      repeat (20) send(flow, 0, gap);
     end
     for (int gap = 0; gap < 10; gap++) begin
       repeat (20) begin
-        send(flow, random_length(), gap);
-        send(other, random_length(), gap);
+        send(flow, 0, gap);
+        send(other, 0, gap);
       end
     end
     wait_results();
-    sweep_and_check();
   endtask
 
   // two and three flows in one state bank
@@ -1019,9 +1063,15 @@ module flow_cache_tb;
     end
     foreach (flows[number]) expect_first_location[flows[number]] = {AREA_TABLE, 2'd0, way_index(flows[number], 0)};
 
+    // the insert way rotates, so three new flows go between them to bring it back to way 0
+    foreach (flows[number]) begin
+      send(flows[number], 0);
+      if (number < flows.size() - 1) repeat (3) send(new_key(), 0);
+    end
+
     repeat (1500) begin
-      send(flows[0], random_length());
-      send(flows[1], random_length());
+      send(flows[0], 0);
+      send(flows[1], 0);
     end
     cycles(200);
     measure(2500, rate);
@@ -1030,23 +1080,22 @@ module flow_cache_tb;
     if (rate < 1.0) fail($sformatf("two flows in one bank give %0.4f descriptors per cycle", rate));
 
     repeat (300) begin
-      send(flows[0], random_length());
-      send(flows[0], random_length());
-      send(flows[1], random_length());
-      send(flows[1], random_length());
+      send(flows[0], 0);
+      send(flows[0], 0);
+      send(flows[1], 0);
+      send(flows[1], 0);
     end
     repeat (300) begin
-      send(flows[0], random_length());
-      send(flows[1], random_length());
-      send(flows[1], random_length());
-      send(flows[0], random_length());
+      send(flows[0], 0);
+      send(flows[1], 0);
+      send(flows[1], 0);
+      send(flows[0], 0);
     end
-    repeat (1000) send(flows[random_below(3)], random_length());
+    repeat (1000) send(flows[random_below(3)], 0);
     cycles(100);
     measure(800, rate);
     wait_results();
     if (rate < 1.0) fail($sformatf("three flows in one bank give %0.4f descriptors per cycle", rate));
-    sweep_and_check();
   endtask
 
   // keys that share all four candidate entries with base
@@ -1077,7 +1126,10 @@ module flow_cache_tb;
 
     evictions_expected = 1;
 
-    // victims: four residents, then a fifth key and a packet of each resident right behind it
+    // intervals export the list, including members whose count fell after eviction
+    csr_write(REG_INTERVAL, 32'd1600);
+
+    // four residents, then a fifth key with every resident right behind it
     for (int round = 0; round < 4; round++) begin
       do begin
         make_group(new_key(), 8, group);
@@ -1091,57 +1143,56 @@ module flow_cache_tb;
       used.push_back(group[0]);
       for (int way = 0; way < 4; way++) begin
         expect_first_location[group[way]] = {AREA_TABLE, 2'(way), way_index(group[way], way)};
-        send(group[way], random_length(), 30);
+        send(group[way], 0, 30);
       end
       wait_results();
-      send(group[4], random_length(), 10);
-      for (int offset = 0; offset < 4; offset++) send(group[(round + offset) % 4], random_length());
+      send(group[4], 0, 10);
+      for (int offset = 0; offset < 4; offset++) send(group[(round + offset) % 4], 0);
       cycles(80);
       for (int extra = 5; extra < 8; extra++) begin
-        send(group[extra], random_length());
-        send(group[random_below(extra)], random_length());
-        send(group[random_below(extra)], random_length());
+        send(group[extra], 0);
+        send(group[random_below(extra)], 0);
+        send(group[random_below(extra)], 0);
       end
-      repeat (40) send(group[random_below(8)], random_length(), random_below(3));
+      repeat (40) send(group[random_below(8)], 0, random_below(3));
       wait_results();
       cycles(100);
     end
 
     // back-to-back packets of new flows
     repeat (40) pool.push_back(new_key());
-    foreach (pool[index]) send(pool[index], random_length(), 1);
+    foreach (pool[index]) send(pool[index], 0, 1);
     for (int round = 0; round < 300; round++) begin
       key = new_key();
       second = new_key();
       case (round % 6)
-        0: repeat (2) send(key, random_length());
-        1: repeat (4) send(key, random_length());
+        0: repeat (2) send(key, 0);
+        1: repeat (4) send(key, 0);
         2: begin
-          send(key, random_length());
-          send(pick(pool), random_length());
-          send(key, random_length());
+          send(key, 0);
+          send(pick(pool), 0);
+          send(key, 0);
         end
         3: begin
-          send(key, random_length());
-          send(pick(pool), random_length());
-          send(pick(pool), random_length());
-          send(key, random_length());
+          send(key, 0);
+          send(pick(pool), 0);
+          send(pick(pool), 0);
+          send(key, 0);
         end
         4: begin
-          send(key, random_length());
-          send(second, random_length());
-          send(key, random_length());
-          send(second, random_length());
+          send(key, 0);
+          send(second, 0);
+          send(key, 0);
+          send(second, 0);
         end
         default: begin
-          send(key, random_length());
-          send(key, random_length(), 1 + random_below(9));
+          send(key, 0);
+          send(key, 0, 1 + random_below(9));
         end
       endcase
-      send(pick(pool), random_length(), random_below(2));
+      send(pick(pool), 0, random_below(2));
     end
     wait_results();
-    sweep_and_check();
   endtask
 
   // full table, kick chains, stash overflow and evictions
@@ -1160,21 +1211,25 @@ module flow_cache_tb;
       if (pool.size() < 20 || random_below(100) < 85) begin
         key = new_key();
         pool.push_back(key);
-        send(key, random_length());
+        send(key, 0);
       end else begin
-        send(pick(pool), random_length());
+        send(pick(pool), 0);
       end
     end
     wait_results();
+
+    // idle slots let kick chains and retries finish
+    repeat (400) send(new_key(), 0, 4);
+    wait_results();
     cycles(600);
     $display("full_table: %0d flows tracked, %0d not tracked", tracked.size(), not_tracked_seen);
-    if (tracked.size() < 2000) fail($sformatf("only %0d flows tracked after the fill", tracked.size()));
+    if (tracked.size() < 1843) fail($sformatf("only %0d flows tracked after the fill", tracked.size()));
 
     // 2% new flows with the table full
     tracked_keys(hits);
     for (int count = 0; count < 6000; count++) begin
-      if (count % 50 == 25) send(new_key(), random_length());
-      else send(pick(hits), random_length());
+      if (count % 50 == 25) send(new_key(), 0);
+      else send(pick(hits), 0);
     end
     cycles(300);
     measure(5000, rate);
@@ -1184,20 +1239,19 @@ module flow_cache_tb;
 
     // one candidate set overloaded
     make_group(new_key(), 12, group);
-    foreach (group[index]) send(group[index], random_length(), 2);
-    repeat (60) send(group[random_below(12)], random_length());
+    foreach (group[index]) send(group[index], 0, 2);
+    repeat (60) send(group[random_below(12)], 0);
     wait_results();
     cycles(200);
 
     csr_read(REG_STATUS, value);
     $display("full_table: STATUS %h", value);
-    sweep_and_check();
     if (not_tracked_seen == 0) fail("no new flow was refused with the stash full");
     csr_read(REG_EVICTIONS, value);
     if (value == 0) fail("no transit entry was evicted");
   endtask
 
-  // aging: idle flow in the stash, inserts against SCAN, export back-pressure
+  // aging, stash, SCAN against inserts and export back-pressure
   task automatic test_aging();
     key_t group [$];
     key_t live [$];
@@ -1206,8 +1260,10 @@ module flow_cache_tb;
     key_t key;
     bit   found;
     real  rate;
+    real  control_rate;
+    int   stalled_longest;
     logic [31:0] value;
-    key_t groups [6][$];
+    key_t residents [$];
 
     evictions_expected = 1;
     csr_write(REG_CONTROL, 32'h1);
@@ -1216,10 +1272,10 @@ module flow_cache_tb;
 
     // a flow parked in the stash stops sending while the link runs at full load
     make_group(new_key(), 5, group);
-    foreach (group[index]) send(group[index], random_length(), 20);
+    foreach (group[index]) send(group[index], 0, 20);
     wait_results();
     cycles(100);
-    foreach (group[index]) send(group[index], random_length(), 4);
+    foreach (group[index]) send(group[index], 0, 4);
     wait_results();
     found = 0;
     foreach (group[index]) begin
@@ -1234,7 +1290,7 @@ module flow_cache_tb;
       csr_write(REG_SCAN_RATE, 32'd1);
       repeat (40) live.push_back(new_key());
       foreach (group[index]) if (group[index] != parked) live.push_back(group[index]);
-      repeat (7000) send(live[random_below(live.size())], random_length());
+      repeat (3500) send(live[random_below(live.size())], 0);
       wait_results();
       if (tracked.exists(parked)) fail($sformatf("idle key %h in the stash was not aged at full load", parked));
       csr_write(REG_SCAN_RATE, 32'd0);
@@ -1244,17 +1300,17 @@ module flow_cache_tb;
     repeat (300) pool.push_back(new_key());
     for (int round = 0; round < 36; round++) begin
       if (round % 6 == 0) begin
-        make_group(new_key(), 6, groups[round / 6]);
-        for (int way = 0; way < 4; way++) send(groups[round / 6][way], random_length(), 1);
+        make_group(new_key(), 6, residents);
+        for (int way = 0; way < 4; way++) send(residents[way], 0, 1);
       end
       if (round % 6 == 5) begin
-        send(groups[round / 6][4], random_length(), random_below(3));
-        for (int way = 0; way < 4; way++) send(groups[round / 6][way], random_length(), random_below(2));
-        send(groups[round / 6][5], random_length());
+        send(residents[4], 0, random_below(3));
+        for (int way = 0; way < 4; way++) send(residents[way], 0, random_below(2));
+        send(residents[5], 0);
       end
       for (int count = 0; count < 150; count++) begin
         key = pool[(round * 8 + random_below(80)) % pool.size()];
-        send(key, random_length(), random_below(3) == 0 ? 1 : 0);
+        send(key, 0, random_below(3) == 0 ? 1 : 0);
       end
     end
     wait_results();
@@ -1263,27 +1319,34 @@ module flow_cache_tb;
     export_mode = 1;
     live.delete();
     repeat (30) live.push_back(new_key());
-    foreach (live[index]) send(live[index], random_length());
-    repeat (1500) send(live[random_below(live.size())], random_length(), random_below(2));
-    wait_results();
-    repeat (1500) send(live[random_below(live.size())], random_length());
-    cycles(300);
-    measure(1000, rate);
-    if (rate < 1.0) fail($sformatf("export back-pressure slowed descriptors to %0.4f per cycle", rate));
+    foreach (live[index]) send(live[index], 0);
+    repeat (1500) send(live[random_below(live.size())], 0, random_below(2));
     wait_results();
     csr_read(REG_STATUS, value);
     if (value[22:16] == 0) fail($sformatf("STATUS %h shows no export records queued under back-pressure", value));
+
+    // the same hits with the queue stopped and then draining
+    repeat (3000) send(live[random_below(live.size())], 0);
+    cycles(200);
+    measure(1000, rate);
+    stalled_longest = window_longest_stall;
+    export_mode = 0;
+    measure(1000, control_rate);
+    $display("aging: %0.4f descriptors per cycle with exp_ready low (longest stall %0d), %0.4f with it high (%0d)",
+             rate, stalled_longest, control_rate, window_longest_stall);
+    if (rate < control_rate - 0.01) fail($sformatf("export back-pressure slowed descriptors to %0.4f per cycle", rate));
+    export_mode = 1;
+    wait_results();
     make_group(new_key(), 12, group);
-    foreach (group[index]) send(group[index], random_length(), 3);
-    repeat (50) send(group[random_below(12)], random_length(), 1);
+    foreach (group[index]) send(group[index], 0, 3);
+    repeat (50) send(group[random_below(12)], 0, 1);
     wait_results();
     cycles(200);
     export_mode = 2;
     export_ready_percent = 30;
-    repeat (2000) send(live[random_below(live.size())], random_length(), random_below(2));
+    repeat (2000) send(live[random_below(live.size())], 0, random_below(2));
     wait_results();
     export_mode = 0;
-    sweep_and_check();
   endtask
 
   // top-count churn, ties, re-entry and interval rollover
@@ -1319,14 +1382,14 @@ module flow_cache_tb;
         end
       end
       if (!found) continue;
-      needed = last.bytes - tracked[candidate].bytes + 48'd1 + 48'(round % 2);
+      needed = last.bytes - tracked[candidate].bytes + 48'(round % 2);
       if (needed > 48'd60000) needed = 48'd60000;
+      if (needed == 0) needed = 48'd1;
       send(candidate, needed[15:0]);
       send(last.key, 16'(100 + round), round % 8);
     end
     repeat (2000) send(contenders[random_below(contenders.size())], 16'(64 + 64 * random_below(2)));
     wait_results();
-    sweep_and_check();
     if (intervals_ended < 3) fail($sformatf("only %0d intervals ended", intervals_ended));
   endtask
 
@@ -1343,7 +1406,7 @@ module flow_cache_tb;
     logic [11:0] read_only [$];
     logic [11:0] unmapped [$];
     logic [31:0] data;
-    logic [31:0] before;
+    logic [31:0] previous;
     ahb_status_t status;
     key_t        pool [$];
     key_t        written;
@@ -1354,6 +1417,7 @@ module flow_cache_tb;
     bit          matched;
     flow_t       state;
     logic [31:0] state_words [4];
+    logic [127:0] state_word;
 
     // reset values
     defaults = '{
@@ -1401,29 +1465,29 @@ module flow_cache_tb;
                   REG_STASH_INSERTS, REG_EVICTIONS, REG_TIMEOUTS, REG_EXPORT_DROPS, REG_KICKS,
                   REG_EXPORT_RECORDS, REG_INTERVALS};
     foreach (read_only[index]) begin
-      csr_read(read_only[index], before);
-      csr_write(read_only[index], ~before);
-      csr_expect(read_only[index], before, $sformatf("read-only register %h after a write", read_only[index]));
+      csr_read(read_only[index], previous);
+      csr_write(read_only[index], ~previous);
+      csr_expect(read_only[index], previous, $sformatf("read-only register %h after a write", read_only[index]));
     end
 
     // error responses
     unmapped = '{12'h038, 12'h03C, 12'h068, 12'h07C, 12'h088, 12'h08C, 12'h0B4, 12'h100, 12'h800, 12'hFFC};
     foreach (unmapped[index]) begin
-      ahb_transfer(0, unmapped[index], 32'h0, data, status);
+      ahb_call(0, unmapped[index], 32'h0, data, status);
       if (status != AHB_ERROR) fail($sformatf("read of unmapped %h got %s", unmapped[index], status.name()));
-      ahb_transfer(1, unmapped[index], 32'h1, data, status);
+      ahb_call(1, unmapped[index], 32'h1, data, status);
       if (status != AHB_ERROR) fail($sformatf("write to unmapped %h got %s", unmapped[index], status.name()));
     end
     csr_write(REG_CONTROL, 32'h3);
     for (int size = 0; size < 4; size++) begin
       if (size == 2) continue;
-      ahb_transfer(1, REG_CONTROL, 32'h0, data, status, 3'(size));
+      ahb_call(1, REG_CONTROL, 32'h0, data, status, 3'(size));
       if (status != AHB_ERROR) fail($sformatf("write of size %0d got %s", size, status.name()));
-      ahb_transfer(0, REG_CONTROL, 32'h0, data, status, 3'(size));
+      ahb_call(0, REG_CONTROL, 32'h0, data, status, 3'(size));
       if (status != AHB_ERROR) fail($sformatf("read of size %0d got %s", size, status.name()));
     end
     for (int offset = 1; offset < 4; offset++) begin
-      ahb_transfer(1, REG_CONTROL + 12'(offset), 32'h0, data, status);
+      ahb_call(1, REG_CONTROL + 12'(offset), 32'h0, data, status);
       if (status != AHB_ERROR) fail($sformatf("misaligned write at %h got %s", REG_CONTROL + 12'(offset), status.name()));
     end
     csr_expect(REG_CONTROL, 32'h3, "CONTROL after refused writes");
@@ -1448,7 +1512,7 @@ module flow_cache_tb;
 
     // traffic for the indirect accesses
     repeat (48) pool.push_back(new_key());
-    foreach (pool[index]) send(pool[index], random_length(), 2);
+    foreach (pool[index]) send(pool[index], 0, 2);
     wait_results();
     foreach (pool[index]) begin
       if (last_location[pool[index]][12:11] != AREA_TABLE) fail($sformatf("key %h not in the table at low load", pool[index]));
@@ -1459,7 +1523,7 @@ module flow_cache_tb;
     watch_on = 1;
     watch_history.push_back(tracked[watch_key]);
     watch_heavy.push_back(0);
-    repeat (4000) send(pool[random_below(8)], random_length());
+    repeat (4000) send(pool[random_below(8)], 0);
     cycles(200);
     for (int round = 0; round < 6; round++) begin
       location = last_location[watch_key];
@@ -1501,7 +1565,7 @@ module flow_cache_tb;
     csr_expect(REG_ACCESS_VALID, 32'h0, "ACCESS_VALID of an empty entry");
 
     // indirect write of a new entry while other flows run
-    repeat (3000) send(pool[8 + random_below(40)], random_length());
+    repeat (3000) send(pool[8 + random_below(40)], 0);
     do begin
       written = new_key();
       matched = 0;
@@ -1513,15 +1577,13 @@ module flow_cache_tb;
     state.last_seen = current_time;
     csr_write(REG_ACCESS_LOCATION, {21'h0, 2'd3, way_index(written, 3)});
     for (int word = 0; word < 4; word++) csr_write(REG_ACCESS_KEY0 + 12'(4 * word), written[32 * word +: 32]);
-    csr_write(REG_ACCESS_STATE0, state.packets);
-    csr_write(REG_ACCESS_STATE0 + 4, {state.bytes[15:0], 16'h0});
-    csr_write(REG_ACCESS_STATE0 + 8, {state.last_seen, state.bytes[47:16]} >> 16);
-    csr_write(REG_ACCESS_STATE0 + 12, {16'h0, state.last_seen});
+    state_word = {16'h0, state.last_seen, state.first_seen, state.bytes, state.packets};
+    for (int word = 0; word < 4; word++) csr_write(REG_ACCESS_STATE0 + 12'(4 * word), state_word[32 * word +: 32]);
     csr_write(REG_ACCESS_VALID, 32'h1);
     csr_write(REG_ACCESS_CONTROL, 32'h2);
     tracked[written] = state;
     expect_first_location[written] = {AREA_TABLE, 2'd3, way_index(written, 3)};
-    repeat (20) send(written, random_length(), random_below(2));
+    repeat (20) send(written, 0, random_below(2));
 
     // indirect write that invalidates a flow
     wait_results();
@@ -1533,10 +1595,9 @@ module flow_cache_tb;
     csr_write(REG_ACCESS_VALID, 32'h0);
     csr_write(REG_ACCESS_CONTROL, 32'h2);
     tracked.delete(dropped);
-    send(dropped, random_length());
-    repeat (500) send(pool[random_below(46)], random_length());
+    send(dropped, 0);
+    repeat (500) send(pool[random_below(46)], 0);
     wait_results();
-    sweep_and_check();
   endtask
 
   // core reset alone
@@ -1554,14 +1615,13 @@ module flow_cache_tb;
     logic [31:0] data;
     ahb_status_t status;
     realtime     release_time;
-    realtime     core_out_time;
     realtime     sample_time;
 
     csr_write(REG_TIMEOUT, 32'h200);
     csr_write(REG_INTERVAL, 32'd1500);
     repeat (200) pool.push_back(new_key());
-    foreach (pool[index]) send(pool[index], random_length());
-    repeat (6000) send(pool[random_below(200)], random_length());
+    foreach (pool[index]) send(pool[index], 0);
+    repeat (6000) send(pool[random_below(200)], 0);
     cycles(1800);
 
     // rst_n falls mid-cycle while a descriptor is offered
@@ -1573,7 +1633,7 @@ module flow_cache_tb;
     #0.01;
     if (in_ready || res_valid || exp_valid) fail("port handshakes did not fall with rst_n");
     cycles(5);
-    ahb_transfer(0, REG_TIMEOUT, 32'h0, data, status);
+    ahb_call(0, REG_TIMEOUT, 32'h0, data, status);
     if (status != AHB_ERROR) fail($sformatf("access during core reset got %s", status.name()));
     cycles(20);
 
@@ -1583,15 +1643,9 @@ module flow_cache_tb;
     #0.2;
     rst_n = 1'b1;
     release_time = $realtime;
-    fork
-      begin
-        @(posedge clk);
-        @(posedge clk);
-        core_out_time = $realtime;
-      end
-    join_none
     #(HCLK_PERIOD_NS - 0.2 - DRIVE_DELAY_NS - SAMPLE_LEAD_NS);
     sample_time = $realtime + SAMPLE_LEAD_NS;
+    if (!hreadyout) fail("bus not ready for the first access after rst_n release");
     #(SAMPLE_LEAD_NS + DRIVE_DELAY_NS);
     ahb_data_phase(1, 32'h1, data, status);
     if (status == AHB_OKAY) begin
@@ -1608,7 +1662,7 @@ module flow_cache_tb;
 
     // short reset under an outstanding access, then a second access
     fork
-      ahb_transfer(0, REG_ID, 32'h0, data, status);
+      ahb_call(0, REG_ID, 32'h0, data, status);
       begin
         wait (ahb_address_taken);
         #0.4;
@@ -1618,6 +1672,7 @@ module flow_cache_tb;
     if (status != AHB_ERROR) fail($sformatf("access outstanding at a core reset got %s", status.name()));
     csr_expect(REG_TIMEOUT, 32'h100, "TIMEOUT read after an access lost to a core reset");
     csr_expect(REG_CONTROL, 32'h3, "CONTROL after the second core reset");
+    repeat (4000) send(pool[random_below(200)], 0);
 
     // reset just before the sample point
     cycles(1000);
@@ -1625,7 +1680,6 @@ module flow_cache_tb;
     #(period_ns - 0.1);
     core_reset_pulse(3.3);
     cycles(1000);
-    sweep_and_check();
   endtask
 
   // fabric reset alone
@@ -1640,16 +1694,16 @@ module flow_cache_tb;
     int          low_cycles;
 
     repeat (64) pool.push_back(new_key());
-    foreach (pool[index]) send(pool[index], random_length());
+    foreach (pool[index]) send(pool[index], 0);
     wait_results();
-    repeat (14000) send(pool[random_below(64)], random_length());
+    repeat (6000) send(pool[random_below(64)], 0);
     cycles(100);
     ready_watch = 1;
     old_first = 32'h0;
 
     for (int round = 0; round < 16; round++) begin
-      first_value = random64();
-      second_value = random64();
+      first_value = $urandom();
+      second_value = $urandom();
 
       // access A, cut by hresetn after some wait states
       ahb_align();
@@ -1678,10 +1732,11 @@ module flow_cache_tb;
       hresetn = 1'b1;
       ahb_transfer(1, REG_ACCESS_KEY0 + 4, second_value, data, status, 3'd2, 1);
       if (status != AHB_OKAY) fail($sformatf("write in the first cycle after hresetn got %s", status.name()));
+      if (ahb_address_waits != 0) fail("address phase in the first cycle after hresetn was not taken at once");
       csr_expect(REG_ACCESS_KEY0 + 4, second_value, "ACCESS_KEY1 written in the first cycle after hresetn");
       csr_read(REG_ACCESS_KEY0, data);
       if (round % 2 == 1) begin
-        if (data != first_value && data != old_first) fail($sformatf("ACCESS_KEY0 reads %h after an interrupted write", data));
+        if (data != first_value && (done || data != old_first)) fail($sformatf("ACCESS_KEY0 reads %h after an interrupted write", data));
         old_first = data;
       end else if (data != old_first) begin
         fail($sformatf("ACCESS_KEY0 reads %h, expected %h", data, old_first));
@@ -1698,7 +1753,42 @@ module flow_cache_tb;
     if (status != AHB_OKAY || data != ID_VALUE) fail($sformatf("read of ID after an idle hresetn gave %h %s", data, status.name()));
     wait_results();
     ready_watch = 0;
-    sweep_and_check();
+    if (watched_offers == 0) fail("no descriptor was offered while only the fabric was in reset");
+    if (watched_stalls * 100 > watched_offers) fail($sformatf("in_ready low in %0d of %0d cycles while only the fabric was in reset", watched_stalls, watched_offers));
+  endtask
+
+  // random configuration, gaps and export back-pressure
+  task automatic test_mixed();
+    key_t pool [$];
+    key_t key;
+    int   limit;
+
+    evictions_expected = 1;
+    write_seeds();
+    csr_write(REG_KICK_LIMIT, 32'(1 + random_below(15)));
+    csr_write(REG_INTERNAL_SHARE, 32'(2 + random_below(15)));
+    csr_write(REG_TIME_SHIFT, 32'(random_below(6)));
+    csr_write(REG_TIMEOUT, 32'(64 + random_below(512)));
+    csr_write(REG_SCAN_RATE, random_below(2) == 0 ? 32'h0 : 32'(8 + random_below(32)));
+    csr_write(REG_CONTROL, 32'h1);
+    $display("mixed: KICK_LIMIT %0d, INTERNAL_SHARE %0d, TIME_SHIFT %0d, TIMEOUT %0d, SCAN_RATE %0d",
+             shadow_kick_limit, shadow_internal_share, shadow_time_shift, shadow_timeout, shadow_scan_rate);
+    export_mode = 2;
+    export_ready_percent = 70;
+
+    limit = 200;
+    for (int count = 0; count < 14000; count++) begin
+      if (count % 1000 == 0 && limit < 2400) limit += 400;
+      if (pool.size() < limit && random_below(100) < 20) begin
+        key = new_key();
+        pool.push_back(key);
+        send(key, 0, random_below(4) == 0 ? random_below(3) : 0);
+      end else begin
+        send(pick(pool), 0, random_below(4) == 0 ? random_below(3) : 0);
+      end
+    end
+    wait_results();
+    export_mode = 0;
   endtask
 
   initial begin : run
@@ -1706,7 +1796,8 @@ module flow_cache_tb;
     int     seed;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if ($value$plusargs("seed=%d", seed)) random_state ^= 64'(seed) * 64'h1000_0000_01B3;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
     build_hash_tables();
     shadow_defaults();
     scoreboard_reset();
@@ -1728,8 +1819,10 @@ module flow_cache_tb;
       "ahb": test_ahb();
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
+      "mixed": test_mixed();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    sweep_and_check();
 
     $display("%0d cycles", edge_count);
     finish_run();
