@@ -155,9 +155,14 @@ transfer. The rules are as follows.
 3. The P4 state read follows the same rule. When a newer copy of the state is in flight, the read
    of the macro is skipped and the copy is forwarded, so one flow at full rate never reads and
    writes one bank in the same cycle.
-4. Key writes and state writes are posted to two shared write buffers of four entries each. A write
-   to a location already buffered replaces that entry. A buffered write drains to its macro in
-   any cycle in which that macro is not read. A full buffer holds ``in_ready`` low.
+4. Key writes are posted in P3 to a shared buffer of eight entries, and state writes in P7 to a
+   shared buffer of sixteen. A write to a location already buffered replaces that entry. Each
+   cycle, one buffered write of each bank half (index bit 8) drains to its macro, if that macro
+   is not read in the cycle. ``in_ready`` is held low while the key buffer holds four entries or
+   the state buffer eight. Operations already accepted still post their writes after the hold,
+   up to four keys (input register to P2) and eight states (input register to P6), which the
+   remaining entries take even when no entry can drain. A state hold at four entries stalled hits
+   about once in 5,000 cycles, so it sits at eight.
 5. The P6 update is a one-cycle loop. Its forward select takes the newest state of the location,
    including the word that P6 itself produced in the previous cycle, so consecutive descriptors of
    one flow each update it exactly once.

@@ -61,11 +61,13 @@ module fc_pipeline
 );
 
   localparam int STAGES = 8;
-  // in_ready falls at four buffered writes, but operations already accepted still post theirs:
-  // up to four key writes (input to P2) and eight state writes (input to P6), with no drain at all
-  // when every entry waits for a macro that is read in each of those cycles.
+  // in_ready falls at four buffered key writes or eight state writes, but operations already
+  // accepted still post theirs: up to four key writes (input to P2) and eight state writes (input
+  // to P6), with no drain at all when every entry waits for a macro that is read in each of those
+  // cycles. The state hold sits at eight, because at four hits alone stalled about once in 5,000
+  // cycles.
   localparam int KEY_BUFFER_DEPTH = 8;
-  localparam int STATE_BUFFER_DEPTH = 12;
+  localparam int STATE_BUFFER_DEPTH = 16;
   localparam logic [2:0] TRANSIT = 3'd4;
   localparam logic [11:0] SCAN_LAST = 12'(WAYS * WAY_ENTRIES + STASH_SLOTS - 1);
 
@@ -895,7 +897,7 @@ module fc_pipeline
 
   fc_write_buffer #(
     .DEPTH      (STATE_BUFFER_DEPTH),
-    .FULL_LEVEL (4)
+    .FULL_LEVEL (8)
   ) u_state_buffer (
     .clk         (clk),
     .rst_n       (rst_n),

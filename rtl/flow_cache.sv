@@ -1,5 +1,5 @@
 module flow_cache #(
-  parameter int TOP_COUNT_DEPTH = 32
+  parameter int TOP_COUNT_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         hclk,

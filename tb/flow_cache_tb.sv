@@ -1048,6 +1048,7 @@ module flow_cache_tb;
   // two and three flows in one state bank
   task automatic test_bank_pair();
     key_t flows [$];
+    key_t pressure [$];
     key_t key;
     logic [8:0] index;
     real  rate;
@@ -1096,6 +1097,23 @@ module flow_cache_tb;
     measure(800, rate);
     wait_results();
     if (rate < 1.0) fail($sformatf("three flows in one bank give %0.4f descriptors per cycle", rate));
+
+    // flows in one macro: every candidate lies in bank 0, and three new flows between them bring
+    // the insert way back to the same way, so reads and posted writes meet in that macro and the
+    // state write buffer fills to its last entries; stalls are allowed here, counts are checked
+    pressure.delete();
+    while (pressure.size() < 48) begin
+      key = new_key();
+      if (way_index(key, 0) < 256 && way_index(key, 1) < 256 && way_index(key, 2) < 256 && way_index(key, 3) < 256) begin
+        pressure.push_back(key);
+      end
+    end
+    foreach (pressure[number]) begin
+      send(pressure[number], 0);
+      repeat (3) send(new_key(), 0);
+    end
+    repeat (3000) send(pressure[random_below(48)], 0);
+    wait_results();
   endtask
 
   // keys that share all four candidate entries with base
@@ -1129,8 +1147,12 @@ module flow_cache_tb;
     // intervals export the list, including members whose count fell after eviction
     csr_write(REG_INTERVAL, 32'd1600);
 
-    // four residents, then a fifth key with every resident right behind it
+    // four residents, then a fifth key with every resident right behind it; in the first round a
+    // new flow goes ahead, so the insert way starts at 1 while the victim way is still 0
     for (int round = 0; round < 4; round++) begin
+      if (round == 0) begin
+        send(new_key(), 0, 30);
+      end
       do begin
         make_group(new_key(), 8, group);
         clash = !group_distinct(group);
@@ -1142,10 +1164,13 @@ module flow_cache_tb;
       end while (clash);
       used.push_back(group[0]);
       for (int way = 0; way < 4; way++) begin
-        expect_first_location[group[way]] = {AREA_TABLE, 2'(way), way_index(group[way], way)};
+        expect_first_location[group[way]] = {AREA_TABLE, 2'((way + (round == 0)) % 4), way_index(group[way], (way + (round == 0)) % 4)};
         send(group[way], 0, 30);
       end
       wait_results();
+      if (round == 0) begin
+        expect_first_location[group[4]] = {AREA_TABLE, 2'd0, way_index(group[4], 0)};
+      end
       send(group[4], 0, 10);
       for (int offset = 0; offset < 4; offset++) send(group[(round + offset) % 4], 0);
       cycles(80);
@@ -1157,6 +1182,10 @@ module flow_cache_tb;
       repeat (40) send(group[random_below(8)], 0, random_below(3));
       wait_results();
       cycles(100);
+      if (round == 0) begin
+        repeat (3) send(new_key(), 0, 30);
+        wait_results();
+      end
     end
 
     // back-to-back packets of new flows
