@@ -18,9 +18,9 @@ model: $(MODELS:model/%.m=$(BUILD)/model/%.pass)
 
 $(BUILD)/model/%.pass: model/%.m
 	@mkdir -p $(BUILD)/model
-	rumur --output $(BUILD)/model/$*.c $<
+	rumur --threads $(THREADS) --output $(BUILD)/model/$*.c $<
 	cc -O2 -mcx16 -o $(BUILD)/model/$* $(BUILD)/model/$*.c -lpthread
-	timeout 300 $(BUILD)/model/$* --threads $(THREADS) | tee $(BUILD)/model/$*.log
+	set -o pipefail; timeout 300 $(BUILD)/model/$* | tee $(BUILD)/model/$*.log
 	grep -q "No error found" $(BUILD)/model/$*.log
 	touch $@
 

@@ -1,6 +1,3 @@
--- four-phase configuration handshake between the AHB slave (fabric) and
--- the register target (core), with either reset at any point
-
 const
   ACCESS_IDS: 4;
   WIRE_DEPTH: 5;
@@ -12,6 +9,7 @@ const
   ACK_ONLY_WITHOUT_DROP: true;
   CORE_READY_AFTER_STATUS: true;
   LOAD_REQUEST_AT_RAISE: true;
+  ANSWER_KEPT_IN_RESET: true;
 
 type
   access_id: 0..ACCESS_IDS-1;
@@ -24,16 +22,16 @@ type
     pending: 0..WIRE_DEPTH;
   end;
 
-  fabric_state: enum { F_IDLE, F_HOLD, F_WAIT };
-  core_state: enum { T_RESET, T_STRETCH, T_IDLE, T_EXECUTE, T_ACK };
+  slave_phase: enum { SLAVE_IDLE, SLAVE_HOLD, SLAVE_WAIT };
+  target_phase: enum { TARGET_RESET, TARGET_STRETCH, TARGET_IDLE, TARGET_PERFORM, TARGET_ANSWER };
 
 var
-  -- fabric side
-  f_state: fabric_state;
-  f_id: access_id;
-  f_kind: access_kind;
-  f_next: access_id;
-  f_quiet: boolean;
+  -- slave, fabric domain
+  slave_state: slave_phase;
+  slave_id: access_id;
+  slave_kind: access_kind;
+  next_id: access_id;
+  quiet: boolean;
   fabric_resets: 0..FABRIC_RESETS;
 
   -- request registers, no reset
@@ -41,12 +39,12 @@ var
   request_data_id: access_id;
   request_kind: access_kind;
 
-  -- core side
-  t_state: core_state;
-  t_id: access_id;
-  t_kind: access_kind;
-  t_dropped: boolean;
-  t_register: register_value;
+  -- register target, core domain
+  target_state: target_phase;
+  target_id: access_id;
+  target_kind: access_kind;
+  dropped: boolean;
+  core_register: register_value;
   core_resets: 0..CORE_RESETS;
 
   -- answer registers, no reset
@@ -80,55 +78,55 @@ begin
   endif;
 end;
 
-procedure fabric_answer(okay: boolean);
+procedure slave_answer(okay: boolean);
 begin
   if !okay then
-    f_quiet := false;
+    quiet := false;
   endif;
   if okay & calm then
     progress := true;
   endif;
-  f_state := F_IDLE;
-  undefine f_id;
-  undefine f_kind;
+  slave_state := SLAVE_IDLE;
+  undefine slave_id;
+  undefine slave_kind;
 end;
 
-procedure fabric_refuse();
+procedure slave_refuse();
 begin
-  refused[f_id] := true;
-  assert t_register != f_id "write refused after reset still held";
-  fabric_answer(false);
+  refused[slave_id] := true;
+  assert core_register != slave_id "write refused after reset still held";
+  slave_answer(false);
 end;
 
-procedure core_start();
+procedure target_start();
 begin
   assert request_address_id = request_data_id "request registers hold two accesses";
-  t_id := request_address_id;
-  t_kind := request_kind;
-  t_dropped := false;
-  t_state := T_EXECUTE;
-  if t_kind = WRITE then
-    assert !refused[t_id] "write answered with ERROR takes effect";
-    t_register := t_id;
+  target_id := request_address_id;
+  target_kind := request_kind;
+  dropped := false;
+  target_state := TARGET_PERFORM;
+  if target_kind = WRITE then
+    assert !refused[target_id] "write answered with ERROR takes effect";
+    core_register := target_id;
   endif;
 end;
 
 startstate
 begin
-  f_state := F_IDLE;
-  undefine f_id;
-  undefine f_kind;
-  f_next := 0;
-  f_quiet := false;
+  slave_state := SLAVE_IDLE;
+  undefine slave_id;
+  undefine slave_kind;
+  next_id := 0;
+  quiet := false;
   fabric_resets := 0;
   undefine request_address_id;
   undefine request_data_id;
   undefine request_kind;
-  t_state := T_STRETCH;
-  undefine t_id;
-  undefine t_kind;
-  t_dropped := false;
-  t_register := ACCESS_IDS;
+  target_state := TARGET_STRETCH;
+  undefine target_id;
+  undefine target_kind;
+  dropped := false;
+  core_register := ACCESS_IDS;
   core_resets := 0;
   undefine answer_id;
   undefine answer_kind;
@@ -145,62 +143,64 @@ begin
   progress := false;
 end;
 
--- fabric: address phase
+-- slave: address phase
 
 ruleset kind: access_kind do
   rule "address phase"
-    f_state = F_IDLE
+    slave_state = SLAVE_IDLE
   ==>
   begin
-    f_id := f_next;
-    f_kind := kind;
-    f_next := (f_next + 1) % ACCESS_IDS;
-    refused[f_id] := false;
+    slave_id := next_id;
+    slave_kind := kind;
+    next_id := (next_id + 1) % ACCESS_IDS;
+    refused[slave_id] := false;
     if !LOAD_REQUEST_AT_RAISE & kind != MISALIGNED then
-      request_address_id := f_id;
+      request_address_id := slave_id;
       request_kind := kind;
     endif;
-    if kind = MISALIGNED | seen(status) then
-      fabric_answer(false);
+    if kind = MISALIGNED then
+      slave_answer(false);
     else
-      f_state := F_HOLD;
+      slave_state := SLAVE_HOLD;
     endif;
   end;
 endruleset;
 
--- fabric: raise and refuse
+-- slave: raise and refuse
 
 rule "raise request"
-  f_state = F_HOLD & f_quiet & !seen(acknowledge) & !seen(status)
+  slave_state = SLAVE_HOLD & quiet & !seen(acknowledge) & !seen(status)
 ==>
 begin
   if LOAD_REQUEST_AT_RAISE then
-    request_address_id := f_id;
-    request_kind := f_kind;
+    request_address_id := slave_id;
+    request_kind := slave_kind;
   endif;
-  request_data_id := f_id;
+  request_data_id := slave_id;
   drive(request, true);
-  f_state := F_WAIT;
+  slave_state := SLAVE_WAIT;
 end;
 
-rule "refuse while core in reset"
-  f_state = F_HOLD & seen(status)
+-- An access that finds the status already high waits a bounded time for it
+-- to fall, because the core may have left reset just before.
+rule "refuse after waiting for the core"
+  slave_state = SLAVE_HOLD & seen(status)
 ==>
 begin
-  fabric_refuse();
+  slave_refuse();
 end;
 
 -- Four quiet hclk cycles are taken to mean that the core has seen the drop
 -- and that an acknowledge raised before that has arrived.
 rule "quiet window ends"
-  !f_quiet & !request.driven & request.pending = 0 & !seen(acknowledge)
+  !quiet & !request.driven & request.pending = 0 & !seen(acknowledge)
   & (acknowledge.pending = 0 | !QUIET_WAITS_FOR_ACK)
 ==>
 begin
-  f_quiet := true;
+  quiet := true;
 end;
 
--- fabric: synchronized acknowledge and status
+-- slave: synchronized acknowledge and status
 
 rule "acknowledge edge at fabric"
   acknowledge.pending > 0
@@ -211,15 +211,15 @@ begin
   rising := !seen(acknowledge);
   acknowledge.pending := acknowledge.pending - 1;
   if rising then
-    if f_state = F_WAIT then
-      assert answer_id = f_id & answer_kind = f_kind "answer taken for another access";
+    if slave_state = SLAVE_WAIT then
+      assert answer_id = slave_id & answer_kind = slave_kind "answer taken for another access";
       drive(request, false);
-      fabric_answer(answer_kind != UNMAPPED);
+      slave_answer(answer_kind != UNMAPPED);
     else
-      assert !f_quiet "acknowledge rose with no request";
+      assert !quiet "acknowledge rose with no request";
     endif;
   else
-    assert f_state != F_WAIT "acknowledge fell under a request";
+    assert slave_state != SLAVE_WAIT "acknowledge fell under a request";
   endif;
 end;
 
@@ -246,13 +246,15 @@ var
 begin
   rising := !seen(status);
   status.pending := status.pending - 1;
-  if rising & f_state = F_WAIT then
+  if rising & slave_state = SLAVE_WAIT then
     drive(request, false);
-    fabric_refuse();
+    slave_refuse();
+  elsif rising & slave_state = SLAVE_HOLD then
+    slave_refuse();
   endif;
 end;
 
--- core: synchronized request
+-- target: synchronized request
 
 rule "request edge at core"
   request.pending > 0
@@ -262,43 +264,43 @@ var
 begin
   rising := !seen(request);
   request.pending := request.pending - 1;
-  switch t_state
-  case T_EXECUTE:
+  switch target_state
+  case TARGET_PERFORM:
     if !rising then
-      t_dropped := true;
+      dropped := true;
     endif;
-  case T_ACK:
+  case TARGET_ANSWER:
     assert !rising "request rose under an acknowledge";
     drive(acknowledge, false);
-    t_state := T_IDLE;
-    undefine t_id;
-    undefine t_kind;
+    target_state := TARGET_IDLE;
+    undefine target_id;
+    undefine target_kind;
   else
   endswitch;
 end;
 
 rule "start request"
-  t_state = T_IDLE & seen(request)
+  target_state = TARGET_IDLE & seen(request)
 ==>
 begin
-  core_start();
+  target_start();
 end;
 
 rule "finish request"
-  t_state = T_EXECUTE
+  target_state = TARGET_PERFORM
 ==>
 begin
-  if t_dropped & ACK_ONLY_WITHOUT_DROP then
-    t_state := T_IDLE;
-    undefine t_id;
-    undefine t_kind;
+  if dropped & ACK_ONLY_WITHOUT_DROP then
+    target_state := TARGET_IDLE;
+    undefine target_id;
+    undefine target_kind;
   else
-    answer_id := t_id;
-    answer_kind := t_kind;
+    answer_id := target_id;
+    answer_kind := target_kind;
     drive(acknowledge, true);
-    t_state := T_ACK;
+    target_state := TARGET_ANSWER;
   endif;
-  t_dropped := false;
+  dropped := false;
 end;
 
 -- resets
@@ -309,10 +311,10 @@ rule "fabric reset"
 begin
   fabric_resets := fabric_resets + 1;
   drive(request, false);
-  f_state := F_IDLE;
-  undefine f_id;
-  undefine f_kind;
-  f_quiet := false;
+  slave_state := SLAVE_IDLE;
+  undefine slave_id;
+  undefine slave_kind;
+  quiet := false;
 end;
 
 rule "core reset"
@@ -322,29 +324,33 @@ begin
   core_resets := core_resets + 1;
   drive(acknowledge, false);
   drive(status, true);
-  t_state := T_RESET;
-  undefine t_id;
-  undefine t_kind;
-  t_dropped := false;
-  t_register := ACCESS_IDS;
+  target_state := TARGET_RESET;
+  undefine target_id;
+  undefine target_kind;
+  dropped := false;
+  core_register := ACCESS_IDS;
+  if !ANSWER_KEPT_IN_RESET then
+    undefine answer_id;
+    undefine answer_kind;
+  endif;
 end;
 
 rule "core reset released"
-  t_state = T_RESET
+  target_state = TARGET_RESET
 ==>
 begin
-  t_state := T_STRETCH;
+  target_state := TARGET_STRETCH;
 end;
 
 -- The status stays high long enough for the fabric to see it and for the
 -- core to see the request drop that follows.
 rule "core ready"
-  t_state = T_STRETCH
+  target_state = TARGET_STRETCH
   & ((status.pending = 0 & request.pending = 0) | !CORE_READY_AFTER_STATUS)
 ==>
 begin
   drive(status, false);
-  t_state := T_IDLE;
+  target_state := TARGET_IDLE;
 end;
 
 -- liveness once resets stop
@@ -357,7 +363,7 @@ begin
 end;
 
 invariant "request high only while waiting"
-  (f_state = F_WAIT) = request.driven;
+  (slave_state = SLAVE_WAIT) = request.driven;
 
 liveness "an access completes with OKAY after the last reset"
   !calm | progress;

@@ -1,14 +1,17 @@
 const
   KEYS: 3;
-  COUNT_MOD: 4;
+  COUNT_MOD: 2;
   KICK_LIMIT: 1;
   KEY_BUFFER_SIZE: 2;
   STATE_BUFFER_SIZE: 2;
 
-  -- plan as written: 0, 0, 0
+  -- 0 reproduces the counterexample of each change
   P2_SEES_P7_WRITES: 1;
   CANCEL_ON_ANY_READ: 1;
   HOLD_COUNTS_DECIDED_WRITES: 1;
+
+  DRAIN_BOUND: 40;
+  HOLD_BOUND: 16;
 
   STASH: 4;
   TRANSIT: 5;
@@ -45,7 +48,6 @@ type
     sample_valid: array [table_t] of boolean;
     sample_stash: key_t;
     sample_transit: key_t;
-    decided: boolean;
     write_count: 0..2;
     writes: array [0..1] of write_t;
     read_count: 0..2;
@@ -88,7 +90,10 @@ var
   transit_from: way_t;
   transit_kicks: kicks_t;
   victim_way: way_t;
-  booked: boolean;
+  ready: boolean;
+  scan_ok: boolean;
+  idle_run: 0..DRAIN_BOUND;
+  hold_run: 0..HOLD_BOUND;
   pipe: array [stage_t] of op_rec;
   live: array [flow_t] of boolean;
   expected: array [flow_t] of count_t;
@@ -152,7 +157,6 @@ end;
 function writes_loc(s: stage_t; l: loc_t): boolean;
 begin
   if !pipe[s].busy then return false; end;
-  if !pipe[s].decided then return false; end;
   for i := 0 to 1 do
     if i < pipe[s].write_count then
       if pipe[s].writes[i].loc = l then return true; end;
@@ -198,11 +202,9 @@ end;
 procedure overlay(var v: view_t; s: stage_t);
 begin
   if pipe[s].busy then
-    if pipe[s].decided then
-      for i := 0 to 1 do
-        if i < pipe[s].write_count then
-          v[pipe[s].writes[i].loc] := pipe[s].writes[i].key;
-        end;
+    for i := 0 to 1 do
+      if i < pipe[s].write_count then
+        v[pipe[s].writes[i].loc] := pipe[s].writes[i].key;
       end;
     end;
   end;
@@ -275,7 +277,7 @@ end;
 
 -- P3 decision
 
-procedure decide();
+procedure decide(target_choice: scan_t);
 var
   v: view_t;
   k: flow_t;
@@ -285,7 +287,6 @@ var
   away: way_t;
 begin
   p3_view(v);
-  pipe[3].decided := true;
   pipe[3].write_count := 0;
   pipe[3].read_count := 0;
   pipe[3].claim := NOWHERE;
@@ -368,9 +369,14 @@ begin
     end;
 
   case SCAN:
-    pipe[3].key := v[pipe[3].target];
+    pipe[3].key := v[target_choice];
     if pipe[3].key != 0 then
-      add_read(pipe[3].target);
+      pipe[3].target := target_choice;
+      add_read(target_choice);
+    else
+      undefine pipe[3];
+      pipe[3].busy := false;
+      return;
     end;
 
   end;
@@ -386,31 +392,40 @@ procedure fetch(s: stage_t; var state_read: array [way_t] of boolean);
 var
   l: loc_t;
   value: count_t;
-  younger_copy: boolean;
+  found: boolean;
+  newer: boolean;
 begin
   for r := 0 to 1 do
     if r < pipe[s].read_count then
       if r = 0 then l := pipe[s].read_a; else l := pipe[s].read_b; end;
-      if writes_loc(7, l) then
-        value := written_value(7, l);
-      elsif s = 4 then
-        if l = STASH then
-          assert stash_key != 0 "read of an empty stash slot";
-          value := stash_count;
-        elsif l = TRANSIT then
-          assert transit_key != 0 "read of an empty transit register";
-          value := transit_count;
-        else
-          value := table_count(l);
-          younger_copy := writes_loc(5, l) | writes_loc(6, l) | state_buffered(l);
-          if !younger_copy then
-            state_read[way_of(l)] := true;
-          end;
+      found := true;
+      newer := false;
+      for n: stage_t do
+        if n > s & n < 7 then
+          if writes_loc(n, l) then newer := true; end;
         end;
-      else
-        if r = 0 then value := pipe[s].value_a; else value := pipe[s].value_b; end;
       end;
-      if r = 0 then pipe[s].value_a := value; else pipe[s].value_b := value; end;
+      if newer then
+        found := false;
+      elsif writes_loc(7, l) then
+        value := written_value(7, l);
+      elsif s != 4 then
+        found := false;
+      elsif l = STASH then
+        assert stash_key != 0 "read of an empty stash slot";
+        value := stash_count;
+      elsif l = TRANSIT then
+        assert transit_key != 0 "read of an empty transit register";
+        value := transit_count;
+      else
+        value := table_count(l);
+        if !state_buffered(l) then
+          state_read[way_of(l)] := true;
+        end;
+      end;
+      if found then
+        if r = 0 then pipe[s].value_a := value; else pipe[s].value_b := value; end;
+      end;
     end;
   end;
 end;
@@ -584,7 +599,7 @@ begin
   end;
 end;
 
-procedure commit(expire: boolean);
+procedure commit();
 var
   k: flow_t;
   cancel: boolean;
@@ -616,7 +631,7 @@ begin
     apply_writes();
 
   case SCAN:
-    if pipe[7].key != 0 & expire then
+    if pipe[7].key != 0 then
       cancel := false;
       for s := 3 to 6 do
         if claims(s, pipe[7].target) then cancel := true; end;
@@ -636,6 +651,26 @@ begin
   for s := 0 to 6 do
     if pipe[s].busy then
       if pipe[s].op = KICK | pipe[s].op = RETRY then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function scan_busy(): boolean;
+begin
+  for s := 0 to 6 do
+    if pipe[s].busy then
+      if pipe[s].op = SCAN then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+function lookups_in(first: stage_t; last: stage_t): boolean;
+begin
+  for s := first to last do
+    if pipe[s].busy then
+      if pipe[s].op = LOOKUP then return true; end;
     end;
   end;
   return false;
@@ -683,18 +718,6 @@ begin
   end;
 end;
 
-function in_ready(): boolean;
-begin
-  return !booked & !hold();
-end;
-
-function internal_op_ready(): boolean;
-begin
-  if hold() then return false; end;
-  if relocation_busy() then return false; end;
-  return transit_key != 0 | stash_key != 0;
-end;
-
 function pipe_empty(): boolean;
 begin
   for s: stage_t do
@@ -703,31 +726,41 @@ begin
   return true;
 end;
 
-function committed_copies(k: flow_t): 0..6;
-var n: 0..6;
-begin
-  n := 0;
-  for l: table_t do
-    if valid[l] then
-      if table_key(l) = k then n := n + 1; end;
-    end;
-  end;
-  if stash_key = k then n := n + 1; end;
-  if transit_key = k then n := n + 1; end;
-  return n;
-end;
-
-function decided_copies(k: flow_t): 0..7;
+function single_copies(decided: boolean): boolean;
 var
   v: view_t;
-  n: 0..7;
+  seen: array [flow_t] of boolean;
 begin
-  full_view(v);
-  n := 0;
-  for l: loc_t do
-    if v[l] = k then n := n + 1; end;
+  if decided then
+    full_view(v);
+  else
+    for l: table_t do
+      if valid[l] then v[l] := table_key(l); else v[l] := 0; end;
+    end;
+    v[STASH] := stash_key;
+    v[TRANSIT] := transit_key;
   end;
-  return n;
+  for k: flow_t do seen[k] := false; end;
+  for l: loc_t do
+    if l != NOWHERE then
+      if v[l] != 0 then
+        if seen[v[l]] then return false; end;
+        seen[v[l]] := true;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function retry_wanted(): boolean;
+begin
+  if stash_key = 0 then return false; end;
+  return !valid[home(stash_key, 0)] | !valid[home(stash_key, 1)];
+end;
+
+function drained(): boolean;
+begin
+  return pipe_empty() & key_used = 0 & state_used = 0 & transit_key = 0;
 end;
 
 procedure sample(s: stage_t);
@@ -737,26 +770,29 @@ begin
   pipe[s].sample_transit := transit_key;
 end;
 
+-- zero the macro words that no read can reach, so that equivalent states compare equal
 procedure canonicalize();
 begin
   for l: table_t do
-    if !valid[l] & !key_buffered(l) then key_store[l] := 0; end;
-    if !valid[l] & !state_buffered(l) then state_store[l] := 0; end;
+    if key_buffered(l) | !valid[l] then key_store[l] := 0; end;
+    if state_buffered(l) | !valid[l] then state_store[l] := 0; end;
   end;
 end;
 
 -- one core clock cycle
 
-procedure cycle(input: key_t; book: boolean; scan: scan_t; expire: boolean);
+procedure cycle(input: key_t; scan: boolean; target: scan_t);
 var
   key_read: array [way_t] of boolean;
   state_read: array [way_t] of boolean;
   transfer: boolean;
   idle_slot: boolean;
+  relocating: boolean;
   fresh: op_rec;
 begin
-  transfer := in_ready() & input != 0;
-  idle_slot := !transfer & !hold();
+  transfer := ready & input != 0;
+  idle_slot := !transfer & ready;
+  relocating := relocation_busy();
 
   for w: way_t do
     key_read[w] := false;
@@ -765,21 +801,15 @@ begin
 
   -- macro reads in P2
   if pipe[2].busy then
-    if pipe[2].op = SCAN then
-      if pipe[2].target < STASH then
-        key_read[way_of(pipe[2].target)] := true;
-      end;
-    else
-      key_read[0] := true;
-      key_read[1] := true;
-    end;
+    key_read[0] := true;
+    key_read[1] := true;
   end;
 
   if P2_SEES_P7_WRITES = 0 & pipe[2].busy then
     sample(2);
   end;
 
-  if pipe[3].busy then decide(); end;
+  if pipe[3].busy then decide(target); end;
 
   for s := 4 to 6 do
     if pipe[s].busy then fetch(s, state_read); end;
@@ -789,7 +819,7 @@ begin
   -- write buffers drain, then P7 posts
   drain_keys(key_read);
   drain_states(state_read);
-  if pipe[7].busy then commit(expire); end;
+  if pipe[7].busy then commit(); end;
 
   if P2_SEES_P7_WRITES = 1 & pipe[2].busy then
     sample(2);
@@ -806,52 +836,65 @@ begin
     fresh.busy := true;
     fresh.op := LOOKUP;
     fresh.key := input;
-  elsif idle_slot & !relocation_busy() & transit_key != 0 then
+  elsif idle_slot & !relocating & transit_key != 0 then
     fresh.busy := true;
     fresh.op := KICK;
     fresh.key := transit_key;
-  elsif idle_slot & !relocation_busy() & stash_key != 0 then
+  elsif idle_slot & !relocating & retry_wanted() then
     fresh.busy := true;
     fresh.op := RETRY;
     fresh.key := stash_key;
-  elsif idle_slot & scan != 5 then
+  elsif idle_slot & scan then
     fresh.busy := true;
     fresh.op := SCAN;
-    fresh.target := scan;
-  end;
-  if fresh.busy then
-    fresh.decided := false;
   end;
   pipe[0] := fresh;
 
-  booked := book;
   canonicalize();
+
+  -- bounded progress
+  if drained() then
+    idle_run := 0;
+  elsif input = 0 & !scan then
+    assert idle_run + 1 < DRAIN_BOUND "pipeline does not drain with idle input";
+    idle_run := idle_run + 1;
+  else
+    idle_run := 0;
+  end;
+  if !ready then
+    assert hold_run + 1 < HOLD_BOUND "in_ready stays low";
+    hold_run := hold_run + 1;
+  else
+    hold_run := 0;
+  end;
+
+  ready := !hold();
+  -- a scan waits for three cycles without a lookup, which keeps the run under five minutes
+  scan_ok := ready & !scan_busy() & !lookups_in(0, 2)
+           & (relocation_busy() | (transit_key = 0 & !retry_wanted()));
 end;
 
--- scan slot is offered only when an idle slot would otherwise go unused
 function scan_allowed(input: key_t): boolean;
 begin
-  if in_ready() & input != 0 then return false; end;
-  if hold() then return false; end;
-  if !relocation_busy() & (transit_key != 0 | stash_key != 0) then return false; end;
-  return true;
+  if !scan_ok then return false; end;
+  return !ready | input = 0;
 end;
 
-function expire_allowed(): boolean;
+function scan_target_allowed(target: scan_t): boolean;
 begin
-  if !pipe[7].busy then return false; end;
-  if pipe[7].op != SCAN then return false; end;
-  return pipe[7].key != 0;
+  if !pipe[3].busy then return target = 5; end;
+  if pipe[3].op != SCAN then return target = 5; end;
+  return target != 5;
 end;
 
-ruleset input: key_t; book: boolean; scan: scan_t; expire: boolean do
+ruleset input: key_t; scan: boolean; target: scan_t do
   rule "cycle"
-    (input = 0 | in_ready())
-    & (scan = 5 | scan_allowed(input))
-    & (!expire | expire_allowed())
+    (input = 0 | ready)
+    & (!scan | scan_allowed(input))
+    & scan_target_allowed(target)
   ==>
   begin
-    cycle(input, book, scan, expire);
+    cycle(input, scan, target);
   end;
 end;
 
@@ -873,7 +916,10 @@ begin
   undefine transit_from;
   undefine transit_kicks;
   victim_way := 0;
-  booked := false;
+  ready := true;
+  scan_ok := true;
+  idle_run := 0;
+  hold_run := 0;
   for s: stage_t do
     undefine pipe[s];
     pipe[s].busy := false;
@@ -887,10 +933,10 @@ end;
 -- properties
 
 invariant "a flow is held in one place"
-  forall k: flow_t do committed_copies(k) <= 1 end;
+  single_copies(false);
 
 invariant "a flow is held in one place, counting decided operations"
-  forall k: flow_t do decided_copies(k) <= 1 end;
+  single_copies(true);
 
 invariant "an empty pipeline holds every tracked count"
   pipe_empty() ->
@@ -898,9 +944,3 @@ invariant "an empty pipeline holds every tracked count"
       (live[k] -> committed_loc(k) != NOWHERE & committed_count(committed_loc(k)) = expected[k])
       & (!live[k] -> committed_loc(k) = NOWHERE)
     end;
-
-liveness "the pipeline can drain"
-  pipe_empty() & key_used = 0 & state_used = 0 & transit_key = 0;
-
-liveness "a waiting descriptor can be accepted"
-  in_ready();

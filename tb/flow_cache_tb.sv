@@ -1221,6 +1221,13 @@ module flow_cache_tb;
       endcase
       send(pick(pool), 0, random_below(2));
     end
+
+    // second packet of a new flow at every distance up to the end of the pipeline
+    for (int gap = 1; gap <= 8; gap++) begin
+      key = new_key();
+      send(key, 0);
+      send(key, 0, gap);
+    end
     wait_results();
   endtask
 
