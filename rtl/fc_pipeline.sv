@@ -285,8 +285,10 @@ module fc_pipeline
   logic                  scan_remove;
   logic                  evict;
   logic                  arm_all;
-  logic [WAYS-1:0]       p3_way_matches;
-  logic [3:0]            touched;
+  logic [WAYS-1:0]       candidate_live;
+  logic                  table_removal;
+  logic                  stash_removal;
+  logic [3:1]            touched;
 
   assign in_ready = in_ready_q;
   assign transfer = in_valid & in_ready_q;
@@ -563,7 +565,14 @@ module fc_pipeline
       end
     end
 
-    assign candidate_hit[way] = reads_all_ways & candidate_valid[way] & key_equal[way];
+    assign candidate_hit[way] = reads_all_ways & candidate_live[way] & key_equal[way];
+  end
+
+  // A SCAN removal in P7 counts for the decision in P3 of the same cycle, which therefore sees
+  // the entry as empty; the removal is not cancelled by that decision, so the P3 compare stays
+  // off the export path.
+  for (genvar way = 0; way < WAYS; way++) begin : g_live
+    assign candidate_live[way] = candidate_valid[way] & ~(table_removal & (p7_dec.table_way == 2'(way)) & (p7_dec.table_index == index3[way]));
   end
 
   for (genvar entry = 0; entry < KEY_BUFFER_DEPTH; entry++) begin : g_buffer_equal
@@ -571,7 +580,7 @@ module fc_pipeline
   end
 
   for (genvar slot = 0; slot < STASH_SLOTS; slot++) begin : g_stash_compare
-    assign stash_hit[slot] = stash_valid[slot] & (stash_key[slot] == p3_key);
+    assign stash_hit[slot] = stash_valid[slot] & ~(stash_removal & (info[7].slot == 2'(slot))) & (stash_key[slot] == p3_key);
   end
 
   assign transit_hit = transit_valid & (transit_key == p3_key);
@@ -586,7 +595,7 @@ module fc_pipeline
     .write_way    (decision.table_way),
     .write_index  (decision.table_index),
     .write_value  (valid_value),
-    .clear_enable (scan_remove & ~info[7].scan_stash),
+    .clear_enable (table_removal),
     .clear_way    (p7_dec.table_way),
     .clear_index  (p7_dec.table_index)
   );
@@ -600,7 +609,7 @@ module fc_pipeline
     .scan_stash         (info[3].scan_stash),
     .target_way         (info[3].target_way),
     .slot               (info[3].slot),
-    .candidate_valid    (candidate_valid),
+    .candidate_valid    (candidate_live),
     .candidate_hit      (candidate_hit),
     .stash_valid        (stash_valid),
     .stash_hit          (stash_hit),
@@ -692,7 +701,7 @@ module fc_pipeline
     .set_key           (p3_key),
     .release_enable    (stash_release),
     .release_slot      (info[3].slot),
-    .scan_clear_enable (scan_remove & info[7].scan_stash),
+    .scan_clear_enable (stash_removal),
     .scan_clear_slot   (info[7].slot),
     .state_write       (info[7].valid & p7_dec.flop_write & (p7_dec.flop_dest != TRANSIT)),
     .state_slot        (p7_dec.flop_dest[1:0]),
@@ -921,31 +930,26 @@ module fc_pipeline
     commit_history <= committed_table_state;
   end
 
-  // A removal is cancelled by any younger operation in P3 to P6 that uses the same
-  // location, and the one in P3 decides in this same cycle, so its match is taken live.
-  for (genvar way = 0; way < WAYS; way++) begin : g_p3_touch
-    assign p3_way_matches[way] = (decision.table_way == 2'(way)) & (p7_dec.table_way == 2'(way)) & (index3[way] == p7_dec.table_index);
-  end
-
+  // a removal is cancelled by any younger operation in P4 to P6 that used the same location
   always_comb begin
     touched = '0;
     if (info[7].scan_stash) begin
-      touched[0] = (decision.flop_read & (decision.flop_source == {1'b0, info[7].slot})) | (decision.flop_write & (decision.flop_dest == {1'b0, info[7].slot}));
       touched[1] = (p4_dec.flop_read & (p4_dec.flop_source == {1'b0, info[7].slot})) | (p4_dec.flop_write & (p4_dec.flop_dest == {1'b0, info[7].slot}));
       touched[2] = (p5_dec.flop_read & (p5_dec.flop_source == {1'b0, info[7].slot})) | (p5_dec.flop_write & (p5_dec.flop_dest == {1'b0, info[7].slot}));
       touched[3] = (p6_dec.flop_read & (p6_dec.flop_source == {1'b0, info[7].slot})) | (p6_dec.flop_write & (p6_dec.flop_dest == {1'b0, info[7].slot}));
     end else begin
-      touched[0] = decision.table_touch & (|p3_way_matches);
       touched[1] = p4_dec.table_touch & (p4_dec.table_way == p7_dec.table_way) & (p4_dec.table_index == p7_dec.table_index);
       touched[2] = p5_dec.table_touch & (p5_dec.table_way == p7_dec.table_way) & (p5_dec.table_index == p7_dec.table_index);
       touched[3] = p6_dec.table_touch & (p6_dec.table_way == p7_dec.table_way) & (p6_dec.table_index == p7_dec.table_index);
     end
   end
 
-  assign cancel = |(touched & {info[6].valid, info[5].valid, info[4].valid, info[3].valid});
+  assign cancel = |(touched[3:1] & {info[6].valid, info[5].valid, info[4].valid});
 
 
   assign scan_remove = is_scan7 & expire & ~cancel & record_room;
+  assign table_removal = scan_remove & ~info[7].scan_stash;
+  assign stash_removal = scan_remove & info[7].scan_stash;
   assign evict = is_kick7 & p7_dec.kick_evict;
   assign arm_all = (scan_remove & ~info[7].scan_stash) | (is_access7 & info[7].access_write & ~p7_dec.entry_valid);
 
