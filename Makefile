@@ -5,10 +5,10 @@ THREADS ?= 4
 BUILD := build
 CONFIG := signoff/flow_cache.toml
 
--include flow/flow.mk
--include tb/bench.mk
+include flow/flow.mk
+include tb/bench.mk
 
-.PHONY: all ci model reference lock check-design
+.PHONY: all ci model reference lock check-design early
 
 all: place
 
@@ -31,6 +31,10 @@ lock:
 	signoff lock
 
 check-design:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci-function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci-function
 
-ci: reference check-design place-ci early check-floorplan
+# constraints and taps on the global placement
+early: $(FLOW_BUILD)/3_1_gplace.odb
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_1_gplace.odb -j $(THREADS) --out $(BUILD)/signoff/ci-early
+
+ci: reference check-design place-ci early check-floorplan check-floorplan-bad

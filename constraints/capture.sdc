@@ -7,9 +7,9 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 10 [get_clocks {clk hclk}]
 
-# stuck-at capture
-# test_mode bypasses the reset synchronizer and isolates the SRAMs, and scan_en low gives the functional capture path.
+# test mode bypasses the reset synchronizer and isolates the SRAMs
 set_case_analysis 1 [get_ports test_mode]
+# scan enable is low, so the flops capture
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
@@ -22,7 +22,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are typical only, so their arcs carry twice the standard derate.
+# the SRAM views are typical only, so their arcs carry twice the standard derate
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 
@@ -47,13 +47,15 @@ set_output_delay {*}$fabric -max 4000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # configuration handshake, fabric to core
-# The request level enters a two-flop synchronizer, and the address, write data and direction held under it are sampled only after that synchronizer's output rises. One core period bounds both, so the held fields settle before they are used.
+# the request level enters a two-flop synchronizer, and the address, write data and direction held under it are sampled only after its output rises.
+# One core period bounds both, so the held fields settle first.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# The bound above replaces the setup check of these asynchronous paths, and a hold check between unrelated edges has no meaning.
+# no hold check between unrelated edges, the bound above replaces setup
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # configuration handshake and core reset status, core to fabric
-# The acknowledge level and the core reset status enter two-flop synchronizers, and read data and the error flag are held until the acknowledge is seen. In this mode rst_n reaches the status synchronizer through the bypass. One core period bounds all of them.
+# the acknowledge level and the core reset status enter two-flop synchronizers, and read data and the error flag are held until the acknowledge is seen.
+# Here rst_n also reaches the status synchronizer through the bypass. One core period bounds all of them.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# The bound above replaces the setup check of these asynchronous paths, and a hold check between unrelated edges has no meaning.
+# no hold check between unrelated edges, the bound above replaces setup
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -7,10 +7,12 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 10 [get_clocks {clk hclk}]
 
-# mission mode: scan and test isolation off
-# The implementation flow sets scan_pins_free to leave both pins live, so that shift paths get hold repair.
+# mission mode keeps the test logic off
+set_case_analysis 0 [get_ports test_mode]
+
+# the implementation flow sets scan_pins_free to leave scan_en live, so that shift paths get hold repair
 if {![info exists ::scan_pins_free] || !$::scan_pins_free} {
-  set_case_analysis 0 [get_ports test_mode]
+  # scan enable stays low in mission mode
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -24,7 +26,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are typical only, so their arcs carry twice the standard derate.
+# the SRAM views are typical only, so their arcs carry twice the standard derate
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 
@@ -64,18 +66,29 @@ set_output_delay {*}$fabric -max 1000 [get_ports {scan_out[0]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[0]}]
 
 # core reset
-# rst_n is asserted asynchronously and only reaches the release synchronizer, so it is bounded to one core period and has no hold check.
+# rst_n only reaches the release synchronizer, so it is bounded to one core period with no hold check
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# the assertion is asynchronous, so it has no hold or removal window to meet
 set_false_path -hold -from [get_ports rst_n]
 
+# static scan enable in the flow
+# with scan_en live, its arrival at the fabric flops counts as a core-to-fabric crossing, but it
+# only changes in shift mode, where both clocks run at 100 MHz and the shift constraints time it
+if {[info exists ::scan_pins_free] && $::scan_pins_free} {
+  # a static enable whose shift-mode timing is in the shift constraints
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks hclk]
+}
+
 # configuration handshake, fabric to core
-# The request level enters a two-flop synchronizer, and the address, write data and direction held under it are sampled only after that synchronizer's output rises. One core period bounds both, so the held fields settle before they are used.
+# the request level enters a two-flop synchronizer, and the address, write data and direction held under it are sampled only after its output rises.
+# One core period bounds both, so the held fields settle first.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# The bound above replaces the setup check of these asynchronous paths, and a hold check between unrelated edges has no meaning.
+# no hold check between unrelated edges, the bound above replaces setup
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # configuration handshake and core reset status, core to fabric
-# The acknowledge level and the core reset status enter two-flop synchronizers, and read data and the error flag are held until the acknowledge is seen. One core period bounds them, well inside the two fabric cycles of the synchronizer.
+# the acknowledge level and the core reset status enter two-flop synchronizers, and read data and the error flag are held until the acknowledge is seen.
+# One core period bounds them, well inside the two fabric cycles of the synchronizer.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# The bound above replaces the setup check of these asynchronous paths, and a hold check between unrelated edges has no meaning.
+# no hold check between unrelated edges, the bound above replaces setup
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

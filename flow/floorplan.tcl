@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set dbu [[$db getTech] getDbUnitsPerMicron]
 
 # synthesized area
-# Scan flops are counted at their SDFH size, because the swap follows the floorplan.
+# scan flops count at their SDFH size, because the swap follows the floorplan
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -27,14 +27,13 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# CELL_GROWTH covers the buffers, resizing and hold cells that placement and the clock tree add.
 set growth $::env(CELL_GROWTH)
 set utilization [expr {$::env(UTILIZATION) / 100.0}]
 set aspect 1.4
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
 set core_height [expr {sqrt($core_area / $aspect)}]
 
-# The two macro rows and their gap must end below 85% of the core height, the limit of the Rev B strip.
+# the two macro rows and their gap must end below 85% of the core height
 set macro_height 84.0
 set row_gap 15.12
 set stack_height [expr {2 * $macro_height + $row_gap}]
@@ -44,8 +43,6 @@ if {$core_height * 0.85 < $stack_height} {
 }
 set core_width [expr {$core_height * $aspect}]
 
-set site 0.054
-set row 0.27
 set margin 2.16
 set core_width [expr {ceil($core_width / 0.432) * 0.432}]
 set core_height [expr {ceil($core_height / 2.16) * 2.16}]
@@ -100,32 +97,33 @@ set spare [expr {$core_width - 2 * $block_width - $queue_width - $east_lane}]
 if {$spare < 28} {
   error "floorplan: core width [format %.1f $core_width] um leaves [format %.1f $spare] um beside the macros"
 }
-set key_left [expr {$core_left + 0.4 * $spare}]
-set state_left [expr {$key_left + $block_width + 0.6 * $spare}]
+# free width: a quarter to the input and hash logic, a third to the stash, transit and valid array, the rest to the top-count
+set key_left [expr {$core_left + 0.25 * $spare}]
+set state_left [expr {$key_left + $block_width + 0.35 * $spare}]
 set queue_left [expr {$core_right - $east_lane - $queue_width}]
 
-proc snap {value pitch} {
-  return [expr {round($value / $pitch) * $pitch}]
+proc snap_up {value pitch} {
+  return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
 }
 
-# Bank 0 is mirrored and bank 1 is not, so the pin edges of each way face one channel.
-# Ways 0 and 1 form the south row, ways 2 and 3 the north row.
+# bank 0 is mirrored and bank 1 is not, so both pin edges of a way face one channel
 proc place_facing_pairs {macros left bottom} {
   global macro_width macro_height channel row_gap
-  dict for {way banks} $macros {
-    set column [expr {$way % 2}]
-    set y [snap [expr {$bottom + ($way / 2) * ($macro_height + $row_gap)}] 2.16]
-    set x [expr {$left + $column * (2 * $macro_width + $channel)}]
-    place_macro -macro_name [[dict get $banks 0] getName] -orientation MY \
-      -location [list [snap $x 0.432] $y]
-    place_macro -macro_name [[dict get $banks 1] getName] -orientation R0 \
-      -location [list [snap [expr {$x + $macro_width + $channel}] 0.432] $y]
+  set cursor [dict create 0 $left 1 $left]
+  foreach way [lsort -integer [dict keys $macros]] {
+    set row [expr {$way / 2}]
+    set y [snap_up [expr {$bottom + $row * ($macro_height + $row_gap)}] 2.16]
+    set x [snap_up [dict get $cursor $row] 0.432]
+    place_macro -macro_name [[dict get $macros $way 0] getName] -orientation MY -location [list $x $y]
+    set x [snap_up [expr {$x + $macro_width + $channel}] 0.432]
+    place_macro -macro_name [[dict get $macros $way 1] getName] -orientation R0 -location [list $x $y]
+    dict set cursor $row [expr {$x + $macro_width}]
   }
 }
 place_facing_pairs $keys $key_left $core_bottom
 place_facing_pairs $states $state_left $core_bottom
 place_macro -macro_name [[lindex $queue 0] getName] -orientation R0 \
-  -location [list [snap $queue_left 0.432] $core_bottom]
+  -location [list [snap_up $queue_left 0.432] $core_bottom]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
@@ -133,7 +131,7 @@ foreach inst [$block getInsts] {
 }
 
 # narrow gaps
-# A gap under 14 um between macros, or between a macro and the core edge, holds no useful logic, so it is blocked.
+# gaps under 14 um hold no useful logic and are blocked
 set boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -203,7 +201,7 @@ proc bus_order {names} {
   return [lsort -dictionary $names]
 }
 
-# West, east and south pins keep clear of the Rev B strip. North pins are placed in a fixed order.
+# side pins below the 85% line, north pins in a fixed order
 set low [expr {$core_bottom + 2}]
 set high [expr {$limit_line - 2}]
 set_io_pin_constraint -pin_names [bus_order $west] -region left:$low-$high
@@ -211,7 +209,7 @@ set_io_pin_constraint -pin_names [bus_order $east] -region right:$low-$high
 set_io_pin_constraint -group -order -pin_names [bus_order $north] \
   -region top:[expr {$core_left + 0.2 * $core_width}]-[expr {$core_left + 0.8 * $core_width}]
 
-# The core clock sits at the middle of the south group.
+# south pins, core clock in the middle
 set south [bus_order $south]
 set south [lsearch -all -inline -not -exact $south clk]
 set half [expr {[llength $south] / 2}]

@@ -17,8 +17,7 @@ proc read_physical {} {
   read_lef $lef_dir/fakeram7_64x256.lef
 }
 
-# Standard cells first, so that the session works in their ps and fF.
-# The SRAM views are typical only and serve both corners.
+# standard cells first, so that the session works in their ps and fF
 proc corner_libs {corner} {
   global lib_dir
   set libs {}
@@ -32,6 +31,8 @@ proc corner_libs {corner} {
 }
 
 proc read_timing {} {
+  global platform_dir
+  source $platform_dir/liberty_suppressions.tcl
   define_corners ss ff
   foreach corner {ss ff} upper {SS FF} {
     foreach lib [corner_libs $upper] {
@@ -40,11 +41,9 @@ proc read_timing {} {
   }
 }
 
-# The platform bars *xp* cells, HB1xp67 included; it is freed here for hold repair on the macro inputs.
-# SLVT stays out until placement shows which paths need it.
+# SLVT stays out until placement shows which paths need it
 proc set_cell_rules {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* ASYNC_DFFH* *_ASAP7_75t_SL}
-  unset_dont_use {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
 }
 
 proc set_parasitics {} {
@@ -52,7 +51,7 @@ proc set_parasitics {} {
   source $platform_dir/setRC.tcl
 }
 
-# Any warning while the SDC is read, such as a name that matches nothing, stops the run.
+# any warning while the SDC is read, such as a name that matches nothing, stops the run
 proc read_sdc_strict {path} {
   utl::teeStringBegin
   read_sdc $path

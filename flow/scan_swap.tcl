@@ -9,8 +9,7 @@ if {$scan_enable eq "NULL"} {
   error "scan_swap: no scan_en net"
 }
 
-# Each DFFHQNx<n> becomes the SDFHx<n> of its own Vt, under its own name.
-# SI takes the flop's own QN until the chains are stitched after global placement, so no tie net of 18,000 loads is built.
+# SI takes the flop's own QN until the chains are stitched after global placement, so no tie net with every flop on it is built
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {

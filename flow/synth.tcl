@@ -21,8 +21,8 @@ foreach lib [concat $comb_libs [list $seq_lib] $macro_libs] {
 }
 
 # dont-use list
-# DFFHQx4 has no scan twin, and the ASYNC_DFFH cells have none either, so both are barred.
-# HB1xp67 stays barred here, where ABC would take it for a plain buffer. The placement and later stages free it for hold repair.
+# DFFHQx4 and the ASYNC_DFFH cells have no scan twin
+# HB1xp67 stays barred, since ABC would take it for a plain buffer. Hold repair frees it later.
 set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* ASYNC_DFFH*}
 set dont_use {}
 foreach lib [concat $comb_libs [list $seq_lib]] {
@@ -43,13 +43,13 @@ foreach name $dont_use {
 }
 
 # read rtl
-# The clock gate wrapper stays a black box here and is mapped to the ICG cell below.
+# the clock gate wrapper stays a black box and is mapped to the ICG cell below
 read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top \
   --blackboxed-module fc_clock_gate {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # keep the top-level units
-# Elaborated modules are named after their instance, for example fc_export$flow_cache.u_export.
+# elaborated modules are named after their instance, for example fc_export$flow_cache.u_export
 set units {}
 foreach cell [split [string trim [tee -q -s result.string select -list $top/c:u_*]] "\n"] {
   set instance [lindex [split $cell /] 1]
@@ -60,9 +60,9 @@ foreach cell [split [string trim [tee -q -s result.string select -list $top/c:u_
 }
 
 # coarse synthesis
-# Carry chains go to the Kogge-Stone lookahead, not the platform's full-adder map, whose ripple chains miss 1 GHz.
-synth -top $top -flatten -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $top -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# carry chains go to the Kogge-Stone lookahead, not the platform's full-adder map, whose ripple chains miss 1 GHz
+synth -top $top -flatten -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $top -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 renames -wire
@@ -87,7 +87,11 @@ set liberty_args {}
 foreach lib $comb_libs {
   lappend liberty_args -liberty $lib
 }
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
+set abc_script $::env(FLOW_DIR)/abc_speed.script
+if {[info exists ::env(ABC_SCRIPT)]} {
+  set abc_script $::env(ABC_SCRIPT)
+}
+abc -script $abc_script {*}$liberty_args {*}$dont_use_args \
   -constr $constraints -D 1000
 splitnets
 opt_clean -purge

@@ -30,3 +30,27 @@ sdc = ["constraints/shift.sdc"]
 what = "unread_input"
 names = ["hburst", "hprot"]
 reason = "every AHB-Lite beat is decoded alone, so burst type and protection are not used"
+
+# core reset: asserted asynchronously, released through the reset synchronizer
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "the reset synchronizer is bypassed in the test modes, so that scan drives the reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, released through the two-flop reset synchronizer"
+
+# configuration handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request", "u_config.acknowledge", "u_config.core_reset_status"]
+reason = "four-phase handshake levels and the core-reset status, each through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.request_address", "u_config.request_write", "u_config.request_data", "u_config.answer_data", "u_config.answer_error"]
+reason = "held stable under the handshake and sampled only after the synchronized request or acknowledge is seen"

@@ -1,0 +1,57 @@
+source $::env(FLOW_DIR)/platform.tcl
+
+read_db $out/2_3_pdn.odb
+read_timing
+
+set ::scan_pins_free 1
+read_sdc_strict $::env(SDC_FILE)
+set_cell_rules
+set_parasitics
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# port buffers
+remove_buffers
+buffer_ports
+
+# global placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -pad_left 1 -pad_right 1
+global_connect
+write_db $out/3_1_gplace.odb
+
+# the checks stop the short variant and are only reported in the full run
+source $::env(FLOW_DIR)/place_checks.tcl
+if {$::env(PLACE_STOP) eq "gplace"} {
+  exit [expr {[llength $failures] > 0}]
+}
+
+# electrical repair
+estimate_parasitics -placement
+repair_design -max_wire_length 200
+detailed_placement
+estimate_parasitics -placement
+
+# timing repair
+repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 5
+# HB1xp67 is freed only for hold repair, since the buffering steps above would take it for a slow buffer
+unset_dont_use {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports at ss and ff
+estimate_parasitics -placement
+utl::redirectFileBegin $reports/place_timing.txt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -corner ss -group_path_count 5 -format end
+report_checks -path_delay min -corner ff -group_path_count 5 -format end
+report_checks -path_delay max -corner ss -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_design_area
+utl::redirectFileEnd
+
+write_db $out/3_place.odb
