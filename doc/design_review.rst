@@ -107,6 +107,68 @@ placement and routing runs are recorded in ``runs/``.
      - SCAN removed an entry that a younger insert had chosen as its victim, so the flow was
        exported as timed out and also moved to transit, and its counts were exported twice.
      - moderate
-     - SCAN cancels its removal when a younger operation in P3 to P6 hit the location or chose
-       it as a victim.
+     - SCAN cancels its removal when a younger operation that decided before the SCAN's last
+       stage hit the location or chose it as a victim. The operation deciding in that same cycle
+       sees the entry as removed.
      - ``model/pipeline.m``, ``test=aging`` (SCAN against inserts)
+
+Found during implementation
+---------------------------
+
+These faults were found by the reference model, the Murphi models, the testbench and static timing
+after the review. Each changed the plan and is covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The planned hash columns were consecutive states of one 9-bit LFSR, so every way's index
+       was a fixed function of the way 0 index. The table acted as 512 sets of four, and the
+       reference model evicted 170 of 1,536 random keys.
+     - serious
+     - Columns from a 36-bit multiplicative sequence, rank 36, with no kernel vector of fewer
+       than five bits.
+     - ``tests/cases/kick_chain.trace`` (keys from the kernel share all four candidates),
+       ``test=new_flow``
+   * - I2
+     - New flows took the first empty candidate from way 0, so a few flows all lived in two
+       state macros, whose reads and posted writes then collided. Hits with 64 flows ran at 0.75
+       descriptors per cycle.
+     - serious
+     - Empty candidates are taken from a rotating insert way, which spreads flows over all
+       eight state macros.
+     - ``test=bank_pair``, ``test=single_flow``, ``test=workload`` (throughput asserted)
+   * - I3
+     - Four-entry write buffers overflowed, because operations already accepted still post their
+       writes after ``in_ready`` falls, up to eight state writes with no drain when all of them
+       wait for one macro.
+     - serious
+     - Key and state buffers of 8 and 16 entries, with ``in_ready`` held at 4 and 8.
+     - overflow assertions in every run, ``test=bank_pair`` (one macro, 13 entries buffered)
+   * - I4
+     - The Murphi model found that an operation in P2 sampled the valid bits in the cycle an
+       older operation committed in P7, and that a hold on a full buffer came too late.
+     - serious
+     - The decision-time views are updated when the decision is made, and the buffers are deep
+       enough for every write in flight (I3).
+     - ``model/pipeline.m``, ``test=new_flow`` (second packet at every distance)
+   * - I5
+     - A member of the top-count whose flow was removed and created again came back with a
+       smaller byte count, and the rule "moves up" left open where it goes.
+     - moderate
+     - Entries never move down, and the list is out of order until that entry moves up or
+       leaves. The interface states it.
+     - ``test=new_flow`` and ``test=topcount`` (exact list model in the bench)
+   * - I6
+     - A SCAN removal was cancelled by the decision made in the same cycle, which put the key
+       compare on the path into the export queue (-568 ps at SS in synthesis).
+     - moderate
+     - That decision sees the entry as removed instead.
+     - ``test=aging``, run r01
+

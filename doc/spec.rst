@@ -375,54 +375,51 @@ Physical plan
 Size
 ~~~~
 
+The plan's unit estimates gave 9,188 flops and 35,400 cells without the top-count, and about 710
+cells for each top-count entry, so a depth of 16 to 20 was expected to come nearest the
+requirements' estimate of 48,000 cells. The first synthesis (run r01, depth 32) counted 129,003
+cells, and the synthesis at depth 16 (run r02) counts these:
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Flops
      - Cells
-   * - top-count, per entry
-     - 209
-     - 710
-   * - valid bits
-     - 2,048
-     - 6,800
-   * - stash and transit
-     - 1,340
-     - 2,600
-   * - hash units, key compares, forwarding
-     - 400
-     - 7,900
-   * - input and pipeline registers, two write buffers
-     - 3,100
-     - 6,000
-   * - update, insert engine, aging, control
-     - 500
-     - 3,500
+   * - table pipeline (hash units, valid bits, stash, transit, write buffers, stage registers)
+     - 9,453
+     - 69,731
+   * - top-count, 16 entries with the report buffer
+     - 6,744
+     - 26,548
    * - export path
-     - 800
-     - 2,600
-   * - CSRs, counters, AHB slave, handshake
-     - 1,000
-     - 3,600
-   * - macro input delay cells
-     -
-     - 2,400
+     - 1,065
+     - 3,804
+   * - configuration path (AHB slave, handshake, registers, counters)
+     - 900
+     - 5,859
+   * - top level (reset synchronizer, port gating)
+     - 2
+     - 12
 
-Without the top-count the units come to 9,188 flops and 35,400 cells. Each top-count entry adds
-209 flops (key, byte count, packet count and a valid bit) and about 710 cells. A depth of 16 gives
-about 46,800 cells, 18 about 48,200, 32 about 58,100 and 48 about 69,500. The depth is therefore
-expected to be set between 16 and 20 at the first synthesis, and the planned outline is corrected
-from that synthesis and again at RTL freeze.
+The 105,954 cells take 13,380 um\ :sup:`2` before the scan swap, against the 10,000 um\ :sup:`2`
+planned, so the area is 34% over the plan while the count is twice the estimate. ASAP7 builds
+most functions from small cells and gives every flop an inverted output, which raises the count
+more than the area. The top-count costs about 1,660 cells an entry (1,150 for a row with its key
+and count compares, the rest in the report buffer, which the plan did not count), and the
+pipeline's write buffers of 8 and 16 entries, with their forwarding compares, replace the plan's
+two of 4. Since even the smallest accepted depth is twice the estimate, the depth is set to 16.
 
 Outline
 ~~~~~~~
 
-The standard cells of a 48,000-cell design are planned at about 10,000 um\ :sup:`2`. The macros
-take 16 x 16.72 x 84 + 33.25 x 46.8 = 22,472 + 1,556 = 24,028 um\ :sup:`2`. At 50% utilization
-(standard cells and taps plus macros over the core), the core is 2 x 34,028 = 68,056 um\ :sup:`2`.
-At 1.4:1 this is 308.7 x 220.5 um, and the core is planned at 308 x 220 um. The outline is fixed
-from the first synthesis and corrected at RTL freeze, when it joins the specification's limits.
+The macros take 16 x 16.72 x 84 + 33.25 x 46.8 = 22,472 + 1,556 = 24,028 um\ :sup:`2`. The plan
+sized the core for 10,000 um\ :sup:`2` of standard cells at 50% utilization (standard cells and
+taps plus macros over the core), which gave 308 x 220 um at 1.4:1. The floorplan script now sizes
+the core from the synthesized cell area at scan size (15,201 um\ :sup:`2` in run r02) times an
+allowance for buffers and repair (1.15), so run r02 has a core of 341.28 x 244.08 um and a die of
+345.60 x 248.40 um. The outline is corrected again at RTL freeze, from the cells as placed, when
+it joins the specification's limits.
 
 Floorplan
 ~~~~~~~~~

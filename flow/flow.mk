@@ -25,7 +25,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_3_pdn.odb
 place: $(FLOW_BUILD)/3_place.odb
-place-ci: $(FLOW_BUILD)/place_ci.pass
+place-ci: $(FLOW_BUILD)/3_1_gplace.odb
 
 # the checkout is laid anew each session, so a stage follows a checksum of its inputs, rewritten only when it changes
 define content_stamp
@@ -35,7 +35,7 @@ define content_stamp
 endef
 
 $(FLOW_BUILD)/synth.sum: FORCE
-	$(call content_stamp,$(RTL_FILES) flow/synth.tcl flow/clock_gate_map.v,$(RTL_FILES))
+	$(call content_stamp,$(RTL_FILES) flow/synth.tcl flow/abc_speed.script flow/clock_gate_map.v,$(RTL_FILES))
 
 $(FLOW_BUILD)/floorplan.sum: FORCE
 	$(call content_stamp,flow/platform.tcl flow/floorplan.tcl,$(UTILIZATION) $(CELL_GROWTH))
@@ -46,8 +46,11 @@ $(FLOW_BUILD)/scan.sum: FORCE
 $(FLOW_BUILD)/pdn.sum: FORCE
 	$(call content_stamp,flow/pdn.tcl,)
 
+$(FLOW_BUILD)/gplace.sum: FORCE
+	$(call content_stamp,flow/global_place.tcl flow/place_checks.tcl $(SDC_FILE),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
 $(FLOW_BUILD)/place.sum: FORCE
-	$(call content_stamp,flow/place.tcl flow/place_checks.tcl $(SDC_FILE),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call content_stamp,flow/place.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.sum
 	BUILD_DIR=$(FLOW_BUILD) FLOW_DIR=flow RTL_FILES="$(RTL_FILES)" \
@@ -62,14 +65,12 @@ $(FLOW_BUILD)/2_2_scan.odb: $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_BUILD)/scan.s
 $(FLOW_BUILD)/2_3_pdn.odb: $(FLOW_BUILD)/2_2_scan.odb $(FLOW_BUILD)/pdn.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/2_3_pdn.log flow/pdn.tcl
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_3_pdn.odb $(FLOW_BUILD)/place.sum
-	$(FLOW_ENV) PLACE_STOP=none $(OPENROAD) -log $(FLOW_BUILD)/3_place.log flow/place.tcl
+# global placement, with the checks that fail the build
+$(FLOW_BUILD)/3_1_gplace.odb: $(FLOW_BUILD)/2_3_pdn.odb $(FLOW_BUILD)/gplace.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/3_1_gplace.log flow/global_place.tcl || { rm -f $@; exit 1; }
 
-# global placement only, with the checks that fail the build
-$(FLOW_BUILD)/place_ci.pass: $(FLOW_BUILD)/2_3_pdn.odb $(FLOW_BUILD)/place.sum
-	rm -f $@
-	$(FLOW_ENV) PLACE_STOP=gplace $(OPENROAD) -log $(FLOW_BUILD)/3_1_gplace.log flow/place.tcl
-	touch $@
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_1_gplace.odb $(FLOW_BUILD)/place.sum
+	$(FLOW_ENV) PLACE_STOP=none $(OPENROAD) -log $(FLOW_BUILD)/3_place.log flow/place.tcl
 
 # floorplan and scan targets, on the global placement unless told otherwise
 CHECK_DB ?= $(FLOW_BUILD)/3_1_gplace.odb
@@ -78,7 +79,6 @@ check-floorplan: $(CHECK_DB)
 	  $(OPENROAD) flow/floorplan_report.tcl
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/floorplan_report.json
 
-$(FLOW_BUILD)/3_1_gplace.odb: $(FLOW_BUILD)/place_ci.pass
 
 # every broken report must fail with misses, not with an error
 check-floorplan-bad:

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/platform.tcl
 
-read_db $out/2_3_pdn.odb
+read_db $out/3_1_gplace.odb
 read_timing
 
 set ::scan_pins_free 1
@@ -10,27 +10,25 @@ set_parasitics
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
-# port buffers
-remove_buffers
-buffer_ports
-
-# global placement
-global_placement -timing_driven -density $::env(PLACE_DENSITY) \
-  -pad_left 1 -pad_right 1
-global_connect
-write_db $out/3_1_gplace.odb
-
-# the checks stop the short variant and are only reported in the full run
-source $::env(FLOW_DIR)/place_checks.tcl
-if {$::env(PLACE_STOP) eq "gplace"} {
-  exit [expr {[llength $failures] > 0}]
-}
-
 # electrical repair
 estimate_parasitics -placement
 repair_design -max_wire_length 200
 detailed_placement
+write_db $out/3_2_legal.odb
+
+# timing before repair
 estimate_parasitics -placement
+utl::redirectFileBegin $reports/legal_timing.txt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner ss -group_path_count 10 -format end
+report_checks -path_delay max -corner ss -fields {fanout net} -digits 1
+report_design_area
+utl::redirectFileEnd
+if {$::env(PLACE_STOP) eq "legal"} {
+  exit 0
+}
 
 # timing repair
 repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes 5
