@@ -22,16 +22,16 @@ placement and routing runs are recorded in ``runs/``.
        inserted twice with its counts split. The second packet of a new flow is duplicated the
        same way.
      - serious
-     - Every P3 decision is made against all older operations, the one in P4 included, with
-       their victim and stash-bound keys.
+     - Every decision is made against all older operations, the two whose decisions are not
+       yet applied included, with their victim and stash-bound keys.
      - ``test=new_flow``, ``model/pipeline.m``
    * - R2
      - The top-count was updated after P7, so a non-member entered against a stale smallest
        member and either kept a heavy flag it never lost or displaced a heavier flow.
      - serious
-     - The top-count decision and sorted update form one single-cycle loop in P7. The heavy flag
+     - The top-count decision and sorted update form one single-cycle loop in P8. The heavy flag
        is the membership after the offer. The loop has its own critical-path budget.
-     - ``test=topcount``, timing of the P7 loop in the placement runs in ``runs/``
+     - ``test=topcount``, timing of the P8 loop in the placement runs in ``runs/``
    * - R3
      - A flow displaced from the top-count returned before its demotion reached P7, and the late
        demotion cleared the flag of a member.
@@ -73,7 +73,7 @@ placement and routing runs are recorded in ``runs/``.
      - One flow at full rate read and wrote the same state bank every cycle, the write buffer
        never drained, and throughput fell to 0.5.
      - serious
-     - The P4 read skips the macro when a newer copy is in flight, and a write to a buffered
+     - The P5 read skips the macro when a newer copy is in flight, and a write to a buffered
        location replaces that entry.
      - ``test=single_flow``, ``test=bank_pair`` (throughput asserted at one per cycle)
    * - R9
@@ -149,7 +149,7 @@ after the review. Each changed the plan and is covered as listed.
        writes after ``in_ready`` falls, up to eight state writes with no drain when all of them
        wait for one macro.
      - serious
-     - Key and state buffers of 8 and 16 entries, with ``in_ready`` held at 4 and 8.
+     - Key and state buffers of 10 and 17 entries, with ``in_ready`` held at 4 and 8.
      - overflow assertions in every run, ``test=bank_pair`` (one macro, 13 entries buffered)
    * - I4
      - The Murphi model found that an operation in P2 sampled the valid bits in the cycle an
@@ -171,4 +171,11 @@ after the review. Each changed the plan and is covered as listed.
      - moderate
      - That decision sees the entry as removed instead.
      - ``test=aging``, run r01
-
+   * - I7
+     - Static timing of the first synthesis put the compare and decision stage 477 ps over the
+       1,000 ps period at SS, because the decision also drove 2,048 valid-bit enables, the key
+       write buffer and ``in_ready`` in the same cycle.
+     - serious
+     - Compare in P3, decide in P4 with the two older decisions laid over, apply the effects
+       from registers in P5. Latency 9 cycles.
+     - every bench run (latency asserted at 9), run r03

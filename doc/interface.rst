@@ -133,7 +133,7 @@ Descriptors and results
 
 A descriptor is transferred at a rising edge of ``clk`` at which ``in_valid`` and ``in_ready`` are
 both high. Its result is presented with ``res_valid`` high for exactly one cycle, in the cycle that
-begins exactly 8 edges after the transfer edge. The latency never varies, because an accepted
+begins exactly 9 edges after the transfer edge. The latency never varies, because an accepted
 descriptor never waits. Results leave in transfer order.
 
 ``in_ready`` is low in a cycle when any of the following holds:

@@ -213,27 +213,32 @@ prints ``No error found``, and any other outcome, including a timeout, fails.
 Correspondence with the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL keeps the model's ordering rules but places two of them differently, so the findings
-above apply to it as follows.
+The RTL keeps the model's ordering rules but places them in nine stages (Specification,
+Pipeline), so the findings above apply to it as follows.
 
-- The decision-time views (valid bits, stash and transit flags, victim way, insert way) are
-  updated at the end of P3, and key writes are posted to the key buffer in P3, not in P7. The next
-  P3 decision therefore sees every older decision directly, and the P2 sample of the first finding
-  does not exist in the RTL. The second packet of a new flow at every distance from 1 to 8 cycles
-  is a bench case (``test=new_flow``).
+- The RTL compares in P3, decides in P4 and applies the decision to the valid bits, the key
+  write buffer, the stash and the transit register in P5. The decisions of the two operations
+  ahead (in P5 and P6) are laid over the P3 compare bits in P4, which is the RTL's form of the
+  first finding. The second packet of a new flow at every distance from 1 to 8 cycles is a bench
+  case (``test=new_flow``), and disabling either overlay in a scratch copy failed 8 of the 12
+  bench runs.
 - The hold of the second finding is met by buffer depth instead of a count of decided writes.
-  ``in_ready`` falls at four key entries and eight state entries, and the key and state buffers
-  hold 8 and 16 entries, which leaves room for every write that operations already accepted can
-  still post (four keys, eight states). An overflow assertion in the buffer fires in every bench
-  run that overruns it, and ``test=bank_pair`` drives one state macro until the buffer holds 13
-  entries.
-- Forwarding takes the newest older write (P5, then P6, then P7, then the buffer), as the third
+  ``in_ready`` falls at four key entries and eight state entries, counted from registers with the
+  current cycle's write taken as certain, and the key and state buffers hold 10 and 17 entries,
+  which leaves room for every write that operations already accepted can still post (seven keys,
+  ten states). An overflow assertion in the buffer fires in every bench run that overruns it, and
+  ``test=bank_pair`` drives one state macro until the buffer holds 13 entries.
+- Forwarding takes the newest older write (P6, then P7, then P8, then the buffer), as the third
   finding requires.
-- The SCAN cancel covers every younger operation in P3 to P6 that touched the location, as the
-  fourth finding proposes.
+- The SCAN cancel covers every younger operation in P5 to P7 that touched the location, as the
+  fourth finding proposes, and the operation deciding in P4 in the cycle of the removal sees the
+  entry as removed.
 - The victim way advances only when a new flow takes a victim (Interface, Hashing and placement),
   where the model advances it at every victim choice. The model was not run with the RTL's rule,
   which is checked by ``test=new_flow`` instead.
+
+The model itself was not changed for the nine-stage RTL and was last run on the eight-stage
+structure described above.
 
 Configuration handshake
 -----------------------

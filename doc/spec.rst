@@ -64,7 +64,7 @@ alike and do not help. A chip that expects such keys must scramble them before t
 Pipeline
 --------
 
-Every table operation passes through one in-order pipeline of eight stages, P0 to P7. An operation
+Every table operation passes through one in-order pipeline of nine stages, P0 to P8. An operation
 code travels with each operation and is decoded in each stage beside the logic that it drives,
 so no central sequencer is used.
 
@@ -108,27 +108,38 @@ so no central sequencer is used.
        candidates' valid bits, starts the stash and transit key compares
      - valid bits, stash and transit match bits
    * - P3
-     - 128-bit compare beside each way's macros, then hit, empty candidate or victim, against
-       every older operation's decision
-     - chosen location, hit and new flags, victim key
+     - 128-bit compare beside each way's macros against the macro word or the buffered key, stash
+       and transit compares, and compares of the key with the keys of the two operations ahead
+       and with the candidate keys that the operation ahead may move to the transit register
+     - per-way match and valid bits, each candidate's key as older operations left it, stash and
+       transit match bits, the cross-operation match bits
    * - P4
-     - reads the state macro at the chosen location, unless a newer copy is in flight, and
-       matches the location against every older write
-     - forward select
+     - hit, empty candidate or victim, with the decisions of the two operations ahead (in P5 and
+       P6) and a SCAN removal in P8 laid over the P3 bits
+     - chosen location, hit and new flags, victim key
    * - P5
+     - applies the decision to the valid bits, the key write buffer, the stash and the transit
+       register, and reads the state macro at the chosen location unless a newer copy is in
+       flight
+     - forward select
+   * - P6
      - none
      - state word from the macro
-   * - P6
+   * - P7
      - forward select, 48-bit byte add, 32-bit packet add, last-seen update
      - updated state word
-   * - P7
-     - top-count offer and sorted update, table write (key, state, valid), stash and transit
-       update
+   * - P8
+     - top-count offer and sorted update, state write, stash and transit state update, SCAN
+       removal and export record
      - result
 
-The result register is loaded at the edge that ends P7, which is the eighth edge after the
-transfer edge, so ``res_valid`` is high in the cycle that begins exactly 8 edges after the
-transfer.
+The result register is loaded at the edge that ends P8, which is the ninth edge after the
+transfer edge, so ``res_valid`` is high in the cycle that begins exactly 9 edges after the
+transfer. The compare and the decision were first one stage (P3). Static timing of the first
+synthesis at SS put that stage 477 ps over the 1,000 ps period, because the decision also drove
+the 2,048 valid-bit enables, the key write buffer and ``in_ready`` in the same cycle. Splitting it,
+and applying the decision's effects from registers one stage later, left 245 ps of slack in P3
+and 156 ps in P4 before placement, at the cost of one cycle of latency (9 of 11).
 
 Slot booking
 ~~~~~~~~~~~~
@@ -146,25 +157,26 @@ Hazards and forwarding
 The pipeline resolves every hazard inside its fixed depth, or by holding ``in_ready`` low before a
 transfer. The rules are as follows.
 
-1. Every P3 decision is made against the table as every older operation has decided to leave it,
-   including the operation in P4 that decided in the previous cycle.
-2. A location is a table way and index, a stash slot or the transit register. Each P3 decision
+1. Every P4 decision is made against the table as every older operation has decided to leave it,
+   including the operations in P5 and P6, whose decisions are not yet applied when the younger
+   operation compares in P3.
+2. A location is a table way and index, a stash slot or the transit register. Each P4 decision
    compares its candidates, and the key being looked up, against the writes and the victim and
-   stash-bound keys of every older operation in P4 to P7 and in the write buffers. This applies to
+   stash-bound keys of every older operation in P5 to P8 and in the write buffers. This applies to
    keys, valid bits and state alike, and the newest match wins.
-3. The P4 state read follows the same rule. When a newer copy of the state is in flight, the read
+3. The P5 state read follows the same rule. When a newer copy of the state is in flight, the read
    of the macro is skipped and the copy is forwarded, so one flow at full rate never reads and
    writes one bank in the same cycle.
-4. Key writes are posted in P3 to a shared buffer of eight entries, and state writes in P7 to a
-   shared buffer of sixteen. A write to a location already buffered replaces that entry. Each
+4. Key writes are posted in P5 to a shared buffer of ten entries, and state writes in P8 to a
+   shared buffer of seventeen. A write to a location already buffered replaces that entry. Each
    cycle, one buffered write of each bank half (index bit 8) drains to its macro, if that macro
    is not read in the cycle. ``in_ready`` is held low while the key buffer holds four entries or
-   the state buffer eight. Operations already accepted still post their writes after the hold,
-   up to four keys (input register to P2) and eight states (input register to P6), which the
-   remaining entries take even when no entry can drain. A state hold at four entries stalled hits
+   the state buffer eight, counted from registers with the current cycle's write taken as certain.
+   Operations already accepted still post their writes after the hold, up to seven keys and ten
+   states, which the remaining entries take even when no entry can drain. A state hold at four entries stalled hits
    about once in 5,000 cycles, so it sits at eight.
-5. The P6 update is a one-cycle loop. Its forward select takes the newest state of the location,
-   including the word that P6 itself produced in the previous cycle, so consecutive descriptors of
+5. The P7 update is a one-cycle loop. Its forward select takes the newest state of the location,
+   including the word that P7 itself produced in the previous cycle, so consecutive descriptors of
    one flow each update it exactly once.
 
 Rules 1 and 2 cover the second packet of a new flow, which must hit the entry that the first
@@ -201,7 +213,7 @@ word keeps 16 bits of the timestamp shifted right by ``TIME_SHIFT``. A SCAN remo
 whose age is greater than ``TIMEOUT`` and exports it as timed out. An entry whose age equals
 ``TIMEOUT`` stays.
 
-The removal is cancelled when a younger operation in P3 to P6 has hit the same location or chosen
+The removal is cancelled when a younger operation in P5 to P7 has hit the same location or chosen
 it as a victim, or when the export queue is full. The entry is then examined again on the next
 pass. Scanning the stash slots keeps an idle flow from holding a stash slot for good at full load.
 Aging runs only while ``CONTROL.aging`` is set.
@@ -210,12 +222,12 @@ Top-count list
 --------------
 
 The list holds ``TOP_COUNT_DEPTH`` entries of key, byte count and packet count in flops, sorted by
-byte count with the largest first. Every LOOKUP of a tracked flow offers the flow at P7 with its
+byte count with the largest first. Every LOOKUP of a tracked flow offers the flow at P8 with its
 updated counts. The key compare against every entry, the decision and the sorted update are done
 in that one cycle, so each offer sees the list that the previous offer left. The member, entry and
 tie rules are given in Interface (Top-count list).
 
-The heavy flag of the result, and the heavy bit written back in the same P7, are the flow's
+The heavy flag of the result, and the heavy bit written back in the same P8, are the flow's
 membership after its offer. A flow that drops off the list keeps its heavy bit set in the table
 until its own next update writes it low, so no extra table write is needed.
 
@@ -438,17 +450,17 @@ core size.
      - input registers, hash units (P0, P1)
      - 26 um
    * - keys
-     - eight key macros in two rows of four, P2 and P3 compares in their channels
+     - eight key macros in two rows of four, P3 compares in their channels
      - 107 um
    * - center
-     - valid bits, stash, transit register, forwarding and decision control (P3, P4), write
+     - valid bits, stash, transit register, forwarding and decision control (P4, P5), write
        buffers, clock entry
      - 34 um
    * - state
      - eight state macros in two rows of four
      - 95 um
    * - east
-     - P5 and P6 registers, update loop, top-count list, export queue macro, output registers
+     - P6 and P7 registers, update loop, top-count list, export queue macro, output registers
      - 46 um
 
 The key and state macros form two rows. The lower row is flush with the south core edge and the
@@ -545,9 +557,9 @@ Sizes and margins
 Latency
 ~~~~~~~
 
-The pipeline has eight stages and the result register is loaded at the eighth edge after the
-transfer, so the latency is 8 cycles against the limit of 11. The 3 cycles of margin are kept for
-timing repair and are not used by the design. Because an accepted descriptor never waits, the
+The pipeline has nine stages and the result register is loaded at the ninth edge after the
+transfer, so the latency is 9 cycles against the limit of 11. One of the plan's 3 cycles of margin
+went to the split of the compare and the decision, and the other 2 are kept for timing repair. Because an accepted descriptor never waits, the
 latency does not vary.
 
 Throughput
@@ -578,13 +590,13 @@ Paths that start at a macro use its typical-only clock-to-output time and are es
    * - key macro output, bank select, 128-bit compare, hit register
      - 240 + 60 + 160 + 40 ps
      - 500 ps
-   * - P6 loop, forward select and 48-bit add back to its register
+   * - P7 loop, forward select and 48-bit add back to its register
      - 70 + 330 + 40 ps
      - 440 ps
-   * - state macro output across the state block into P5
+   * - state macro output across the state block into P6
      - 240 + 120 ps
      - 360 ps
-   * - P7 top-count loop, key and byte compares across all entries, position select, shift
+   * - P8 top-count loop, key and byte compares across all entries, position select, shift
        enables to every entry
      - 200 + 60 + 120 + 50 ps
      - 430 ps
@@ -625,7 +637,7 @@ throughput are goals. The latency also holds as an assertion on every result of 
      - at least 0.9
      - 2% new flows, table occupancy at least 75%, ``SCAN_RATE`` zero
    * - ``result_latency_cycles``
-     - at most 11 (8 by design)
+     - at most 11 (9 by design)
      - every result
 
 The testbench checks every result and export record against its own scoreboard, written from

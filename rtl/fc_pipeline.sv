@@ -60,14 +60,17 @@ module fc_pipeline
   output logic                          access_read_valid
 );
 
-  localparam int STAGES = 8;
-  // in_ready falls at four buffered key writes or eight state writes, but operations already
-  // accepted still post theirs: up to four key writes (input to P2) and eight state writes (input
-  // to P6), with no drain at all when every entry waits for a macro that is read in each of those
-  // cycles. The state hold sits at eight, because at four hits alone stalled about once in 5,000
-  // cycles.
-  localparam int KEY_BUFFER_DEPTH = 8;
-  localparam int STATE_BUFFER_DEPTH = 16;
+  localparam int STAGES = 9;
+  // in_ready and the internal slot fall when a buffer, less its drains and with a push assumed,
+  // reaches its hold level. Operations already in P0 to P5, and one transferred in the cycle the
+  // hold registers, still post up to seven key writes, and those in P0 to P8 with the same one up
+  // to ten state writes, with no drain when every entry waits for a macro read in each of those
+  // cycles. The state hold stays at eight because a hold at four stalled a run of hits alone about
+  // once in 5,000 cycles.
+  localparam int KEY_BUFFER_DEPTH = 10;
+  localparam int KEY_HOLD_LEVEL = 4;
+  localparam int STATE_BUFFER_DEPTH = 17;
+  localparam int STATE_HOLD_LEVEL = 8;
   localparam logic [2:0] TRANSIT = 3'd4;
   localparam logic [11:0] SCAN_LAST = 12'(WAYS * WAY_ENTRIES + STASH_SLOTS - 1);
 
@@ -108,6 +111,15 @@ module fc_pipeline
     logic                  stash_insert;
     logic                  kick_evict;
     logic                  kick_counted;
+    logic                  key_write;
+    logic                  valid_write;
+    logic                  valid_value;
+    logic                  stash_set;
+    logic [1:0]            stash_set_slot;
+    logic                  stash_release;
+    logic                  transit_load;
+    logic [3:0]            transit_load_kicks;
+    logic                  transit_release;
   } decision_t;
 
   op_info_t           info [STAGES];
@@ -118,6 +130,7 @@ module fc_pipeline
   logic [KEY_BITS-1:0] p5_key;
   logic [KEY_BITS-1:0] p6_key;
   logic [KEY_BITS-1:0] p7_key;
+  logic [KEY_BITS-1:0] p8_key;
   descriptor_t         p1_desc;
   descriptor_t         p2_desc;
   descriptor_t         p3_desc;
@@ -125,11 +138,11 @@ module fc_pipeline
   descriptor_t         p5_desc;
   descriptor_t         p6_desc;
   descriptor_t         p7_desc;
-  decision_t           p4_dec;
+  descriptor_t         p8_desc;
   decision_t           p5_dec;
   decision_t           p6_dec;
   decision_t           p7_dec;
-
+  decision_t           p8_dec;
   logic [KEY_BITS-1:0] desc_key_q;
   logic [15:0]         desc_length_q;
   logic [31:0]         desc_timestamp_q;
@@ -165,6 +178,7 @@ module fc_pipeline
 
   logic                                    state_push;
   logic [2*WAYS-1:0]                       state_macro_busy;
+  logic [2*WAYS-1:0]                       state_hold_busy;
   logic [1:0]                              state_drain_valid;
   logic [1:0][1:0]                         state_drain_way;
   logic [1:0][7:0]                         state_drain_address;
@@ -200,6 +214,9 @@ module fc_pipeline
   logic        issue_retry;
   logic        issue_scan;
   logic [11:0] scan_pointer;
+  logic [11:0] scan_pointer_next;
+  logic [11:0] scan_location;
+  logic        scan_issued;
   logic [15:0] scan_gap;
   logic [4:0]  share_count;
   logic [4:0]  share_limit;
@@ -217,7 +234,7 @@ module fc_pipeline
   logic [15:0]                     current_time;
   logic [WAYS-1:0]                 key_read_way;
 
-  // P3
+  // P3 compare
   logic [WAYS-1:0][KEY_BITS-1:0]         macro_key;
   logic [WAYS-1:0][KEY_BUFFER_DEPTH-1:0] buffer_location_hit;
   logic [KEY_BUFFER_DEPTH-1:0]           buffer_key_equal;
@@ -225,37 +242,83 @@ module fc_pipeline
   logic [WAYS-1:0]                       key_equal;
   logic [WAYS-1:0][KEY_BITS-1:0]         key_effective;
   logic [WAYS-1:0]                       candidate_valid;
-  logic [WAYS-1:0]                       candidate_hit;
-  logic [STASH_SLOTS-1:0]                stash_hit;
-  logic                                  transit_hit;
+  logic [WAYS-1:0]                       candidate_live;
+  logic [STASH_SLOTS-1:0]                stash_live;
+  logic [STASH_SLOTS-1:0]                stash_equal;
+  logic                                  transit_equal;
+  logic [WAYS-1:0]                       victim_equal;
+  logic [WAYS-1:0]                       effective_equal;
+  logic [1:0]                            older_equal;
+
+  // P4 registered compare results
+  logic [WAYS-1:0][INDEX_BITS-1:0]       index4;
+  logic [WAYS-1:0]                       valid4;
+  logic [WAYS-1:0]                       equal4;
+  logic [WAYS-1:0][KEY_BITS-1:0]         key_effective4;
+  logic [STASH_SLOTS-1:0]                stash_valid4;
+  logic [STASH_SLOTS-1:0]                stash_equal4;
+  logic                                  transit_valid4;
+  logic                                  transit_equal4;
+  logic [1:0]                            transit_origin4;
+  logic [3:0]                            transit_kicks4;
+  logic [1:0]                            same_key4;
+  logic [WAYS-1:0]                       victim_equal4;
+  logic                                  load_equal4;
+
+  // P4 overlay of the decision one ahead and of the P8 removal
+  logic [1:0]                            older_valid;
+  decision_t                             older_dec [2];
+  logic [1:0][KEY_BITS-1:0]              older_key;
+  logic [1:0][1:0]                       older_slot;
+  logic [1:0]                            older_load_hit;
+  logic [1:0][WAYS-1:0]                  older_table_write;
+  logic [1:0][STASH_SLOTS-1:0]           older_stash_set;
+  logic [1:0][STASH_SLOTS-1:0]           older_stash_release;
+  logic [1:0]                            older_transit_load;
+  logic [1:0]                            older_transit_release;
+  logic [WAYS-1:0]                       removed_entry;
+  logic [STASH_SLOTS-1:0]                removed_slot;
+  logic [WAYS-1:0]                       view_valid;
+  logic [WAYS-1:0]                       view_equal;
+  logic [WAYS-1:0][KEY_BITS-1:0]         view_key;
+  logic [WAYS-1:0]                       view_hit;
+  logic [STASH_SLOTS-1:0]                view_stash_valid;
+  logic [STASH_SLOTS-1:0]                view_stash_hit;
+  logic [WAYS-1:0]                       cleared_valid;
+  logic [WAYS-1:0]                       cleared_hit;
+  logic [STASH_SLOTS-1:0]                cleared_stash_valid;
+  logic [STASH_SLOTS-1:0]                cleared_stash_hit;
+  logic                                  view_transit_valid;
+  logic                                  view_transit_hit;
+  logic [1:0]                            view_transit_origin;
+  logic [3:0]                            view_transit_kicks;
   logic                                  reads_all_ways;
+
+  // P4 decision
   logic [1:0]                            victim_way;
   logic [1:0]                            insert_way;
-  logic                                  insert_advance;
+  decision_t                             decision_option [2];
+  logic [1:0]                            victim_advance_option;
+  logic [1:0]                            insert_advance_option;
   decision_t                             decision;
-  logic                                  valid_write;
-  logic                                  valid_value;
-  logic                                  key_write;
-  logic                                  stash_set;
-  logic [1:0]                            stash_set_slot;
-  logic                                  stash_release;
-  logic                                  transit_load;
-  logic [3:0]                            transit_load_kicks;
-  logic                                  transit_release;
   logic                                  victim_advance;
-  logic [KEY_BITS-1:0]                   key4_next;
+  logic                                  insert_advance;
+  logic [WAYS-1:0]                       valid_write_way;
+  logic                                  load_equal;
+  logic [KEY_BITS-1:0]                   key5_next;
+  logic [KEY_BITS-1:0]                   p5_load_key;
 
-  // P4 to P6
+  // P5 to P7
   logic [STATE_BUFFER_DEPTH-1:0] state_buffer_hit;
   logic [STATE_BITS-1:0]         state_buffer_word;
-  logic                          match5;
   logic                          match6;
   logic                          match7;
+  logic                          match8;
   logic                          state_read;
-  logic                          match5_q5;
-  logic                          match5_q6;
-  logic                          match6_q;
+  logic                          match6_q6;
+  logic                          match6_q7;
   logic                          match7_q;
+  logic                          match8_q;
   logic                          buffered_q;
   logic [STATE_BITS-1:0]         buffer_word_q;
   logic [STATE_BITS-1:0]         macro_state;
@@ -269,7 +332,7 @@ module fc_pipeline
   logic [STATE_BITS-1:0]         flop_state_next;
   logic                          expire_next;
 
-  // P7
+  // P8
   logic [STATE_BITS-1:0] table_state;
   logic [STATE_BITS-1:0] flop_state;
   logic                  expire;
@@ -277,15 +340,14 @@ module fc_pipeline
   logic [STATE_BITS-1:0] committed_flop_state;
   logic [79:0]           own_counts;
   logic [111:0]          record_state;
-  logic                  is_lookup7;
-  logic                  is_scan7;
-  logic                  is_kick7;
-  logic                  is_access7;
+  logic                  is_lookup8;
+  logic                  is_scan8;
+  logic                  is_kick8;
+  logic                  is_access8;
   logic                  cancel;
   logic                  scan_remove;
   logic                  evict;
   logic                  arm_all;
-  logic [WAYS-1:0]       candidate_live;
   logic                  table_removal;
   logic                  stash_removal;
   logic [3:1]            touched;
@@ -304,7 +366,7 @@ module fc_pipeline
   always_comb begin
     kick_in_flight = 1'b0;
     retry_in_flight = 1'b0;
-    for (int stage = 0; stage <= 3; stage++) begin
+    for (int stage = 0; stage <= 5; stage++) begin
       kick_in_flight = kick_in_flight | (info[stage].valid & (info[stage].op == OP_KICK));
       retry_in_flight = retry_in_flight | (info[stage].valid & (info[stage].op == OP_RETRY));
     end
@@ -338,10 +400,10 @@ module fc_pipeline
     end else begin
       info[0].valid <= transfer | issue_access | issue_kick | issue_retry | issue_scan;
       info[0].access_write <= access_write;
-      info[0].scan_stash <= scan_pointer[11];
-      info[0].target_way <= issue_access ? access_location[10:9] : scan_pointer[10:9];
-      info[0].target_index <= issue_access ? access_location[8:0] : scan_pointer[8:0];
-      info[0].slot <= issue_retry ? retry_slot : scan_pointer[1:0];
+      info[0].scan_stash <= scan_location[11];
+      info[0].target_way <= issue_access ? access_location[10:9] : scan_location[10:9];
+      info[0].target_index <= issue_access ? access_location[8:0] : scan_location[8:0];
+      info[0].slot <= issue_retry ? retry_slot : scan_location[1:0];
       if (transfer) begin
         info[0].op <= OP_LOOKUP;
       end else if (issue_access) begin
@@ -368,11 +430,18 @@ module fc_pipeline
     end
   end
 
+  // The pointer steps in the cycle after a SCAN issue and scan_location adds the pending step, so
+  // in_valid reaches only scan_issued and not the increment.
+  assign scan_pointer_next = (scan_pointer == SCAN_LAST) ? '0 : scan_pointer + 12'd1;
+  assign scan_location = scan_issued ? scan_pointer_next : scan_pointer;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_pointer <= '0;
-    end else if (issue_scan) begin
-      scan_pointer <= (scan_pointer == SCAN_LAST) ? '0 : scan_pointer + 12'd1;
+      scan_issued <= 1'b0;
+    end else begin
+      scan_pointer <= scan_location;
+      scan_issued <= issue_scan;
     end
   end
 
@@ -503,11 +572,12 @@ module fc_pipeline
       assign key_ram_write[way][bank] = key_drain_here;
       assign key_ram_address[way][bank] = key_macro_busy[2 * way + bank] ? index2[way][7:0] : key_drain_address[bank];
 
-      assign state_macro_busy[2 * way + bank] = state_read & (p4_dec.table_way == 2'(way)) & (p4_dec.table_index[8] == 1'(bank));
+      assign state_macro_busy[2 * way + bank] = state_read & (p5_dec.table_way == 2'(way)) & (p5_dec.table_index[8] == 1'(bank));
+      assign state_hold_busy[2 * way + bank] = info[5].valid & p5_dec.table_read & (p5_dec.table_way == 2'(way)) & (p5_dec.table_index[8] == 1'(bank));
       assign state_drain_here = state_drain_valid[bank] & (state_drain_way[bank] == 2'(way));
       assign state_ram_enable[way][bank] = state_macro_busy[2 * way + bank] | state_drain_here;
       assign state_ram_write[way][bank] = state_drain_here;
-      assign state_ram_address[way][bank] = state_macro_busy[2 * way + bank] ? p4_dec.table_index[7:0] : state_drain_address[bank];
+      assign state_ram_address[way][bank] = state_macro_busy[2 * way + bank] ? p5_dec.table_index[7:0] : state_drain_address[bank];
 
       fc_sram_256x128 u_key_ram (
         .clk          (clk),
@@ -545,7 +615,7 @@ module fc_pipeline
     index3 <= index2;
   end
 
-  // P3 keys as every older operation left them
+  // P3 keys as the table stood at the start of the cycle
   for (genvar way = 0; way < WAYS; way++) begin : g_compare
     assign macro_key[way] = index3[way][8] ? key_ram_data[way][1] : key_ram_data[way][0];
 
@@ -565,14 +635,13 @@ module fc_pipeline
       end
     end
 
-    assign candidate_hit[way] = reads_all_ways & candidate_live[way] & key_equal[way];
+    assign effective_equal[way] = key_effective4[way] == p3_key;
   end
 
-  // A SCAN removal in P7 counts for the decision in P3 of the same cycle, which therefore sees
-  // the entry as empty; the removal is not cancelled by that decision, so the P3 compare stays
-  // off the export path.
+  // A SCAN removal in P8 lands at the end of the cycle, so the compare folds it into the bits it
+  // registers. The removal is not cancelled by operations in P3 or P4.
   for (genvar way = 0; way < WAYS; way++) begin : g_live
-    assign candidate_live[way] = candidate_valid[way] & ~(table_removal & (p7_dec.table_way == 2'(way)) & (p7_dec.table_index == index3[way]));
+    assign candidate_live[way] = candidate_valid[way] & ~(table_removal & (p8_dec.table_way == 2'(way)) & (p8_dec.table_index == index3[way]));
   end
 
   for (genvar entry = 0; entry < KEY_BUFFER_DEPTH; entry++) begin : g_buffer_equal
@@ -580,80 +649,224 @@ module fc_pipeline
   end
 
   for (genvar slot = 0; slot < STASH_SLOTS; slot++) begin : g_stash_compare
-    assign stash_hit[slot] = stash_valid[slot] & ~(stash_removal & (info[7].slot == 2'(slot))) & (stash_key[slot] == p3_key);
+    assign stash_live[slot] = stash_valid[slot] & ~(stash_removal & (info[8].slot == 2'(slot)));
+    assign stash_equal[slot] = stash_key[slot] == p3_key;
   end
 
-  assign transit_hit = transit_valid & (transit_key == p3_key);
-  assign reads_all_ways = (info[3].op == OP_LOOKUP) | (info[3].op == OP_KICK) | (info[3].op == OP_RETRY);
+  assign transit_equal = transit_key == p3_key;
+  assign load_equal = p5_load_key == p3_key;
+
+  // The key the decision in P4 may move to the transit register is compared in each of its three
+  // sources, so that the location compares of its overlay select one bit rather than 128.
+  assign older_equal = {p6_key == p3_key, p5_key == p3_key};
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_victim_equal
+    always_comb begin
+      victim_equal[way] = effective_equal[way];
+      for (int older = 1; older >= 0; older--) begin
+        if (older_table_write[older][way]) begin
+          victim_equal[way] = older_equal[older];
+        end
+      end
+    end
+  end
 
   fc_valid_array u_valid (
     .clk          (clk),
     .rst_n        (rst_n),
     .read_index   (index3),
     .read_valid   (candidate_valid),
-    .write_enable (valid_write),
-    .write_way    (decision.table_way),
-    .write_index  (decision.table_index),
-    .write_value  (valid_value),
+    .write_enable (valid_write_way),
+    .write_index  (p5_dec.table_index),
+    .write_value  (p5_dec.valid_value),
     .clear_enable (table_removal),
-    .clear_way    (p7_dec.table_way),
-    .clear_index  (p7_dec.table_index)
+    .clear_way    (p8_dec.table_way),
+    .clear_index  (p8_dec.table_index)
   );
 
-  // P3 decision
-  fc_pipe_decide u_decide (
-    .op_valid           (info[3].valid),
-    .op                 (info[3].op),
-    .access_write       (info[3].access_write),
-    .access_value       (access_valid),
-    .scan_stash         (info[3].scan_stash),
-    .target_way         (info[3].target_way),
-    .slot               (info[3].slot),
-    .candidate_valid    (candidate_live),
-    .candidate_hit      (candidate_hit),
-    .stash_valid        (stash_valid),
-    .stash_hit          (stash_hit),
-    .transit_valid      (transit_valid),
-    .transit_hit        (transit_hit),
-    .transit_origin     (transit_origin),
-    .transit_kicks      (transit_kicks),
-    .victim_way         (victim_way),
-    .insert_way         (insert_way),
-    .kick_limit         (cfg_kick_limit),
-    .new_flow           (decision.new_flow),
-    .not_tracked        (decision.not_tracked),
-    .area               (decision.area),
-    .way_or_slot        (decision.way_or_slot),
-    .entry_valid        (decision.entry_valid),
-    .table_touch        (decision.table_touch),
-    .table_way          (decision.table_way),
-    .table_read         (decision.table_read),
-    .table_write        (decision.table_write),
-    .key_write          (key_write),
-    .valid_write        (valid_write),
-    .valid_value        (valid_value),
-    .flop_read          (decision.flop_read),
-    .flop_source        (decision.flop_source),
-    .flop_write         (decision.flop_write),
-    .flop_dest          (decision.flop_dest),
-    .init               (decision.init),
-    .own_in_table       (decision.own_in_table),
-    .own_in_flop        (decision.own_in_flop),
-    .stash_set          (stash_set),
-    .stash_set_slot     (stash_set_slot),
-    .stash_release      (stash_release),
-    .transit_load       (transit_load),
-    .transit_load_kicks (transit_load_kicks),
-    .transit_release    (transit_release),
-    .victim_advance     (victim_advance),
-    .insert_advance     (insert_advance),
-    .stash_insert       (decision.stash_insert),
-    .kick_evict         (decision.kick_evict),
-    .kick_counted       (decision.kick_counted)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      info[4] <= '0;
+    end else begin
+      info[4] <= info[3];
+    end
+  end
 
-  assign decision.table_index = index3[decision.table_way];
-  assign key_push = key_write;
+  always_ff @(posedge stage_clk[4]) begin
+    p4_key <= p3_key;
+    p4_desc <= p3_desc;
+    index4 <= index3;
+    valid4 <= candidate_live;
+    equal4 <= key_equal;
+    key_effective4 <= key_effective;
+    stash_valid4 <= stash_live;
+    stash_equal4 <= stash_equal;
+    transit_valid4 <= transit_valid;
+    transit_equal4 <= transit_equal;
+    transit_origin4 <= transit_origin;
+    transit_kicks4 <= transit_kicks;
+    same_key4 <= {older_equal[0], p3_key == p4_key};
+    victim_equal4 <= victim_equal;
+    load_equal4 <= load_equal;
+  end
+
+  // P4 changes made by the two decisions ahead, whose side effects land after the compare
+  assign older_valid = {info[6].valid, info[5].valid};
+  assign older_dec[0] = p5_dec;
+  assign older_dec[1] = p6_dec;
+  assign older_key = {p6_key, p5_key};
+  assign older_slot = {info[6].slot, info[5].slot};
+  assign older_load_hit = {load_equal4, victim_equal4[p5_dec.table_way]};
+
+  for (genvar older = 0; older < 2; older++) begin : g_older
+    for (genvar way = 0; way < WAYS; way++) begin : g_table
+      assign older_table_write[older][way] = older_valid[older] & older_dec[older].key_write & (older_dec[older].table_way == 2'(way)) & (older_dec[older].table_index == index4[way]);
+    end
+
+    for (genvar slot = 0; slot < STASH_SLOTS; slot++) begin : g_stash
+      assign older_stash_set[older][slot] = older_valid[older] & older_dec[older].stash_set & (older_dec[older].stash_set_slot == 2'(slot));
+      assign older_stash_release[older][slot] = older_valid[older] & older_dec[older].stash_release & (older_slot[older] == 2'(slot));
+    end
+
+    assign older_transit_load[older] = older_valid[older] & older_dec[older].transit_load;
+    assign older_transit_release[older] = older_valid[older] & older_dec[older].transit_release;
+  end
+
+  // P4 removal by the SCAN in P8
+  for (genvar way = 0; way < WAYS; way++) begin : g_removed_entry
+    assign removed_entry[way] = is_scan8 & ~info[8].scan_stash & (p8_dec.table_way == 2'(way)) & (p8_dec.table_index == index4[way]);
+  end
+
+  for (genvar slot = 0; slot < STASH_SLOTS; slot++) begin : g_removed_slot
+    assign removed_slot[slot] = is_scan8 & info[8].scan_stash & (info[8].slot == 2'(slot));
+  end
+
+  // P4 view of the table, stash and transit register
+  assign reads_all_ways = (info[4].op == OP_LOOKUP) | (info[4].op == OP_KICK) | (info[4].op == OP_RETRY);
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_view_table
+    always_comb begin
+      view_valid[way] = valid4[way];
+      view_equal[way] = equal4[way];
+      view_key[way] = key_effective4[way];
+      for (int older = 1; older >= 0; older--) begin
+        if (older_table_write[older][way]) begin
+          view_equal[way] = same_key4[older];
+          view_key[way] = older_key[older];
+          if (older_dec[older].valid_write) begin
+            view_valid[way] = older_dec[older].valid_value;
+          end
+        end
+      end
+    end
+
+    assign view_hit[way] = reads_all_ways & view_valid[way] & view_equal[way];
+  end
+
+  for (genvar slot = 0; slot < STASH_SLOTS; slot++) begin : g_view_stash
+    always_comb begin
+      view_stash_valid[slot] = stash_valid4[slot];
+      view_stash_hit[slot] = stash_valid4[slot] & stash_equal4[slot];
+      for (int older = 1; older >= 0; older--) begin
+        if (older_stash_set[older][slot]) begin
+          view_stash_valid[slot] = 1'b1;
+          view_stash_hit[slot] = same_key4[older];
+        end else if (older_stash_release[older][slot]) begin
+          view_stash_valid[slot] = 1'b0;
+          view_stash_hit[slot] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    view_transit_valid = transit_valid4;
+    view_transit_hit = transit_valid4 & transit_equal4;
+    view_transit_origin = transit_origin4;
+    view_transit_kicks = transit_kicks4;
+    for (int older = 1; older >= 0; older--) begin
+      if (older_transit_load[older]) begin
+        view_transit_valid = 1'b1;
+        view_transit_hit = older_load_hit[older];
+        view_transit_origin = older_dec[older].table_way;
+        view_transit_kicks = older_dec[older].transit_load_kicks;
+      end else if (older_transit_release[older]) begin
+        view_transit_valid = 1'b0;
+        view_transit_hit = 1'b0;
+      end
+    end
+  end
+
+  // The removal by the SCAN in P8 settles late in the cycle, so the decision is made both with and
+  // without it and the removal only selects between the two.
+  assign cleared_valid = view_valid & ~removed_entry;
+  assign cleared_hit = view_hit & ~removed_entry;
+  assign cleared_stash_valid = view_stash_valid & ~removed_slot;
+  assign cleared_stash_hit = view_stash_hit & ~removed_slot;
+
+  // P4 decision
+  for (genvar option = 0; option < 2; option++) begin : g_decide
+    fc_pipe_decide u_decide (
+      .op_valid           (info[4].valid),
+      .op                 (info[4].op),
+      .access_write       (info[4].access_write),
+      .access_value       (access_valid),
+      .scan_stash         (info[4].scan_stash),
+      .target_way         (info[4].target_way),
+      .slot               (info[4].slot),
+      .candidate_valid    (option ? cleared_valid : view_valid),
+      .candidate_hit      (option ? cleared_hit : view_hit),
+      .stash_valid        (option ? cleared_stash_valid : view_stash_valid),
+      .stash_hit          (option ? cleared_stash_hit : view_stash_hit),
+      .transit_valid      (view_transit_valid),
+      .transit_hit        (view_transit_hit),
+      .transit_origin     (view_transit_origin),
+      .transit_kicks      (view_transit_kicks),
+      .victim_way         (victim_way),
+      .insert_way         (insert_way),
+      .kick_limit         (cfg_kick_limit),
+      .new_flow           (decision_option[option].new_flow),
+      .not_tracked        (decision_option[option].not_tracked),
+      .area               (decision_option[option].area),
+      .way_or_slot        (decision_option[option].way_or_slot),
+      .entry_valid        (decision_option[option].entry_valid),
+      .table_touch        (decision_option[option].table_touch),
+      .table_way          (decision_option[option].table_way),
+      .table_read         (decision_option[option].table_read),
+      .table_write        (decision_option[option].table_write),
+      .key_write          (decision_option[option].key_write),
+      .valid_write        (decision_option[option].valid_write),
+      .valid_value        (decision_option[option].valid_value),
+      .flop_read          (decision_option[option].flop_read),
+      .flop_source        (decision_option[option].flop_source),
+      .flop_write         (decision_option[option].flop_write),
+      .flop_dest          (decision_option[option].flop_dest),
+      .init               (decision_option[option].init),
+      .own_in_table       (decision_option[option].own_in_table),
+      .own_in_flop        (decision_option[option].own_in_flop),
+      .stash_set          (decision_option[option].stash_set),
+      .stash_set_slot     (decision_option[option].stash_set_slot),
+      .stash_release      (decision_option[option].stash_release),
+      .transit_load       (decision_option[option].transit_load),
+      .transit_load_kicks (decision_option[option].transit_load_kicks),
+      .transit_release    (decision_option[option].transit_release),
+      .victim_advance     (victim_advance_option[option]),
+      .insert_advance     (insert_advance_option[option]),
+      .stash_insert       (decision_option[option].stash_insert),
+      .kick_evict         (decision_option[option].kick_evict),
+      .kick_counted       (decision_option[option].kick_counted)
+    );
+
+    assign decision_option[option].table_index = '0;
+  end
+
+  always_comb begin
+    decision = scan_remove ? decision_option[1] : decision_option[0];
+    decision.table_index = index4[decision.table_way];
+  end
+
+  assign victim_advance = scan_remove ? victim_advance_option[1] : victim_advance_option[0];
+  assign insert_advance = scan_remove ? insert_advance_option[1] : insert_advance_option[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -671,17 +884,25 @@ module fc_pipeline
     end
   end
 
+  // P5 side effects, one cycle after the decision
+  for (genvar way = 0; way < WAYS; way++) begin : g_valid_write
+    assign valid_write_way[way] = info[5].valid & p5_dec.valid_write & (p5_dec.table_way == 2'(way));
+  end
+
+  assign key_push = info[5].valid & p5_dec.key_write;
+
   fc_write_buffer #(
     .DEPTH      (KEY_BUFFER_DEPTH),
-    .FULL_LEVEL (4)
+    .HOLD_LEVEL (KEY_HOLD_LEVEL)
   ) u_key_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
     .push        (key_push),
-    .push_way    (decision.table_way),
-    .push_index  (decision.table_index),
-    .push_data   (p3_key),
+    .push_way    (p5_dec.table_way),
+    .push_index  (p5_dec.table_index),
+    .push_data   (p5_key),
     .macro_busy  (key_macro_busy),
+    .hold_busy   (key_macro_busy),
     .drain_valid (key_drain_valid),
     .drain_way   (key_drain_way),
     .drain_address (key_drain_address),
@@ -696,15 +917,15 @@ module fc_pipeline
   fc_stash u_stash (
     .clk               (clk),
     .rst_n             (rst_n),
-    .set_enable        (stash_set),
-    .set_slot          (stash_set_slot),
-    .set_key           (p3_key),
-    .release_enable    (stash_release),
-    .release_slot      (info[3].slot),
+    .set_enable        (info[5].valid & p5_dec.stash_set),
+    .set_slot          (p5_dec.stash_set_slot),
+    .set_key           (p5_key),
+    .release_enable    (info[5].valid & p5_dec.stash_release),
+    .release_slot      (info[5].slot),
     .scan_clear_enable (stash_removal),
-    .scan_clear_slot   (info[7].slot),
-    .state_write       (info[7].valid & p7_dec.flop_write & (p7_dec.flop_dest != TRANSIT)),
-    .state_slot        (p7_dec.flop_dest[1:0]),
+    .scan_clear_slot   (info[8].slot),
+    .state_write       (info[8].valid & p8_dec.flop_write & (p8_dec.flop_dest != TRANSIT)),
+    .state_slot        (p8_dec.flop_dest[1:0]),
     .state_data        (committed_flop_state),
     .arm_all           (arm_all),
     .disarm_enable     (issue_retry),
@@ -718,12 +939,12 @@ module fc_pipeline
   fc_transit u_transit (
     .clk            (clk),
     .rst_n          (rst_n),
-    .load           (transit_load),
-    .load_key       (key_effective[decision.table_way]),
-    .load_origin    (decision.table_way),
-    .load_kicks     (transit_load_kicks),
-    .release_enable (transit_release),
-    .state_write    (info[7].valid & p7_dec.flop_write & (p7_dec.flop_dest == TRANSIT)),
+    .load           (info[5].valid & p5_dec.transit_load),
+    .load_key       (p5_load_key),
+    .load_origin    (p5_dec.table_way),
+    .load_kicks     (p5_dec.transit_load_kicks),
+    .release_enable (info[5].valid & p5_dec.transit_release),
+    .state_write    (info[8].valid & p8_dec.flop_write & (p8_dec.flop_dest == TRANSIT)),
     .state_data     (committed_flop_state),
     .valid          (transit_valid),
     .key            (transit_key),
@@ -737,35 +958,36 @@ module fc_pipeline
 
   // scan and access reads carry the entry key on
   always_comb begin
-    key4_next = p3_key;
-    if ((info[3].op == OP_SCAN) & info[3].scan_stash) begin
-      key4_next = stash_key[info[3].slot];
-    end else if ((info[3].op == OP_SCAN) | ((info[3].op == OP_ACCESS) & ~info[3].access_write)) begin
-      key4_next = key_effective[info[3].target_way];
+    key5_next = p4_key;
+    if ((info[4].op == OP_SCAN) & info[4].scan_stash) begin
+      key5_next = older_stash_set[0][info[4].slot] ? p5_key : stash_key[info[4].slot];
+    end else if ((info[4].op == OP_SCAN) | ((info[4].op == OP_ACCESS) & ~info[4].access_write)) begin
+      key5_next = view_key[info[4].target_way];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      info[4] <= '0;
+      info[5] <= '0;
     end else begin
-      info[4] <= info[3];
+      info[5] <= info[4];
     end
   end
 
-  always_ff @(posedge stage_clk[4]) begin
-    p4_key <= key4_next;
-    p4_desc <= p3_desc;
-    p4_dec <= decision;
+  always_ff @(posedge stage_clk[5]) begin
+    p5_key <= key5_next;
+    p5_desc <= p4_desc;
+    p5_dec <= decision;
+    p5_load_key <= view_key[decision.table_way];
   end
 
-  // P4 state read, skipped when a newer copy is in flight
-  assign match5 = info[5].valid & p5_dec.table_write & (p5_dec.table_way == p4_dec.table_way) & (p5_dec.table_index == p4_dec.table_index);
-  assign match6 = info[6].valid & p6_dec.table_write & (p6_dec.table_way == p4_dec.table_way) & (p6_dec.table_index == p4_dec.table_index);
-  assign match7 = info[7].valid & p7_dec.table_write & (p7_dec.table_way == p4_dec.table_way) & (p7_dec.table_index == p4_dec.table_index);
+  // P5 state read, skipped when a newer copy is in flight
+  assign match6 = info[6].valid & p6_dec.table_write & (p6_dec.table_way == p5_dec.table_way) & (p6_dec.table_index == p5_dec.table_index);
+  assign match7 = info[7].valid & p7_dec.table_write & (p7_dec.table_way == p5_dec.table_way) & (p7_dec.table_index == p5_dec.table_index);
+  assign match8 = info[8].valid & p8_dec.table_write & (p8_dec.table_way == p5_dec.table_way) & (p8_dec.table_index == p5_dec.table_index);
 
   for (genvar entry = 0; entry < STATE_BUFFER_DEPTH; entry++) begin : g_state_match
-    assign state_buffer_hit[entry] = state_entry_valid[entry] & (state_entry_way[entry] == p4_dec.table_way) & (state_entry_index[entry] == p4_dec.table_index);
+    assign state_buffer_hit[entry] = state_entry_valid[entry] & (state_entry_way[entry] == p5_dec.table_way) & (state_entry_index[entry] == p5_dec.table_index);
   end
 
   always_comb begin
@@ -777,44 +999,7 @@ module fc_pipeline
     end
   end
 
-  assign state_read = info[4].valid & p4_dec.table_read & ~(match5 | match6 | match7 | (|state_buffer_hit));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      info[5] <= '0;
-    end else begin
-      info[5] <= info[4];
-    end
-  end
-
-  always_ff @(posedge stage_clk[5]) begin
-    p5_key <= p4_key;
-    p5_desc <= p4_desc;
-    p5_dec <= p4_dec;
-    buffer_word_q <= state_buffer_word;
-  end
-
-  always_ff @(posedge clk) begin
-    match5_q5 <= match5;
-    match6_q <= match6;
-    match7_q <= match7;
-    buffered_q <= |state_buffer_hit;
-  end
-
-  // P5 newest copy of the state word
-  assign macro_state = state_ram_data[p5_dec.table_way][p5_dec.table_index[8]];
-
-  always_comb begin
-    if (match6_q) begin
-      raw_state = committed_table_state;
-    end else if (match7_q) begin
-      raw_state = commit_history;
-    end else if (buffered_q) begin
-      raw_state = buffer_word_q;
-    end else begin
-      raw_state = macro_state;
-    end
-  end
+  assign state_read = info[5].valid & p5_dec.table_read & ~(match6 | match7 | match8 | (|state_buffer_hit));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -828,38 +1013,30 @@ module fc_pipeline
     p6_key <= p5_key;
     p6_desc <= p5_desc;
     p6_dec <= p5_dec;
-    raw_state_q <= raw_state;
+    buffer_word_q <= state_buffer_word;
   end
 
   always_ff @(posedge clk) begin
-    match5_q6 <= match5_q5;
+    match6_q6 <= match6;
+    match7_q <= match7;
+    match8_q <= match8;
+    buffered_q <= |state_buffer_hit;
   end
 
-  // P6 forward select and update
-  assign table_in = match5_q6 ? committed_table_state : raw_state_q;
-  assign flop_stored = (p6_dec.flop_source == TRANSIT) ? transit_state : stash_state[p6_dec.flop_source[1:0]];
-  assign flop_in = (info[7].valid & p7_dec.flop_write & (p7_dec.flop_dest == p6_dec.flop_source)) ? committed_flop_state : flop_stored;
+  // P6 newest copy of the state word
+  assign macro_state = state_ram_data[p6_dec.table_way][p6_dec.table_index[8]];
 
-  fc_pipe_update u_update (
-    .op           (info[6].op),
-    .access_write (info[6].access_write),
-    .access_state (access_state),
-    .init         (p6_dec.init),
-    .own_in_table (p6_dec.own_in_table),
-    .own_in_flop  (p6_dec.own_in_flop),
-    .table_read   (p6_dec.table_read),
-    .scan_stash   (info[6].scan_stash),
-    .entry_valid  (p6_dec.entry_valid),
-    .length       (p6_desc.length),
-    .stored_time  (p6_desc.stored_time),
-    .current_time (current_time),
-    .timeout      (cfg_timeout),
-    .table_in     (table_in),
-    .flop_in      (flop_in),
-    .table_state  (table_state_next),
-    .flop_state   (flop_state_next),
-    .expire       (expire_next)
-  );
+  always_comb begin
+    if (match7_q) begin
+      raw_state = committed_table_state;
+    end else if (match8_q) begin
+      raw_state = commit_history;
+    end else if (buffered_q) begin
+      raw_state = buffer_word_q;
+    end else begin
+      raw_state = macro_state;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -873,48 +1050,94 @@ module fc_pipeline
     p7_key <= p6_key;
     p7_desc <= p6_desc;
     p7_dec <= p6_dec;
+    raw_state_q <= raw_state;
+  end
+
+  always_ff @(posedge clk) begin
+    match6_q7 <= match6_q6;
+  end
+
+  // P7 forward select and update
+  assign table_in = match6_q7 ? committed_table_state : raw_state_q;
+  assign flop_stored = (p7_dec.flop_source == TRANSIT) ? transit_state : stash_state[p7_dec.flop_source[1:0]];
+  assign flop_in = (info[8].valid & p8_dec.flop_write & (p8_dec.flop_dest == p7_dec.flop_source)) ? committed_flop_state : flop_stored;
+
+  fc_pipe_update u_update (
+    .op           (info[7].op),
+    .access_write (info[7].access_write),
+    .access_state (access_state),
+    .init         (p7_dec.init),
+    .own_in_table (p7_dec.own_in_table),
+    .own_in_flop  (p7_dec.own_in_flop),
+    .table_read   (p7_dec.table_read),
+    .scan_stash   (info[7].scan_stash),
+    .entry_valid  (p7_dec.entry_valid),
+    .length       (p7_desc.length),
+    .stored_time  (p7_desc.stored_time),
+    .current_time (current_time),
+    .timeout      (cfg_timeout),
+    .table_in     (table_in),
+    .flop_in      (flop_in),
+    .table_state  (table_state_next),
+    .flop_state   (flop_state_next),
+    .expire       (expire_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      info[8] <= '0;
+    end else begin
+      info[8] <= info[7];
+    end
+  end
+
+  always_ff @(posedge stage_clk[8]) begin
+    p8_key <= p7_key;
+    p8_desc <= p7_desc;
+    p8_dec <= p7_dec;
     table_state <= table_state_next;
     flop_state <= flop_state_next;
     expire <= expire_next;
   end
 
-  // P7 commit
-  assign is_lookup7 = info[7].valid & (info[7].op == OP_LOOKUP);
-  assign is_scan7 = info[7].valid & (info[7].op == OP_SCAN);
-  assign is_kick7 = info[7].valid & (info[7].op == OP_KICK);
-  assign is_access7 = info[7].valid & (info[7].op == OP_ACCESS);
+  // P8 commit
+  assign is_lookup8 = info[8].valid & (info[8].op == OP_LOOKUP);
+  assign is_scan8 = info[8].valid & (info[8].op == OP_SCAN);
+  assign is_kick8 = info[8].valid & (info[8].op == OP_KICK);
+  assign is_access8 = info[8].valid & (info[8].op == OP_ACCESS);
 
-  assign offer_valid = is_lookup7 & ~p7_dec.not_tracked;
-  assign own_counts = p7_dec.own_in_table ? table_state[79:0] : flop_state[79:0];
-  assign offer_key = p7_key;
+  assign offer_valid = is_lookup8 & ~p8_dec.not_tracked;
+  assign own_counts = p8_dec.own_in_table ? table_state[79:0] : flop_state[79:0];
+  assign offer_key = p8_key;
   assign offer_bytes = own_counts[STATE_BYTES_LSB +: 48];
   assign offer_packets = own_counts[STATE_PACKETS_LSB +: 32];
-  assign offer_timestamp = p7_desc.timestamp;
+  assign offer_timestamp = p8_desc.timestamp;
 
   always_comb begin
     committed_table_state = table_state;
     committed_flop_state = flop_state;
-    if (offer_valid & p7_dec.own_in_table) begin
+    if (offer_valid & p8_dec.own_in_table) begin
       committed_table_state[STATE_HEAVY_BIT] = offer_heavy;
     end
-    if (offer_valid & p7_dec.own_in_flop) begin
+    if (offer_valid & p8_dec.own_in_flop) begin
       committed_flop_state[STATE_HEAVY_BIT] = offer_heavy;
     end
   end
 
-  assign state_push = info[7].valid & p7_dec.table_write;
+  assign state_push = info[8].valid & p8_dec.table_write;
 
   fc_write_buffer #(
     .DEPTH      (STATE_BUFFER_DEPTH),
-    .FULL_LEVEL (8)
+    .HOLD_LEVEL (STATE_HOLD_LEVEL)
   ) u_state_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
     .push        (state_push),
-    .push_way    (p7_dec.table_way),
-    .push_index  (p7_dec.table_index),
+    .push_way    (p8_dec.table_way),
+    .push_index  (p8_dec.table_index),
     .push_data   (committed_table_state),
     .macro_busy  (state_macro_busy),
+    .hold_busy   (state_hold_busy),
     .drain_valid (state_drain_valid),
     .drain_way   (state_drain_way),
     .drain_address (state_drain_address),
@@ -930,36 +1153,35 @@ module fc_pipeline
     commit_history <= committed_table_state;
   end
 
-  // a removal is cancelled by any younger operation in P4 to P6 that used the same location
+  // a removal is cancelled by any younger operation in P5 to P7 that used the same location
   always_comb begin
     touched = '0;
-    if (info[7].scan_stash) begin
-      touched[1] = (p4_dec.flop_read & (p4_dec.flop_source == {1'b0, info[7].slot})) | (p4_dec.flop_write & (p4_dec.flop_dest == {1'b0, info[7].slot}));
-      touched[2] = (p5_dec.flop_read & (p5_dec.flop_source == {1'b0, info[7].slot})) | (p5_dec.flop_write & (p5_dec.flop_dest == {1'b0, info[7].slot}));
-      touched[3] = (p6_dec.flop_read & (p6_dec.flop_source == {1'b0, info[7].slot})) | (p6_dec.flop_write & (p6_dec.flop_dest == {1'b0, info[7].slot}));
+    if (info[8].scan_stash) begin
+      touched[1] = (p5_dec.flop_read & (p5_dec.flop_source == {1'b0, info[8].slot})) | (p5_dec.flop_write & (p5_dec.flop_dest == {1'b0, info[8].slot}));
+      touched[2] = (p6_dec.flop_read & (p6_dec.flop_source == {1'b0, info[8].slot})) | (p6_dec.flop_write & (p6_dec.flop_dest == {1'b0, info[8].slot}));
+      touched[3] = (p7_dec.flop_read & (p7_dec.flop_source == {1'b0, info[8].slot})) | (p7_dec.flop_write & (p7_dec.flop_dest == {1'b0, info[8].slot}));
     end else begin
-      touched[1] = p4_dec.table_touch & (p4_dec.table_way == p7_dec.table_way) & (p4_dec.table_index == p7_dec.table_index);
-      touched[2] = p5_dec.table_touch & (p5_dec.table_way == p7_dec.table_way) & (p5_dec.table_index == p7_dec.table_index);
-      touched[3] = p6_dec.table_touch & (p6_dec.table_way == p7_dec.table_way) & (p6_dec.table_index == p7_dec.table_index);
+      touched[1] = p5_dec.table_touch & (p5_dec.table_way == p8_dec.table_way) & (p5_dec.table_index == p8_dec.table_index);
+      touched[2] = p6_dec.table_touch & (p6_dec.table_way == p8_dec.table_way) & (p6_dec.table_index == p8_dec.table_index);
+      touched[3] = p7_dec.table_touch & (p7_dec.table_way == p8_dec.table_way) & (p7_dec.table_index == p8_dec.table_index);
     end
   end
 
-  assign cancel = |(touched[3:1] & {info[6].valid, info[5].valid, info[4].valid});
+  assign cancel = |(touched[3:1] & {info[7].valid, info[6].valid, info[5].valid});
 
-
-  assign scan_remove = is_scan7 & expire & ~cancel & record_room;
-  assign table_removal = scan_remove & ~info[7].scan_stash;
-  assign stash_removal = scan_remove & info[7].scan_stash;
-  assign evict = is_kick7 & p7_dec.kick_evict;
-  assign arm_all = (scan_remove & ~info[7].scan_stash) | (is_access7 & info[7].access_write & ~p7_dec.entry_valid);
+  assign scan_remove = is_scan8 & expire & ~cancel & record_room;
+  assign table_removal = scan_remove & ~info[8].scan_stash;
+  assign stash_removal = scan_remove & info[8].scan_stash;
+  assign evict = is_kick8 & p8_dec.kick_evict;
+  assign arm_all = (scan_remove & ~info[8].scan_stash) | (is_access8 & info[8].access_write & ~p8_dec.entry_valid);
 
   // export records
   assign record_valid = scan_remove | (evict & record_room);
-  assign record_state = (is_kick7 | info[7].scan_stash) ? flop_state[111:0] : table_state[111:0];
-  assign record_data = {8'd0, 6'd0, is_kick7 ? RECORD_EVICTED : RECORD_TIMEOUT,
+  assign record_state = (is_kick8 | info[8].scan_stash) ? flop_state[111:0] : table_state[111:0];
+  assign record_data = {8'd0, 6'd0, is_kick8 ? RECORD_EVICTED : RECORD_TIMEOUT,
                         record_state[STATE_LAST_LSB +: 16], record_state[STATE_FIRST_LSB +: 16],
                         record_state[STATE_BYTES_LSB +: 48], record_state[STATE_PACKETS_LSB +: 32],
-                        p7_key};
+                        p8_key};
 
   // result and event pulses
   always_ff @(posedge clk) begin
@@ -978,29 +1200,29 @@ module fc_pipeline
       count_kick <= 1'b0;
       access_done <= 1'b0;
     end else begin
-      res_valid <= is_lookup7;
-      if (is_lookup7) begin
-        res_location <= {p7_dec.area, p7_dec.way_or_slot, (p7_dec.area == AREA_TABLE) ? p7_dec.table_index : 9'd0};
+      res_valid <= is_lookup8;
+      if (is_lookup8) begin
+        res_location <= {p8_dec.area, p8_dec.way_or_slot, (p8_dec.area == AREA_TABLE) ? p8_dec.table_index : 9'd0};
       end
-      res_new <= is_lookup7 & p7_dec.new_flow;
+      res_new <= is_lookup8 & p8_dec.new_flow;
       res_heavy <= offer_valid & offer_heavy;
       count_descriptor <= transfer;
-      count_new <= is_lookup7 & p7_dec.new_flow;
-      count_not_tracked <= is_lookup7 & p7_dec.not_tracked;
-      count_stash_insert <= info[7].valid & p7_dec.stash_insert;
+      count_new <= is_lookup8 & p8_dec.new_flow;
+      count_not_tracked <= is_lookup8 & p8_dec.not_tracked;
+      count_stash_insert <= info[8].valid & p8_dec.stash_insert;
       count_eviction <= evict;
       count_timeout <= scan_remove;
       count_export_drop <= evict & ~record_room;
-      count_kick <= is_kick7 & p7_dec.kick_counted;
-      access_done <= is_access7;
+      count_kick <= is_kick8 & p8_dec.kick_counted;
+      access_done <= is_access8;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (is_access7) begin
-      access_read_key <= p7_key;
+    if (is_access8) begin
+      access_read_key <= p8_key;
       access_read_state <= table_state;
-      access_read_valid <= p7_dec.entry_valid;
+      access_read_valid <= p8_dec.entry_valid;
     end
   end
 

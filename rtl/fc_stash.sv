@@ -35,7 +35,7 @@ module fc_stash
     assign release_here = release_enable & (release_slot == 2'(slot));
     assign scan_clear_here = scan_clear_enable & (scan_clear_slot == 2'(slot));
 
-    // the decision in P3 is younger than a scan in P7, so it wins
+    // a set from P5 is younger than a scan clear from P8, so it wins
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid[slot] <= 1'b0;

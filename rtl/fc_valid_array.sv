@@ -7,8 +7,7 @@ module fc_valid_array
   input  logic [WAYS-1:0][INDEX_BITS-1:0]  read_index,
   output logic [WAYS-1:0]                  read_valid,
 
-  input  logic                             write_enable,
-  input  logic [1:0]                       write_way,
+  input  logic [WAYS-1:0]                  write_enable,
   input  logic [INDEX_BITS-1:0]            write_index,
   input  logic                             write_value,
 
@@ -36,7 +35,7 @@ module fc_valid_array
       logic write_here;
       logic clear_here;
 
-      assign write_here = write_enable & (write_way == 2'(way)) & write_row[entry];
+      assign write_here = write_enable[way] & write_row[entry];
       assign clear_here = clear_enable & (clear_way == 2'(way)) & clear_row[entry];
 
       always_ff @(posedge clk) begin

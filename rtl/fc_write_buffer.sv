@@ -2,7 +2,7 @@ module fc_write_buffer
   import fc_pkg::*;
 #(
   parameter int DEPTH = 8,
-  parameter int FULL_LEVEL = 4
+  parameter int HOLD_LEVEL = 4
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -13,6 +13,7 @@ module fc_write_buffer
   input  logic [127:0]                    push_data,
 
   input  logic [2*WAYS-1:0]               macro_busy,
+  input  logic [2*WAYS-1:0]               hold_busy,
   output logic [1:0]                      drain_valid,
   output logic [1:0][1:0]                 drain_way,
   output logic [1:0][7:0]                 drain_address,
@@ -27,6 +28,7 @@ module fc_write_buffer
 );
 
   logic [1:0][DEPTH-1:0] eligible;
+  logic [1:0][DEPTH-1:0] hold_eligible;
   logic [1:0][DEPTH-1:0] bank_select;
   logic [DEPTH-1:0]      drain_select;
   logic [DEPTH-1:0]      same_location;
@@ -34,12 +36,13 @@ module fc_write_buffer
   logic [DEPTH-1:0]      write_select;
   logic [DEPTH-1:0]      valid_next;
   logic                  merge;
-  logic [$clog2(DEPTH+1)-1:0] level_next;
+  logic [$clog2(DEPTH+1)-1:0] level_kept;
 
   // drain up to one entry per bank, each to a macro that is idle this cycle
   for (genvar bank = 0; bank < 2; bank++) begin : g_drain
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_eligible
       assign eligible[bank][entry] = entry_valid[entry] & (entry_index[entry][8] == 1'(bank)) & ~macro_busy[{entry_way[entry], 1'(bank)}];
+      assign hold_eligible[bank][entry] = entry_valid[entry] & (entry_index[entry][8] == 1'(bank)) & ~hold_busy[{entry_way[entry], 1'(bank)}];
     end
 
     always_comb begin
@@ -90,14 +93,18 @@ module fc_write_buffer
   assign write_select = push ? (merge ? same_location : free_select) : '0;
   assign valid_next = (entry_valid & ~drain_select) | write_select;
 
+  // The hold counts a push in this cycle as certain and a drain only where hold_busy, a superset
+  // of macro_busy known early in the cycle, leaves the macro free. This keeps the state read off
+  // the in_ready path and can only overstate the level.
   always_comb begin
-    level_next = '0;
+    level_kept = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      level_next = level_next + valid_next[entry];
+      level_kept = level_kept + ($clog2(DEPTH+1))'(entry_valid[entry]);
     end
+    level_kept = level_kept - ($clog2(DEPTH+1))'(|hold_eligible[0]) - ($clog2(DEPTH+1))'(|hold_eligible[1]);
   end
 
-  assign full_next = level_next >= ($clog2(DEPTH+1))'(FULL_LEVEL);
+  assign full_next = level_kept >= ($clog2(DEPTH+1))'(HOLD_LEVEL - 1);
 
   // entries
   always_ff @(posedge clk) begin

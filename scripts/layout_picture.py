@@ -36,7 +36,7 @@ def read_placed(def_path):
     return layout
 
 
-def main(def_path, png_path, width=900):
+def main(def_path, png_path, width=640):
     source = read_placed(def_path)
     top = source.top_cell()
 

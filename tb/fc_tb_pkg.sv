@@ -41,7 +41,7 @@ package fc_tb_pkg;
   localparam logic [1:0] KIND_EVICTED = 2'd1;
   localparam logic [1:0] KIND_INTERVAL = 2'd2;
 
-  localparam int RESULT_LATENCY = 8;
+  localparam int RESULT_LATENCY = 9;
 
   typedef struct {
     key_t        key;

@@ -23,7 +23,7 @@ README are those of commit FIGURES_COMMIT.
 |---|---|---|---|
 | descriptors per cycle, no new flows | 1.0 | 1.0 | `signoff run --only bench`, `test=workload` |
 | descriptors per cycle, 2% new flows | at least 0.9 | BENCH_NEW2 | same |
-| result latency | at most 11 cycles | 8 | same |
+| result latency | at most 11 cycles | 9 | same |
 | mutants caught, all and control | 85% and 70% | MUTANTS | `signoff run --only mutants` |
 | line and branch coverage | 90% | passed | `signoff run --only coverage` |
 | core clock | 1.0 GHz at SS, 5% OCV | not met: RESULT_WNS | r02 |
