@@ -45,5 +45,8 @@ Decisions
 - A SCAN removal in P7 is now seen by the P3 decision of the same cycle, which treats the entry as
   empty, instead of being cancelled by it (commit 5ed4119).
 
-What was not run: detailed placement after repair, any routing, the early sign-off run on this
-database (started, and reported under r02).
+``signoff run --early`` on this global placement passed lock, placement (taps), constrained and
+sdc, and failed exceptions, because two case-analysis lines of ``constraints/shift.sdc`` had no
+written reason. The reasons were added.
+
+What was not run: detailed placement after repair, and any routing.

@@ -1,0 +1,55 @@
+Runs
+====
+
+Every run of the flow that decided something. Timing is setup at SS and hold at FF with 5% OCV,
+placement parasitics and ideal clocks unless a record says otherwise. Area is the standard-cell
+area reported by the placer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - before 4806134, depth 32
+     - global placement (repair stopped)
+     - -1,480.5
+     - -9,899
+     - -10.3
+     - not routed
+     - not routed
+     - 26,409 (cells only)
+   * - r02
+     - 39bb47b, depth 16
+     - legalized placement
+     - -1,214.8
+     - -7,484
+     - -13.3
+     - not routed
+     - not routed
+     - 41,012 (with macros)
+   * - r03
+     - f300b8c, depth 16, compare and decision split
+     - legalized placement
+     - -608.0
+     - -4,285
+     - -13.3
+     - not routed
+     - not routed
+     - 41,920 (with macros)
+   * - r04
+     - f300b8c, compare fenced in the channels
+     - legalized placement (not adopted)
+     - -660.0
+     - -4,833
+     - -14.0
+     - not routed
+     - not routed
+     - 42,433 (with macros)

@@ -11,27 +11,28 @@ taken off the north edge).
 
 ![placement](runs/placement.png)
 
-The picture is the global placement of run r02 (key macros west, state macros centre, export
-macro south-east; blue pipeline, orange top-count, green export path, purple configuration path).
+The picture is the legalized placement of run r03: key macros west and state macros in the
+centre, each way's two macros facing across a channel, the export macro south-east. The table
+pipeline is blue, the top-count orange, the export path green and the configuration path purple.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`. The figures in this
-README are those of commit FIGURES_COMMIT.
+README are those of commit f300b8c (runs r03 and `signoff run --only lock,design,bench,mutants,coverage` on it).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | descriptors per cycle, no new flows | 1.0 | 1.0 | `signoff run --only bench`, `test=workload` |
-| descriptors per cycle, 2% new flows | at least 0.9 | BENCH_NEW2 | same |
+| descriptors per cycle, 2% new flows | at least 0.9 | 0.9696 | same |
 | result latency | at most 11 cycles | 9 | same |
-| mutants caught, all and control | 85% and 70% | MUTANTS | `signoff run --only mutants` |
+| mutants caught, all and control | 85% and 70% | 80% (24 of 30), control passed | `signoff run --only mutants` |
 | line and branch coverage | 90% | passed | `signoff run --only coverage` |
-| core clock | 1.0 GHz at SS, 5% OCV | not met: RESULT_WNS | r02 |
-| utilization | 50% | RESULT_UTIL | r02 |
-| Rev B strip | at most 5% of the cells | RESULT_STRIP | r02 |
-| standard cells | about 48,000 | RESULT_CELLS | r02 |
+| core clock | 1.0 GHz at SS, 5% OCV | not met: -608 ps after legalization, before timing repair | r03 |
+| utilization | 50% | 48.6% | r03 |
+| Rev B strip | at most 5% of the cells | 0.04% | r03 |
+| standard cells | about 48,000 | 114,782 synthesized, 120,977 placed instances | r03 |
 | insertion delay, skew | 350 ps, 80 ps | not built yet | |
-| SLVT share | at most 25% | 0% (no SLVT used) | r02 |
+| SLVT share | at most 25% | 0% (no SLVT used) | r03 |
 | static IR drop | 3% | not run yet | |
 | DRC, LVS, sign-off | SIGNOFF PASS | not run yet | |
 
@@ -45,13 +46,19 @@ through global placement with its floorplan, pin, grid and scan-swap scripts.
 
 Open, each with its reason in `signoff/pending`:
 
-- Timing at 1.0 GHz is not met after placement (run r02).
+- Timing at 1.0 GHz is not met after placement (run r03, -608 ps before timing repair). The worst
+  path is the state write buffer's drain into the state macros, which depends on the state read's
+  skip test in the same cycle.
+- The mutant bar over all modules is missed (24 of 30 caught, 26 needed) since the compare and the
+  decision were split. The survivors are listed in `signoff/pending`.
 - The block is about twice the requirements' estimate of 48,000 cells even at the smallest
   accepted top-count depth (16), so the outline is larger than the plan's 308 x 220 um.
 - Clock tree, routing, GDS, the full sign-off run, scan stitching and the Rev B script are not
   built yet.
-- Continuous integration runs about an hour, against an aim of 20 minutes, because synthesis and
-  global placement of 150,000 cells take most of it.
+- Continuous integration takes about 40 minutes against an aim of 20, because synthesis, global
+  placement of 120,000 instances and the early sign-off run take most of it.
+- The own scripts for scan shift, four-state reset, SLVT share, insertion delay and skew are not
+  written yet.
 
 The design is not signed off.
 
