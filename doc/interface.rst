@@ -467,10 +467,12 @@ AHB-Lite access
 
 Only word transfers (``hsize`` = 2) at word-aligned addresses are supported. Every NONSEQ or SEQ
 transfer with ``hsel`` and ``hready`` high becomes one request to the core, and the slave inserts
-wait states until the core answers, typically 8 to 14 ``hclk`` cycles and longer for an indirect
-access. IDLE and BUSY transfers get a zero-wait OKAY. A transfer gets a two-cycle ERROR response
-when its size or alignment is wrong, its address is not in the map, or the core is in reset or
-enters reset before answering. Writes to read-only registers are ignored with an OKAY response.
+wait states until the core answers, which takes 7 to 8 ``hclk`` cycles for a register and about
+20 for an indirect access at 1.0 GHz and 400 MHz. IDLE and BUSY transfers get a zero-wait OKAY. A
+transfer gets a two-cycle ERROR response when its size or alignment is wrong, its address is not
+in the map, or the core enters reset before answering. A transfer that finds the core in reset
+waits up to 12 ``hclk`` cycles for the core to leave it, and then completes normally or gets an
+ERROR response, so an access made just as the core reset ends is performed. Writes to read-only registers are ignored with an OKAY response.
 Accesses complete in order, one at a time.
 
 Resets

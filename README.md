@@ -3,7 +3,7 @@
 `flow_cache` is the heavy-flow tracking flow cache slice of a 6.4 Tb/s packet-broker chip, one
 slice per 400G of ingress. It looks up every descriptor's 128-bit flow key in a 4-way cuckoo table
 of 2,048 entries with a 4-entry stash, updates the flow's packet and byte counts in a fixed
-eight-cycle pipeline at one descriptor per cycle, keeps each interval's heaviest flows in a sorted
+nine-stage pipeline at one descriptor per cycle, keeps each interval's heaviest flows in a sorted
 top-count list, and exports timed-out, evicted and top-count records on a valid/ready stream. A
 32-bit AHB-Lite slave on its own clock carries configuration, counters and indirect table access.
 The target is ASAP7 at 1.0 GHz with 17 SRAM macros, in two revisions (Rev A, and Rev B with a strip
@@ -32,7 +32,7 @@ README are those of commit f300b8c (runs r03 and `signoff run --only lock,design
 | Rev B strip | at most 5% of the cells | 0.04% | r03 |
 | standard cells | about 48,000 | 114,782 synthesized, 120,977 placed instances | r03 |
 | insertion delay, skew | 350 ps, 80 ps | not built yet | |
-| SLVT share | at most 25% | 0% (no SLVT used) | r03 |
+| SLVT share | at most 25% | 0% (SLVT cells barred in synthesis and placement) | r03 |
 | static IR drop | 3% | not run yet | |
 | DRC, LVS, sign-off | SIGNOFF PASS | not run yet | |
 
@@ -41,8 +41,8 @@ README are those of commit f300b8c (runs r03 and `signoff run --only lock,design
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`), the design review table, the
 Murphi models of the table pipeline and the configuration handshake (`make model`), the Python
 reference model with its hand-worked traces, the full-size RTL of every unit, the self-checking
-testbench with twelve runs, mutants and coverage, the constraints of the three modes, and the flow
-through global placement with its floorplan, pin, grid and scan-swap scripts.
+testbench with twelve runs and its line and branch coverage, the constraints of the three modes,
+and the flow through legalized placement with its floorplan, pin, grid and scan-swap scripts.
 
 Open, each with its reason in `signoff/pending`:
 
