@@ -488,7 +488,8 @@ Resets
        the pipeline produce no result. Every valid bit, the stash, the transit register, the
        top-count list, the report buffer and the export queue are cleared, registers and counters
        return to their reset values, and records not yet transferred are lost. An AHB transfer that
-       is outstanding or arrives while the core is in reset gets an ERROR response.
+       is outstanding gets an ERROR response, and one that arrives while the core is in reset
+       gets an ERROR response if the core is still in reset 12 ``hclk`` cycles later.
    * - ``rst_n`` released
      - The core leaves reset two ``clk`` edges after the release. ``in_ready`` can rise at the
        first edge after that, and a descriptor accepted then is processed normally.
