@@ -55,8 +55,8 @@ Open, each with its reason in `signoff/pending`:
   accepted top-count depth (16), so the outline is larger than the plan's 308 x 220 um.
 - Clock tree, routing, GDS, the full sign-off run, scan stitching and the Rev B script are not
   built yet.
-- Continuous integration takes about 40 minutes against an aim of 20, because synthesis, global
-  placement of 120,000 instances and the early sign-off run take most of it.
+- Continuous integration took 24 minutes 41 seconds on a clean checkout of commit a8a24a7,
+  against an aim of 20, because synthesis and global placement of 120,000 instances run in series.
 - The own scripts for scan shift, four-state reset, SLVT share, insertion delay and skew are not
   written yet.
 
