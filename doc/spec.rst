@@ -104,9 +104,8 @@ so no central sequencer is used.
      - four 9-bit candidate indexes from the hash units
      - indexes, key
    * - P2
-     - reads the key macro of each way at its candidate (one bank per way), reads the four
-       candidates' valid bits, starts the stash and transit key compares
-     - valid bits, stash and transit match bits
+     - addresses the key macro of each way at its candidate (one bank per way)
+     - indexes, key
    * - P3
      - 128-bit compare beside each way's macros against the macro word or the buffered key, stash
        and transit compares, and compares of the key with the keys of the two operations ahead

@@ -27,5 +27,7 @@ multiplexers, and three buffers of wire to the write data pins of state macro wa
 (1,512 ps against 920 ps required). The drain depends on whether the macro is read in the same
 cycle, and that depends on the skip test.
 
-Not run: timing repair, hold repair, the clock tree. The early sign-off run was made on the
+Timing repair on the legalized database (``make place``, 8 threads) reported 29,244 violating
+endpoints at its start and had not finished its first pass after 20 minutes, so it was stopped
+and there is no repaired figure. Not run: hold repair and the clock tree. The early sign-off run was made on the
 global placement of r02, not on this one.
