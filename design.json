@@ -58,7 +58,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 15,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -179,3 +179,70 @@ after the review. Each changed the plan and is covered as listed.
      - Compare in P3, decide in P4 with the two older decisions laid over, apply the effects
        from registers in P5. Latency 9 cycles.
      - every bench run (latency asserted at 9), run r03
+
+Second reading of the plan
+--------------------------
+
+A second reading of the plan against the requirements found the cases below, each worked through
+by hand, and each became a directed bench phase. S3 and S6 failed and were fixed in the
+specification, the reference model and the RTL. S1, S2, S4 and S5 pass with no change to the logic
+they exercise. Their phases were first run together with the S3 and S6 fix, which changed only the
+state word and the list, because the older scoreboard could not check the new record format.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With the planned four-entry buffers, hits to 16 flows in one state bank, one per cycle,
+       kept the bank read every cycle. The buffer filled by cycle 10, and the hits already
+       accepted posted five writes with no free entry, so their updates were lost.
+     - serious
+     - Buffers of 10 key and 17 state entries, holding ``in_ready`` at 4 and 8, so that every
+       operation already accepted finds an entry. Internal operations wait for the same hold.
+       The overflow assertion is live in every bench run.
+     - ``test=bank_pair`` (16 and 24 flows in one bank, a burst of new flows in one key bank)
+   * - S2
+     - A lookup five slots behind a stash, transit or valid-bit change compared against the old
+       flops in P2 and was too young for the check of older operations, so a new flow could be
+       stored twice.
+     - serious
+     - Already handled in the design: the compare reads the flops after every effect that
+       landed, and the decision in P4 overlays the two decisions not yet applied and the SCAN
+       removal in P8, so no gap exists.
+     - ``test=new_flow`` (stash and transit, gaps 1 to 10), ``test=aging`` (24 lookups around a
+       SCAN removal), ``model/pipeline.m``
+   * - S3
+     - The list ranked flows by lifetime bytes, so 32 old flows with one small packet each kept
+       a new flow with 100 MB in the interval off the list.
+     - serious
+     - Interval byte count and interval parity in the state word, restarted at the flow's first
+       descriptor in each interval, and the list ranks on it.
+     - ``test=topcount``, ``tests/cases/interval_bytes.trace``
+   * - S4
+     - A flow parked in the stash with four full candidates was retried in one slot in twelve
+       for good, so a link of hits ran at 0.917 descriptors per cycle.
+     - serious
+     - Already handled in the design: a stash slot is retried once after each table removal,
+       and otherwise takes no slot.
+     - ``test=new_flow`` (throughput asserted at 1.0 with a flow parked in the stash)
+   * - S5
+     - The interval report read the live list over at least 64 cycles while offers reordered
+       it, so one record could be sent twice and another never.
+     - serious
+     - Already handled in the design: the list is copied to a report buffer at the boundary
+       and cleared, and no interval ends while the report buffer holds records.
+     - ``test=topcount`` (``exp_ready`` low through the report of a full list with offers going on)
+   * - S6
+     - A listed flow that SCAN or an eviction removed came back with a small count and took
+       over its entry, which can't move down, so the list fell out of order and refused a
+       larger flow.
+     - serious
+     - The removal closes the flow's entry, which keeps its count and is reported, and the
+       returning flow competes as a new one.
+     - ``test=aging`` (removal by SCAN and by eviction), ``tests/cases/interval_bytes.trace``

@@ -178,28 +178,50 @@ Each tracked flow holds its key and a 128-bit state word:
    * - Bits
      - Field
      - Update
-   * - [31:0]
+   * - [27:0]
      - packet count
-     - 1 when the flow is created, plus 1 for every later descriptor, wrapping
-   * - [79:32]
+     - 1 when the flow is created, plus 1 for every later descriptor, wrapping at 2**28
+   * - [61:28]
      - byte count
-     - ``in_length`` when created, plus ``in_length`` for every later descriptor, wrapping
-   * - [95:80]
+     - ``in_length`` when created, plus ``in_length`` for every later descriptor, wrapping at
+       2**34
+   * - [77:62]
      - first seen
      - stored time of the creating descriptor
-   * - [111:96]
+   * - [93:78]
      - last seen
      - stored time of the latest descriptor
-   * - [112]
+   * - [94]
      - heavy
      - top-count membership after the latest descriptor's offer
-   * - [127:113]
-     - zero
-     -
+   * - [95]
+     - interval parity
+     - bit 0 of the number of the interval of the latest descriptor
+   * - [127:96]
+     - interval byte count
+     - bytes of the flow's descriptors in the current interval, saturating at 2**32 - 1
 
 The stored time of a descriptor is ``(in_timestamp >> TIME_SHIFT) mod 2**16``. The current time is
 the stored time of the most recently accepted descriptor. Every descriptor of a tracked flow
 updates its state exactly once, including descriptors of the same flow in consecutive cycles.
+
+The interval byte count restarts at the flow's first descriptor in each interval (Top-count list).
+A descriptor of interval ``n`` restarts it when the stored parity differs from bit 0 of ``n``, or
+when ``(last seen - S) mod 2**16`` is ``2**15`` or more, where ``S`` is the stored time of the
+first descriptor of interval ``n``. The new count is then ``in_length``, otherwise the stored count
+plus ``in_length``. The count is exact while ``INTERVAL`` is at least ``2**TIME_SHIFT`` and no flow
+stays idle for ``2**15`` stored-time units without being aged out, which holds with aging on and
+``TIMEOUT`` below ``2**15``, and while no interval lasts ``2**15`` stored-time units or more. An
+interval that long (with ``INTERVAL`` at ``2**(15 + TIME_SHIFT)`` or more, with ``CONTROL.report``
+or ``INTERVAL`` at zero, or while a busy report buffer holds the boundary back) restarts the counts
+of some flows early, and the list then ranks by those counts. ``TIME_SHIFT`` must not change while
+flows are tracked, because stored times and interval starts would then mix two scales. An indirect
+write that removes a flow does not close its entry, so the list can fall out of order after one.
+
+The 128-bit word holds five counts and times as well as the heavy bit, so the packet and byte
+counts are narrower than a 32-bit and a 48-bit count. At 400 Gb/s of 64-byte packets both wrap
+after about 0.34 s of a single flow, and the interval byte count saturates after 86 ms of a single
+flow at the full rate.
 
 Hashing and placement
 ---------------------
@@ -233,6 +255,9 @@ transit key, if there is one; otherwise it swaps the transit entry with the cand
 ``KICK_LIMIT`` KICK operations without an empty candidate, the transit entry moves to the lowest free
 stash slot, or, with the stash full, is removed and exported as an evicted flow. RETRY operations
 move stash entries, lowest slot first, to an empty candidate of their key, when there is one.
+A stash entry is tried once after each removal of a table entry (by a SCAN or by an indirect write
+that clears a valid bit), because only a removal can empty one of its candidates. A slot that has
+been tried waits for the next removal, so a stash entry that can't be placed takes no slots.
 
 A lookup finds its key in at most one place. Every operation sees the effect of every older
 operation, including the one accepted in the previous cycle, whichever area either touches.
@@ -254,28 +279,34 @@ entry stays, and is examined again on the next pass. Aging runs only while ``CON
 Top-count list
 --------------
 
-The list holds up to ``TOP_COUNT_DEPTH`` flows (key, byte count and packet count), ordered by byte
-count with the largest first. Every descriptor of a tracked flow offers its flow, with the counts
-after its update, in descriptor order, and each offer sees the list that the previous offer left:
+The list holds up to ``TOP_COUNT_DEPTH`` entries of key and interval byte count, ordered by count
+with the largest first, and each entry is open or closed. A member is a flow with an open entry of
+its key. Every descriptor of a tracked flow offers its flow, with its interval byte count after
+its update, in descriptor order, and each offer sees the list that the previous offer left:
 
-- A member takes the new counts and moves up past every entry above it whose byte count is lower.
-- A non-member enters when the list is not full, or when its byte count is greater than that of
-  the last entry, which then leaves the list. It is placed at the end and moves up past every entry
-  whose byte count is lower.
+- A member takes the new count and moves up past every entry above it whose count is lower.
+- A non-member enters when the list is not full, or when its count is greater than that of the
+  last entry, which then leaves the list. It is placed at the end and moves up past every entry
+  whose count is lower.
 - Otherwise the list is unchanged.
 
-An entry never moves down. A flow that is removed from the table and created again while it is on
-the list therefore keeps its place with its new, smaller counts, and the list is out of order until
-that entry moves up again or leaves from the end. Ties keep their order, so an entry that reaches
-the byte count of the one above it stays below it.
+A SCAN that removes a flow and a KICK that evicts a flow close the flow's open entry, also when
+the evicted record is dropped because the export queue is full.
+The closed entry keeps its place and count, is reported like any other entry and can be pushed off
+the end, but never matches an offer again. A flow that returns is a new flow and competes as a
+non-member, so the list can hold its key twice, once closed. An indirect write does not change the
+list. An entry never moves down, and ties keep their order, so an entry that reaches the count of
+the one above it stays below it.
 
-An interval ends at the first offer whose ``in_timestamp`` is at least ``INTERVAL`` after the start
-of the interval, modulo 2**32, while the report buffer is empty and ``CONTROL.report`` is set. The
-list as it stood before that offer is copied to the report buffer, the list is cleared, the offer
-is then applied to the empty list, and that offer's timestamp becomes the start of the next
-interval. The first offer after a core reset starts the first interval, which is numbered 0. The report buffer is
-exported, one record for each member in rank order, as the export queue has room. An interval with
-an empty list exports nothing. ``INTERVAL`` set to zero ends no interval.
+Intervals are counted from the first descriptor accepted after a core reset, which starts interval 0.
+An accepted descriptor ends the interval, and starts the next, when its ``in_timestamp`` is at least
+``INTERVAL`` after the start of the interval, modulo 2**32, while ``CONTROL.report`` is set, the
+report buffer is empty and no earlier descriptor that ended an interval is still in the pipeline.
+Its timestamp becomes the start of the next interval. When that descriptor makes its offer, the
+list as it stood is first copied to the report buffer and cleared, and the offer is then applied
+to the empty list. The copy is made even if the flow is not tracked. The report buffer is exported,
+one record for each entry in rank order, as the export queue has room. An interval with an empty
+list exports nothing. ``INTERVAL`` set to zero ends no interval.
 
 Export records
 --------------
@@ -288,9 +319,9 @@ Export records
    * - [127:0]
      - key
    * - [159:128]
-     - packet count
+     - packet count, zero-extended (zero in an interval record)
    * - [207:160]
-     - byte count
+     - byte count, zero-extended (the interval byte count in an interval record)
    * - [223:208]
      - first seen (zero in an interval record)
    * - [239:224]

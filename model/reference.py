@@ -53,6 +53,11 @@ def hash_columns():
 HASH_COLUMNS = hash_columns()
 
 
+PACKET_MASK = 2**28 - 1
+BYTE_MASK = 2**34 - 1
+INTERVAL_BYTES_LIMIT = 2**32 - 1
+
+
 @dataclass
 class Flow:
     key: int
@@ -60,6 +65,8 @@ class Flow:
     bytes: int
     first: int
     last: int
+    parity: int
+    interval_bytes: int
     heavy: int = 0
 
 
@@ -67,7 +74,7 @@ class Flow:
 class Member:
     key: int
     bytes: int
-    packets: int
+    closed: bool = False
 
 
 class FlowCache:
@@ -84,6 +91,8 @@ class FlowCache:
         self.insert_way = 0
         self.members = []
         self.interval_start = None
+        self.interval_parity = 0
+        self.start_tick = [0, 0]
         self.current_time = 0
         self.scan_position = 0
         self.results = []
@@ -139,22 +148,30 @@ class FlowCache:
     def lookup(self, key, length, timestamp):
         self.counters["DESCRIPTORS"] += 1
         self.current_time = self.stored_time(timestamp)
+        self.take_interval(timestamp)
+        parity = self.interval_parity
 
         location = self.find(key)
         new = location is None
         if new:
             self.counters["NEW_FLOWS"] += 1
-            flow = Flow(key, 1, length, self.current_time, self.current_time)
+            flow = Flow(key, 1, length, self.current_time, self.current_time, parity, length)
             location = self.place_new(flow)
         else:
             flow = self.flow_at(location)
-            flow.packets = (flow.packets + 1) & 0xFFFFFFFF
-            flow.bytes = (flow.bytes + length) & 0xFFFFFFFFFFFF
+            # the count restarts when the flow was last updated in an earlier interval
+            since_start = (flow.last - self.start_tick[parity]) & 0xFFFF
+            restart = flow.parity != parity or since_start >= 2**15
+            base = 0 if restart else flow.interval_bytes
+            flow.interval_bytes = min(INTERVAL_BYTES_LIMIT, base + length)
+            flow.parity = parity
+            flow.packets = (flow.packets + 1) & PACKET_MASK
+            flow.bytes = (flow.bytes + length) & BYTE_MASK
             flow.last = self.current_time
 
         heavy = 0
         if location[0] != 3:
-            heavy = self.offer(flow, timestamp)
+            heavy = self.offer(flow)
             flow.heavy = heavy
         self.results.append((location, int(new), heavy))
 
@@ -229,6 +246,7 @@ class FlowCache:
                 self.counters["STASH_INSERTS"] += 1
                 return
         self.counters["EVICTIONS"] += 1
+        self.close(flow.key)
         self.export_flow(flow, RECORD_EVICTED)
 
     def run_retries(self):
@@ -267,37 +285,49 @@ class FlowCache:
         if age > self.registers["TIMEOUT"]:
             row[slot] = None
             self.counters["TIMEOUTS"] += 1
+            self.close(flow.key)
             self.export_flow(flow, RECORD_TIMEOUT)
 
     # top-count
 
-    def offer(self, flow, timestamp):
-        self.end_interval(timestamp)
+    def open_position(self, key):
+        return next((i for i, member in enumerate(self.members) if not member.closed and member.key == key), None)
 
-        position = next((i for i, member in enumerate(self.members) if member.key == flow.key), None)
+    def offer(self, flow):
+        value = flow.interval_bytes
+        position = self.open_position(flow.key)
         if position is not None:
             member = self.members.pop(position)
-            member.bytes = flow.bytes
-            member.packets = flow.packets
-            while position > 0 and self.members[position - 1].bytes < member.bytes:
+            member.bytes = value
+            while position > 0 and self.members[position - 1].bytes < value:
                 position -= 1
             self.members.insert(position, member)
             return 1
 
         full = len(self.members) >= self.depth
-        if full and flow.bytes <= self.members[-1].bytes:
+        if full and value <= self.members[-1].bytes:
             return 0
         if full:
             self.members.pop()
         position = len(self.members)
-        while position > 0 and self.members[position - 1].bytes < flow.bytes:
+        while position > 0 and self.members[position - 1].bytes < value:
             position -= 1
-        self.members.insert(position, Member(flow.key, flow.bytes, flow.packets))
+        self.members.insert(position, Member(flow.key, value))
         return 1
 
-    def end_interval(self, timestamp):
+    # a removed flow keeps its place and count, and a later flow of the same key competes as a new one
+    def close(self, key):
+        position = self.open_position(key)
+        if position is not None:
+            self.members[position].closed = True
+
+    # every descriptor is tested for the boundary when it is taken; the report buffer is always empty
+    # here, because timing is abstract and the export queue never fills
+    def take_interval(self, timestamp):
         if self.interval_start is None:
             self.interval_start = timestamp
+            self.interval_parity = 0
+            self.start_tick[0] = self.stored_time(timestamp)
             return
         interval = self.registers["INTERVAL"]
         if interval == 0 or not self.registers["CONTROL"] & 2:
@@ -307,10 +337,12 @@ class FlowCache:
 
         number = self.counters["INTERVALS"] & 0xFF
         for rank, member in enumerate(self.members):
-            self.export(member.key, member.packets, member.bytes, 0, 0, RECORD_INTERVAL, rank, number)
+            self.export(member.key, 0, member.bytes, 0, 0, RECORD_INTERVAL, rank, number)
         self.members = []
         self.counters["INTERVALS"] += 1
         self.interval_start = timestamp
+        self.interval_parity ^= 1
+        self.start_tick[self.interval_parity] = self.stored_time(timestamp)
 
     # export
 
@@ -382,7 +414,8 @@ def check(folder, depth):
             print(f"FAIL {trace.name}: {expected_path.name} is missing")
             failures += 1
             continue
-        expected = [line.rstrip() for line in expected_path.read_text().splitlines() if line.strip()]
+        lines = expected_path.read_text().splitlines()
+        expected = [line.rstrip() for line in lines if line.strip() and not line.startswith("#")]
         actual = run_trace(trace, depth)
 
         difference = None

@@ -12,6 +12,8 @@ module fc_pipe_update
   input  logic                  entry_valid,
   input  logic [15:0]           length,
   input  logic [15:0]           stored_time,
+  input  logic                  parity,
+  input  logic [15:0]           start_tick,
   input  logic [15:0]           current_time,
   input  logic [15:0]           timeout,
 
@@ -23,21 +25,39 @@ module fc_pipe_update
   output logic                  expire
 );
 
-  logic [STATE_BITS-1:0] base;
-  logic [STATE_BITS-1:0] updated;
-  logic [15:0]           scanned_last;
-  logic [15:0]           age;
+  logic [STATE_BITS-1:0]        base;
+  logic [STATE_BITS-1:0]        updated;
+  logic [INTERVAL_COUNT_BITS:0] interval_sum;
+  logic [15:0]                  since_start;
+  logic                         restart;
+  logic [15:0]                  scanned_last;
+  logic [15:0]                  age;
 
   // same-flow update, the one-cycle loop
   assign base = init ? '0 : (own_in_table ? table_in : flop_in);
 
+  // The interval sum and the restart test are formed side by side and the restart only selects,
+  // so the loop stays one add deep. A word last updated before the start of the op's interval
+  // gives a negative distance, which catches a word of the same parity two intervals old.
+  assign interval_sum = {1'b0, base[STATE_INTERVAL_LSB +: INTERVAL_COUNT_BITS]} + (INTERVAL_COUNT_BITS + 1)'(length);
+  assign since_start = base[STATE_LAST_LSB +: 16] - start_tick;
+  assign restart = (base[STATE_PARITY_BIT] != parity) | (since_start >= 16'h8000);
+
   always_comb begin
     updated = '0;
-    updated[STATE_PACKETS_LSB +: 32] = base[STATE_PACKETS_LSB +: 32] + 32'd1;
-    updated[STATE_BYTES_LSB +: 48] = base[STATE_BYTES_LSB +: 48] + {32'd0, length};
+    updated[STATE_PACKETS_LSB +: PACKET_COUNT_BITS] = base[STATE_PACKETS_LSB +: PACKET_COUNT_BITS] + PACKET_COUNT_BITS'(1);
+    updated[STATE_BYTES_LSB +: BYTE_COUNT_BITS] = base[STATE_BYTES_LSB +: BYTE_COUNT_BITS] + BYTE_COUNT_BITS'(length);
     updated[STATE_FIRST_LSB +: 16] = init ? stored_time : base[STATE_FIRST_LSB +: 16];
     updated[STATE_LAST_LSB +: 16] = stored_time;
     updated[STATE_HEAVY_BIT] = base[STATE_HEAVY_BIT];
+    updated[STATE_PARITY_BIT] = parity;
+    if (restart) begin
+      updated[STATE_INTERVAL_LSB +: INTERVAL_COUNT_BITS] = INTERVAL_COUNT_BITS'(length);
+    end else if (interval_sum[INTERVAL_COUNT_BITS]) begin
+      updated[STATE_INTERVAL_LSB +: INTERVAL_COUNT_BITS] = '1;
+    end else begin
+      updated[STATE_INTERVAL_LSB +: INTERVAL_COUNT_BITS] = interval_sum[INTERVAL_COUNT_BITS-1:0];
+    end
   end
 
   always_comb begin

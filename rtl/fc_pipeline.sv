@@ -19,10 +19,11 @@ module fc_pipeline
 
   output logic                          offer_valid,
   output logic [KEY_BITS-1:0]           offer_key,
-  output logic [47:0]                   offer_bytes,
-  output logic [31:0]                   offer_packets,
-  output logic [31:0]                   offer_timestamp,
+  output logic [INTERVAL_COUNT_BITS-1:0] offer_bytes,
   input  logic                          offer_heavy,
+  output logic                          close_valid,
+  output logic                          interval_end,
+  input  logic                          report_pending,
 
   output logic                          record_valid,
   output logic [RECORD_BITS-1:0]        record_data,
@@ -35,6 +36,8 @@ module fc_pipeline
   input  logic [4:0]                    cfg_internal_share,
   input  logic [15:0]                   cfg_scan_rate,
   input  logic                          cfg_aging_enable,
+  input  logic [31:0]                   cfg_interval,
+  input  logic                          cfg_report_enable,
 
   output logic                          transit_busy,
   output logic [2:0]                    stash_count,
@@ -86,8 +89,9 @@ module fc_pipeline
 
   typedef struct packed {
     logic [15:0] length;
-    logic [31:0] timestamp;
     logic [15:0] stored_time;
+    logic        parity;
+    logic        boundary;
   } descriptor_t;
 
   typedef struct packed {
@@ -146,6 +150,7 @@ module fc_pipeline
   logic [KEY_BITS-1:0] desc_key_q;
   logic [15:0]         desc_length_q;
   logic [31:0]         desc_timestamp_q;
+  logic [31:0]         p1_timestamp;
 
   logic [STAGES-1:1] stage_clk;
   logic in_ready_q;
@@ -225,6 +230,18 @@ module fc_pipeline
   logic        book_internal;
   logic        book_scan;
   logic        slot_open_next;
+
+  // interval boundary
+  logic        p0_lookup;
+  logic        interval_started;
+  logic [31:0] interval_start;
+  logic [31:0] interval_elapsed;
+  logic        interval_parity;
+  logic        boundary_in_flight;
+  logic        boundary;
+  logic        opens_interval;
+  logic        start_tick_load;
+  logic [1:0][15:0] start_tick;
 
   // P1 and P2
   logic [WAYS-1:0][INDEX_BITS-1:0] hash_index;
@@ -338,8 +355,7 @@ module fc_pipeline
   logic                  expire;
   logic [STATE_BITS-1:0] committed_table_state;
   logic [STATE_BITS-1:0] committed_flop_state;
-  logic [79:0]           own_counts;
-  logic [111:0]          record_state;
+  logic [STATE_LAST_LSB+15:0] record_state;
   logic                  is_lookup8;
   logic                  is_scan8;
   logic                  is_kick8;
@@ -416,6 +432,36 @@ module fc_pipeline
         info[0].op <= OP_SCAN;
       end else begin
         info[0].op <= OP_NONE;
+      end
+    end
+  end
+
+  // P0 interval boundary
+  // A second boundary waits until the first has left P8, so the two start ticks always cover
+  // every interval still in the pipeline.
+  assign p0_lookup = info[0].valid & (info[0].op == OP_LOOKUP);
+  assign interval_elapsed = desc_timestamp_q - interval_start;
+  assign boundary = p0_lookup & interval_started & cfg_report_enable & (cfg_interval != 32'd0) & ~report_pending & ~boundary_in_flight & (interval_elapsed >= cfg_interval);
+  assign opens_interval = p0_lookup & (boundary | ~interval_started);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      interval_started <= 1'b0;
+      interval_start <= '0;
+      interval_parity <= 1'b0;
+      boundary_in_flight <= 1'b0;
+      start_tick_load <= 1'b0;
+    end else begin
+      start_tick_load <= opens_interval;
+      if (opens_interval) begin
+        interval_started <= 1'b1;
+        interval_start <= desc_timestamp_q;
+      end
+      if (boundary) begin
+        interval_parity <= ~interval_parity;
+        boundary_in_flight <= 1'b1;
+      end else if (interval_end) begin
+        boundary_in_flight <= 1'b0;
       end
     end
   end
@@ -502,8 +548,10 @@ module fc_pipeline
       default: p1_key <= desc_key_q;
     endcase
     p1_desc.length <= desc_length_q;
-    p1_desc.timestamp <= desc_timestamp_q;
+    p1_timestamp <= desc_timestamp_q;
     p1_desc.stored_time <= '0;
+    p1_desc.parity <= interval_parity ^ boundary;
+    p1_desc.boundary <= boundary;
   end
 
   // P1 hash
@@ -517,13 +565,21 @@ module fc_pipeline
     );
   end
 
-  assign stored_time1 = 16'(p1_desc.timestamp >> cfg_time_shift);
+  assign stored_time1 = 16'(p1_timestamp >> cfg_time_shift);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_time <= '0;
     end else if (info[1].valid & (info[1].op == OP_LOOKUP)) begin
       current_time <= stored_time1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_tick <= '0;
+    end else if (start_tick_load) begin
+      start_tick[p1_desc.parity] <= stored_time1;
     end
   end
 
@@ -538,8 +594,9 @@ module fc_pipeline
   always_ff @(posedge stage_clk[2]) begin
     p2_key <= p1_key;
     p2_desc.length <= p1_desc.length;
-    p2_desc.timestamp <= p1_desc.timestamp;
     p2_desc.stored_time <= stored_time1;
+    p2_desc.parity <= p1_desc.parity;
+    p2_desc.boundary <= p1_desc.boundary;
     for (int way = 0; way < WAYS; way++) begin
       if ((info[1].op == OP_SCAN) | (info[1].op == OP_ACCESS)) begin
         index2[way] <= info[1].target_index;
@@ -1074,6 +1131,8 @@ module fc_pipeline
     .entry_valid  (p7_dec.entry_valid),
     .length       (p7_desc.length),
     .stored_time  (p7_desc.stored_time),
+    .parity       (p7_desc.parity),
+    .start_tick   (start_tick[p7_desc.parity]),
     .current_time (current_time),
     .timeout      (cfg_timeout),
     .table_in     (table_in),
@@ -1107,11 +1166,9 @@ module fc_pipeline
   assign is_access8 = info[8].valid & (info[8].op == OP_ACCESS);
 
   assign offer_valid = is_lookup8 & ~p8_dec.not_tracked;
-  assign own_counts = p8_dec.own_in_table ? table_state[79:0] : flop_state[79:0];
   assign offer_key = p8_key;
-  assign offer_bytes = own_counts[STATE_BYTES_LSB +: 48];
-  assign offer_packets = own_counts[STATE_PACKETS_LSB +: 32];
-  assign offer_timestamp = p8_desc.timestamp;
+  assign offer_bytes = p8_dec.own_in_table ? table_state[STATE_INTERVAL_LSB +: INTERVAL_COUNT_BITS] : flop_state[STATE_INTERVAL_LSB +: INTERVAL_COUNT_BITS];
+  assign interval_end = is_lookup8 & p8_desc.boundary;
 
   always_comb begin
     committed_table_state = table_state;
@@ -1175,12 +1232,17 @@ module fc_pipeline
   assign evict = is_kick8 & p8_dec.kick_evict;
   assign arm_all = (scan_remove & ~info[8].scan_stash) | (is_access8 & info[8].access_write & ~p8_dec.entry_valid);
 
+  // Close the list entry of every flow that leaves the table, including an evicted flow whose
+  // record is dropped, because the flow comes back as a new flow either way.
+  assign close_valid = scan_remove | evict;
+
   // export records
   assign record_valid = scan_remove | (evict & record_room);
-  assign record_state = (is_kick8 | info[8].scan_stash) ? flop_state[111:0] : table_state[111:0];
+  assign record_state = (is_kick8 | info[8].scan_stash) ? flop_state[STATE_LAST_LSB+15:0] : table_state[STATE_LAST_LSB+15:0];
   assign record_data = {8'd0, 6'd0, is_kick8 ? RECORD_EVICTED : RECORD_TIMEOUT,
                         record_state[STATE_LAST_LSB +: 16], record_state[STATE_FIRST_LSB +: 16],
-                        record_state[STATE_BYTES_LSB +: 48], record_state[STATE_PACKETS_LSB +: 32],
+                        48'(record_state[STATE_BYTES_LSB +: BYTE_COUNT_BITS]),
+                        32'(record_state[STATE_PACKETS_LSB +: PACKET_COUNT_BITS]),
                         p8_key};
 
   // result and event pulses

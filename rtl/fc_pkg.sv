@@ -12,11 +12,16 @@ package fc_pkg;
   localparam int LOCATION_BITS = 13;
 
   // state word fields
+  localparam int PACKET_COUNT_BITS = 28;
+  localparam int BYTE_COUNT_BITS = 34;
+  localparam int INTERVAL_COUNT_BITS = 32;
   localparam int STATE_PACKETS_LSB = 0;
-  localparam int STATE_BYTES_LSB = 32;
-  localparam int STATE_FIRST_LSB = 80;
-  localparam int STATE_LAST_LSB = 96;
-  localparam int STATE_HEAVY_BIT = 112;
+  localparam int STATE_BYTES_LSB = 28;
+  localparam int STATE_FIRST_LSB = 62;
+  localparam int STATE_LAST_LSB = 78;
+  localparam int STATE_HEAVY_BIT = 94;
+  localparam int STATE_PARITY_BIT = 95;
+  localparam int STATE_INTERVAL_LSB = 96;
 
   // result location areas
   localparam logic [1:0] AREA_TABLE = 2'd0;

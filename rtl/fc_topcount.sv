@@ -3,25 +3,22 @@ module fc_topcount
 #(
   parameter int DEPTH = 32
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   scan_en,
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
 
-  input  logic                   offer_valid,
-  input  logic [KEY_BITS-1:0]    offer_key,
-  input  logic [47:0]            offer_bytes,
-  input  logic [31:0]            offer_packets,
-  input  logic [31:0]            offer_timestamp,
-  output logic                   offer_heavy,
+  input  logic                           offer_valid,
+  input  logic [KEY_BITS-1:0]            offer_key,
+  input  logic [INTERVAL_COUNT_BITS-1:0] offer_bytes,
+  output logic                           offer_heavy,
+  input  logic                           close_valid,
+  input  logic                           interval_end,
 
-  input  logic [31:0]            cfg_interval,
-  input  logic                   cfg_report_enable,
+  output logic                           report_valid,
+  output logic [RECORD_BITS-1:0]         report_data,
+  input  logic                           report_ready,
 
-  output logic                   report_valid,
-  output logic [RECORD_BITS-1:0] report_data,
-  input  logic                   report_ready,
-
-  output logic                   count_interval
+  output logic                           count_interval
 );
 
   function automatic logic [DEPTH-1:0] prefix_or(input logic [DEPTH-1:0] bits);
@@ -50,12 +47,12 @@ module fc_topcount
     return carry;
   endfunction
 
-  logic [DEPTH-1:0]               valid;
-  logic [DEPTH-1:0][KEY_BITS-1:0] row_key;
-  logic [DEPTH-1:0][47:0]         row_bytes;
-  logic [DEPTH-1:0][31:0]         row_packets;
-  logic [DEPTH-1:0]               key_equal;
-  logic [DEPTH-1:0]               offer_greater;
+  logic [DEPTH-1:0]                          valid;
+  logic [DEPTH-1:0][KEY_BITS-1:0]            row_key;
+  logic [DEPTH-1:0][INTERVAL_COUNT_BITS-1:0] row_bytes;
+  logic [DEPTH-1:0]                          row_closed;
+  logic [DEPTH-1:0]                          key_equal;
+  logic [DEPTH-1:0]                          offer_greater;
 
   logic [DEPTH-1:0] member_hit;
   logic [DEPTH-1:0] member_through;
@@ -64,32 +61,20 @@ module fc_topcount
   logic [DEPTH-1:0] take_new;
   logic [DEPTH-1:0] take_above;
   logic [DEPTH-1:0] row_load;
+  logic [DEPTH-1:0] close_row;
   logic             member;
   logic             enters;
   logic             update;
 
-  logic        interval_started;
-  logic [31:0] interval_start;
-  logic [31:0] interval_elapsed;
-  logic [7:0]  interval_number;
-  logic        interval_end;
+  logic [7:0]       interval_number;
 
-  // interval boundary
-  assign interval_elapsed = offer_timestamp - interval_start;
-  assign interval_end = offer_valid & interval_started & cfg_report_enable & (cfg_interval != 32'd0) & ~report_valid & (interval_elapsed >= cfg_interval);
-
+  // interval count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      interval_started <= 1'b0;
-      interval_start <= '0;
       interval_number <= '0;
       count_interval <= 1'b0;
     end else begin
       count_interval <= interval_end;
-      if (offer_valid & (interval_end | ~interval_started)) begin
-        interval_started <= 1'b1;
-        interval_start <= offer_timestamp;
-      end
       if (interval_end) begin
         interval_number <= interval_number + 8'd1;
       end
@@ -100,7 +85,7 @@ module fc_topcount
   // the offer goes in just below the lowest row that keeps its place above it, searching
   // up from the member's own row or from the last row, which also holds when a flow came
   // back with smaller counts and left the list out of order
-  assign member_hit = valid & key_equal;
+  assign member_hit = valid & ~row_closed & key_equal;
   assign stays_above = valid & ~offer_greater & ~member_hit;
 
   assign member_through = prefix_or(member_hit);
@@ -125,12 +110,15 @@ module fc_topcount
 
   assign offer_heavy = offer_valid & (interval_end | member | enters);
 
+  // closes leave every row in place
+  assign close_row = {DEPTH{close_valid}} & member_hit;
+
   // valid bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
     end else if (interval_end) begin
-      valid <= {{(DEPTH - 1){1'b0}}, 1'b1};
+      valid <= {{(DEPTH - 1){1'b0}}, offer_valid};
     end else if (update) begin
       if (take_new[0]) begin
         valid[0] <= 1'b1;
@@ -147,18 +135,18 @@ module fc_topcount
 
   // list rows
   for (genvar row = 0; row < DEPTH; row++) begin : g_row
-    logic [KEY_BITS-1:0] above_key;
-    logic [47:0]         above_bytes;
-    logic [31:0]         above_packets;
+    logic [KEY_BITS-1:0]            above_key;
+    logic [INTERVAL_COUNT_BITS-1:0] above_bytes;
+    logic                           above_closed;
 
     if (row == 0) begin : g_first
       assign above_key = offer_key;
       assign above_bytes = offer_bytes;
-      assign above_packets = offer_packets;
+      assign above_closed = 1'b0;
     end else begin : g_next
       assign above_key = row_key[row - 1];
       assign above_bytes = row_bytes[row - 1];
-      assign above_packets = row_packets[row - 1];
+      assign above_closed = row_closed[row - 1];
     end
 
     fc_topcount_row u_row (
@@ -166,15 +154,15 @@ module fc_topcount
       .scan_en       (scan_en),
       .load          (row_load[row]),
       .take_above    (take_above[row]),
+      .close         (close_row[row]),
       .offer_key     (offer_key),
       .offer_bytes   (offer_bytes),
-      .offer_packets (offer_packets),
       .above_key     (above_key),
       .above_bytes   (above_bytes),
-      .above_packets (above_packets),
+      .above_closed  (above_closed),
       .key           (row_key[row]),
       .bytes         (row_bytes[row]),
-      .packets       (row_packets[row]),
+      .closed        (row_closed[row]),
       .key_equal     (key_equal[row]),
       .offer_greater (offer_greater[row])
     );
@@ -191,7 +179,6 @@ module fc_topcount
     .list_valid      (valid),
     .list_key        (row_key),
     .list_bytes      (row_bytes),
-    .list_packets    (row_packets),
     .interval_number (interval_number),
     .report_valid    (report_valid),
     .report_data     (report_data),

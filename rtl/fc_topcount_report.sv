@@ -3,32 +3,29 @@ module fc_topcount_report
 #(
   parameter int DEPTH = 32
 ) (
-  input  logic                             clk,
-  input  logic                             rst_n,
-  input  logic                             scan_en,
+  input  logic                                      clk,
+  input  logic                                      rst_n,
+  input  logic                                      scan_en,
 
-  input  logic                             copy,
-  input  logic [DEPTH-1:0]                 list_valid,
-  input  logic [DEPTH-1:0][KEY_BITS-1:0]   list_key,
-  input  logic [DEPTH-1:0][47:0]           list_bytes,
-  input  logic [DEPTH-1:0][31:0]           list_packets,
-  input  logic [7:0]                       interval_number,
+  input  logic                                      copy,
+  input  logic [DEPTH-1:0]                          list_valid,
+  input  logic [DEPTH-1:0][KEY_BITS-1:0]            list_key,
+  input  logic [DEPTH-1:0][INTERVAL_COUNT_BITS-1:0] list_bytes,
+  input  logic [7:0]                                interval_number,
 
-  output logic                             report_valid,
-  output logic [RECORD_BITS-1:0]           report_data,
-  input  logic                             report_ready
+  output logic                                      report_valid,
+  output logic [RECORD_BITS-1:0]                    report_data,
+  input  logic                                      report_ready
 );
 
-  logic [DEPTH-1:0]               held;
-  logic [DEPTH-1:0][KEY_BITS-1:0] held_key;
-  logic [DEPTH-1:0][47:0]         held_bytes;
-  logic [DEPTH-1:0][31:0]         held_packets;
-  logic [5:0]                     rank;
-  logic [7:0]                     number;
-  logic [DEPTH-1:0]               select;
-  logic [KEY_BITS-1:0]            picked_key;
-  logic [47:0]                    picked_bytes;
-  logic [31:0]                    picked_packets;
+  logic [DEPTH-1:0]                          held;
+  logic [DEPTH-1:0][KEY_BITS-1:0]            held_key;
+  logic [DEPTH-1:0][INTERVAL_COUNT_BITS-1:0] held_bytes;
+  logic [5:0]                                rank;
+  logic [7:0]                                number;
+  logic [DEPTH-1:0]                          select;
+  logic [KEY_BITS-1:0]                       picked_key;
+  logic [INTERVAL_COUNT_BITS-1:0]            picked_bytes;
 
   // record order
   always_ff @(posedge clk) begin
@@ -53,10 +50,9 @@ module fc_topcount_report
 
   // buffer rows, loaded only at the copy
   for (genvar row = 0; row < DEPTH; row++) begin : g_row
-    logic                row_clk;
-    logic [KEY_BITS-1:0] row_key;
-    logic [47:0]         row_bytes;
-    logic [31:0]         row_packets;
+    logic                           row_clk;
+    logic [KEY_BITS-1:0]            row_key;
+    logic [INTERVAL_COUNT_BITS-1:0] row_bytes;
 
     fc_clock_gate u_gate (
       .clk         (clk),
@@ -68,26 +64,22 @@ module fc_topcount_report
     always_ff @(posedge row_clk) begin
       row_key <= list_key[row];
       row_bytes <= list_bytes[row];
-      row_packets <= list_packets[row];
     end
 
     assign held_key[row] = row_key;
     assign held_bytes[row] = row_bytes;
-    assign held_packets[row] = row_packets;
   end
 
   // record select
   always_comb begin
     picked_key = '0;
     picked_bytes = '0;
-    picked_packets = '0;
     for (int row = 0; row < DEPTH; row++) begin
       picked_key = picked_key | (held_key[row] & {KEY_BITS{select[row]}});
-      picked_bytes = picked_bytes | (held_bytes[row] & {48{select[row]}});
-      picked_packets = picked_packets | (held_packets[row] & {32{select[row]}});
+      picked_bytes = picked_bytes | (held_bytes[row] & {INTERVAL_COUNT_BITS{select[row]}});
     end
   end
 
-  assign report_data = {number, rank, RECORD_INTERVAL, 16'd0, 16'd0, picked_bytes, picked_packets, picked_key};
+  assign report_data = {number, rank, RECORD_INTERVAL, 16'd0, 16'd0, 48'(picked_bytes), 32'd0, picked_key};
 
 endmodule

@@ -1,26 +1,26 @@
 module fc_topcount_row
   import fc_pkg::*;
 (
-  input  logic                clk,
-  input  logic                scan_en,
+  input  logic                           clk,
+  input  logic                           scan_en,
 
-  input  logic                load,
-  input  logic                take_above,
+  input  logic                           load,
+  input  logic                           take_above,
+  input  logic                           close,
 
-  input  logic [KEY_BITS-1:0] offer_key,
-  input  logic [47:0]         offer_bytes,
-  input  logic [31:0]         offer_packets,
+  input  logic [KEY_BITS-1:0]            offer_key,
+  input  logic [INTERVAL_COUNT_BITS-1:0] offer_bytes,
 
-  input  logic [KEY_BITS-1:0] above_key,
-  input  logic [47:0]         above_bytes,
-  input  logic [31:0]         above_packets,
+  input  logic [KEY_BITS-1:0]            above_key,
+  input  logic [INTERVAL_COUNT_BITS-1:0] above_bytes,
+  input  logic                           above_closed,
 
-  output logic [KEY_BITS-1:0] key,
-  output logic [47:0]         bytes,
-  output logic [31:0]         packets,
+  output logic [KEY_BITS-1:0]            key,
+  output logic [INTERVAL_COUNT_BITS-1:0] bytes,
+  output logic                           closed,
 
-  output logic                key_equal,
-  output logic                offer_greater
+  output logic                           key_equal,
+  output logic                           offer_greater
 );
 
   logic row_clk;
@@ -37,11 +37,18 @@ module fc_topcount_row
     if (take_above) begin
       key <= above_key;
       bytes <= above_bytes;
-      packets <= above_packets;
     end else begin
       key <= offer_key;
       bytes <= offer_bytes;
-      packets <= offer_packets;
+    end
+  end
+
+  // a closed entry moves with its row and an offer always enters open
+  always_ff @(posedge clk) begin
+    if (load) begin
+      closed <= take_above & above_closed;
+    end else if (close) begin
+      closed <= 1'b1;
     end
   end
 

@@ -90,13 +90,13 @@ module flow_cache #(
   logic [127:0] access_read_state;
   logic         access_read_valid;
 
-  // top-count offer at P7
+  // top-count offer and close at P8
   logic         offer_valid;
   logic [127:0] offer_key;
-  logic [47:0]  offer_bytes;
-  logic [31:0]  offer_packets;
-  logic [31:0]  offer_timestamp;
+  logic [31:0]  offer_bytes;
   logic         offer_heavy;
+  logic         close_valid;
+  logic         interval_end;
 
   // export records
   logic         record_valid;
@@ -127,9 +127,10 @@ module flow_cache #(
     .offer_valid        (offer_valid),
     .offer_key          (offer_key),
     .offer_bytes        (offer_bytes),
-    .offer_packets      (offer_packets),
-    .offer_timestamp    (offer_timestamp),
     .offer_heavy        (offer_heavy),
+    .close_valid        (close_valid),
+    .interval_end       (interval_end),
+    .report_pending     (report_valid),
     .record_valid       (record_valid),
     .record_data        (record_data),
     .record_room        (record_room),
@@ -140,6 +141,8 @@ module flow_cache #(
     .cfg_internal_share (cfg_internal_share),
     .cfg_scan_rate      (cfg_scan_rate),
     .cfg_aging_enable   (cfg_aging_enable),
+    .cfg_interval       (cfg_interval),
+    .cfg_report_enable  (cfg_report_enable),
     .transit_busy       (transit_busy),
     .stash_count        (stash_count),
     .count_descriptor   (count_descriptor),
@@ -171,11 +174,9 @@ module flow_cache #(
     .offer_valid       (offer_valid),
     .offer_key         (offer_key),
     .offer_bytes       (offer_bytes),
-    .offer_packets     (offer_packets),
-    .offer_timestamp   (offer_timestamp),
     .offer_heavy       (offer_heavy),
-    .cfg_interval      (cfg_interval),
-    .cfg_report_enable (cfg_report_enable),
+    .close_valid       (close_valid),
+    .interval_end      (interval_end),
     .report_valid      (report_valid),
     .report_data       (report_data),
     .report_ready      (report_ready),

@@ -12,7 +12,7 @@ bench-build: $(BENCH_BIN)
 
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) design.json
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -j $(BENCH_JOBS) --output-split 20000 --output-split-cfuncs 2000 \
 	  --top-module flow_cache_tb -Mdir $(BENCH_DIR)/obj \
 	  $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 || (tail -30 $(BENCH_DIR)/build.log; exit 1)

@@ -49,18 +49,25 @@ package fc_tb_pkg;
     int          gap;
   } descriptor_t;
 
+  // interval fields are decided when the descriptor is taken
   typedef struct {
     key_t        key;
     logic [15:0] length;
     logic [31:0] timestamp;
     longint      transfer_edge;
+    bit          parity;
+    logic [15:0] start_tick;
+    bit          boundary;
+    int          ended_number;
   } accepted_t;
 
   typedef struct {
-    logic [31:0] packets;
-    logic [47:0] bytes;
+    logic [27:0] packets;
+    logic [33:0] bytes;
     logic [15:0] first_seen;
     logic [15:0] last_seen;
+    bit          parity;
+    logic [31:0] interval_bytes;
   } flow_t;
 
   typedef struct {
@@ -71,8 +78,7 @@ package fc_tb_pkg;
 
   typedef struct {
     key_t        key;
-    logic [31:0] packets;
-    logic [47:0] bytes;
+    logic [31:0] bytes;
     logic [5:0]  rank;
     logic [7:0]  number;
   } report_t;
@@ -89,12 +95,22 @@ package fc_tb_pkg;
     logic [255:0] record;
     record = '0;
     record[127:0] = key;
-    record[159:128] = flow.packets;
-    record[207:160] = flow.bytes;
+    record[159:128] = 32'(flow.packets);
+    record[207:160] = 48'(flow.bytes);
     record[223:208] = flow.first_seen;
     record[239:224] = flow.last_seen;
     record[241:240] = kind;
     return record;
+  endfunction
+
+  function automatic logic [127:0] state_word(flow_t flow, bit heavy);
+    return {flow.interval_bytes, flow.parity, heavy, flow.last_seen, flow.first_seen, flow.bytes, flow.packets};
+  endfunction
+
+  function automatic logic [31:0] add_saturating(logic [31:0] base, logic [15:0] length);
+    logic [32:0] sum;
+    sum = 33'(base) + 33'(length);
+    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
   endfunction
 
 endpackage

@@ -43,6 +43,7 @@ module flow_cache_tb;
   logic        hresp;
   logic [31:0] hrdata;
   logic [15:0] scan_out;
+  logic        test_mode = 1'b0;
 
   // single slave on the bus
   assign hready = hreadyout;
@@ -52,7 +53,7 @@ module flow_cache_tb;
     .hclk         (hclk),
     .rst_n        (rst_n),
     .hresetn      (hresetn),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_en      (1'b0),
     .scan_in      (16'h0000),
     .scan_out     (scan_out),
@@ -89,6 +90,8 @@ module flow_cache_tb;
   int kind_count [string];
 
   // repeated checks print their first few failures only
+  int printed = 0;
+
   function automatic void fail(string message, string kind = "");
     errors++;
     if (kind != "") begin
@@ -96,7 +99,8 @@ module flow_cache_tb;
       kind_count[kind]++;
       if (kind_count[kind] > 5) return;
     end
-    if (errors <= 200) begin
+    printed++;
+    if (printed <= 200) begin
       $display("BENCH FAIL cycle %0d: %s", edge_count, message);
     end
   endfunction
@@ -199,8 +203,8 @@ module flow_cache_tb;
   // scoreboard
   typedef struct {
     key_t        key;
-    logic [47:0] bytes;
-    logic [31:0] packets;
+    logic [31:0] bytes;
+    bit          closed;
   } member_t;
 
   accepted_t     expected [$];
@@ -209,10 +213,20 @@ module flow_cache_tb;
   member_t       top_list [$];
   report_t       report_expected [$];
   logic [12:0]   last_location [key_t];
+  bit            last_heavy [key_t];
   logic [12:0]   expect_first_location [key_t];
+  logic [12:0]   expect_later_location [key_t][$];
+  longint        last_transfer_edge [key_t];
+  report_t       interval_log [$];
+  bit            test_mode_phase;
+  int            test_mode_records;
+  int            test_mode_nonzero;
   bit            interval_open;
   logic [31:0]   interval_start;
   int            interval_number;
+  bit            interval_parity;
+  logic [15:0]   start_tick [2];
+  longint        boundary_edge;
   logic [15:0]   current_time;
   bit            evictions_expected;
 
@@ -230,6 +244,9 @@ module flow_cache_tb;
   int evicted_records;
   int export_records_seen;
   int intervals_ended;
+  int pending_boundaries;
+  int closes_seen;
+  int reports_built [$];
   longint last_record_edge;
 
   function automatic void scoreboard_reset();
@@ -239,10 +256,18 @@ module flow_cache_tb;
     top_list.delete();
     report_expected.delete();
     last_location.delete();
+    last_heavy.delete();
     expect_first_location.delete();
+    expect_later_location.delete();
+    last_transfer_edge.delete();
+    interval_log.delete();
     interval_open = 0;
     interval_start = '0;
     interval_number = 0;
+    interval_parity = 0;
+    start_tick[0] = '0;
+    start_tick[1] = '0;
+    boundary_edge = -100;
     current_time = '0;
     descriptors_seen = 0;
     new_seen = 0;
@@ -252,34 +277,70 @@ module flow_cache_tb;
     evicted_records = 0;
     export_records_seen = 0;
     intervals_ended = 0;
+    pending_boundaries = 0;
+    closes_seen = 0;
+    reports_built.delete();
     watch_history.delete();
     watch_heavy.delete();
     shadow_defaults();
   endfunction
 
-  function automatic bit topcount_offer(key_t key, logic [47:0] bytes, logic [31:0] packets, logic [31:0] timestamp);
-    int position;
-
-    // interval boundary
+  // interval boundary at acceptance
+  function automatic void take_interval(ref accepted_t descriptor);
+    descriptor.boundary = 0;
+    descriptor.ended_number = 0;
     if (!interval_open) begin
       interval_open = 1;
-      interval_start = timestamp;
-    end else if (shadow_control[1] && shadow_interval != 0 && (timestamp - interval_start) >= shadow_interval
-                 && report_expected.size() == 0) begin
-      foreach (top_list[rank]) begin
-        report_expected.push_back('{top_list[rank].key, top_list[rank].packets, top_list[rank].bytes,
-                                    6'(rank), 8'(interval_number)});
-      end
+      interval_start = descriptor.timestamp;
+      interval_parity = 0;
+      start_tick[0] = stored_time(descriptor.timestamp, shadow_time_shift);
+    end else if (shadow_control[1] && shadow_interval != 0 && (descriptor.timestamp - interval_start) >= shadow_interval
+                 && report_expected.size() == 0 && descriptor.transfer_edge - boundary_edge >= RESULT_LATENCY) begin
+      descriptor.boundary = 1;
+      descriptor.ended_number = interval_number;
       interval_number++;
       intervals_ended++;
-      top_list.delete();
-      interval_start = timestamp;
+      interval_parity = !interval_parity;
+      interval_start = descriptor.timestamp;
+      start_tick[interval_parity] = stored_time(descriptor.timestamp, shadow_time_shift);
+      boundary_edge = descriptor.transfer_edge;
+      pending_boundaries++;
     end
+    descriptor.parity = interval_parity;
+    descriptor.start_tick = start_tick[interval_parity];
+  endfunction
 
-    position = -1;
-    foreach (top_list[index]) begin
-      if (top_list[index].key == key) position = index;
+  // report copy at the boundary's P8
+  function automatic void end_interval(int number);
+    foreach (top_list[rank]) begin
+      report_expected.push_back('{top_list[rank].key, top_list[rank].bytes, 6'(rank), 8'(number)});
     end
+    reports_built.push_back(top_list.size());
+    top_list.delete();
+    pending_boundaries--;
+  endfunction
+
+  function automatic int open_member(key_t key);
+    foreach (top_list[index]) begin
+      if (!top_list[index].closed && top_list[index].key == key) return index;
+    end
+    return -1;
+  endfunction
+
+  // removed flows keep a closed entry
+  function automatic void close_member(key_t key);
+    int position;
+    position = open_member(key);
+    if (position >= 0) begin
+      top_list[position].closed = 1;
+      closes_seen++;
+    end
+  endfunction
+
+  function automatic bit topcount_offer(key_t key, logic [31:0] bytes);
+    int position;
+
+    position = open_member(key);
 
     // a member leaves its place, a non-member starts from the end
     if (position >= 0) begin
@@ -294,7 +355,7 @@ module flow_cache_tb;
 
     // moves up past every smaller entry, never down
     while (position > 0 && top_list[position - 1].bytes < bytes) position--;
-    top_list.insert(position, '{key, bytes, packets});
+    top_list.insert(position, '{key, bytes, 0});
     return 1;
   endfunction
 
@@ -311,9 +372,11 @@ module flow_cache_tb;
     logic [15:0] stamp;
     flow_t       flow;
     bit          model_heavy;
+    bit          restart;
     key_t        key;
 
     key = descriptor.key;
+    if (descriptor.boundary) end_interval(descriptor.ended_number);
     area = location[12:11];
     slot = location[10:9];
     index = location[8:0];
@@ -339,8 +402,14 @@ module flow_cache_tb;
         fail($sformatf("key %h placed at %h, expected %h", key, location, expect_first_location[key]));
       end
       expect_first_location.delete(key);
+    end else if (expect_later_location.exists(key) && expect_later_location[key].size() > 0) begin
+      if (location != expect_later_location[key][0]) begin
+        fail($sformatf("key %h at %h, expected %h", key, location, expect_later_location[key][0]));
+      end
+      void'(expect_later_location[key].pop_front());
     end
     last_location[key] = location;
+    last_transfer_edge[key] = descriptor.transfer_edge;
 
     // tracking
     if (is_new) begin
@@ -352,6 +421,7 @@ module flow_cache_tb;
         end
         removed.push_back('{key, flow, timed_out(flow, stamp)});
         tracked.delete(key);
+        close_member(key);
       end
       if (area == AREA_NONE) begin
         not_tracked_seen++;
@@ -360,9 +430,11 @@ module flow_cache_tb;
       end
       if (area == AREA_STASH) stash_new_seen++;
       flow.packets = 1;
-      flow.bytes = 48'(descriptor.length);
+      flow.bytes = 34'(descriptor.length);
       flow.first_seen = stamp;
       flow.last_seen = stamp;
+      flow.parity = descriptor.parity;
+      flow.interval_bytes = 32'(descriptor.length);
     end else begin
       if (!tracked.exists(key)) begin
         fail($sformatf("res_new low for key %h, which is not tracked", key), "new");
@@ -370,18 +442,22 @@ module flow_cache_tb;
       end
       if (area == AREA_NONE) fail($sformatf("hit on key %h reported as not tracked", key), "new");
       flow = tracked[key];
+      restart = flow.parity != descriptor.parity || 16'(flow.last_seen - descriptor.start_tick) >= 16'h8000;
+      flow.interval_bytes = add_saturating(restart ? 32'h0 : flow.interval_bytes, descriptor.length);
+      flow.parity = descriptor.parity;
       flow.packets += 1;
-      flow.bytes += 48'(descriptor.length);
+      flow.bytes += 34'(descriptor.length);
       flow.last_seen = stamp;
     end
     tracked[key] = flow;
 
     // top-count
-    model_heavy = topcount_offer(key, flow.bytes, flow.packets, descriptor.timestamp);
+    model_heavy = topcount_offer(key, flow.interval_bytes);
     if (heavy != model_heavy) begin
-      fail($sformatf("res_heavy %0d for key %h, expected %0d (bytes %0d, list of %0d ending at %0d bytes)", heavy, key,
-                     model_heavy, flow.bytes, top_list.size(), top_list[top_list.size() - 1].bytes), "heavy");
+      fail($sformatf("res_heavy %0d for key %h, expected %0d (interval bytes %0d, list of %0d ending at %0d bytes)", heavy,
+                     key, model_heavy, flow.interval_bytes, top_list.size(), top_list[top_list.size() - 1].bytes), "heavy");
     end
+    last_heavy[key] = heavy;
     if (watch_on && key == watch_key) begin
       watch_history.push_back(flow);
       watch_heavy.push_back(model_heavy);
@@ -395,10 +471,20 @@ module flow_cache_tb;
     report_t      report;
     int           match;
 
-    export_records_seen++;
     last_record_edge = edge_count;
     kind = record[241:240];
     key = record[127:0];
+
+    // records read from the queue macro in test mode carry zero data
+    if (test_mode_phase) begin
+      test_mode_records++;
+      if (record != '0) begin
+        test_mode_nonzero++;
+        fail($sformatf("record %h taken %0d records after test_mode rose, expected zero", record, test_mode_records));
+      end
+      return;
+    end
+    export_records_seen++;
 
     // interval report
     if (kind == KIND_INTERVAL) begin
@@ -407,10 +493,10 @@ module flow_cache_tb;
         return;
       end
       report = report_expected.pop_front();
+      interval_log.push_back('{key, record[191:160], record[247:242], record[255:248]});
       wanted = '0;
       wanted[127:0] = report.key;
-      wanted[159:128] = report.packets;
-      wanted[207:160] = report.bytes;
+      wanted[207:160] = 48'(report.bytes);
       wanted[241:240] = KIND_INTERVAL;
       wanted[247:242] = report.rank;
       wanted[255:248] = report.number;
@@ -436,6 +522,7 @@ module flow_cache_tb;
       end
       removed.delete(match);
     end else if (tracked.exists(key) && flow_record(key, tracked[key], kind) == record) begin
+      close_member(key);
       if (kind == KIND_TIMEOUT && !timed_out(tracked[key], current_time)) begin
         fail($sformatf("key %h exported as timed out at age %0d, TIMEOUT %0d", key,
                        16'(current_time - tracked[key].last_seen), shadow_timeout));
@@ -538,6 +625,7 @@ module flow_cache_tb;
       end
       if (first_transfer_after_release == 0) first_transfer_after_release = edges_after_release;
       presented.transfer_edge = edge_number;
+      take_interval(presented);
       expected.push_back(presented);
       descriptors_seen++;
       current_time = stored_time(presented.timestamp, shadow_time_shift);
@@ -1114,6 +1202,8 @@ module flow_cache_tb;
     end
     repeat (3000) send(pressure[random_below(48)], 0);
     wait_results();
+
+    phase_buffer_pressure();
   endtask
 
   // keys that share all four candidate entries with base
@@ -1140,6 +1230,8 @@ module flow_cache_tb;
     key_t used [$];
     key_t key;
     key_t second;
+    key_t parked_group [$];
+    key_t residents [$];
     bit   clash;
 
     evictions_expected = 1;
@@ -1229,6 +1321,10 @@ module flow_cache_tb;
       send(key, 0, gap);
     end
     wait_results();
+
+    phase_stash_transit(parked_group, residents);
+    phase_parked_throughput(parked_group, residents);
+    phase_retry_slot(parked_group, residents);
   endtask
 
   // full table, kick chains, stash overflow and evictions
@@ -1383,6 +1479,9 @@ module flow_cache_tb;
     repeat (2000) send(live[random_below(live.size())], 0, random_below(2));
     wait_results();
     export_mode = 0;
+
+    phase_scan_race();
+    phase_closed_entries();
   endtask
 
   // top-count churn, ties, re-entry and interval rollover
@@ -1390,7 +1489,7 @@ module flow_cache_tb;
     key_t contenders [$];
     key_t candidate;
     member_t last;
-    logic [47:0] needed;
+    logic [31:0] needed;
     bit   found;
 
     csr_write(REG_INTERVAL, 32'd2500);
@@ -1418,15 +1517,18 @@ module flow_cache_tb;
         end
       end
       if (!found) continue;
-      needed = last.bytes - tracked[candidate].bytes + 48'(round % 2);
-      if (needed > 48'd60000) needed = 48'd60000;
-      if (needed == 0) needed = 48'd1;
+      needed = last.bytes - tracked[candidate].interval_bytes + 32'(round % 2);
+      if (needed > 32'd60000) needed = 32'd60000;
+      if (needed == 0) needed = 32'd1;
       send(candidate, needed[15:0]);
       send(last.key, 16'(100 + round), round % 8);
     end
     repeat (2000) send(contenders[random_below(contenders.size())], 16'(64 + 64 * random_below(2)));
     wait_results();
     if (intervals_ended < 3) fail($sformatf("only %0d intervals ended", intervals_ended));
+
+    phase_interval_bytes();
+    phase_report_backpressure();
   endtask
 
   // registers, errors and indirect access under traffic
@@ -1453,7 +1555,7 @@ module flow_cache_tb;
     bit          matched;
     flow_t       state;
     logic [31:0] state_words [4];
-    logic [127:0] state_word;
+    logic [127:0] written_word;
 
     // reset values
     defaults = '{
@@ -1575,8 +1677,7 @@ module flow_cache_tb;
       matched = 0;
       for (int index = history_start; index < watch_history.size(); index++) begin
         state = watch_history[index];
-        if ({state_words[3], state_words[2], state_words[1], state_words[0]} ==
-            {15'h0, watch_heavy[index], state.last_seen, state.first_seen, state.bytes, state.packets}) matched = 1;
+        if ({state_words[3], state_words[2], state_words[1], state_words[0]} == state_word(state, watch_heavy[index])) matched = 1;
       end
       if (!matched) begin
         fail($sformatf("indirect read gives state %h%h%h%h, which the flow never had during the read",
@@ -1607,14 +1708,16 @@ module flow_cache_tb;
       matched = 0;
       foreach (last_location[key]) if (last_location[key][12:9] == 4'd3 && last_location[key][8:0] == way_index(written, 3)) matched = 1;
     end while (matched);
-    state.packets = 32'd1000;
-    state.bytes = 48'd1_500_000;
+    state.packets = 28'd1000;
+    state.bytes = 34'd1_500_000;
     state.first_seen = current_time;
     state.last_seen = current_time;
+    state.parity = interval_parity;
+    state.interval_bytes = 32'd5000;
     csr_write(REG_ACCESS_LOCATION, {21'h0, 2'd3, way_index(written, 3)});
     for (int word = 0; word < 4; word++) csr_write(REG_ACCESS_KEY0 + 12'(4 * word), written[32 * word +: 32]);
-    state_word = {16'h0, state.last_seen, state.first_seen, state.bytes, state.packets};
-    for (int word = 0; word < 4; word++) csr_write(REG_ACCESS_STATE0 + 12'(4 * word), state_word[32 * word +: 32]);
+    written_word = state_word(state, 0);
+    for (int word = 0; word < 4; word++) csr_write(REG_ACCESS_STATE0 + 12'(4 * word), written_word[32 * word +: 32]);
     csr_write(REG_ACCESS_VALID, 32'h1);
     csr_write(REG_ACCESS_CONTROL, 32'h2);
     tracked[written] = state;
@@ -1634,6 +1737,8 @@ module flow_cache_tb;
     send(dropped, 0);
     repeat (500) send(pool[random_below(46)], 0);
     wait_results();
+
+    phase_access_during_removal();
   endtask
 
   // core reset alone
@@ -1791,6 +1896,8 @@ module flow_cache_tb;
     ready_watch = 0;
     if (watched_offers == 0) fail("no descriptor was offered while only the fabric was in reset");
     if (watched_stalls * 100 > watched_offers) fail($sformatf("in_ready low in %0d of %0d cycles while only the fabric was in reset", watched_stalls, watched_offers));
+
+    phase_drop_during_access();
   endtask
 
   // random configuration, gaps and export back-pressure
@@ -1827,6 +1934,574 @@ module flow_cache_tb;
     export_mode = 0;
   endtask
 
+  // directed phases
+  longint release_edge;
+
+  task automatic wait_edge(longint target);
+    while (edge_count < target) @(posedge clk);
+  endtask
+
+  // core reset between epochs
+  task automatic restart_core();
+    wait_results();
+    while (ahb_requests.size() > 0) @(posedge clk);
+    cycles(4);
+    @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    core_reset_pulse(3.0);
+    @(posedge clk);
+    release_edge = edge_count;
+    cycles(8);
+  endtask
+
+  function automatic void expect_location(key_t key, logic [12:0] location);
+    expect_later_location[key].push_back(location);
+  endfunction
+
+  function automatic int find_report(int number, key_t key, logic [31:0] bytes);
+    foreach (interval_log[index]) begin
+      if (interval_log[index].number == 8'(number) && interval_log[index].key == key && interval_log[index].bytes == bytes) return index;
+    end
+    return -1;
+  endfunction
+
+  function automatic int report_count(int number);
+    int count;
+    count = 0;
+    foreach (interval_log[index]) if (interval_log[index].number == 8'(number)) count++;
+    return count;
+  endfunction
+
+  // flows in way 0 bank 0
+  task automatic place_in_bank(int count, ref key_t flows [$]);
+    key_t key;
+    key_t candidates [$];
+    bit   clash;
+
+    while (candidates.size() < count + 6) begin
+      key = new_key();
+      clash = way_index(key, 0) >= 256;
+      foreach (candidates[index]) if (way_index(candidates[index], 0) == way_index(key, 0)) clash = 1;
+      if (!clash) candidates.push_back(key);
+    end
+    foreach (candidates[index]) begin
+      send(candidates[index], 0);
+      repeat (3) send(new_key(), 0);
+    end
+    wait_results();
+    flows.delete();
+    foreach (candidates[index]) begin
+      if (flows.size() < count && last_location[candidates[index]] == {AREA_TABLE, 2'd0, way_index(candidates[index], 0)}) begin
+        flows.push_back(candidates[index]);
+      end
+    end
+    if (flows.size() < count) fail($sformatf("only %0d of %0d flows placed in way 0 bank 0", flows.size(), count));
+  endtask
+
+  // write buffer pressure
+  task automatic phase_buffer_pressure();
+    key_t flows [$];
+    key_t fresh [$];
+    key_t key;
+    int   sizes [2] = '{16, 24};
+
+    foreach (sizes[size_index]) begin
+      restart_core();
+      place_in_bank(sizes[size_index], flows);
+      repeat (80) foreach (flows[index]) send(flows[index], 0);
+      repeat (1500) send(flows[random_below(flows.size())], 0);
+      for (int round = 0; round < 200; round++) begin
+        send(flows[round % flows.size()], 0);
+        send(flows[(round + 5) % flows.size()], 0);
+        send(flows[round % flows.size()], 0);
+      end
+      wait_results();
+      $display("buffer_pressure: %0d flows in one state macro, %0d results", flows.size(), descriptors_seen);
+    end
+
+    while (fresh.size() < 240) begin
+      key = new_key();
+      if (way_index(key, 0) < 256 && way_index(key, 1) < 256 && way_index(key, 2) < 256 && way_index(key, 3) < 256) begin
+        fresh.push_back(key);
+      end
+    end
+    foreach (fresh[index]) begin
+      send(fresh[index], 0);
+      if (index % 3 == 2) send(fresh[random_below(index)], 0);
+    end
+    repeat (600) send(fresh[random_below(fresh.size())], 0);
+    wait_results();
+  endtask
+
+  // candidate set apart from used
+  function automatic void fresh_group(int count, ref key_t group [$], ref key_t used [$]);
+    bit clash;
+    do begin
+      make_group(new_key(), count, group);
+      clash = !group_distinct(group);
+      foreach (used[index]) begin
+        for (int way = 0; way < 4; way++) if (way_index(used[index], way) == way_index(group[0], way)) clash = 1;
+      end
+    end while (clash);
+    used.push_back(group[0]);
+  endfunction
+
+  // stash and transit gaps
+  task automatic phase_stash_transit(output key_t parked_group [$], output key_t residents [$]);
+    key_t stash_group [$];
+    key_t transit_group [$];
+    key_t used [$];
+    key_t victim;
+    int   distance_stash [11];
+    int   distance_transit [11];
+    int   distance;
+    int   in_transit;
+
+    foreach (distance_stash[index]) begin
+      distance_stash[index] = 0;
+      distance_transit[index] = 0;
+    end
+    in_transit = 0;
+    for (int gap = 1; gap <= 10; gap++) begin
+      restart_core();
+      evictions_expected = 0;
+      used.delete();
+
+      // new flow to the stash
+      fresh_group(6, stash_group, used);
+      for (int way = 0; way < 4; way++) begin
+        expect_location(stash_group[way], {AREA_TABLE, 2'(way), way_index(stash_group[way], way)});
+        send(stash_group[way], 16'd200, 4);
+      end
+      wait_results();
+      expect_location(stash_group[4], {AREA_TABLE, 2'd0, way_index(stash_group[4], 0)});
+      expect_location(stash_group[5], {AREA_STASH, 2'd0, 9'd0});
+      expect_location(stash_group[5], {AREA_STASH, 2'd0, 9'd0});
+      send(stash_group[4], 16'd300);
+      send(stash_group[5], 16'd400);
+      send(stash_group[5], 16'd500, gap - 1);
+      wait_results();
+      cycles(60);
+      distance = int'(last_transfer_edge[stash_group[5]] - last_transfer_edge[stash_group[4]]) - 1;
+      if (distance >= 1 && distance <= 10) distance_stash[distance]++;
+
+      // victim packet behind its insert
+      fresh_group(6, transit_group, used);
+      for (int way = 0; way < 4; way++) send(transit_group[way], 16'd200, 4);
+      wait_results();
+      cycles(20);
+      victim = transit_group[0];
+      foreach (transit_group[index]) begin
+        if (index < 4 && last_location[transit_group[index]][10:9] == 2'd1) victim = transit_group[index];
+      end
+      send(transit_group[4], 16'd300);
+      send(victim, 16'd600, gap - 1);
+      wait_results();
+      cycles(60);
+      distance = int'(last_transfer_edge[victim] - last_transfer_edge[transit_group[4]]);
+      if (distance >= 1 && distance <= 10) distance_transit[distance]++;
+      if (last_location[victim][12:11] == AREA_TRANSIT) in_transit++;
+      if (last_location[transit_group[4]] != {AREA_TABLE, 2'd1, way_index(transit_group[4], 1)}) begin
+        fail($sformatf("new flow %h at %h did not take the victim entry in way 1", transit_group[4], last_location[transit_group[4]]));
+      end
+    end
+    parked_group = stash_group;
+    residents = transit_group;
+    $display("stash_transit: second packets at distances 0 to 10 seen %p, victim packets %p, %0d found in transit",
+             distance_stash, distance_transit, in_transit);
+  endtask
+
+  // hits beside a parked flow
+  task automatic phase_parked_throughput(ref key_t parked_group [$], ref key_t residents [$]);
+    key_t hits [$];
+    real  rate;
+
+    tracked_keys(hits);
+    repeat (40) begin
+      hits.push_back(new_key());
+      send(hits[hits.size() - 1], 0, 1);
+    end
+    wait_results();
+    repeat (3000) send(hits[random_below(hits.size())], 0);
+    cycles(200);
+    measure(2000, rate);
+    wait_results();
+    $display("parked_throughput: %0.4f descriptors per cycle with %0d flows in the stash", rate, stash_new_seen);
+    if (rate < 1.0) fail($sformatf("hits with a flow parked in the stash give %0.4f descriptors per cycle", rate));
+  endtask
+
+  // RETRY of stash slot 2
+  task automatic phase_retry_slot(ref key_t parked_group [$], ref key_t residents [$]);
+    key_t  slot_flow [4];
+    bit    slot_known [4];
+    key_t  freed;
+    logic [12:0] location;
+
+    // stash slot holders
+    foreach (slot_known[slot]) slot_known[slot] = 0;
+    foreach (parked_group[index]) send(parked_group[index], 16'd64, 1);
+    foreach (residents[index]) send(residents[index], 16'd64, 1);
+    wait_results();
+    foreach (last_location[key]) begin
+      if (last_location[key][12:11] == AREA_STASH && tracked.exists(key)) begin
+        slot_flow[last_location[key][10:9]] = key;
+        slot_known[last_location[key][10:9]] = 1;
+      end
+    end
+    if (!slot_known[0] || !slot_known[2]) begin
+      fail($sformatf("stash slots 0 and 2 not both held before the RETRY check (%p)", slot_known));
+      return;
+    end
+
+    // free a candidate under traffic
+    freed = residents[0];
+    foreach (residents[index]) begin
+      if (index < 5 && last_location[residents[index]][12:11] == AREA_TABLE && tracked.exists(residents[index])) freed = residents[index];
+    end
+    location = last_location[freed];
+    fork
+      begin
+        for (int count = 0; count < 400; count++) begin
+          send(slot_flow[0], 16'd64);
+          send(slot_flow[2], 16'd64);
+        end
+      end
+      begin
+        cycles(20);
+        csr_write(REG_ACCESS_LOCATION, {21'h0, location[10:0]});
+        csr_write(REG_ACCESS_VALID, 32'h0);
+        csr_write(REG_ACCESS_CONTROL, 32'h2);
+        tracked.delete(freed);
+      end
+    join
+    wait_results();
+    if (last_location[slot_flow[2]][12:11] != AREA_TABLE) begin
+      fail($sformatf("stash slot 2 flow %h still at %h after a candidate was emptied", slot_flow[2], last_location[slot_flow[2]]));
+    end
+  endtask
+
+  // lookup against SCAN removal
+  task automatic phase_scan_race();
+    key_t   flow;
+    key_t   other;
+    longint start_edge;
+    longint record_edge;
+    int     outcome_hit;
+    int     outcome_new;
+    int     base;
+
+    do flow = new_key(); while (way_index(flow, 0) < 9'd300 || way_index(flow, 0) > 9'd420);
+    do other = new_key(); while (way_index(other, 1) == way_index(flow, 1));
+    outcome_hit = 0;
+    outcome_new = 0;
+    record_edge = 0;
+    base = 0;
+    for (int trial = -1; trial < 24; trial++) begin
+      restart_core();
+      evictions_expected = 0;
+      csr_write(REG_TIME_SHIFT, 32'd0);
+      csr_write(REG_TIMEOUT, 32'd100);
+
+      // the scanner starts at the release, so every trial runs to the same edges
+      wait_edge(release_edge + 150);
+      start_edge = edge_count;
+      send(flow, 16'd100);
+      send(other, 16'd100, 120);
+      if (trial >= 0) send(flow, 16'd100, base + trial);
+      wait_edge(start_edge + 450);
+      wait_results();
+      if (trial < 0) begin
+        record_edge = last_record_edge - start_edge;
+        if (timeout_records == 0) fail("calibration: the timed-out flow was never removed");
+        base = int'(record_edge) - 146;
+        if (base < 0) base = 0;
+        continue;
+      end
+      if (new_seen == 2) outcome_hit++;
+      else outcome_new++;
+    end
+    $display("scan_race: record %0d edges after the insert, %0d lookups hit, %0d found the flow removed",
+             record_edge, outcome_hit, outcome_new);
+    if (outcome_hit == 0 || outcome_new == 0) fail("the lookups did not straddle the SCAN removal");
+  endtask
+
+  // listed flows removed by SCAN and by eviction come back in the same interval
+  task automatic phase_closed_entries();
+    key_t   heavy [$];
+    key_t   group [$];
+    key_t   used [$];
+    key_t   larger;
+    key_t   returned;
+    key_t   evicted;
+    bit     evicted_known;
+    logic [31:0] final_bytes;
+    logic [31:0] start;
+    int     timeouts_before;
+    int     number;
+
+    restart_core();
+    evictions_expected = 1;
+    csr_write(REG_TIME_SHIFT, 32'd4);
+    csr_write(REG_TIMEOUT, 32'd40);
+    csr_write(REG_INTERVAL, 32'd14000);
+    start = timestamp_now;
+
+    // listed flows, one quiet
+    repeat (4) heavy.push_back(new_key());
+    foreach (heavy[index]) repeat (8 - index) send(heavy[index], 16'd1000);
+    wait_results();
+    returned = heavy[2];
+    final_bytes = tracked[returned].interval_bytes;
+    timeouts_before = timeout_records;
+    while (timeout_records == timeouts_before && edge_count < release_edge + 9000) begin
+      foreach (heavy[index]) if (index != 2) send(heavy[index], 16'd64, 2);
+      wait_sent();
+    end
+    wait_results();
+    if (timeout_records == timeouts_before) fail("the quiet listed flow was not aged out");
+    csr_write(REG_TIMEOUT, 32'hFFFF);
+
+    // return and a larger flow
+    repeat (3) send(returned, 16'd64);
+    larger = new_key();
+    repeat (3) send(larger, 16'd1400);
+    wait_results();
+
+    // eviction of a listed flow
+    foreach (heavy[index]) used.push_back(heavy[index]);
+    used.push_back(larger);
+    fresh_group(9, group, used);
+    evicted_known = 0;
+    foreach (group[index]) begin
+      repeat (2) send(group[index], 16'd900, 40);
+      wait_results();
+      cycles(80);
+    end
+    cycles(200);
+    foreach (group[index]) begin
+      if (!tracked.exists(group[index]) && !evicted_known) begin
+        evicted = group[index];
+        evicted_known = 1;
+      end
+    end
+    if (!evicted_known) begin
+      fail("no flow of the nine-key candidate set was evicted");
+    end
+
+    // report of the interval
+    number = interval_number;
+    while (timestamp_now - start < 32'd14100) cycles(100);
+    send(heavy[0], 16'd64);
+    wait_results();
+    cycles(200);
+    if (find_report(number, returned, final_bytes) < 0) fail($sformatf("closed entry of %h with %0d bytes missing from report %0d", returned, final_bytes, number));
+    if (find_report(number, returned, 32'd192) < 0) fail($sformatf("returning flow %h with 192 bytes missing from report %0d", returned, number));
+    if (find_report(number, larger, 32'd4200) < 0) fail($sformatf("larger flow %h missing from report %0d", larger, number));
+    if (evicted_known && find_report(number, evicted, 32'd1800) < 0) fail($sformatf("evicted flow %h missing from report %0d", evicted, number));
+    $display("closed_entries: report %0d has %0d records, %0d entries closed", number, report_count(number), closes_seen);
+  endtask
+
+  // export reads in test mode
+  task automatic phase_test_mode_export();
+    key_t flows [$];
+    bit   found;
+
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      restart_core();
+      csr_write(REG_INTERVAL, 32'd400);
+      flows.delete();
+      repeat (24) flows.push_back(new_key());
+      foreach (flows[index]) send(flows[index], 16'(100 + index));
+      wait_results();
+      export_mode = 1;
+      cycles(400);
+      send(flows[0], 16'd64);
+      wait_results();
+      cycles(40);
+      export_mode = 0;
+      cycles(attempt + 1);
+
+      // with the output buffer empty, every later record is read from the macro in test mode
+      found = 0;
+      for (int tries = 0; tries < 20 && !found; tries++) begin
+        @(posedge clk);
+        #(0.3);
+        found = !exp_valid;
+      end
+      if (!found) begin
+        fail("export output buffer never empty while the report drained");
+        continue;
+      end
+      test_mode_records = 0;
+      test_mode_phase = 1;
+      test_mode = 1'b1;
+      cycles(60);
+      test_mode = 1'b0;
+      test_mode_phase = 0;
+      $display("test_mode_export: attempt %0d, %0d records taken in test mode", attempt, test_mode_records);
+    end
+    restart_core();
+  endtask
+
+  // interval byte counts
+  task automatic phase_interval_bytes();
+    key_t old_flows [$];
+    key_t newcomer;
+    logic [31:0] start;
+    int   number;
+    int   position;
+
+    restart_core();
+    csr_write(REG_INTERVAL, 32'd4000);
+    repeat (32) old_flows.push_back(new_key());
+    start = timestamp_now;
+    repeat (30) foreach (old_flows[index]) send(old_flows[index], 16'd1500);
+    wait_results();
+    while (timestamp_now - start < 32'd4100) cycles(50);
+
+    number = interval_number;
+    start = timestamp_now;
+    newcomer = new_key();
+    foreach (old_flows[index]) send(old_flows[index], 16'd64);
+    repeat (20) send(newcomer, 16'd1500);
+    wait_results();
+    while (timestamp_now - start < 32'd4100) cycles(50);
+    send(old_flows[0], 16'd64);
+    wait_results();
+    cycles(200);
+
+    position = find_report(number + 1, newcomer, 32'd30000);
+    if (position < 0 || interval_log[position].rank != 0) begin
+      fail($sformatf("new flow %h with 30000 interval bytes is not rank 0 of report %0d", newcomer, number + 1));
+    end
+    if (!last_heavy.exists(newcomer) || !last_heavy[newcomer]) fail($sformatf("res_heavy low for new flow %h", newcomer));
+  endtask
+
+  // report under back-pressure
+  task automatic phase_report_backpressure();
+    key_t flows [$];
+    key_t seen [$];
+    logic [31:0] start;
+    int   number;
+    int   count;
+
+    restart_core();
+    csr_write(REG_INTERVAL, 32'd5000);
+    repeat (depth + 12) flows.push_back(new_key());
+    start = timestamp_now;
+    repeat (1500) send(flows[random_below(flows.size())], 16'(64 + random_below(1400)));
+    wait_results();
+    if (top_list.size() != depth) fail($sformatf("list holds %0d of %0d entries before the boundary", top_list.size(), depth));
+    while (timestamp_now - start < 32'd5050) cycles(20);
+
+    number = interval_number;
+    export_mode = 1;
+    start = timestamp_now;
+    repeat (2000) send(flows[random_below(flows.size())], 16'(64 + random_below(1400)));
+    wait_results();
+    export_mode = 0;
+    cycles(200);
+    count = 0;
+    seen.delete();
+    foreach (interval_log[index]) begin
+      if (interval_log[index].number == 8'(number)) begin
+        if (interval_log[index].rank != 6'(count)) fail($sformatf("report %0d record %0d has rank %0d", number, count, interval_log[index].rank));
+        foreach (seen[other]) if (seen[other] == interval_log[index].key) fail($sformatf("report %0d lists %h twice", number, seen[other]));
+        seen.push_back(interval_log[index].key);
+        count++;
+      end
+    end
+    if (count != depth) fail($sformatf("report %0d under back-pressure has %0d records, expected %0d", number, count, depth));
+
+    // next report
+    while (timestamp_now - start < 32'd5050) cycles(20);
+    send(flows[0], 16'd64);
+    wait_results();
+    cycles(200);
+    if (report_count(number + 1) != depth) fail($sformatf("report %0d has %0d records", number + 1, report_count(number + 1)));
+  endtask
+
+  // indirect writes during removals
+  task automatic phase_access_during_removal();
+    key_t        pool [$];
+    key_t        written [$];
+    key_t        key;
+    bit          used [512];
+    flow_t       state;
+    logic [127:0] word;
+    logic [31:0] stamp;
+
+    restart_core();
+    foreach (used[index]) used[index] = 0;
+    repeat (900) pool.push_back(new_key());
+    foreach (pool[index]) begin
+      used[way_index(pool[index], 3)] = 1;
+      send(pool[index], 16'd100);
+    end
+    wait_results();
+    cycles(300);
+
+    // every written entry is as young as the descriptor that ages the pool
+    stamp = timestamp_now + (32'd4 << shadow_time_shift) + 32'd200;
+    state.packets = 28'd1;
+    state.bytes = 34'd100;
+    state.first_seen = stored_time(stamp, shadow_time_shift);
+    state.last_seen = state.first_seen;
+    state.parity = interval_parity;
+    state.interval_bytes = 32'd100;
+    word = state_word(state, 0);
+    for (int index = 0; index < 4; index++) csr_write(REG_ACCESS_STATE0 + 12'(4 * index), word[32 * index +: 32]);
+    csr_write(REG_ACCESS_VALID, 32'h1);
+    csr_write(REG_TIMEOUT, 32'h0);
+    timestamp_now = stamp - 1;
+    key = new_key();
+    used[way_index(key, 3)] = 1;
+    send(key, 16'd64);
+    wait_results();
+
+    for (int count = 0; count < 16; count++) begin
+      do key = new_key(); while (used[way_index(key, 3)]);
+      used[way_index(key, 3)] = 1;
+      csr_write(REG_ACCESS_LOCATION, {21'h0, 2'd3, way_index(key, 3)});
+      for (int index = 0; index < 4; index++) csr_write(REG_ACCESS_KEY0 + 12'(4 * index), key[32 * index +: 32]);
+      csr_write(REG_ACCESS_CONTROL, 32'h2);
+      tracked[key] = state;
+      written.push_back(key);
+    end
+    csr_write(REG_TIMEOUT, 32'hFFFF);
+    foreach (written[index]) begin
+      expect_location(written[index], {AREA_TABLE, 2'd3, way_index(written[index], 3)});
+      send(written[index], 16'd64);
+    end
+    wait_results();
+    $display("access_during_removal: %0d indirect writes, %0d timed-out records so far", written.size(), timeout_records);
+  endtask
+
+  // fabric reset during an indirect access
+  task automatic phase_drop_during_access();
+    logic [31:0] data;
+    ahb_status_t status;
+
+    for (int round = 0; round < 16; round++) begin
+      ahb_align();
+      ahb_address(1, REG_ACCESS_CONTROL);
+      do ahb_step(); while (!sampled_hreadyout);
+      ahb_bus_idle();
+      hwdata = 32'h1;
+      for (int wait_state = 0; wait_state < round; wait_state++) begin
+        ahb_step();
+        if (sampled_hreadyout) break;
+      end
+      hresetn = 1'b0;
+      ahb_step();
+      hresetn = 1'b1;
+      ahb_transfer(0, REG_ID, 32'h0, data, status, 3'd2, 1);
+      if (status != AHB_OKAY || data != ID_VALUE) begin
+        fail($sformatf("read of ID after a fabric reset %0d cycles into an indirect access gave %h %s", round, data, status.name()));
+      end
+    end
+  endtask
+
   initial begin : run
     string  test_name;
     int     seed;
@@ -1839,6 +2514,7 @@ module flow_cache_tb;
     scoreboard_reset();
     evictions_expected = 0;
     watch_on = 0;
+    test_mode_phase = 0;
 
     reset_all();
     read_depth();
@@ -1859,6 +2535,7 @@ module flow_cache_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     sweep_and_check();
+    if (test_name == "aging") phase_test_mode_export();
 
     $display("%0d cycles", edge_count);
     finish_run();
