@@ -178,7 +178,11 @@ module fc_pipeline
 
   logic                                    state_push;
   logic [2*WAYS-1:0]                       state_macro_busy;
-  logic [2*WAYS-1:0]                       state_hold_busy;
+  logic [2*WAYS-1:0]                       state_busy_next;
+  logic [2*WAYS-1:0]                       key_busy_next;
+  logic [STATE_BUFFER_DEPTH-1:0]           state_drain_done;
+  logic [WAYS-1:0]                         state_in_flight4;
+  logic                                    p5_read_skip;
   logic [1:0]                              state_drain_valid;
   logic [1:0][1:0]                         state_drain_way;
   logic [1:0][7:0]                         state_drain_address;
@@ -549,6 +553,13 @@ module fc_pipeline
     end
   end
 
+  // key macros expected to be read in the next cycle
+  for (genvar way = 0; way < WAYS; way++) begin : g_key_busy_next
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+      assign key_busy_next[2 * way + bank] = info[1].valid & (((info[1].op == OP_SCAN) | (info[1].op == OP_ACCESS)) ? (info[1].target_index[8] == 1'(bank)) : (hash_index[way][8] == 1'(bank)));
+    end
+  end
+
   // P2 key macro read
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
@@ -573,7 +584,7 @@ module fc_pipeline
       assign key_ram_address[way][bank] = key_macro_busy[2 * way + bank] ? index2[way][7:0] : key_drain_address[bank];
 
       assign state_macro_busy[2 * way + bank] = state_read & (p5_dec.table_way == 2'(way)) & (p5_dec.table_index[8] == 1'(bank));
-      assign state_hold_busy[2 * way + bank] = info[5].valid & p5_dec.table_read & (p5_dec.table_way == 2'(way)) & (p5_dec.table_index[8] == 1'(bank));
+      assign state_busy_next[2 * way + bank] = info[4].valid & (index4[way][8] == 1'(bank));
       assign state_drain_here = state_drain_valid[bank] & (state_drain_way[bank] == 2'(way));
       assign state_ram_enable[way][bank] = state_macro_busy[2 * way + bank] | state_drain_here;
       assign state_ram_write[way][bank] = state_drain_here;
@@ -902,11 +913,12 @@ module fc_pipeline
     .push_index  (p5_dec.table_index),
     .push_data   (p5_key),
     .macro_busy  (key_macro_busy),
-    .hold_busy   (key_macro_busy),
+    .busy_next   (key_busy_next),
     .drain_valid (key_drain_valid),
     .drain_way   (key_drain_way),
     .drain_address (key_drain_address),
     .drain_data  (key_drain_data),
+    .drain_done  (),
     .entry_valid (key_entry_valid),
     .entry_way   (key_entry_way),
     .entry_index (key_entry_index),
@@ -974,6 +986,26 @@ module fc_pipeline
     end
   end
 
+  // The P5 read skip is settled in P4 for each candidate, against the writes of P5 to P8 and the
+  // state buffer as it will stand in the next cycle, so the macro enables come from registers.
+  for (genvar way = 0; way < WAYS; way++) begin : g_in_flight
+    logic [STATE_BUFFER_DEPTH-1:0] buffer_match;
+
+    for (genvar entry = 0; entry < STATE_BUFFER_DEPTH; entry++) begin : g_entry
+      assign buffer_match[entry] = state_entry_valid[entry] & ~state_drain_done[entry] & (state_entry_way[entry] == 2'(way)) & (state_entry_index[entry] == index4[way]);
+    end
+
+    assign state_in_flight4[way] = (|buffer_match)
+      | (info[5].valid & p5_dec.table_write & (p5_dec.table_way == 2'(way)) & (p5_dec.table_index == index4[way]))
+      | (info[6].valid & p6_dec.table_write & (p6_dec.table_way == 2'(way)) & (p6_dec.table_index == index4[way]))
+      | (info[7].valid & p7_dec.table_write & (p7_dec.table_way == 2'(way)) & (p7_dec.table_index == index4[way]))
+      | (info[8].valid & p8_dec.table_write & (p8_dec.table_way == 2'(way)) & (p8_dec.table_index == index4[way]));
+  end
+
+  always_ff @(posedge clk) begin
+    p5_read_skip <= state_in_flight4[decision.table_way];
+  end
+
   always_ff @(posedge stage_clk[5]) begin
     p5_key <= key5_next;
     p5_desc <= p4_desc;
@@ -999,7 +1031,7 @@ module fc_pipeline
     end
   end
 
-  assign state_read = info[5].valid & p5_dec.table_read & ~(match6 | match7 | match8 | (|state_buffer_hit));
+  assign state_read = info[5].valid & p5_dec.table_read & ~p5_read_skip;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1137,11 +1169,12 @@ module fc_pipeline
     .push_index  (p8_dec.table_index),
     .push_data   (committed_table_state),
     .macro_busy  (state_macro_busy),
-    .hold_busy   (state_hold_busy),
+    .busy_next   (state_busy_next),
     .drain_valid (state_drain_valid),
     .drain_way   (state_drain_way),
     .drain_address (state_drain_address),
     .drain_data  (state_drain_data),
+    .drain_done  (state_drain_done),
     .entry_valid (state_entry_valid),
     .entry_way   (state_entry_way),
     .entry_index (state_entry_index),

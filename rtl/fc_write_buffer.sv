@@ -13,11 +13,12 @@ module fc_write_buffer
   input  logic [127:0]                    push_data,
 
   input  logic [2*WAYS-1:0]               macro_busy,
-  input  logic [2*WAYS-1:0]               hold_busy,
+  input  logic [2*WAYS-1:0]               busy_next,
   output logic [1:0]                      drain_valid,
   output logic [1:0][1:0]                 drain_way,
   output logic [1:0][7:0]                 drain_address,
   output logic [1:0][127:0]               drain_data,
+  output logic [DEPTH-1:0]                drain_done,
 
   output logic [DEPTH-1:0]                entry_valid,
   output logic [DEPTH-1:0][1:0]           entry_way,
@@ -27,10 +28,14 @@ module fc_write_buffer
   output logic                            full_next
 );
 
+  logic [1:0]            staged_valid;
+  logic [1:0][DEPTH-1:0] staged_entry;
+  logic [1:0][1:0]       staged_way;
+  logic [1:0][7:0]       staged_address;
+  logic [1:0][127:0]     staged_data;
   logic [1:0][DEPTH-1:0] eligible;
-  logic [1:0][DEPTH-1:0] hold_eligible;
+  logic [1:0][DEPTH-1:0] preferred;
   logic [1:0][DEPTH-1:0] bank_select;
-  logic [DEPTH-1:0]      drain_select;
   logic [DEPTH-1:0]      same_location;
   logic [DEPTH-1:0]      free_select;
   logic [DEPTH-1:0]      write_select;
@@ -38,40 +43,18 @@ module fc_write_buffer
   logic                  merge;
   logic [$clog2(DEPTH+1)-1:0] level_kept;
 
-  // drain up to one entry per bank, each to a macro that is idle this cycle
+  // The drain is staged: an entry is chosen and copied to a register one cycle ahead, and the
+  // write goes to the macro only if the macro is not read in that cycle. The macro inputs then
+  // come straight from flops, and the entry stays valid, and visible to every compare, until the
+  // cycle in which its write is done.
   for (genvar bank = 0; bank < 2; bank++) begin : g_drain
-    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_eligible
-      assign eligible[bank][entry] = entry_valid[entry] & (entry_index[entry][8] == 1'(bank)) & ~macro_busy[{entry_way[entry], 1'(bank)}];
-      assign hold_eligible[bank][entry] = entry_valid[entry] & (entry_index[entry][8] == 1'(bank)) & ~hold_busy[{entry_way[entry], 1'(bank)}];
-    end
-
-    always_comb begin
-      bank_select[bank] = '0;
-      for (int entry = DEPTH - 1; entry >= 0; entry--) begin
-        if (eligible[bank][entry]) begin
-          bank_select[bank] = '0;
-          bank_select[bank][entry] = 1'b1;
-        end
-      end
-    end
-
-    always_comb begin
-      drain_way[bank] = '0;
-      drain_address[bank] = '0;
-      drain_data[bank] = '0;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (bank_select[bank][entry]) begin
-          drain_way[bank] = drain_way[bank] | entry_way[entry];
-          drain_address[bank] = drain_address[bank] | entry_index[entry][7:0];
-          drain_data[bank] = drain_data[bank] | entry_data[entry];
-        end
-      end
-    end
-
-    assign drain_valid[bank] = |eligible[bank];
+    assign drain_valid[bank] = staged_valid[bank] & ~macro_busy[{staged_way[bank], 1'(bank)}];
+    assign drain_way[bank] = staged_way[bank];
+    assign drain_address[bank] = staged_address[bank];
+    assign drain_data[bank] = staged_data[bank];
   end
 
-  assign drain_select = bank_select[0] | bank_select[1];
+  assign drain_done = (drain_valid[0] ? staged_entry[0] : '0) | (drain_valid[1] ? staged_entry[1] : '0);
 
   // a write to a buffered location replaces that entry
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
@@ -91,17 +74,54 @@ module fc_write_buffer
   end
 
   assign write_select = push ? (merge ? same_location : free_select) : '0;
-  assign valid_next = (entry_valid & ~drain_select) | write_select;
+  assign valid_next = (entry_valid & ~drain_done) | write_select;
 
-  // The hold counts a push in this cycle as certain and a drain only where hold_busy, a superset
-  // of macro_busy known early in the cycle, leaves the macro free. This keeps the state read off
-  // the in_ready path and can only overstate the level.
+  // next drain of each bank half, preferring a macro that the next cycle is not expected to read
+  for (genvar bank = 0; bank < 2; bank++) begin : g_stage
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_eligible
+      assign eligible[bank][entry] = entry_valid[entry] & (entry_index[entry][8] == 1'(bank)) & ~drain_done[entry] & ~(push & same_location[entry]);
+      assign preferred[bank][entry] = eligible[bank][entry] & ~busy_next[{entry_way[entry], 1'(bank)}];
+    end
+
+    always_comb begin
+      bank_select[bank] = '0;
+      for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+        if (|preferred[bank] ? preferred[bank][entry] : eligible[bank][entry]) begin
+          bank_select[bank] = '0;
+          bank_select[bank][entry] = 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        staged_valid[bank] <= 1'b0;
+      end else begin
+        staged_valid[bank] <= |eligible[bank];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      staged_entry[bank] <= bank_select[bank];
+      staged_way[bank] <= '0;
+      staged_address[bank] <= '0;
+      staged_data[bank] <= '0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (bank_select[bank][entry]) begin
+          staged_way[bank] <= entry_way[entry];
+          staged_address[bank] <= entry_index[entry][7:0];
+          staged_data[bank] <= entry_data[entry];
+        end
+      end
+    end
+  end
+
+  // the hold counts a push in this cycle as certain and only the drains that are done
   always_comb begin
     level_kept = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      level_kept = level_kept + ($clog2(DEPTH+1))'(entry_valid[entry]);
+      level_kept = level_kept + ($clog2(DEPTH+1))'(entry_valid[entry] && !drain_done[entry]);
     end
-    level_kept = level_kept - ($clog2(DEPTH+1))'(|hold_eligible[0]) - ($clog2(DEPTH+1))'(|hold_eligible[1]);
   end
 
   assign full_next = level_kept >= ($clog2(DEPTH+1))'(HOLD_LEVEL - 1);
