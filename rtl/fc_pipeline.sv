@@ -183,6 +183,11 @@ module fc_pipeline
   logic [STATE_BUFFER_DEPTH-1:0]           state_drain_done;
   logic [WAYS-1:0]                         state_in_flight4;
   logic                                    p5_read_skip;
+  logic [1:0]                              load_way;
+  logic [KEY_BUFFER_DEPTH-1:0]             key_write_entry;
+  logic [KEY_BUFFER_DEPTH-1:0]             key_drain_done;
+  logic [WAYS-1:0][KEY_BUFFER_DEPTH-1:0]   buffer_hit2;
+  logic [WAYS-1:0][KEY_BUFFER_DEPTH-1:0]   buffer_hit3;
   logic [1:0]                              state_drain_valid;
   logic [1:0][1:0]                         state_drain_way;
   logic [1:0][7:0]                         state_drain_address;
@@ -620,10 +625,19 @@ module fc_pipeline
     end
   end
 
+  // P2 key buffer entries at each candidate, as the buffer will stand in P3
+  for (genvar way = 0; way < WAYS; way++) begin : g_buffer_hit
+    for (genvar entry = 0; entry < KEY_BUFFER_DEPTH; entry++) begin : g_entry
+      assign buffer_hit2[way][entry] = (key_entry_valid[entry] & ~key_drain_done[entry] & (key_entry_way[entry] == 2'(way)) & (key_entry_index[entry] == index2[way]))
+        | (key_write_entry[entry] & (p5_dec.table_way == 2'(way)) & (p5_dec.table_index == index2[way]));
+    end
+  end
+
   always_ff @(posedge stage_clk[3]) begin
     p3_key <= p2_key;
     p3_desc <= p2_desc;
     index3 <= index2;
+    buffer_hit3 <= buffer_hit2;
   end
 
   // P3 keys as the table stood at the start of the cycle
@@ -631,7 +645,7 @@ module fc_pipeline
     assign macro_key[way] = index3[way][8] ? key_ram_data[way][1] : key_ram_data[way][0];
 
     for (genvar entry = 0; entry < KEY_BUFFER_DEPTH; entry++) begin : g_entry
-      assign buffer_location_hit[way][entry] = key_entry_valid[entry] & (key_entry_way[entry] == 2'(way)) & (key_entry_index[entry] == index3[way]);
+      assign buffer_location_hit[way][entry] = buffer_hit3[way][entry];
     end
 
     assign buffered[way] = |buffer_location_hit[way];
@@ -918,7 +932,8 @@ module fc_pipeline
     .drain_way   (key_drain_way),
     .drain_address (key_drain_address),
     .drain_data  (key_drain_data),
-    .drain_done  (),
+    .drain_done  (key_drain_done),
+    .write_entry (key_write_entry),
     .entry_valid (key_entry_valid),
     .entry_way   (key_entry_way),
     .entry_index (key_entry_index),
@@ -1006,11 +1021,15 @@ module fc_pipeline
     p5_read_skip <= state_in_flight4[decision.table_way];
   end
 
+  // A transit load always takes the candidate in the victim way, or in the swap way for a KICK,
+  // so the load key is selected without waiting for the decision.
+  assign load_way = (info[4].op == OP_KICK) ? ((victim_way == view_transit_origin) ? victim_way + 2'd1 : victim_way) : victim_way;
+
   always_ff @(posedge stage_clk[5]) begin
     p5_key <= key5_next;
     p5_desc <= p4_desc;
     p5_dec <= decision;
-    p5_load_key <= view_key[decision.table_way];
+    p5_load_key <= view_key[load_way];
   end
 
   // P5 state read, skipped when a newer copy is in flight
@@ -1175,6 +1194,7 @@ module fc_pipeline
     .drain_address (state_drain_address),
     .drain_data  (state_drain_data),
     .drain_done  (state_drain_done),
+    .write_entry (),
     .entry_valid (state_entry_valid),
     .entry_way   (state_entry_way),
     .entry_index (state_entry_index),

@@ -19,6 +19,7 @@ module fc_write_buffer
   output logic [1:0][7:0]                 drain_address,
   output logic [1:0][127:0]               drain_data,
   output logic [DEPTH-1:0]                drain_done,
+  output logic [DEPTH-1:0]                write_entry,
 
   output logic [DEPTH-1:0]                entry_valid,
   output logic [DEPTH-1:0][1:0]           entry_way,
@@ -74,6 +75,7 @@ module fc_write_buffer
   end
 
   assign write_select = push ? (merge ? same_location : free_select) : '0;
+  assign write_entry = write_select;
   assign valid_next = (entry_valid & ~drain_done) | write_select;
 
   // next drain of each bank half, preferring a macro that the next cycle is not expected to read
