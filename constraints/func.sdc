@@ -72,11 +72,12 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # static scan enable in the flow
-# with scan_en live, its arrival at the fabric flops counts as a core-to-fabric crossing, but it
-# only changes in shift mode, where both clocks run at 100 MHz and the shift constraints time it
+# scan_en is left live only so that the flow repairs shift-mode hold. It changes only in shift
+# mode, where both clocks run at 100 MHz and the shift constraints time its setup, so a setup
+# check against the 1 ns and 2.5 ns mission clocks does not apply.
 if {[info exists ::scan_pins_free] && $::scan_pins_free} {
   # a static enable whose shift-mode timing is in the shift constraints
-  set_false_path -setup -from [get_ports scan_en] -to [get_clocks hclk]
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks {clk hclk}]
 }
 
 # configuration handshake, fabric to core
