@@ -183,7 +183,16 @@ module fc_pipeline
 
   logic                                    state_push;
   logic [2*WAYS-1:0]                       state_macro_busy;
-  logic [2*WAYS-1:0]                       state_hold_busy;
+  logic [2*WAYS-1:0]                       state_busy_next;
+  logic [2*WAYS-1:0]                       key_busy_next;
+  logic [STATE_BUFFER_DEPTH-1:0]           state_drain_done;
+  logic [WAYS-1:0]                         state_in_flight4;
+  logic                                    p5_read_skip;
+  logic [1:0]                              load_way;
+  logic [KEY_BUFFER_DEPTH-1:0]             key_write_entry;
+  logic [KEY_BUFFER_DEPTH-1:0]             key_drain_done;
+  logic [WAYS-1:0][KEY_BUFFER_DEPTH-1:0]   buffer_hit2;
+  logic [WAYS-1:0][KEY_BUFFER_DEPTH-1:0]   buffer_hit3;
   logic [1:0]                              state_drain_valid;
   logic [1:0][1:0]                         state_drain_way;
   logic [1:0][7:0]                         state_drain_address;
@@ -606,6 +615,13 @@ module fc_pipeline
     end
   end
 
+  // key macros expected to be read in the next cycle
+  for (genvar way = 0; way < WAYS; way++) begin : g_key_busy_next
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+      assign key_busy_next[2 * way + bank] = info[1].valid & (((info[1].op == OP_SCAN) | (info[1].op == OP_ACCESS)) ? (info[1].target_index[8] == 1'(bank)) : (hash_index[way][8] == 1'(bank)));
+    end
+  end
+
   // P2 key macro read
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
@@ -630,7 +646,7 @@ module fc_pipeline
       assign key_ram_address[way][bank] = key_macro_busy[2 * way + bank] ? index2[way][7:0] : key_drain_address[bank];
 
       assign state_macro_busy[2 * way + bank] = state_read & (p5_dec.table_way == 2'(way)) & (p5_dec.table_index[8] == 1'(bank));
-      assign state_hold_busy[2 * way + bank] = info[5].valid & p5_dec.table_read & (p5_dec.table_way == 2'(way)) & (p5_dec.table_index[8] == 1'(bank));
+      assign state_busy_next[2 * way + bank] = info[4].valid & (index4[way][8] == 1'(bank));
       assign state_drain_here = state_drain_valid[bank] & (state_drain_way[bank] == 2'(way));
       assign state_ram_enable[way][bank] = state_macro_busy[2 * way + bank] | state_drain_here;
       assign state_ram_write[way][bank] = state_drain_here;
@@ -666,10 +682,19 @@ module fc_pipeline
     end
   end
 
+  // P2 key buffer entries at each candidate, as the buffer will stand in P3
+  for (genvar way = 0; way < WAYS; way++) begin : g_buffer_hit
+    for (genvar entry = 0; entry < KEY_BUFFER_DEPTH; entry++) begin : g_entry
+      assign buffer_hit2[way][entry] = (key_entry_valid[entry] & ~key_drain_done[entry] & (key_entry_way[entry] == 2'(way)) & (key_entry_index[entry] == index2[way]))
+        | (key_write_entry[entry] & (p5_dec.table_way == 2'(way)) & (p5_dec.table_index == index2[way]));
+    end
+  end
+
   always_ff @(posedge stage_clk[3]) begin
     p3_key <= p2_key;
     p3_desc <= p2_desc;
     index3 <= index2;
+    buffer_hit3 <= buffer_hit2;
   end
 
   // P3 keys as the table stood at the start of the cycle
@@ -677,7 +702,7 @@ module fc_pipeline
     assign macro_key[way] = index3[way][8] ? key_ram_data[way][1] : key_ram_data[way][0];
 
     for (genvar entry = 0; entry < KEY_BUFFER_DEPTH; entry++) begin : g_entry
-      assign buffer_location_hit[way][entry] = key_entry_valid[entry] & (key_entry_way[entry] == 2'(way)) & (key_entry_index[entry] == index3[way]);
+      assign buffer_location_hit[way][entry] = buffer_hit3[way][entry];
     end
 
     assign buffered[way] = |buffer_location_hit[way];
@@ -959,11 +984,13 @@ module fc_pipeline
     .push_index  (p5_dec.table_index),
     .push_data   (p5_key),
     .macro_busy  (key_macro_busy),
-    .hold_busy   (key_macro_busy),
+    .busy_next   (key_busy_next),
     .drain_valid (key_drain_valid),
     .drain_way   (key_drain_way),
     .drain_address (key_drain_address),
     .drain_data  (key_drain_data),
+    .drain_done  (key_drain_done),
+    .write_entry (key_write_entry),
     .entry_valid (key_entry_valid),
     .entry_way   (key_entry_way),
     .entry_index (key_entry_index),
@@ -1031,11 +1058,35 @@ module fc_pipeline
     end
   end
 
+  // The P5 read skip is settled in P4 for each candidate, against the writes of P5 to P8 and the
+  // state buffer as it will stand in the next cycle, so the macro enables come from registers.
+  for (genvar way = 0; way < WAYS; way++) begin : g_in_flight
+    logic [STATE_BUFFER_DEPTH-1:0] buffer_match;
+
+    for (genvar entry = 0; entry < STATE_BUFFER_DEPTH; entry++) begin : g_entry
+      assign buffer_match[entry] = state_entry_valid[entry] & ~state_drain_done[entry] & (state_entry_way[entry] == 2'(way)) & (state_entry_index[entry] == index4[way]);
+    end
+
+    assign state_in_flight4[way] = (|buffer_match)
+      | (info[5].valid & p5_dec.table_write & (p5_dec.table_way == 2'(way)) & (p5_dec.table_index == index4[way]))
+      | (info[6].valid & p6_dec.table_write & (p6_dec.table_way == 2'(way)) & (p6_dec.table_index == index4[way]))
+      | (info[7].valid & p7_dec.table_write & (p7_dec.table_way == 2'(way)) & (p7_dec.table_index == index4[way]))
+      | (info[8].valid & p8_dec.table_write & (p8_dec.table_way == 2'(way)) & (p8_dec.table_index == index4[way]));
+  end
+
+  always_ff @(posedge clk) begin
+    p5_read_skip <= state_in_flight4[decision.table_way];
+  end
+
+  // A transit load always takes the candidate in the victim way, or in the swap way for a KICK,
+  // so the load key is selected without waiting for the decision.
+  assign load_way = (info[4].op == OP_KICK) ? ((victim_way == view_transit_origin) ? victim_way + 2'd1 : victim_way) : victim_way;
+
   always_ff @(posedge stage_clk[5]) begin
     p5_key <= key5_next;
     p5_desc <= p4_desc;
     p5_dec <= decision;
-    p5_load_key <= view_key[decision.table_way];
+    p5_load_key <= view_key[load_way];
   end
 
   // P5 state read, skipped when a newer copy is in flight
@@ -1056,7 +1107,7 @@ module fc_pipeline
     end
   end
 
-  assign state_read = info[5].valid & p5_dec.table_read & ~(match6 | match7 | match8 | (|state_buffer_hit));
+  assign state_read = info[5].valid & p5_dec.table_read & ~p5_read_skip;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1194,11 +1245,13 @@ module fc_pipeline
     .push_index  (p8_dec.table_index),
     .push_data   (committed_table_state),
     .macro_busy  (state_macro_busy),
-    .hold_busy   (state_hold_busy),
+    .busy_next   (state_busy_next),
     .drain_valid (state_drain_valid),
     .drain_way   (state_drain_way),
     .drain_address (state_drain_address),
     .drain_data  (state_drain_data),
+    .drain_done  (state_drain_done),
+    .write_entry (),
     .entry_valid (state_entry_valid),
     .entry_way   (state_entry_way),
     .entry_index (state_entry_index),
