@@ -130,6 +130,10 @@ module flow_cache_tb;
   logic [31:0] shadow_control;
   logic [8:0]  shadow_seed [4];
   logic [15:0] shadow_timeout;
+  logic [15:0] timeout_previous;
+  logic [15:0] timeout_requested;
+  bit          timeout_changing;
+  longint      timeout_settled_edge;
   logic [4:0]  shadow_time_shift;
   logic [31:0] shadow_interval;
   logic [3:0]  shadow_kick_limit;
@@ -359,10 +363,19 @@ module flow_cache_tb;
     return 1;
   endfunction
 
+  // A TIMEOUT write reaches the core before its AHB response, and a SCAN judged under the old
+  // value can leave the export queue after it, so both values count from the request until
+  // 64 cycles after the response.
   function automatic bit timed_out(flow_t flow, logic [15:0] now);
     logic [15:0] age;
+    logic [15:0] limit;
     age = now - flow.last_seen;
-    return shadow_control[0] && age > shadow_timeout;
+    limit = shadow_timeout;
+    if (timeout_changing || edge_count < timeout_settled_edge) begin
+      limit = (timeout_previous < limit) ? timeout_previous : limit;
+      limit = (timeout_requested < limit) ? timeout_requested : limit;
+    end
+    return shadow_control[0] && age > limit;
   endfunction
 
   function automatic void check_result(accepted_t descriptor, logic [12:0] location, logic is_new, logic heavy);
@@ -929,9 +942,18 @@ module flow_cache_tb;
   task automatic csr_write(logic [11:0] address, logic [31:0] data);
     logic [31:0] unused;
     ahb_status_t status;
+    if (address == REG_TIMEOUT) begin
+      timeout_previous = shadow_timeout;
+      timeout_requested = data[15:0];
+      timeout_changing = 1'b1;
+    end
     ahb_call(1, address, data, unused, status);
     if (status != AHB_OKAY) fail($sformatf("write of %h to %h got %s", data, address, status.name()));
     else shadow_write(address, data);
+    if (address == REG_TIMEOUT) begin
+      timeout_changing = 1'b0;
+      timeout_settled_edge = edge_count + 64;
+    end
   endtask
 
   task automatic csr_read(logic [11:0] address, output logic [31:0] data);
