@@ -635,6 +635,16 @@ the project's own script after synthesis. Those scan cells have no asynchronous 
 uses synchronous resets everywhere except in the reset synchronizers, whose flops are left out of
 the chains and listed.
 
+The chains are stitched by location after global placement (``flow/scan_stitch.tcl``). Chains 1
+to 15 take equal shares of the core flops in stripes from west to east, in the order of their
+``scan_in`` pins on the south edge, and each snakes through its stripe in 3 um columns so that it
+starts and ends near the south edge. The first stage of every synchronizer is stitched directly
+ahead of its second stage, so no chain ends on a first stage. ``scan_out`` is tied low in the RTL
+and joined to the last flop of its chain by the stitch. The stitch fails the stage when a flop is
+left out, a chain mixes clocks, chains 1 to 15 differ in length by more than one, or a chain ends
+on a synchronizer's first stage. On the global placement of run r03 the chains hold 104 fabric
+flops and 1,294 or 1,295 core flops each, with 55,278 um of chain wire in all.
+
 Clock gates (``fc_clock_gate``) sit on the top-count rows, the valid-bit groups, the stash and
 transit register, the CSRs and the wide pipeline registers. Their test enable is ``scan_en``.
 Clock gates and synchronizers are wrapper modules.

@@ -26,6 +26,12 @@ sdc = ["constraints/capture.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, where scan_out is moved from its RTL tie to the last flop of each chain and scan_in reaches the first; scan_en low keeps every chain out of the mission logic"
+
 [[allow]]
 what = "unread_input"
 names = ["hburst", "hprot"]
