@@ -19,9 +19,13 @@ module fc_pipe_update
 
   input  logic [STATE_BITS-1:0] table_in,
   input  logic [STATE_BITS-1:0] flop_in,
+  input  logic                  table_forward,
+  input  logic                  flop_forward,
 
   output logic [STATE_BITS-1:0] table_state,
   output logic [STATE_BITS-1:0] flop_state,
+  output logic [1:0]            table_heavy_forward,
+  output logic [1:0]            flop_heavy_forward,
   output logic                  expire
 );
 
@@ -32,6 +36,9 @@ module fc_pipe_update
   logic                         restart;
   logic [15:0]                  scanned_last;
   logic [15:0]                  age;
+  logic [1:0]                   table_in_forward;
+  logic [1:0]                   flop_in_forward;
+  logic [1:0]                   base_forward;
 
   // same-flow update, the one-cycle loop
   assign base = init ? '0 : (own_in_table ? table_in : flop_in);
@@ -60,27 +67,43 @@ module fc_pipe_update
     end
   end
 
+  // The heavy bit of a word forwarded from P8 is settled there after the forward, so each output
+  // word records whether its bit comes from the P8 table word (bit 0) or the P8 flop word (bit 1).
+  assign table_in_forward = {1'b0, table_forward};
+  assign flop_in_forward = {flop_forward, 1'b0};
+  assign base_forward = init ? 2'b00 : (own_in_table ? table_in_forward : flop_in_forward);
+
   always_comb begin
     case (op)
       OP_LOOKUP: begin
         table_state = updated;
         flop_state = own_in_flop ? updated : table_in;
+        table_heavy_forward = base_forward;
+        flop_heavy_forward = own_in_flop ? base_forward : table_in_forward;
       end
       OP_KICK: begin
         table_state = flop_in;
         flop_state = table_read ? table_in : flop_in;
+        table_heavy_forward = flop_in_forward;
+        flop_heavy_forward = table_read ? table_in_forward : flop_in_forward;
       end
       OP_RETRY: begin
         table_state = flop_in;
         flop_state = flop_in;
+        table_heavy_forward = flop_in_forward;
+        flop_heavy_forward = flop_in_forward;
       end
       OP_ACCESS: begin
         table_state = access_write ? access_state : table_in;
         flop_state = flop_in;
+        table_heavy_forward = access_write ? 2'b00 : table_in_forward;
+        flop_heavy_forward = flop_in_forward;
       end
       default: begin
         table_state = table_in;
         flop_state = flop_in;
+        table_heavy_forward = table_in_forward;
+        flop_heavy_forward = flop_in_forward;
       end
     endcase
   end

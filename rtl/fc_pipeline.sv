@@ -17,8 +17,9 @@ module fc_pipeline
   output logic                          res_new,
   output logic                          res_heavy,
 
+  output logic                          next_valid,
+  output logic [KEY_BITS-1:0]           next_key,
   output logic                          offer_valid,
-  output logic [KEY_BITS-1:0]           offer_key,
   output logic [INTERVAL_COUNT_BITS-1:0] offer_bytes,
   input  logic                          offer_heavy,
   output logic                          close_valid,
@@ -354,14 +355,24 @@ module fc_pipeline
   logic [STATE_BITS-1:0]         table_in;
   logic [STATE_BITS-1:0]         flop_in;
   logic [STATE_BITS-1:0]         flop_stored;
+  logic [STASH_SLOTS:0]          flop_pick;
+  logic                          table_forward;
+  logic                          flop_forward;
   logic [STATE_BITS-1:0]         table_state_next;
   logic [STATE_BITS-1:0]         flop_state_next;
+  logic [1:0]                    table_heavy_forward_next;
+  logic [1:0]                    flop_heavy_forward_next;
   logic                          expire_next;
 
   // P8
   logic [STATE_BITS-1:0] table_state;
   logic [STATE_BITS-1:0] flop_state;
+  logic [1:0]            table_heavy_forward;
+  logic [1:0]            flop_heavy_forward;
   logic                  expire;
+  logic                  flop_history_heavy;
+  logic                  table_heavy_kept;
+  logic                  flop_heavy_kept;
   logic [STATE_BITS-1:0] committed_table_state;
   logic [STATE_BITS-1:0] committed_flop_state;
   logic [STATE_LAST_LSB+15:0] record_state;
@@ -1166,32 +1177,65 @@ module fc_pipeline
   end
 
   // P7 forward select and update
-  assign table_in = match6_q7 ? committed_table_state : raw_state_q;
-  assign flop_stored = (p7_dec.flop_source == TRANSIT) ? transit_state : stash_state[p7_dec.flop_source[1:0]];
-  assign flop_in = (info[8].valid & p8_dec.flop_write & (p8_dec.flop_dest == p7_dec.flop_source)) ? committed_flop_state : flop_stored;
+  // The flop word's source and its forward are decoded in P6, so the wide select in P7 is driven
+  // from registers and p7_dec.flop_source keeps a small load for the removal cancel in P8.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flop_forward <= 1'b0;
+    end else begin
+      flop_forward <= info[7].valid & p7_dec.flop_write & (p7_dec.flop_dest == p6_dec.flop_source);
+    end
+  end
+
+  always_ff @(posedge stage_clk[7]) begin
+    flop_pick[STASH_SLOTS] <= (p6_dec.flop_source == TRANSIT);
+    for (int slot = 0; slot < STASH_SLOTS; slot++) begin
+      flop_pick[slot] <= (p6_dec.flop_source != TRANSIT) & (p6_dec.flop_source[1:0] == 2'(slot));
+    end
+  end
+
+  always_comb begin
+    flop_stored = flop_pick[STASH_SLOTS] ? transit_state : '0;
+    for (int slot = 0; slot < STASH_SLOTS; slot++) begin
+      flop_stored = flop_stored | (flop_pick[slot] ? stash_state[slot] : '0);
+    end
+  end
+
+  // The forward takes the P8 words as registered, before the offer sets their heavy bits, to keep
+  // the top-count loop out of the update. The bit is settled when the operation reaches P8.
+  assign table_forward = match6_q7;
+  assign table_in = table_forward ? table_state : raw_state_q;
+  assign flop_in = flop_forward ? flop_state : flop_stored;
 
   fc_pipe_update u_update (
-    .op           (info[7].op),
-    .access_write (info[7].access_write),
-    .access_state (access_state),
-    .init         (p7_dec.init),
-    .own_in_table (p7_dec.own_in_table),
-    .own_in_flop  (p7_dec.own_in_flop),
-    .table_read   (p7_dec.table_read),
-    .scan_stash   (info[7].scan_stash),
-    .entry_valid  (p7_dec.entry_valid),
-    .length       (p7_desc.length),
-    .stored_time  (p7_desc.stored_time),
-    .parity       (p7_desc.parity),
-    .start_tick   (start_tick[p7_desc.parity]),
-    .current_time (current_time),
-    .timeout      (cfg_timeout),
-    .table_in     (table_in),
-    .flop_in      (flop_in),
-    .table_state  (table_state_next),
-    .flop_state   (flop_state_next),
-    .expire       (expire_next)
+    .op                  (info[7].op),
+    .access_write        (info[7].access_write),
+    .access_state        (access_state),
+    .init                (p7_dec.init),
+    .own_in_table        (p7_dec.own_in_table),
+    .own_in_flop         (p7_dec.own_in_flop),
+    .table_read          (p7_dec.table_read),
+    .scan_stash          (info[7].scan_stash),
+    .entry_valid         (p7_dec.entry_valid),
+    .length              (p7_desc.length),
+    .stored_time         (p7_desc.stored_time),
+    .parity              (p7_desc.parity),
+    .start_tick          (start_tick[p7_desc.parity]),
+    .current_time        (current_time),
+    .timeout             (cfg_timeout),
+    .table_in            (table_in),
+    .flop_in             (flop_in),
+    .table_forward       (table_forward),
+    .flop_forward        (flop_forward),
+    .table_state         (table_state_next),
+    .flop_state          (flop_state_next),
+    .table_heavy_forward (table_heavy_forward_next),
+    .flop_heavy_forward  (flop_heavy_forward_next),
+    .expire              (expire_next)
   );
+
+  assign next_valid = info[7].valid;
+  assign next_key = p7_key;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1207,6 +1251,8 @@ module fc_pipeline
     p8_dec <= p7_dec;
     table_state <= table_state_next;
     flop_state <= flop_state_next;
+    table_heavy_forward <= table_heavy_forward_next;
+    flop_heavy_forward <= flop_heavy_forward_next;
     expire <= expire_next;
   end
 
@@ -1217,19 +1263,19 @@ module fc_pipeline
   assign is_access8 = info[8].valid & (info[8].op == OP_ACCESS);
 
   assign offer_valid = is_lookup8 & ~p8_dec.not_tracked;
-  assign offer_key = p8_key;
-  assign offer_bytes = p8_dec.own_in_table ? table_state[STATE_INTERVAL_LSB +: INTERVAL_COUNT_BITS] : flop_state[STATE_INTERVAL_LSB +: INTERVAL_COUNT_BITS];
+  // a LOOKUP always leaves its updated word in table_state
+  assign offer_bytes = table_state[STATE_INTERVAL_LSB +: INTERVAL_COUNT_BITS];
   assign interval_end = is_lookup8 & p8_desc.boundary;
+
+  // heavy bits of words forwarded in P7
+  assign table_heavy_kept = table_heavy_forward[0] ? commit_history[STATE_HEAVY_BIT] : (table_heavy_forward[1] ? flop_history_heavy : table_state[STATE_HEAVY_BIT]);
+  assign flop_heavy_kept = flop_heavy_forward[0] ? commit_history[STATE_HEAVY_BIT] : (flop_heavy_forward[1] ? flop_history_heavy : flop_state[STATE_HEAVY_BIT]);
 
   always_comb begin
     committed_table_state = table_state;
     committed_flop_state = flop_state;
-    if (offer_valid & p8_dec.own_in_table) begin
-      committed_table_state[STATE_HEAVY_BIT] = offer_heavy;
-    end
-    if (offer_valid & p8_dec.own_in_flop) begin
-      committed_flop_state[STATE_HEAVY_BIT] = offer_heavy;
-    end
+    committed_table_state[STATE_HEAVY_BIT] = (offer_valid & p8_dec.own_in_table) ? offer_heavy : table_heavy_kept;
+    committed_flop_state[STATE_HEAVY_BIT] = (offer_valid & p8_dec.own_in_flop) ? offer_heavy : flop_heavy_kept;
   end
 
   assign state_push = info[8].valid & p8_dec.table_write;
@@ -1261,6 +1307,7 @@ module fc_pipeline
 
   always_ff @(posedge clk) begin
     commit_history <= committed_table_state;
+    flop_history_heavy <= committed_flop_state[STATE_HEAVY_BIT];
   end
 
   // a removal is cancelled by any younger operation in P5 to P7 that used the same location
@@ -1337,6 +1384,7 @@ module fc_pipeline
     if (is_access8) begin
       access_read_key <= p8_key;
       access_read_state <= table_state;
+      access_read_state[STATE_HEAVY_BIT] <= table_heavy_kept;
       access_read_valid <= p8_dec.entry_valid;
     end
   end

@@ -7,8 +7,9 @@ module fc_topcount
   input  logic                           rst_n,
   input  logic                           scan_en,
 
+  input  logic                           next_valid,
+  input  logic [KEY_BITS-1:0]            next_key,
   input  logic                           offer_valid,
-  input  logic [KEY_BITS-1:0]            offer_key,
   input  logic [INTERVAL_COUNT_BITS-1:0] offer_bytes,
   output logic                           offer_heavy,
   input  logic                           close_valid,
@@ -51,8 +52,16 @@ module fc_topcount
   logic [DEPTH-1:0][KEY_BITS-1:0]            row_key;
   logic [DEPTH-1:0][INTERVAL_COUNT_BITS-1:0] row_bytes;
   logic [DEPTH-1:0]                          row_closed;
-  logic [DEPTH-1:0]                          key_equal;
+  logic [DEPTH-1:0]                          next_equal;
   logic [DEPTH-1:0]                          offer_greater;
+
+  logic                                      key_clk;
+  logic [KEY_BITS-1:0]                       offer_key;
+  logic [DEPTH-1:0]                          early_equal;
+  logic                                      written_equal;
+  logic [DEPTH-1:1]                          row_moved;
+  logic [DEPTH-1:0]                          row_written;
+  logic [DEPTH-1:0]                          key_equal;
 
   logic [DEPTH-1:0] member_hit;
   logic [DEPTH-1:0] member_through;
@@ -81,11 +90,47 @@ module fc_topcount
     end
   end
 
+  // offer key, one stage behind next_key
+  fc_clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (next_valid),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    offer_key <= next_key;
+  end
+
+  // The key of the operation in P7 is compared with the rows as they stand and with the key the
+  // offer in P8 may write, and the row moves of that offer are registered beside the result. P8
+  // applies the moves to the registered compare, which keeps the 128-bit compare out of its loop.
+  always_ff @(posedge clk) begin
+    early_equal <= next_equal;
+    written_equal <= (next_key == offer_key);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_moved <= '0;
+      row_written <= '0;
+    end else begin
+      row_moved <= row_load[DEPTH-1:1] & take_above[DEPTH-1:1];
+      row_written <= row_load & ~take_above;
+    end
+  end
+
+  assign key_equal[0] = row_written[0] ? written_equal : early_equal[0];
+  for (genvar row = 1; row < DEPTH; row++) begin : g_equal
+    assign key_equal[row] = row_written[row] ? written_equal : (row_moved[row] ? early_equal[row - 1] : early_equal[row]);
+  end
+
   // match and position vectors
+  assign member_hit = valid & ~row_closed & key_equal;
+
   // the offer goes in just below the lowest row that keeps its place above it, searching
   // up from the member's own row or from the last row, which also holds when a flow came
   // back with smaller counts and left the list out of order
-  assign member_hit = valid & ~row_closed & key_equal;
   assign stays_above = valid & ~offer_greater & ~member_hit;
 
   assign member_through = prefix_or(member_hit);
@@ -157,13 +202,14 @@ module fc_topcount
       .close         (close_row[row]),
       .offer_key     (offer_key),
       .offer_bytes   (offer_bytes),
+      .next_key      (next_key),
       .above_key     (above_key),
       .above_bytes   (above_bytes),
       .above_closed  (above_closed),
       .key           (row_key[row]),
       .bytes         (row_bytes[row]),
       .closed        (row_closed[row]),
-      .key_equal     (key_equal[row]),
+      .next_equal    (next_equal[row]),
       .offer_greater (offer_greater[row])
     );
   end

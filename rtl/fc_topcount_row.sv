@@ -10,6 +10,7 @@ module fc_topcount_row
 
   input  logic [KEY_BITS-1:0]            offer_key,
   input  logic [INTERVAL_COUNT_BITS-1:0] offer_bytes,
+  input  logic [KEY_BITS-1:0]            next_key,
 
   input  logic [KEY_BITS-1:0]            above_key,
   input  logic [INTERVAL_COUNT_BITS-1:0] above_bytes,
@@ -19,7 +20,7 @@ module fc_topcount_row
   output logic [INTERVAL_COUNT_BITS-1:0] bytes,
   output logic                           closed,
 
-  output logic                           key_equal,
+  output logic                           next_equal,
   output logic                           offer_greater
 );
 
@@ -52,8 +53,8 @@ module fc_topcount_row
     end
   end
 
-  // compares against the offer
-  assign key_equal = (offer_key == key);
+  // compares
+  assign next_equal = (next_key == key);
   assign offer_greater = (offer_bytes > bytes);
 
 endmodule

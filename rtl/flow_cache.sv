@@ -90,9 +90,10 @@ module flow_cache #(
   logic [127:0] access_read_state;
   logic         access_read_valid;
 
-  // top-count offer and close at P8
+  // top-count key from P7, offer and close at P8
+  logic         next_valid;
+  logic [127:0] next_key;
   logic         offer_valid;
-  logic [127:0] offer_key;
   logic [31:0]  offer_bytes;
   logic         offer_heavy;
   logic         close_valid;
@@ -124,8 +125,9 @@ module flow_cache #(
     .res_location       (res_location),
     .res_new            (res_new),
     .res_heavy          (res_heavy),
+    .next_valid         (next_valid),
+    .next_key           (next_key),
     .offer_valid        (offer_valid),
-    .offer_key          (offer_key),
     .offer_bytes        (offer_bytes),
     .offer_heavy        (offer_heavy),
     .close_valid        (close_valid),
@@ -171,8 +173,9 @@ module flow_cache #(
     .clk               (clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
+    .next_valid        (next_valid),
+    .next_key          (next_key),
     .offer_valid       (offer_valid),
-    .offer_key         (offer_key),
     .offer_bytes       (offer_bytes),
     .offer_heavy       (offer_heavy),
     .close_valid       (close_valid),
