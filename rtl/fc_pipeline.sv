@@ -184,13 +184,17 @@ module fc_pipeline
   logic                                    state_push;
   logic [2*WAYS-1:0]                       state_macro_busy;
   logic [2*WAYS-1:0]                       state_busy_next;
-  logic [2*WAYS-1:0]                       key_busy_next;
   logic [STATE_BUFFER_DEPTH-1:0]           state_drain_done;
   logic [WAYS-1:0]                         state_in_flight4;
   logic                                    p5_read_skip;
   logic [1:0]                              load_way;
   logic [KEY_BUFFER_DEPTH-1:0]             key_write_entry;
   logic [KEY_BUFFER_DEPTH-1:0]             key_drain_done;
+  logic [WAYS-1:0][KEY_BUFFER_DEPTH-1:0]   key_match4;
+  logic [WAYS-1:0][KEY_BUFFER_DEPTH-1:0]   key_match5;
+  logic [STATE_BUFFER_DEPTH-1:0]           state_write_entry;
+  logic [STATE_BUFFER_DEPTH-1:0]           state_match7;
+  logic [STATE_BUFFER_DEPTH-1:0]           state_match8;
   logic [WAYS-1:0][KEY_BUFFER_DEPTH-1:0]   buffer_hit2;
   logic [WAYS-1:0][KEY_BUFFER_DEPTH-1:0]   buffer_hit3;
   logic [1:0]                              state_drain_valid;
@@ -615,13 +619,6 @@ module fc_pipeline
     end
   end
 
-  // key macros expected to be read in the next cycle
-  for (genvar way = 0; way < WAYS; way++) begin : g_key_busy_next
-    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-      assign key_busy_next[2 * way + bank] = info[1].valid & (((info[1].op == OP_SCAN) | (info[1].op == OP_ACCESS)) ? (info[1].target_index[8] == 1'(bank)) : (hash_index[way][8] == 1'(bank)));
-    end
-  end
-
   // P2 key macro read
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
@@ -983,8 +980,10 @@ module fc_pipeline
     .push_way    (p5_dec.table_way),
     .push_index  (p5_dec.table_index),
     .push_data   (p5_key),
+    .push_match  (key_match5[p5_dec.table_way]),
     .macro_busy  (key_macro_busy),
-    .busy_next   (key_busy_next),
+    // the next key read's banks come out of the hash too late to steer the staged drain
+    .busy_next   ('0),
     .drain_valid (key_drain_valid),
     .drain_way   (key_drain_way),
     .drain_address (key_drain_address),
@@ -1076,6 +1075,18 @@ module fc_pipeline
 
   always_ff @(posedge clk) begin
     p5_read_skip <= state_in_flight4[decision.table_way];
+  end
+
+  // key buffer entry at each candidate as the buffer will stand in P5, for the push there
+  for (genvar way = 0; way < WAYS; way++) begin : g_key_match
+    for (genvar entry = 0; entry < KEY_BUFFER_DEPTH; entry++) begin : g_entry
+      assign key_match4[way][entry] = (key_entry_valid[entry] & ~key_drain_done[entry] & (key_entry_way[entry] == 2'(way)) & (key_entry_index[entry] == index4[way]))
+        | (key_write_entry[entry] & (p5_dec.table_way == 2'(way)) & (p5_dec.table_index == index4[way]));
+    end
+  end
+
+  always_ff @(posedge stage_clk[5]) begin
+    key_match5 <= key_match4;
   end
 
   // A transit load always takes the candidate in the victim way, or in the swap way for a KICK,
@@ -1201,6 +1212,12 @@ module fc_pipeline
     end
   end
 
+  // state buffer entry at the P7 location as the buffer will stand in P8, for the push there
+  for (genvar entry = 0; entry < STATE_BUFFER_DEPTH; entry++) begin : g_state_push_match
+    assign state_match7[entry] = (state_entry_valid[entry] & ~state_drain_done[entry] & (state_entry_way[entry] == p7_dec.table_way) & (state_entry_index[entry] == p7_dec.table_index))
+      | (state_write_entry[entry] & (p8_dec.table_way == p7_dec.table_way) & (p8_dec.table_index == p7_dec.table_index));
+  end
+
   always_ff @(posedge stage_clk[8]) begin
     p8_key <= p7_key;
     p8_desc <= p7_desc;
@@ -1208,6 +1225,7 @@ module fc_pipeline
     table_state <= table_state_next;
     flop_state <= flop_state_next;
     expire <= expire_next;
+    state_match8 <= state_match7;
   end
 
   // P8 commit
@@ -1244,6 +1262,7 @@ module fc_pipeline
     .push_way    (p8_dec.table_way),
     .push_index  (p8_dec.table_index),
     .push_data   (committed_table_state),
+    .push_match  (state_match8),
     .macro_busy  (state_macro_busy),
     .busy_next   (state_busy_next),
     .drain_valid (state_drain_valid),
@@ -1251,7 +1270,7 @@ module fc_pipeline
     .drain_address (state_drain_address),
     .drain_data  (state_drain_data),
     .drain_done  (state_drain_done),
-    .write_entry (),
+    .write_entry (state_write_entry),
     .entry_valid (state_entry_valid),
     .entry_way   (state_entry_way),
     .entry_index (state_entry_index),

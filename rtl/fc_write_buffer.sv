@@ -11,6 +11,7 @@ module fc_write_buffer
   input  logic [1:0]                      push_way,
   input  logic [INDEX_BITS-1:0]           push_index,
   input  logic [127:0]                    push_data,
+  input  logic [DEPTH-1:0]                push_match,
 
   input  logic [2*WAYS-1:0]               macro_busy,
   input  logic [2*WAYS-1:0]               busy_next,
@@ -30,6 +31,7 @@ module fc_write_buffer
 );
 
   logic [1:0]            staged_valid;
+  logic [1:0]            staged_stale;
   logic [1:0][DEPTH-1:0] staged_entry;
   logic [1:0][1:0]       staged_way;
   logic [1:0][7:0]       staged_address;
@@ -44,12 +46,12 @@ module fc_write_buffer
   logic                  merge;
   logic [$clog2(DEPTH+1)-1:0] level_kept;
 
-  // The drain is staged: an entry is chosen and copied to a register one cycle ahead, and the
-  // write goes to the macro only if the macro is not read in that cycle. The macro inputs then
-  // come straight from flops, and the entry stays valid, and visible to every compare, until the
-  // cycle in which its write is done.
+  // The drain is staged: an entry is chosen from registers alone and copied to a register one
+  // cycle ahead, and the write goes to the macro only if the macro is not read in that cycle and
+  // the entry was not replaced meanwhile. The macro inputs then come straight from flops, and the
+  // entry stays valid, and visible to every compare, until the cycle in which its write is done.
   for (genvar bank = 0; bank < 2; bank++) begin : g_drain
-    assign drain_valid[bank] = staged_valid[bank] & ~macro_busy[{staged_way[bank], 1'(bank)}];
+    assign drain_valid[bank] = staged_valid[bank] & ~staged_stale[bank] & ~macro_busy[{staged_way[bank], 1'(bank)}];
     assign drain_way[bank] = staged_way[bank];
     assign drain_address[bank] = staged_address[bank];
     assign drain_data[bank] = staged_data[bank];
@@ -57,12 +59,13 @@ module fc_write_buffer
 
   assign drain_done = (drain_valid[0] ? staged_entry[0] : '0) | (drain_valid[1] ? staged_entry[1] : '0);
 
-  // a write to a buffered location replaces that entry
+  // A write to a buffered location replaces that entry. The match is compared a stage earlier
+  // and comes in as push_match, so the data enables do not wait for a location compare.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
     assign same_location[entry] = entry_valid[entry] & (entry_way[entry] == push_way) & (entry_index[entry] == push_index);
   end
 
-  assign merge = |same_location;
+  assign merge = |push_match;
 
   always_comb begin
     free_select = '0;
@@ -74,14 +77,14 @@ module fc_write_buffer
     end
   end
 
-  assign write_select = push ? (merge ? same_location : free_select) : '0;
+  assign write_select = push ? (merge ? push_match : free_select) : '0;
   assign write_entry = write_select;
   assign valid_next = (entry_valid & ~drain_done) | write_select;
 
   // next drain of each bank half, preferring a macro that the next cycle is not expected to read
   for (genvar bank = 0; bank < 2; bank++) begin : g_stage
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_eligible
-      assign eligible[bank][entry] = entry_valid[entry] & (entry_index[entry][8] == 1'(bank)) & ~drain_done[entry] & ~(push & same_location[entry]);
+      assign eligible[bank][entry] = entry_valid[entry] & (entry_index[entry][8] == 1'(bank)) & ~staged_entry[bank][entry];
       assign preferred[bank][entry] = eligible[bank][entry] & ~busy_next[{entry_way[entry], 1'(bank)}];
     end
 
@@ -101,6 +104,7 @@ module fc_write_buffer
       end else begin
         staged_valid[bank] <= |eligible[bank];
       end
+      staged_stale[bank] <= |(bank_select[bank] & write_select);
     end
 
     always_ff @(posedge clk) begin
@@ -148,5 +152,6 @@ module fc_write_buffer
   end
 
   overflow : assert property (@(posedge clk) disable iff (!rst_n) !(push && !merge && (&entry_valid)));
+  early_match : assert property (@(posedge clk) disable iff (!rst_n) push |-> (push_match == same_location));
 
 endmodule
