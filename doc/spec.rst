@@ -125,11 +125,12 @@ so no central sequencer is used.
      - none
      - state word from the macro
    * - P7
-     - forward select, 48-bit byte add, 32-bit packet add, last-seen update
-     - updated state word
+     - forward select, byte, interval byte and packet adds, last-seen update, key compare
+       against every top-count entry
+     - updated state word, top-count key matches
    * - P8
-     - top-count offer and sorted update, state write, stash and transit state update, SCAN
-       removal and export record
+     - top-count offer and sorted update, heavy bit of the written word, state write, stash and
+       transit state update, SCAN removal and export record
      - result
 
 The result register is loaded at the edge that ends P8, which is the ninth edge after the
@@ -223,9 +224,13 @@ Top-count list
 The list ranks flows by the bytes they send in the current interval. It holds
 ``TOP_COUNT_DEPTH`` entries of key, interval byte count and a closed bit in flops, sorted by count
 with the largest first. Every LOOKUP of a tracked flow offers the flow at P8 with its updated
-interval byte count. The key compare against every open entry, the decision and the sorted update
-are done in that one cycle, so each offer sees the list that the previous offer left. The member,
-entry, closing and tie rules are given in Interface (Top-count list).
+interval byte count. The decision and the sorted update are done in that one cycle, so each offer
+sees the list that the previous offer left. The key compare against every entry is made in P7 and
+registered, and in P8 each entry's match is taken from the row that it now holds: its own, the row
+above when it moved down, or a compare with the key that the previous offer wrote. The 128-bit
+compares are then off the loop, which keeps only the 32-bit count compares, the position select
+and the row enables. The member, entry, closing and tie rules are given in Interface (Top-count
+list).
 
 Ranking by the lifetime byte count, as first planned, let flows that had been heavy in earlier
 intervals fill the list with one small packet each, so that a flow that started in the current
@@ -238,7 +243,9 @@ started the previous one has left P8.
 
 The heavy flag of the result, and the heavy bit written back in the same P8, are the flow's
 membership after its offer. A flow that drops off the list keeps its heavy bit set in the table
-until its own next update writes it low, so no extra table write is needed.
+until its own next update writes it low, so no extra table write is needed. The P7 forward takes
+the P8 word before its heavy bit is set, and an operation that does not offer takes the settled
+bit of the forwarded word in its own P8, so the top-count does not lie on the P7 loop.
 
 A SCAN removal and an eviction present the removed key to the list in their P8 cycle through the
 same compare, and a matching open entry is closed. Without that, a flow that left the table and
@@ -611,16 +618,16 @@ Paths that start at a macro use its typical-only clock-to-output time and are es
    * - key macro output, bank select, 128-bit compare, hit register
      - 240 + 60 + 160 + 40 ps
      - 500 ps
-   * - P7 loop, forward select and 48-bit add back to its register
-     - 70 + 330 + 40 ps
-     - 440 ps
+   * - P7 loop, forward select and the 34-bit and 32-bit adds back to its register
+     - 70 + 300 + 40 ps
+     - 410 ps
    * - state macro output across the state block into P6
      - 240 + 120 ps
      - 360 ps
-   * - P8 top-count loop, key and byte compares across all entries, position select, shift
-       enables to every entry
-     - 200 + 60 + 120 + 50 ps
-     - 430 ps
+   * - P8 top-count loop, registered key matches and 32-bit count compares across all
+       entries, position select, shift enables to every entry
+     - 160 + 60 + 120 + 50 ps
+     - 390 ps
 
 The top-count loop grows with the depth, since its compares and enables span every entry. It is
 the path to watch when the depth is set.
