@@ -7,10 +7,11 @@ CONFIG := signoff/flow_cache.toml
 
 include flow/flow.mk
 include tb/bench.mk
+include flow/test.mk
 
-.PHONY: all ci model reference lock check-design early
+.PHONY: all ci model reference lock check-design early signoff
 
-all: place
+all: final
 
 # murphi models, outside ci
 MODELS := $(wildcard model/*.m)
@@ -37,4 +38,15 @@ check-design:
 early: $(FLOW_BUILD)/3_1_gplace.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_1_gplace.odb -j $(THREADS) --out $(BUILD)/signoff/ci-early
 
-ci: reference check-design place-ci early check-floorplan check-floorplan-bad
+ci: reference check-design place-ci early check-floorplan check-floorplan-bad \
+  $(FLOW_BUILD)/3_2_stitch.odb scan-stitch-bad four-state four-state-bad clock-report-bad layout-checks-bad
+
+# full sign-off from the checkout; SIGNOFF_RECORD=--record renews runs/signoff.csv
+SIGNOFF_RECORD ?=
+signoff: $(FLOW_BUILD)/6_final.odb handoff
+	@status=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full $(SIGNOFF_RECORD) || status=1; \
+	for target in clock-report layout-checks scan-shift four-state; do \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -15,17 +15,34 @@ PLACE_DENSITY ?= 0.60
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 
+# clock tree, routing and eco
+# SETUP_REPAIR_PASSES bounds each setup repair after placement, and 0 skips it
+SETUP_REPAIR_PASSES ?= 5
+GRT_ADJUST_M2 ?= 0.30
+GRT_ADJUST_M3 ?= 0.25
+GRT_ADJUST_M4 ?= 0.25
+GRT_ADJUST_UPPER ?= 0.15
+ECO_ROUNDS ?= 2
+PYTHON_EXE ?= python3
+
 FLOW_ENV := BUILD_DIR=$(FLOW_BUILD) FLOW_DIR=flow THREADS=$(THREADS) \
   CELL_GROWTH=$(CELL_GROWTH) UTILIZATION=$(UTILIZATION) SDC_FILE=$(SDC_FILE) \
-  PLACE_DENSITY=$(PLACE_DENSITY) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+  PLACE_DENSITY=$(PLACE_DENSITY) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+  SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) ECO_ROUNDS=$(ECO_ROUNDS) PYTHON_EXE=$(PYTHON_EXE) \
+  GRT_ADJUST_M2=$(GRT_ADJUST_M2) GRT_ADJUST_M3=$(GRT_ADJUST_M3) GRT_ADJUST_M4=$(GRT_ADJUST_M4) GRT_ADJUST_UPPER=$(GRT_ADJUST_UPPER)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: synth floorplan place place-ci check-floorplan check-floorplan-bad FORCE
+.PHONY: cts route final handoff clock-report clock-report-bad layout-checks layout-checks-bad
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_3_pdn.odb
 place: $(FLOW_BUILD)/3_place.odb
 place-ci: $(FLOW_BUILD)/3_1_gplace.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+handoff: $(FLOW_BUILD)/handoff/flow_cache_ss.lib $(FLOW_BUILD)/handoff/flow_cache_ff.lib
 
 # the checkout is laid anew each session, so a stage follows a checksum of its inputs, rewritten only when it changes
 define content_stamp
@@ -49,8 +66,26 @@ $(FLOW_BUILD)/pdn.sum: FORCE
 $(FLOW_BUILD)/gplace.sum: FORCE
 	$(call content_stamp,flow/global_place.tcl flow/place_checks.tcl $(SDC_FILE),$(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
+$(FLOW_BUILD)/stitch.sum: FORCE
+	$(call content_stamp,flow/scan_stitch.tcl,)
+
 $(FLOW_BUILD)/place.sum: FORCE
 	$(call content_stamp,flow/place.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(FLOW_BUILD)/cts.sum: FORCE
+	$(call content_stamp,flow/cts.tcl $(SDC_FILE),$(SETUP_REPAIR_PASSES))
+
+$(FLOW_BUILD)/grt.sum: FORCE
+	$(call content_stamp,flow/global_route.tcl,$(SETUP_REPAIR_PASSES) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_M4) $(GRT_ADJUST_UPPER))
+
+$(FLOW_BUILD)/route.sum: FORCE
+	$(call content_stamp,flow/detail_route.tcl,)
+
+$(FLOW_BUILD)/eco.sum: FORCE
+	$(call content_stamp,flow/eco.tcl,$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS))
+
+$(FLOW_BUILD)/finish.sum: FORCE
+	$(call content_stamp,flow/finish.tcl flow/stream_gds.py constraints/func.sdc constraints/capture.sdc constraints/shift.sdc,)
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.sum
 	BUILD_DIR=$(FLOW_BUILD) FLOW_DIR=flow RTL_FILES="$(RTL_FILES)" \
@@ -69,8 +104,33 @@ $(FLOW_BUILD)/2_3_pdn.odb: $(FLOW_BUILD)/2_2_scan.odb $(FLOW_BUILD)/pdn.sum
 $(FLOW_BUILD)/3_1_gplace.odb: $(FLOW_BUILD)/2_3_pdn.odb $(FLOW_BUILD)/gplace.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/3_1_gplace.log flow/global_place.tcl || { rm -f $@; exit 1; }
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_1_gplace.odb $(FLOW_BUILD)/place.sum
+# scan chains stitched by location on the global placement
+$(FLOW_BUILD)/3_2_stitch.odb: $(FLOW_BUILD)/3_1_gplace.odb $(FLOW_BUILD)/stitch.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/3_2_stitch.log flow/scan_stitch.tcl
+
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_2_stitch.odb $(FLOW_BUILD)/place.sum
 	$(FLOW_ENV) PLACE_STOP=none $(OPENROAD) -log $(FLOW_BUILD)/3_place.log flow/place.tcl
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/cts.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/4_cts.log flow/cts.tcl
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/grt.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/5_1_grt.log flow/global_route.tcl
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/route.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/5_2_route.log flow/detail_route.tcl
+
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/eco.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
+
+# a failed stream or extraction removes the database, so that make runs the stage again
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/finish.sum
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/finish.tcl || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb
+
+$(FLOW_BUILD)/handoff/flow_cache_%.lib: $(FLOW_BUILD)/6_final.odb
+	$(FLOW_ENV) MODEL_CORNER=$* $(OPENROAD) -log $(FLOW_BUILD)/6_model_$*.log flow/finish.tcl
 
 # floorplan and scan targets, on the global placement unless told otherwise
 CHECK_DB ?= $(FLOW_BUILD)/3_1_gplace.odb
@@ -87,6 +147,41 @@ check-floorplan-bad:
 	  out=$(FLOW_BUILD)/$$(basename $$report .json).out; \
 	  python3 scripts/check_floorplan.py $$report > $$out; status=$$?; \
 	  grep -h "^MISS" $$out; \
+	  if [ $$status -ne 1 ]; then echo "$$report: exit $$status, expected 1"; exit 1; fi; \
+	  echo "$$report fails as expected"; \
+	done
+
+# insertion delay and skew of clk at ss and ff, after the tree and after routing
+clock-report: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/6_final.odb
+	@rm -f $(FLOW_BUILD)/clock_cts.txt $(FLOW_BUILD)/clock_final.txt
+	@for corner in ss ff; do \
+	  $(FLOW_ENV) CORNER=$$corner REPORT_DB=$(FLOW_BUILD)/4_cts.odb REPORT_FILE=$(FLOW_BUILD)/clock_cts.txt \
+	    $(OPENROAD) -log $(FLOW_BUILD)/clock_cts_$$corner.log scripts/clock_report.tcl > /dev/null || exit 1; \
+	  $(FLOW_ENV) CORNER=$$corner REPORT_DB=$(FLOW_BUILD)/6_final.odb REPORT_SPEF=$(FLOW_BUILD)/6_final.spef \
+	    REPORT_FILE=$(FLOW_BUILD)/clock_final.txt \
+	    $(OPENROAD) -log $(FLOW_BUILD)/clock_final_$$corner.log scripts/clock_report.tcl > /dev/null || exit 1; \
+	done
+	@status=0; \
+	echo "after the tree"; python3 scripts/clock_report.py $(FLOW_BUILD)/clock_cts.txt || status=1; \
+	echo "after routing"; python3 scripts/clock_report.py $(FLOW_BUILD)/clock_final.txt || status=1; \
+	exit $$status
+
+clock-report-bad:
+	@for report in tests/cases/clock_bad*.txt; do \
+	  python3 scripts/clock_report.py $$report | grep "^MISS"; status=$${PIPESTATUS[0]}; \
+	  if [ $$status -ne 1 ]; then echo "$$report: exit $$status, expected 1"; exit 1; fi; \
+	  echo "$$report fails as expected"; \
+	done
+
+# utilization, SLVT share and pin sides of the routed design, before fill
+layout-checks: $(FLOW_BUILD)/5_3_eco.odb
+	$(FLOW_ENV) REPORT_DB=$(FLOW_BUILD)/5_3_eco.odb REPORT_JSON=$(FLOW_BUILD)/layout_report.json \
+	  $(OPENROAD) scripts/layout_report.tcl
+	python3 scripts/layout_checks.py $(FLOW_BUILD)/layout_report.json
+
+layout-checks-bad:
+	@for report in tests/cases/layout_bad*.json; do \
+	  python3 scripts/layout_checks.py $$report | grep "^MISS"; status=$${PIPESTATUS[0]}; \
 	  if [ $$status -ne 1 ]; then echo "$$report: exit $$status, expected 1"; exit 1; fi; \
 	  echo "$$report fails as expected"; \
 	done

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/platform.tcl
 
-read_db $out/3_1_gplace.odb
+read_db $out/3_2_stitch.odb
 read_timing
 
 set ::scan_pins_free 1
@@ -14,7 +14,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 estimate_parasitics -placement
 repair_design -max_wire_length 200
 detailed_placement
-write_db $out/3_2_legal.odb
+write_db $out/3_3_legal.odb
 
 # timing before repair
 estimate_parasitics -placement

@@ -1,0 +1,26 @@
+source $::env(FLOW_DIR)/platform.tcl
+
+read_db $out/5_1_grt.odb
+if {![grt::have_routes]} {
+  error "detail_route: 5_1_grt.odb holds no global routes"
+}
+
+# detailed route
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+
+# antennas, with a fresh route after each repair
+set rounds 0
+while {[check_antennas -report_file $reports/route_antennas.txt] && $rounds < 3} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  detailed_route {*}$route_args
+  incr rounds
+}
+
+if {![design_is_routed]} {
+  error "detail_route: some nets are not routed"
+}
+report_design_area
+
+write_db $out/5_2_route.odb

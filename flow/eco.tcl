@@ -1,0 +1,79 @@
+source $::env(FLOW_DIR)/platform.tcl
+
+read_db $out/5_2_route.odb
+read_timing
+
+set ::scan_pins_free 1
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+set_cell_rules
+set_parasitics
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
+set block [ord::get_db_block]
+set rcx_rules $platform_dir/rcx_patterns.rules
+set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1]
+
+proc read_extracted {} {
+  global out rcx_rules
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $out/eco.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out/eco.spef
+  }
+}
+
+proc placement_snapshot {} {
+  global block
+  set snapshot {}
+  foreach inst [$block getInsts] {
+    dict set snapshot [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $snapshot
+}
+
+set log [open $reports/eco.txt w]
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  read_extracted
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts $log [format "round %d  setup %.1f ps  hold %.1f ps" $round $setup $hold]
+  if {$setup >= 0 && $hold >= 0} break
+
+  # repair on extracted parasitics
+  set before [placement_snapshot]
+  global_route -start_incremental
+  if {$setup < 0 && $::env(SETUP_REPAIR_PASSES) > 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 20 -max_passes $::env(SETUP_REPAIR_PASSES)
+  }
+  unset_dont_use {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+  set_dont_use {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
+  detailed_placement
+
+  # nets on new, moved or resized cells lose their wires and are routed again
+  # the router would otherwise keep wires that no longer reach a moved pin (DRT-1231)
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts $log "round $round  [dict size $touched] nets rerouted"
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+close $log
+
+write_db $out/5_3_eco.odb
