@@ -456,6 +456,36 @@ allowance for buffers and repair (1.15), so run r02 has a core of 341.28 x 244.0
 345.60 x 248.40 um. The outline is corrected again at RTL freeze, from the cells as placed, when
 it joins the specification's limits.
 
+The RTL is frozen at commit 4280c6a. From there on an RTL change needs a reason from a report, a
+review or a failing test, and the change and its reason are listed below. In run r07, the first
+placement of the frozen RTL, the standard cells, taps and macros take 41,282 um\ :sup:`2` after
+placement repair. The outlines below follow from that area, with rows of 0.27 um and sites of
+0.054 um, and the 2.16 um margin between core and die that the floorplan script keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Core (um)
+     - Die (um)
+     - Die area (um\ :sup:`2`)
+     - Utilization
+   * - Rev A
+     - 340.038 x 243.000 (900 rows)
+     - 344.358 x 247.320
+     - 85,167
+     - 49.96%
+   * - Rev B
+     - 340.038 x 220.590 (817 rows)
+     - 344.358 x 224.910
+     - 77,450
+     - 55.04%
+
+The Rev B strip is 22.410 um (83 rows, 9.2% of the core height) and is taken off the north edge,
+so the 85% line of Rev A (206.55 um above the core's south edge) stays 14.0 um below the new
+north edge. Run r07 itself was floorplanned before the freeze, on a core of 346.03 x 248.40 um
+(48.0%).
+
 Floorplan
 ~~~~~~~~~
 
