@@ -725,8 +725,33 @@ buffer and no earlier boundary in the pipeline), and no trace reaches the satura
 interval byte count.
 
 Scripts of the project check the scan shift through every chain, four-state reset behaviour,
-utilization, the SLVT share, insertion delay and skew, pin placement, and Rev B's moved cells and
-pins.
+utilization, the SLVT share, insertion delay and skew, and pin placement. Each has a make target
+that runs it on a broken input and passes only when it fails there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``scan-shift``
+     - Verilator simulation of the stitched or final netlist with cells built from the PDK's
+       Liberty files, shifting alternating and random bits through all 16 chains with
+       ``test_mode`` and ``scan_en`` high; every ``scan_out`` must show its chain's sequence,
+       inverted once per stage
+   * - ``four-state``
+     - Icarus simulation of both resets, 300 idle cycles, 12 descriptors and an AHB read; no
+       control output may be X or Z after release. Icarus 13 can't read three constructs of the
+       RTL, so the RTL is first elaborated by Yosys (``read_slang``, ``proc``) and written out as
+       Verilog, which turns each ``if`` and ``case`` into a multiplexer that propagates X more
+       strictly than the RTL's semantics
+   * - ``clock-report``
+     - clock arrival at every ``clk`` sink, the 17 SRAM clock pins included, at SS and FF, after
+       the tree and after routing: insertion delay at most 350 ps and skew at most 80 ps
+   * - ``layout-checks``
+     - utilization of standard cells, taps and macros over the core within 50 +/- 3%, SLVT at
+       most 25% of the cells, every pin on its edge
+
+No script checks Rev B's moved cells and pins yet, because the Rev B script is not written.
 
 Model checking
 --------------

@@ -53,3 +53,21 @@ area reported by the placer.
      - not routed
      - not routed
      - 42,433 (with macros)
+   * - r05
+     - f1b7fae, staged write-buffer drains
+     - legalized placement
+     - -381.7
+     - -1,574
+     - -16.2
+     - not routed
+     - not routed
+     - 42,313 (with macros)
+   * - r06
+     - c9ff47a, staged drain chosen from registers
+     - legalized placement
+     - -368.9
+     - -705
+     - -16.6
+     - not routed
+     - not routed
+     - 41,290 (with macros)
