@@ -191,6 +191,8 @@ module fc_pipeline
   logic [1:0]                              load_way;
   logic [KEY_BUFFER_DEPTH-1:0]             key_write_entry;
   logic [KEY_BUFFER_DEPTH-1:0]             key_drain_done;
+  logic [WAYS-1:0][1:0]                    bank_equal;
+  logic [WAYS-1:0]                         macro_equal;
   logic [WAYS-1:0][KEY_BUFFER_DEPTH-1:0]   key_match4;
   logic [WAYS-1:0][KEY_BUFFER_DEPTH-1:0]   key_match5;
   logic [STATE_BUFFER_DEPTH-1:0]           state_write_entry;
@@ -714,7 +716,14 @@ module fc_pipeline
     end
 
     assign buffered[way] = |buffer_location_hit[way];
-    assign key_equal[way] = buffered[way] ? |(buffer_location_hit[way] & buffer_key_equal) : (macro_key[way] == p3_key);
+
+    // Both banks are compared and the bank select picks one bit, since a 128-bit select in
+    // front of the compare put the bank register's fan-out on the P3 path. The pick is an
+    // AND-OR so that synthesis does not share the two compares behind a multiplexer again.
+    assign bank_equal[way][0] = key_ram_data[way][0] == p3_key;
+    assign bank_equal[way][1] = key_ram_data[way][1] == p3_key;
+    assign macro_equal[way] = (~index3[way][8] & bank_equal[way][0]) | (index3[way][8] & bank_equal[way][1]);
+    assign key_equal[way] = buffered[way] ? |(buffer_location_hit[way] & buffer_key_equal) : macro_equal[way];
 
     always_comb begin
       key_effective[way] = buffered[way] ? '0 : macro_key[way];
