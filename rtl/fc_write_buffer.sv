@@ -31,11 +31,9 @@ module fc_write_buffer
 );
 
   logic [1:0]            staged_valid;
-  logic [1:0]            staged_stale;
   logic [1:0][DEPTH-1:0] staged_entry;
   logic [1:0][1:0]       staged_way;
   logic [1:0][7:0]       staged_address;
-  logic [1:0][127:0]     staged_data;
   logic [1:0][DEPTH-1:0] eligible;
   logic [1:0][DEPTH-1:0] preferred;
   logic [1:0][DEPTH-1:0] bank_select;
@@ -46,15 +44,24 @@ module fc_write_buffer
   logic                  merge;
   logic [$clog2(DEPTH+1)-1:0] level_kept;
 
-  // The drain is staged: an entry is chosen from registers alone and copied to a register one
-  // cycle ahead, and the write goes to the macro only if the macro is not read in that cycle and
-  // the entry was not replaced meanwhile. The macro inputs then come straight from flops, and the
-  // entry stays valid, and visible to every compare, until the cycle in which its write is done.
+  // The drain is staged: an entry is chosen from registers alone one cycle ahead, and its write
+  // goes to the macro only if the macro is not read in that cycle. Address and enable come from
+  // flops, and the data from the entry itself through a one-hot select that is also a register,
+  // so a write that replaced the entry meanwhile is the one drained. The entry stays valid, and
+  // visible to every compare, until the cycle in which its write is done.
   for (genvar bank = 0; bank < 2; bank++) begin : g_drain
-    assign drain_valid[bank] = staged_valid[bank] & ~staged_stale[bank] & ~macro_busy[{staged_way[bank], 1'(bank)}];
+    assign drain_valid[bank] = staged_valid[bank] & ~macro_busy[{staged_way[bank], 1'(bank)}];
     assign drain_way[bank] = staged_way[bank];
     assign drain_address[bank] = staged_address[bank];
-    assign drain_data[bank] = staged_data[bank];
+
+    always_comb begin
+      drain_data[bank] = '0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (staged_entry[bank][entry]) begin
+          drain_data[bank] = drain_data[bank] | entry_data[entry];
+        end
+      end
+    end
   end
 
   assign drain_done = (drain_valid[0] ? staged_entry[0] : '0) | (drain_valid[1] ? staged_entry[1] : '0);
@@ -104,19 +111,16 @@ module fc_write_buffer
       end else begin
         staged_valid[bank] <= |eligible[bank];
       end
-      staged_stale[bank] <= |(bank_select[bank] & write_select);
     end
 
     always_ff @(posedge clk) begin
       staged_entry[bank] <= bank_select[bank];
       staged_way[bank] <= '0;
       staged_address[bank] <= '0;
-      staged_data[bank] <= '0;
       for (int entry = 0; entry < DEPTH; entry++) begin
         if (bank_select[bank][entry]) begin
           staged_way[bank] <= entry_way[entry];
           staged_address[bank] <= entry_index[entry][7:0];
-          staged_data[bank] <= entry_data[entry];
         end
       end
     end
