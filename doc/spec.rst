@@ -486,6 +486,22 @@ so the 85% line of Rev A (206.55 um above the core's south edge) stays 14.0 um b
 north edge. Run r07 itself was floorplanned before the freeze, on a core of 346.03 x 248.40 um
 (48.0%).
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - cb3d17e
+     - P3 compares both banks' key words and the bank select picks one result bit
+     - run r07 placement: ``equal4`` at -158.9 ps behind the 128-bit bank multiplexer
+   * - ff4eb92
+     - write buffer drain data read from the staged entry at the drain, not copied into staging
+       registers
+     - run r07 placement: state buffer staged data at -120.7 ps behind the 17-entry multiplexer
+
 Floorplan
 ~~~~~~~~~
 
