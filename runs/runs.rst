@@ -71,3 +71,21 @@ area reported by the placer.
      - not routed
      - not routed
      - 41,290 (with macros)
+   * - r07
+     - 51eaab3 (RTL of 4280c6a, frozen)
+     - placement with repair
+     - -158.9
+     - -91.1
+     - 14.2
+     - not routed
+     - not routed
+     - 41,282 (with macros)
+   * - r08
+     - ff4eb92, bank compares, drain data at the drain
+     - placement with repair
+     - -95.1
+     - -50.3
+     - 14.1
+     - not routed
+     - not routed
+     - 41,075 (with macros)
