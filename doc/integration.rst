@@ -137,22 +137,27 @@ passes through a macro is an estimate.
 Hand-off views
 --------------
 
-Each revision is handed off as the views below, built by make from the block's own checkout.
+Each revision is handed off as the views below, built by make from the block's own checkout
+(``make final handoff``) into ``build/flow_cache/`` and its ``handoff/`` folder. Each Liberty
+corner is written in an OpenROAD session of its own, from an SDC copy without
+``set_driving_cell``, so that the fast view never takes the slow corner's delays.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-   * - GDS
+   * - GDS (``6_final.gds``)
      - layout of the block
-   * - LEF
+   * - LEF (``handoff/flow_cache.lef``)
      - abstract with pins, obstructions and the M7 supply straps
-   * - Liberty
+   * - Liberty (``handoff/flow_cache_ss.lib``, ``handoff/flow_cache_ff.lib``)
      - timing model at SS and at FF
-   * - netlist
-     - final Verilog netlist with the scan chains stitched
-   * - SPEF
+   * - netlist (``handoff/flow_cache.v``)
+     - final Verilog netlist with the scan chains stitched, without fillers and taps
+   * - SPEF (``handoff/flow_cache.spef``)
      - extracted parasitics
-   * - SDC
-     - constraints of each mode (``func``, ``capture``, ``shift``)
+   * - SDC (``handoff/flow_cache_func.sdc`` and the same for ``capture`` and ``shift``)
+     - constraints of each mode
+
+No revision has been handed off yet, because no routed database exists.

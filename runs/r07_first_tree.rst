@@ -1,0 +1,40 @@
+Run r07: frozen RTL through the clock tree
+==========================================
+
+Run r07 is commit 51eaab3, whose RTL is that of the freeze (4280c6a), built with ``make final`` on
+8 threads: synthesis, floorplan, scan swap, power grid, global placement, scan stitching,
+legalization and placement repair, then the clock tree stage (``flow/cts.tcl``) with setup repair
+(5 passes) and hold repair at FF on propagated clocks.
+
+.. code-block:: text
+
+   scan_stitch: 16 chains, 18721 flops, lengths 1241 to 1242 on clk and 104 on hclk, 54896 um of chain wire
+   legalized        worst slack max -293.1   tns max -586314.2   worst slack min -14.6
+   after repair     worst slack max -158.9   tns max -91107.6    worst slack min 14.2
+   after the tree   worst slack max -168.7   tns max -252998.0   worst slack min -47.7
+   [INFO RSZ-0032] Inserted 13155 hold buffers.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+``make clock-report``'s script on the tree database (``scripts/clock_report.tcl`` at each corner,
+then ``scripts/clock_report.py``):
+
+.. code-block:: text
+
+   corner    insertion ps   skew ps   sinks  SRAMs
+   ss               457.8     119.6   18636     17
+   ff               294.0      88.1   18636     17
+   ss earliest u_pipeline/key_effective4[347]$_DFF_P_/CLK, latest u_pipeline/p4_desc[1]$_DFF_P_/CLK
+   CLOCK FAIL
+
+The tree misses both limits. The earliest and the latest sink at SS are both P4 registers behind
+the same stage clock gate, whose roughly 1,000 sinks lie in the compare channels of all four ways
+and in the centre, so the gate's sub-tree spans the die. Two trials of the tree builder on the
+placed database changed little. With ``-balance_levels`` added to the committed options the
+setup skew between a flop and a gate's clock pin stayed at 255.9 ps, as in the committed tree, and
+with the builder's own clustering it was 278.0 ps. The builder's options are therefore not the
+cause. Stage clock gates placed
+per region, or cloned by location after placement, are the next step. The setup misses after the
+tree follow the skew, and the hold misses at FF remain after 13,155 hold buffers.
+
+The global route stage was started on this database. Not recorded here: routing, the final
+database and the sign-off run.
