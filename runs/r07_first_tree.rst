@@ -32,8 +32,12 @@ and in the centre, so the gate's sub-tree spans the die. Two trials of the tree 
 placed database changed little. With ``-balance_levels`` added to the committed options the
 setup skew between a flop and a gate's clock pin stayed at 255.9 ps, as in the committed tree, and
 with the builder's own clustering it was 278.0 ps. The builder's options are therefore not the
-cause. Stage clock gates placed
-per region, or cloned by location after placement, are the next step. The setup misses after the
+cause. A third trial copied every clock gate once for each 60 um region of its sinks (213 copies,
+each placed at the centre of its sinks) before the tree. It made the tree worse, 197 to 557 ps of
+latency at SS with the latest sink behind a report-buffer row gate, so it was not adopted. The
+gated branches, not the spread of one gate's sinks, are what the builder fails to balance, and a
+tree built from the gates' own placed positions with the free branches padded to them is the next
+step. The setup misses after the
 tree follow the skew, and the hold misses at FF remain after 13,155 hold buffers.
 
 The global route stage was started on this database. Not recorded here: routing, the final
