@@ -413,7 +413,8 @@ Size
 The plan's unit estimates gave 9,188 flops and 35,400 cells without the top-count, and about 710
 cells for each top-count entry, so a depth of 16 to 20 was expected to come nearest the
 requirements' estimate of 48,000 cells. The first synthesis (run r01, depth 32) counted 129,003
-cells, and the synthesis at depth 16 (run r02) counts these:
+cells and the one at depth 16 (run r02) 105,954. Since even the smallest accepted depth is twice
+the estimate, the depth is set to 16. The synthesis of run r08 (commit ff4eb92) counts these:
 
 .. list-table::
    :header-rows: 1
@@ -422,11 +423,11 @@ cells, and the synthesis at depth 16 (run r02) counts these:
      - Flops
      - Cells
    * - table pipeline (hash units, valid bits, stash, transit, write buffers, stage registers)
-     - 9,453
-     - 69,731
+     - 10,873
+     - 80,905
    * - top-count, 16 entries with the report buffer
-     - 6,744
-     - 26,548
+     - 5,367
+     - 21,113
    * - export path
      - 1,065
      - 3,804
@@ -437,13 +438,13 @@ cells, and the synthesis at depth 16 (run r02) counts these:
      - 2
      - 12
 
-The 105,954 cells take 13,380 um\ :sup:`2` before the scan swap, against the 10,000 um\ :sup:`2`
-planned, so the area is 34% over the plan while the count is twice the estimate. ASAP7 builds
-most functions from small cells and gives every flop an inverted output, which raises the count
-more than the area. The top-count costs about 1,660 cells an entry (1,150 for a row with its key
-and count compares, the rest in the report buffer, which the plan did not count), and the
-pipeline's write buffers of 8 and 16 entries, with their forwarding compares, replace the plan's
-two of 4. Since even the smallest accepted depth is twice the estimate, the depth is set to 16.
+The 111,693 cells take 14,254 um\ :sup:`2` before the scan swap, against the 10,000 um\ :sup:`2`
+planned, so the area is 43% over the plan while the count is more than twice the estimate. ASAP7
+builds most functions from small cells and gives every flop an inverted output, which raises the
+count more than the area. A top-count entry holds 162 flops in the list and 161 in the report
+buffer, which the plan did not count. The pipeline's write buffers of 10 and 17 entries, with
+their forwarding compares and staged drains, replace the plan's two of 4, and the split of the
+compare and the decision added a stage of registers.
 
 Outline
 ~~~~~~~
