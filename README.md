@@ -35,7 +35,7 @@ those of `signoff run --only lock,design,bench,mutants,coverage` in `make ci` on
 | Rev B strip | at most 5% of the cells | 0.12% at global placement | `make ci` on commit 20556a6 |
 | standard cells | about 48,000 | 111,693 synthesized | r08 |
 | insertion delay, skew | 350 ps, 80 ps | not met: 457.8 ps and 119.6 ps at SS, 294.0 ps and 88.1 ps at FF, after the tree | r07 |
-| SLVT share | at most 25% | 0% (SLVT cells barred in synthesis and placement) | r07 |
+| SLVT share | at most 25% | 0% of 121,914 cells (`layout-checks` on a global route of the r03 placement; SLVT cells are barred in synthesis and repair) | r03 route trial |
 | scan chains | 16, chain 0 on `hclk`, balanced | 16 chains of 104 and 1,241 or 1,242 flops, shift simulation passed on r03 | r07, r03 |
 | static IR drop | 3% | not run yet | |
 | DRC, LVS, sign-off | SIGNOFF PASS | not run yet: no routed database | |
@@ -60,11 +60,12 @@ Open, each with its reason in `signoff/pending`:
 - Timing at 1.0 GHz is not met: -95.1 ps after placement repair (run r08), within 50 ps of the
   period not reached. The P3 key compare and the export queue pointers are the worst paths.
 - The clock tree misses the insertion and skew limits (457.8 ps and 119.6 ps at SS after the
-  tree of run r07). The stage clock gates of the pipeline registers each drive sinks spread over
-  the die: the earliest and latest sinks at SS are both P4 registers behind one gate.
+  tree of run r07). The tree builder does not balance the branches behind the clock gates
+  against the free ones. A trial that split every gate by the region of its sinks made the tree
+  worse and was not adopted (run r07 record).
 - No routed database of the current RTL exists yet, so GDS, DRC, LVS, IR drop, the full sign-off
-  run and `runs/signoff.csv` are open. Detailed routing of about 124,000 nets takes more than an
-  hour on this machine.
+  run and `runs/signoff.csv` are open. In a trial on the r03 placement, detailed routing of about
+  124,000 nets spent 17 minutes on pin access and reached 20% of its first pass 12 minutes later.
 - The block is more than twice the requirements' estimate of 48,000 cells even at the smallest
   accepted top-count depth (16).
 - Continuous integration took 25 minutes 54 seconds on a clean checkout of commit 20556a6, with
