@@ -40,5 +40,23 @@ tree built from the gates' own placed positions with the free branches padded to
 step. The setup misses after the
 tree follow the skew, and the hold misses at FF remain after 13,155 hold buffers.
 
-The global route stage was started on this database. Not recorded here: routing, the final
-database and the sign-off run.
+The committed global route stage, which fails on any overflow left, was still in its extra
+iterations after 40 minutes (iteration 17 of 50) and was stopped. A scratch global route of the
+same database with the same layer adjustments (0.30, 0.25, 0.25 and 0.15) and congestion allowed,
+on 10 threads, took 21 minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1569310        477363           30.42%             1 /  0 /  5
+   M4             1710700        471325           27.55%             2 /  0 / 25
+   M5             2125344        560656           26.38%             1 /  0 /  2
+   M6             1644696        555114           33.75%             1 /  0 / 55
+   Total         11045059       3039763           27.52%             5 /  0 / 87
+   [INFO GRT-0018] Total wirelength: 2059133 um
+
+The 87 overflowed cells are all horizontal, and 67 of the 73 congestion regions lie between x = 40
+and 120 um, in the channels of the west key macros, at a total usage of only 27.5%. The channels
+of 16.4 um are narrower than the plan's 20 um, and the P3 compares of each way sit in them, so
+the channels are the next floorplan change. Not run: detailed routing, the final database and the
+sign-off run.
