@@ -57,6 +57,6 @@ on 10 threads, took 21 minutes:
 
 The 87 overflowed cells are all horizontal, and 67 of the 73 congestion regions lie between x = 40
 and 120 um, in the channels of the west key macros, at a total usage of only 27.5%. The channels
-of 16.4 um are narrower than the plan's 20 um, and the P3 compares of each way sit in them, so
+of 16.4 um are narrower than the 20 um that the specification plans, and the P3 compares of each way sit in them, so
 the channels are the next floorplan change. Not run: detailed routing, the final database and the
 sign-off run.
