@@ -64,8 +64,10 @@ Open, each with its reason in `signoff/pending`:
   against the free ones. A trial that split every gate by the region of its sinks made the tree
   worse and was not adopted (run r07 record).
 - No routed database of the current RTL exists yet, so GDS, DRC, LVS, IR drop, the full sign-off
-  run and `runs/signoff.csv` are open. In a trial on the r03 placement, detailed routing of about
-  124,000 nets spent 17 minutes on pin access and reached 20% of its first pass 12 minutes later.
+  run and `runs/signoff.csv` are open. A global route of run r07 with congestion allowed left 87
+  overflowed cells, nearly all in the west key-macro channels (16.4 um wide, 20 um planned). In a
+  trial on the r03 placement, detailed routing of about 124,000 nets spent 17 minutes on pin
+  access and reached 20% of its first pass 12 minutes later.
 - The block is more than twice the requirements' estimate of 48,000 cells even at the smallest
   accepted top-count depth (16).
 - Continuous integration took 25 minutes 54 seconds on a clean checkout of commit 20556a6, with
