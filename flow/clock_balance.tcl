@@ -267,3 +267,24 @@ proc balance_clock_tree {clock cell step rounds} {
     if {!$padded} break
   }
 }
+
+# the builder's own delay buffers come out before the pads, since they match only the mean
+# arrival of each gated branch and set the latest sink of the tree
+proc remove_clock_delay_buffers {} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *delaybuf_* [$inst getName]]} continue
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr removed
+  }
+  return $removed
+}

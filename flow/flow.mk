@@ -18,6 +18,8 @@ MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 
 # clock tree, routing and eco
+# CLOCK_TREE is builder or script (flow/cts.tcl); routed run r15 used the builder
+CLOCK_TREE ?= builder
 # SETUP_REPAIR_PASSES bounds each setup repair after placement, and 0 skips it
 SETUP_REPAIR_PASSES ?= 5
 GRT_SETUP_REPAIR_PASSES ?= 0
@@ -37,7 +39,7 @@ FLOW_ENV := BUILD_DIR=$(FLOW_BUILD) FLOW_DIR=flow THREADS=$(THREADS) \
   PLACE_DENSITY=$(PLACE_DENSITY) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) GRT_SETUP_REPAIR_PASSES=$(GRT_SETUP_REPAIR_PASSES) \
   GRT_HOLD_BUFFER_PERCENT=$(GRT_HOLD_BUFFER_PERCENT) ECO_ROUNDS=$(ECO_ROUNDS) PYTHON_EXE=$(PYTHON_EXE) \
-  GRT_ADJUST_M2=$(GRT_ADJUST_M2) GRT_ADJUST_M3=$(GRT_ADJUST_M3) GRT_ADJUST_M4=$(GRT_ADJUST_M4) GRT_ADJUST_UPPER=$(GRT_ADJUST_UPPER)
+  GRT_ADJUST_M2=$(GRT_ADJUST_M2) GRT_ADJUST_M3=$(GRT_ADJUST_M3) GRT_ADJUST_M4=$(GRT_ADJUST_M4) GRT_ADJUST_UPPER=$(GRT_ADJUST_UPPER) CLOCK_TREE=$(CLOCK_TREE)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: synth floorplan place place-ci check-floorplan check-floorplan-bad FORCE
@@ -81,7 +83,7 @@ $(FLOW_BUILD)/place.sum: FORCE
 	$(call content_stamp,flow/place.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(FLOW_BUILD)/cts.sum: FORCE
-	$(call content_stamp,flow/cts.tcl flow/clock_balance.tcl $(SDC_FILE),$(SETUP_REPAIR_PASSES))
+	$(call content_stamp,flow/cts.tcl flow/clock_balance.tcl $(SDC_FILE),$(SETUP_REPAIR_PASSES) $(CLOCK_TREE))
 
 $(FLOW_BUILD)/grt.sum: FORCE
 	$(call content_stamp,flow/global_route.tcl,$(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_M4) $(GRT_ADJUST_UPPER))
