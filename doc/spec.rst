@@ -643,12 +643,18 @@ cells on the macro inputs, not by clocking the input registers late, because 40 
 at FF becomes 64 to 74 ps at SS and uses almost all of the skew limit. The ``hclk`` tree drives
 only the fabric domain and has no insertion limit of its own.
 
-The tree of ``clk`` is built by the flow's own script rather than the tree builder, whose binary
-tree put the flops nine buffers deep. Sinks are grouped into leaves of at most 30 within 40 um,
-each driven by a ``BUFx12f``. Each clock gate is copied, with its enable and test enable, to
-groups of at most 8 of its own leaves within 60 um, so gated sinks lie as deep as free ones. Two
-levels of ``BUFx16f`` with fan-outs of 8 and 6 and a ``BUFx24`` root at the clock pin complete
-it, and early branches are then padded with ``BUFx2`` up to the latest sink.
+The flow offers two trees of ``clk`` (``CLOCK_TREE``). The default, ``builder``, is the tree
+builder's, with clusters of 30 sinks within 60 um on ``BUFx12f`` leaves; the SRAM clock pins are
+taken off the net before it runs and hung on the nearest leaf of the register tree after, so that
+the SRAMs get no macro tree of their own. The other, ``script``, is built by the flow's own script,
+because the builder's binary tree put the flops nine buffers deep. Sinks are grouped into leaves of
+at most 30 within 40 um, each driven by a ``BUFx12f``. Each clock gate is copied, with its enable
+and test enable, to groups of at most 8 of its own leaves within 60 um, so gated sinks lie as deep
+as free ones. Two levels of ``BUFx16f`` with fan-outs of 8 and 6 and a ``BUFx24`` root at the
+clock pin complete it. In both, early branches are then padded with ``BUFx2`` up to the latest
+sink. The scripted tree has the shorter insertion delay, but on the same placement it read 100 ps
+worse setup and 72 ps worse hold on global-route parasitics before repair (runs r15 and r16), so
+the routed run uses the builder's tree.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
