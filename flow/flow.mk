@@ -30,6 +30,8 @@ GRT_ADJUST_M2 ?= 0.30
 GRT_ADJUST_M3 ?= 0.25
 GRT_ADJUST_M4 ?= 0.25
 GRT_ADJUST_UPPER ?= 0.15
+# DRT_END_ITER bounds the detailed router's iterations, 0 for its own bound
+DRT_END_ITER ?= 0
 # the repair round of the ECO stage has not run on a routed database of the design yet, so none runs by default
 ECO_ROUNDS ?= 0
 PYTHON_EXE ?= python3
@@ -39,7 +41,7 @@ FLOW_ENV := BUILD_DIR=$(FLOW_BUILD) FLOW_DIR=flow THREADS=$(THREADS) \
   PLACE_DENSITY=$(PLACE_DENSITY) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) GRT_SETUP_REPAIR_PASSES=$(GRT_SETUP_REPAIR_PASSES) \
   GRT_HOLD_BUFFER_PERCENT=$(GRT_HOLD_BUFFER_PERCENT) ECO_ROUNDS=$(ECO_ROUNDS) PYTHON_EXE=$(PYTHON_EXE) \
-  GRT_ADJUST_M2=$(GRT_ADJUST_M2) GRT_ADJUST_M3=$(GRT_ADJUST_M3) GRT_ADJUST_M4=$(GRT_ADJUST_M4) GRT_ADJUST_UPPER=$(GRT_ADJUST_UPPER) CLOCK_TREE=$(CLOCK_TREE)
+  GRT_ADJUST_M2=$(GRT_ADJUST_M2) GRT_ADJUST_M3=$(GRT_ADJUST_M3) GRT_ADJUST_M4=$(GRT_ADJUST_M4) GRT_ADJUST_UPPER=$(GRT_ADJUST_UPPER) CLOCK_TREE=$(CLOCK_TREE) DRT_END_ITER=$(DRT_END_ITER)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: synth floorplan place place-ci check-floorplan check-floorplan-bad FORCE
@@ -92,7 +94,7 @@ $(FLOW_BUILD)/grt_repair.sum: FORCE
 	$(call content_stamp,flow/grt_repair.tcl $(SDC_FILE),$(GRT_SETUP_REPAIR_PASSES) $(GRT_HOLD_BUFFER_PERCENT) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_M4) $(GRT_ADJUST_UPPER))
 
 $(FLOW_BUILD)/route.sum: FORCE
-	$(call content_stamp,flow/detail_route.tcl,)
+	$(call content_stamp,flow/detail_route.tcl,$(DRT_END_ITER))
 
 $(FLOW_BUILD)/eco.sum: FORCE
 	$(call content_stamp,flow/eco.tcl,$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS))
