@@ -8,9 +8,10 @@ if {![grt::have_routes]} {
 # detailed route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -drc_report_iter_step 5 -verbose 1]
-# DRT_END_ITER bounds the router's iterations, and 0 leaves the router's own bound
-# at 11 threads the first pass took 1 h 11 min and the second ran at 13 min for each tenth (run r15),
-# so a bound of 1 gives a routed database, with its violations, within one working session
+# DRT_END_ITER, when above 0, is the router's last pass, passes being numbered from 0, and 0 leaves
+# the router's own bound; at 13 threads the first pass took 1 h 15 min (run r15), and at 11 threads the
+# second ran at 13 min for each tenth, so a bound of 1 gives a routed database, with its violations,
+# within one working session
 set first_args $route_args
 if {$::env(DRT_END_ITER) > 0} {
   lappend first_args -droute_end_iter $::env(DRT_END_ITER)
