@@ -268,3 +268,8 @@ route-demand: $(FLOW_BUILD)/5_0_groute.odb
 	$(FLOW_ENV) REPORT_DB=$(FLOW_BUILD)/5_0_groute.odb REPORT_FILE=$(FLOW_BUILD)/route_demand.txt \
 	  $(OPENROAD) scripts/route_demand.tcl
 	python3 scripts/route_demand.py $(FLOW_BUILD)/route_demand.txt --png $(FLOW_BUILD)/route_demand.png
+
+# picture of the routing layers of the final GDS, committed as runs/routed.png
+.PHONY: routed-picture
+routed-picture: $(FLOW_BUILD)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py $(FLOW_BUILD)/6_final.gds runs/routed.png --width 800
