@@ -161,3 +161,12 @@ area reported by the placer.
      - 0 after 14 extra passes
      - not routed
      - 42,509 (with macros, after the tree)
+   * - r17
+     - r15's tree database, layer adjustments 0.60, 0.45, 0.30, 0.15
+     - global route, before repair
+     - -672.9 at global route
+     - not read
+     - -405.2 at global route
+     - 0 after 17 extra passes
+     - not routed
+     - as r15
