@@ -170,3 +170,12 @@ area reported by the placer.
      - 0 after 17 extra passes
      - not routed
      - as r15
+   * - r15 routed
+     - r15's global route, two router passes (``DRT_END_ITER=1``), finish
+     - final GDS and SPEF
+     - -197.8 routed, extracted
+     - -197.1 routed
+     - -86.3 routed
+     - 0 at global route
+     - 11,410 after the second pass
+     - 51.58% utilization before fill (``layout-checks``)

@@ -10,13 +10,15 @@ import klayout.db as db
 import klayout.lay as lay
 
 
+# GDS number, colour and KLayout dither pattern (0 solid, higher numbers sparser stipples), so
+# that the upper layers, which carry the power straps, leave the lower ones visible
 LAYERS = [
-    (20, 0x9ecae1),  # M2
-    (30, 0x74c476),  # M3
-    (40, 0xfd8d3c),  # M4
-    (50, 0x9e9ac8),  # M5
-    (60, 0xe7298a),  # M6
-    (70, 0x525252),  # M7
+    (20, 0x9ecae1, 0),  # M2
+    (30, 0x74c476, 0),  # M3
+    (40, 0xfd8d3c, 0),  # M4
+    (50, 0x9e9ac8, 5),  # M5
+    (60, 0xe7298a, 9),  # M6
+    (70, 0x525252, 9),  # M7
 ]
 
 
@@ -40,12 +42,12 @@ def main():
         sys.exit(f"gds_picture: {args.gds} has no top cell")
     # the kit's GDS numbers of M2 to M7, lower layers first so that upper ones lie on top
     view.clear_layers()
-    for number, colour in LAYERS:
+    for number, colour, dither in LAYERS:
         props = lay.LayerPropertiesNode()
         props.source = f"{number}/0@{index + 1}"
         props.fill_color = colour
         props.frame_color = colour
-        props.dither_pattern = 0
+        props.dither_pattern = dither
         props.width = 0
         view.insert_layer(view.end_layers(), props)
     view.max_hier()

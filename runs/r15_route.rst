@@ -1,0 +1,60 @@
+Run r15, routed: two passes of detailed routing, finish and the own checks
+==========================================================================
+
+Question: what does run r15's global route (the builder's tree, 26.2 um between the macro rows)
+give through detailed routing, fill, GDS and extraction, and where do the router's violations lie?
+
+Setup: run r15's ``5_1_grt.odb`` (the repairs that follow global routing, no hold repair) through
+``flow/detail_route.tcl`` of commit 4cc4af9 with ``DRT_END_ITER=1`` (the router's passes 0 and
+1) at 13 threads, then ``flow/eco.tcl`` with ``ECO_ROUNDS=0`` and ``flow/finish.tcl`` of commit
+633ae17, at 12 threads. The stage scripts used equal the committed ones; the first stages are
+those of commit a415c0d, which ``CLOCK_TREE=builder`` (the default) reproduces: a tree stage of
+the committed ``flow/cts.tcl`` on run r15's placement gave the same 4,287 clock cells.
+
+Detailed routing, read from ``5_2_route.out`` and ``/usr/bin/time``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations at its end
+     - time at 13 threads
+   * - 0
+     - 53,784
+     - 1 h 15 min
+   * - 1
+     - 11,410
+     - 1 h 30 min
+
+The stage took 2 h 58 min in all (pin access and track assignment included), at a peak of 40.1 GB.
+Wire length is 1,584,113 um with 1,662,606 vias; antenna check: no violation (the technology LEF
+has no antenna rules).
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    291      0    106      0     27      0      1
+   EOL                  0    685      0    213      0    205      0     14      0      3      0
+   Metal Spacing      559    250      0   1681      0    308      0     31      0      5      0
+   Recheck              2    464      0    396      0     67      0      2      0      0      0
+   Short                0    541     21    499      9    274      1     16      0      4      0
+   eolKeepOut           0   2994      0    722      0    950      0     57      0     12      0
+   [INFO DRT-0199]   Number of violations = 11410.
+
+Where they lie (``scripts/route_violations.py`` on ``reports/route_drc.rpt``): the densest tenth
+of the 5.4 um bins holds 66.6% of them. The map shows all layers, M2, M3 and M4 (north up, red for
+the densest 1% of bins). The two clusters are the west end of the gap between the macro rows
+(x 65 to 81 um, y 92 to 108 um, between the key macros) and the logic east of the state macros,
+south of the row gap (x 265 to 302 um, y 65 to 92 um), where the top-count and export logic lie.
+
+.. image:: r15_route_violations.png
+
+.. code-block:: text
+
+     123 at x  264.6 to  270.0 um, y   86.4 to   91.8 um
+     107 at x   75.6 to   81.0 um, y  102.6 to  108.0 um
+      92 at x   64.8 to   70.2 um, y  102.6 to  108.0 um
+      89 at x   64.8 to   70.2 um, y   97.2 to  102.6 um
+      84 at x   75.6 to   81.0 um, y   91.8 to   97.2 um
+
+Not run: the router's later passes, which at this rate take over an hour each.

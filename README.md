@@ -17,18 +17,26 @@ export macro south-east. The table pipeline is blue, the top-count orange, the e
 and the configuration path purple. It is drawn by `scripts/layout_picture.py` from the tree
 stage's DEF.
 
+![routed](runs/routed.png)
+
+The second picture is run r15's final GDS after two passes of detailed routing: M2 light blue, M3
+green and M4 orange drawn solid, M5 to M7 (with the power straps) in stipples, and the SRAM
+macros white. It is drawn by `scripts/gds_picture.py` (`make routed-picture`).
+
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`. The function figures are
 those of `signoff run --only lock,design,bench,mutants,coverage` in `make ci` on a clean checkout
-of commit b0fc2a7. Runs r12 to r16 are described in `runs/runs.rst`: r12 routes run r11's tree
+of commit 7125db5. Runs r12 to r17 are described in `runs/runs.rst`: r12 routes run r11's tree
 database, r13 is the clock tree built by script on run r10's placement, r14 is the floorplan of
 commit 3f77acc through global route, r15 is the same with the wider gap between the macro rows,
-and r16 is the tree stage of commit b0fc2a7 (the tree by script on the wider gap).
+routed through two passes of detailed routing, fill, GDS and extraction (`runs/r15_route.rst`),
+r16 is the tree built by script on r15's placement, and r17 is r15's global route with larger
+layer adjustments.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| descriptors per cycle, no new flows | 1.0 | 1.0 | `make ci` on b0fc2a7, `test=workload` |
+| descriptors per cycle, no new flows | 1.0 | 1.0 | `make ci` on 7125db5, `test=workload` |
 | descriptors per cycle, 2% new flows | at least 0.9 | 0.9748 | same |
 | result latency | at most 11 cycles | 9 | same |
 | mutants caught, all and control | 85% and 70% | 96.7% and 90.0% | `make ci` on b0fc2a7 |
@@ -36,15 +44,18 @@ and r16 is the tree stage of commit b0fc2a7 (the tree by script on the wider gap
 | core clock, placed | within 50 ps of 1.0 ns at SS, 5% OCV | met: -32.3 ps after placement repair, ideal clocks | r15 |
 | core clock, after the tree | 1.0 GHz at SS, hold at FF | not met: -109.7 ps setup (TNS -0.8 ns) and -26.9 ps hold after the tree's repairs | r15 |
 | core clock, global route | 1.0 GHz at SS, hold at FF | not met on global-route parasitics: -247.2 ps setup and -84.5 ps hold before repair, -169.6 ps and -84.5 ps after `repair_design` (no hold repair) | r15 |
-| utilization | 50% | 49.69% at global placement (floorplan check) | `make ci` on b0fc2a7 |
-| Rev B strip | at most 5% of the cells | 2.04% at global placement | `make ci` on b0fc2a7 |
-| standard cells | about 48,000 | 113,833 synthesized | r10 |
-| insertion delay, skew | 350 ps, 80 ps | skew met, insertion not: 412.2 ps and 46.5 ps at SS, 281.1 ps and 49.9 ps at FF, after the tree stage | r16 |
+| core clock, routed | 1.0 GHz at SS, hold at FF | not met on extracted parasitics (the finish stage's own report, not sign-off's): -197.8 ps setup (TNS -197.1 ns), -86.3 ps hold (TNS -64.0 ns, scan inputs of the pipeline); slew over the limit on a fan-out net of the export unit (493.7 ps against 320) | r15 routed |
+| utilization | 50% | 49.69% at global placement (floorplan check); 51.58% routed, before fill (`layout-checks`) | `make ci` on 7125db5; r15 routed |
+| Rev B strip | at most 5% of the cells | 2.04% at global placement | `make ci` on 7125db5 |
+| standard cells | about 48,000 | 113,833 synthesized; 133,034 instances routed, before fill | r10; r15 routed |
+| insertion delay, skew | 350 ps, 80 ps | skew met, insertion not. The routed run's tree (the builder's): 495.0 ps and 51.5 ps at SS, 297.4 ps and 40.8 ps at FF after the tree stage (`scripts/clock_report.tcl`); the tree by script: 412.2 ps and 46.5 ps at SS, 281.1 ps and 49.9 ps at FF | r15; r16 |
 | global route | no overflow | 0 overflowed edges at 26.0% usage after 11 extra passes | r15 |
-| SLVT share | at most 25% | 0% of 121,914 cells (`layout-checks` on a global route of the r03 placement; SLVT cells are barred in synthesis and repair) | r03 route trial |
+| detailed route | no violation | 11,410 violations after the router's passes 0 and 1 (`DRT_END_ITER=1`), from 53,784 after pass 0; two thirds in a tenth of the map, at the west end of the row gap and east of the state macros | r15 routed |
+| SLVT share | at most 25% | 0% of 133,034 cells (`layout-checks` on the routed database; SLVT cells are barred in synthesis and repair) | r15 routed |
+| pin placement | sides of the plan | 583 pins on their sides (`layout-checks`) | r15 routed |
 | scan chains | 16, chain 0 on `hclk`, balanced | 16 chains of 104 and 1,240 or 1,241 flops; `make scan-shift` flushed every chain of the stitched netlist with no mismatch | r15 |
 | static IR drop | 3% | not run yet | |
-| DRC, LVS, sign-off | SIGNOFF PASS | not run yet: no routed database (run r12 stopped in detailed routing with 71,451 violations after its first pass) | r12 |
+| DRC, LVS, sign-off | SIGNOFF PASS | not run yet: the first full sign-off run, on run r15's routed GDS, had not ended at this commit | r15 routed |
 
 ## Status
 
@@ -54,13 +65,15 @@ the configuration handshake (`make model`), the Python reference model with its 
 full-size RTL of every unit, the self-checking testbench with twelve runs, assertions live in every
 run, line and branch coverage and mutants in CI, the constraints of the three modes, and the flow
 through global routing with its floorplan, pin, grid, scan-swap and scan-stitch scripts. Placed
-timing is within 50 ps of the period at SS (runs r10 and r15). The clock tree of `clk` is built
-by script, with each clock gate copied down to its leaves and the branches balanced by pad
-buffers. The scripts of detailed routing, ECO and finish, of Rev B (outline, routing, repair, its
-sign-off configuration and its comparison with Rev A), the scan shift and four-state simulations,
-and the clock, utilization, SLVT and pin checks are written, each check with an input on which it
-must fail. The finish stage (fill, GDS, SPEF, hand-off views) ran only on the `gcd` example's
-routed database, with the design's name changed in a copy of the script.
+timing is within 50 ps of the period at SS (runs r10 and r15). The clock tree of `clk` is the
+tree builder's by default, with the SRAM clock pins hung on its register tree, or the flow's own
+(`CLOCK_TREE=script`), with each clock gate copied down to its leaves; in both the branches are
+balanced by pad buffers. Run r15 went through detailed routing (two passes, `DRT_END_ITER=1`),
+the ECO stage (no repair round), fill, GDS, extraction and the hand-off netlist, and
+`layout-checks` passed on it. The scripts of Rev B (outline, routing, repair, its sign-off
+configuration and its comparison with Rev A), the scan shift and four-state simulations, and the
+clock, utilization, SLVT and pin checks are written, each check with an input on which it must
+fail.
 
 The RTL is frozen at commit 4280c6a, with the Rev A and Rev B outlines in the specification
 (Outline). Three later RTL changes, each called for by a placement report, are listed there. The
@@ -68,31 +81,37 @@ floorplan uses the frozen Rev A outline since commit 2890df3.
 
 Open, each with its reason in `signoff/pending`:
 
-- Timing is not met after the tree (run r15: -109.7 ps setup at SS, -26.9 ps hold at FF) or at
-  global route (run r15: -247.2 ps and -84.5 ps before repair). With the 15.4 um gap between the
+- Timing is not met after the tree (run r15: -109.7 ps setup at SS, -26.9 ps hold at FF), at
+  global route (run r15: -247.2 ps and -84.5 ps before repair) or routed (run r15, extracted:
+  -197.8 ps and -86.3 ps, by the finish stage's report). The worst setup paths end at the P4
+  compare results (`equal4`) and at clock-gate enables of the export and top-count units, whose clock
+  pins the builder's tree reaches about 290 ps before the launching flops; the worst hold misses
+  are scan inputs of the pipeline's state registers. With the 15.4 um gap between the
   macro rows of runs r12 and r14, global route read -731 to -916 ps of setup and -271 to -291 ps
   of hold, because clock and signal nets detoured around full channels (run r12 record). The
   26.2 um gap of run r15 took the global route from 50 to 21 minutes and the wire length down
   11%.
-- The insertion delay at SS is 412.2 ps against 350 with the committed tree and floorplan (run
-  r16), with skew within 80 ps at both corners. The upper three levels take 193 ps to cover
+- The insertion delay at SS is 495.0 ps against 350 with the builder's tree of the routed run
+  (run r15) and 412.2 ps with the tree by script (run r16), with skew within 80 ps at both
+  corners. The upper three levels take 193 ps to cover
   180 um (run r13). After its repairs the committed tree stage reads -114.4 ps setup (TNS -6.7 ns)
   and -28.0 ps hold. On global-route parasitics it read -347.9 ps and -156.5 ps before repair,
   against -247.2 ps and -84.5 ps for the builder's tree on the same placement (run r15), for
-  reasons not yet read.
+  reasons not yet read, so the routed run uses the builder's tree.
 - Hold repair on global-route parasitics made no reported progress in 37 minutes on run r12's
   misses (-270.6 ps), so it is off by default; hold after routing is left to the ECO stage, whose
   repair round has not run on a routed database of the design yet.
-- No routed database, GDS, DRC, LVS, IR drop, full sign-off run or `runs/signoff.csv` yet.
-  Run r12's detailed routing (run r11's tree with the 15.4 um gap) ended its first pass with
-  71,451 violations after 1 hour 45 minutes at 8 threads and was stopped in its second, since
-  the floorplan had been replaced. Run r15's (the wider gap, builder's tree) ended its first
-  pass with 53,784 violations after 1 hour 16 minutes at 11 threads, most of them end-of-line
-  keep-outs and shorts on M2 and M3, and had not ended at this commit. Every Rev B stage after its
-  first is open.
+- No full sign-off run, DRC, LVS or IR drop yet, and no `runs/signoff.csv`: the first full
+  sign-off run on run r15's routed GDS had not ended at this commit. The routed database keeps
+  11,410 router violations after two passes (1 hour 15 minutes and 1 hour 30 minutes at 13
+  threads), most of them end-of-line keep-outs, spacing and shorts on M2 to M4, two thirds of
+  them in a tenth of the die: the west end of the gap between the macro rows and the logic east
+  of the state macros (`runs/r15_route.rst`). Larger global-route adjustments on M2 and M3 (run
+  r17) routed without overflow but cost 425 ps of setup before repair. Every Rev B stage after
+  its first is open.
 - The block is more than twice the requirements' estimate of 48,000 cells even at the smallest
   accepted top-count depth (16).
-- Continuous integration took 32 minutes 45 seconds on a clean checkout of commit b0fc2a7, with
+- Continuous integration took 37 minutes 4 seconds on a clean checkout of commit 7125db5, with
   detailed routing sharing the machine, against an aim of 20.
 
 Known weaknesses: the mutant draw passes both bars. Of the seven survivors of CI on commit
