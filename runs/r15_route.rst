@@ -57,4 +57,41 @@ south of the row gap (x 265 to 302 um, y 65 to 92 um), where the top-count and e
       89 at x   64.8 to   70.2 um, y   97.2 to  102.6 um
       84 at x   75.6 to   81.0 um, y   91.8 to   97.2 um
 
-Not run: the router's later passes, which at this rate take over an hour each.
+The finish stage (``6_final.out``) placed 1,210,231 fillers, found every supply shape connected,
+streamed the GDS with the two SRAM masters left empty (the kit has no GDS for them), and
+extracted 135,597 nets. Its own timing report on the extracted parasitics
+(``reports/final_timing.txt``, not sign-off's) reads:
+
+.. code-block:: text
+
+   worst slack max -197.8   tns max -197065.1   worst slack min -86.3   tns min -63994.3
+   u_pipeline/equal4[3]$_DFF_P_/D                  -197.78 (VIOLATED)
+   u_export/u_hold_gate.icg/ENA                    -196.36 (VIOLATED)
+   u_topcount/g_row[4].u_row.u_gate.icg/ENA        -168.43 (VIOLATED)
+   u_pipeline/raw_state_q[88]$_DFF_P_/SI   (hold)   -86.29 (VIOLATED)
+   clk setup skew 304.12: source latency 527.99 at u_pipeline/p7_dec[25], target 241.30 at u_export/u_hold_gate.icg/CLK
+   max slew: u_export/_4351_/A2 493.71 against 320.00, and the other inputs of that fan-out
+
+The project's own checks on the routed run, run one by one by the stage chain:
+
+.. code-block:: text
+
+   layout-checks on 5_3_eco.odb:  utilization_pct 51.58  slvt_pct 0.0  cells 133034  pins 583  LAYOUT PASS
+
+   clock_report on 6_final.odb with 6_final.spef:
+   corner    insertion ps   skew ps   sinks  SRAMs
+   ss               547.9     131.4   18633     17
+   ff               367.7     116.6   18633     17
+   CLOCK FAIL
+
+   clock_report on 4_cts.odb (placement parasitics):
+   ss               495.0      51.5   18633     17
+   ff               297.4      40.8   18633     17
+
+   scan_shift.py on handoff/flow_cache.v: 16 chains flushed, no mismatch, build 524 s  PASS
+
+Routing adds 53 ps of insertion and 80 ps of skew at SS to the tree: the latest sink
+(``u_pipeline/p3_key[81]``) is behind a clock net that the router took round the macros.
+
+Not run: the router's later passes, which at this rate take over an hour each; the ECO stage's
+repair round; the full sign-off run, which had not ended when this record was written.

@@ -48,12 +48,12 @@ layer adjustments.
 | utilization | 50% | 49.69% at global placement (floorplan check); 51.58% routed, before fill (`layout-checks`) | `make ci` on 7125db5; r15 routed |
 | Rev B strip | at most 5% of the cells | 2.04% at global placement | `make ci` on 7125db5 |
 | standard cells | about 48,000 | 113,833 synthesized; 133,034 instances routed, before fill | r10; r15 routed |
-| insertion delay, skew | 350 ps, 80 ps | skew met, insertion not. The routed run's tree (the builder's): 495.0 ps and 51.5 ps at SS, 297.4 ps and 40.8 ps at FF after the tree stage (`scripts/clock_report.tcl`); the tree by script: 412.2 ps and 46.5 ps at SS, 281.1 ps and 49.9 ps at FF | r15; r16 |
+| insertion delay, skew | 350 ps, 80 ps | not met. The routed run's tree (the builder's), routed and extracted: 547.9 ps and 131.4 ps at SS, 367.7 ps and 116.6 ps at FF; after the tree stage 495.0 ps and 51.5 ps at SS, 297.4 ps and 40.8 ps at FF (`scripts/clock_report.tcl`). The tree by script after the tree stage: 412.2 ps and 46.5 ps at SS, 281.1 ps and 49.9 ps at FF | r15 routed, r15; r16 |
 | global route | no overflow | 0 overflowed edges at 26.0% usage after 11 extra passes | r15 |
 | detailed route | no violation | 11,410 violations after the router's passes 0 and 1 (`DRT_END_ITER=1`), from 53,784 after pass 0; two thirds in a tenth of the map, at the west end of the row gap and east of the state macros | r15 routed |
 | SLVT share | at most 25% | 0% of 133,034 cells (`layout-checks` on the routed database; SLVT cells are barred in synthesis and repair) | r15 routed |
 | pin placement | sides of the plan | 583 pins on their sides (`layout-checks`) | r15 routed |
-| scan chains | 16, chain 0 on `hclk`, balanced | 16 chains of 104 and 1,240 or 1,241 flops; `make scan-shift` flushed every chain of the stitched netlist with no mismatch | r15 |
+| scan chains | 16, chain 0 on `hclk`, balanced | 16 chains of 104 and 1,240 or 1,241 flops; `scripts/scan_shift.py` flushed every chain of the routed hand-off netlist with no mismatch, as `make scan-shift` did on the stitched one | r15 routed, r15 |
 | static IR drop | 3% | not run yet | |
 | DRC, LVS, sign-off | SIGNOFF PASS | not run yet: the first full sign-off run, on run r15's routed GDS, had not ended at this commit | r15 routed |
 
@@ -91,9 +91,10 @@ Open, each with its reason in `signoff/pending`:
   of hold, because clock and signal nets detoured around full channels (run r12 record). The
   26.2 um gap of run r15 took the global route from 50 to 21 minutes and the wire length down
   11%.
-- The insertion delay at SS is 495.0 ps against 350 with the builder's tree of the routed run
-  (run r15) and 412.2 ps with the tree by script (run r16), with skew within 80 ps at both
-  corners. The upper three levels take 193 ps to cover
+- Insertion delay and skew are not met. Routed and extracted, the builder's tree of run r15
+  reads 547.9 ps and 131.4 ps at SS, and 367.7 ps and 116.6 ps at FF, against 495.0 ps and
+  51.5 ps at SS after the tree stage; the tree by script read 412.2 ps at SS after the tree stage
+  (run r16), with skew within 80 ps at both corners. The upper three levels take 193 ps to cover
   180 um (run r13). After its repairs the committed tree stage reads -114.4 ps setup (TNS -6.7 ns)
   and -28.0 ps hold. On global-route parasitics it read -347.9 ps and -156.5 ps before repair,
   against -247.2 ps and -84.5 ps for the builder's tree on the same placement (run r15), for
@@ -111,8 +112,9 @@ Open, each with its reason in `signoff/pending`:
   its first is open.
 - The block is more than twice the requirements' estimate of 48,000 cells even at the smallest
   accepted top-count depth (16).
-- Continuous integration took 37 minutes 4 seconds on a clean checkout of commit 7125db5, with
-  detailed routing sharing the machine, against an aim of 20.
+- Continuous integration took 29 minutes 8 seconds on a clean checkout of commit a005f4b, with
+  the finish stage sharing the machine (37 minutes 4 seconds on 7125db5 beside detailed routing),
+  against an aim of 20.
 
 Known weaknesses: the mutant draw passes both bars. Of the seven survivors of CI on commit
 f69eb5c, four are now caught by directed phases of the bench. `signoff run --only
