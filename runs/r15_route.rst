@@ -90,8 +90,8 @@ The project's own checks on the routed run, run one by one by the stage chain:
 
    scan_shift.py on handoff/flow_cache.v: 16 chains flushed, no mismatch, build 524 s  PASS
 
-Routing adds 53 ps of insertion and 80 ps of skew at SS to the tree: the latest sink
-(``u_pipeline/p3_key[81]``) is behind a clock net that the router took round the macros.
+Routing adds 53 ps of insertion and 80 ps of skew at SS to the tree. The latest sink at both
+corners is ``u_pipeline/p3_key[81]``; why its branch is late was not read.
 
 Not run: the router's later passes, which at this rate take over an hour each; the ECO stage's
 repair round; the full sign-off run, which had not ended when this record was written.
