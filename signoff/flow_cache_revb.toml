@@ -43,6 +43,11 @@ what = "unread_input"
 names = ["hburst", "hprot"]
 reason = "every AHB-Lite beat is decoded alone, so burst type and protection are not used"
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ both start a transfer and IDLE and BUSY start none, since every beat is decoded alone, so only htrans[1] is read"
+
 # core reset: asserted asynchronously, released through the reset synchronizer
 [[crossing]]
 scheme = "other"
