@@ -97,7 +97,7 @@ Not run: the router's later passes, which at this rate take over an hour each; t
 repair round; the full sign-off run, which had not ended when this record was written.
 
 The first full sign-off run on this GDS (``signoff run signoff/flow_cache.toml -j 8 --record``,
-configuration of commit d721e45) was stopped with the session after 15 minutes. It had reported:
+configuration of commit d721e45) was stopped with the session. In its first 15 minutes it had reported:
 lock, design, size, bench and coverage passed; structure open only on ``htrans[0]`` unread (since
 listed under ``[[allow]]``); equiv and antenna failed only because their pending rows no longer
 covered a miss (the rows are removed). The rest had not reported.

@@ -55,7 +55,7 @@ layer adjustments.
 | pin placement | sides of the plan | 583 pins on their sides (`layout-checks`) | r15 routed |
 | scan chains | 16, chain 0 on `hclk`, balanced | 16 chains of 104 and 1,240 or 1,241 flops; `scripts/scan_shift.py` flushed every chain of the routed hand-off netlist with no mismatch, as `make scan-shift` did on the stitched one | r15 routed, r15 |
 | static IR drop | 3% | not run yet | |
-| DRC, LVS, sign-off | SIGNOFF PASS | not run to its end: the first full sign-off run on run r15's routed GDS (configuration of commit d721e45) was stopped with the session after 15 minutes. By then lock, design, size, bench and coverage had passed; structure missed only on `htrans[0]` unread, now allowed with its reason; equiv and antenna failed only on their stale pending rows, now removed. DRC, LVS, timing, IR drop, gatesim, rtl, crossings and mutants had not reported | r15 routed |
+| DRC, LVS, sign-off | SIGNOFF PASS | not run to its end: the first full sign-off run on run r15's routed GDS (configuration of commit d721e45) was stopped with the session. In its first 15 minutes lock, design, size, bench and coverage had passed; structure missed only on `htrans[0]` unread, now allowed with its reason; equiv and antenna failed only on their stale pending rows, now removed. DRC, LVS, timing, IR drop, gatesim, rtl, crossings and mutants had not reported | r15 routed |
 
 ## Status
 
@@ -103,7 +103,7 @@ Open, each with its reason in `signoff/pending`:
   misses (-270.6 ps), so it is off by default; hold after routing is left to the ECO stage, whose
   repair round has not run on a routed database of the design yet.
 - No full sign-off run, DRC, LVS or IR drop yet, and no `runs/signoff.csv`: the first full
-  sign-off run on run r15's routed GDS was stopped with the session after 15 minutes, with the
+  sign-off run on run r15's routed GDS was stopped with the session, with the
   results listed in the table above. The routed database keeps
   11,410 router violations after two passes (1 hour 15 minutes and 1 hour 30 minutes at 13
   threads), most of them end-of-line keep-outs, spacing and shorts on M2 to M4, two thirds of
