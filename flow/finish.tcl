@@ -1,33 +1,6 @@
 source $::env(FLOW_DIR)/platform.tcl
 
-set handoff $out/handoff
-file mkdir $handoff
 set rcx_rules $platform_dir/rcx_patterns.rules
-
-# timing model of one corner
-# each corner gets a session of its own, because with both loaded the fast view takes the slow
-# clock-to-output; the driving cell is left out, since the model would add its delay to every arc
-if {[info exists ::env(MODEL_CORNER)]} {
-  set corner $::env(MODEL_CORNER)
-  read_db $out/6_final.odb
-  source $platform_dir/liberty_suppressions.tcl
-  foreach lib [corner_libs [string toupper $corner]] {
-    read_liberty $lib
-  }
-  read_spef $out/6_final.spef
-  set file [open $::env(SDC_FILE)]
-  set sdc_text [read $file]
-  close $file
-  set model_sdc $handoff/model_$corner.sdc
-  set file [open $model_sdc w]
-  puts $file [regsub -all -line {^set_driving_cell .*$} $sdc_text {}]
-  close $file
-  set ::clock_tree_built 1
-  read_sdc $model_sdc
-  write_timing_model -library_name flow_cache_$corner -cell_name flow_cache $handoff/flow_cache_$corner.lib
-  file delete $model_sdc
-  exit 0
-}
 
 read_db $out/5_3_eco.odb
 
@@ -77,11 +50,6 @@ if {[llength $failures]} {
 # database and DEF before extraction, which drops the router's patches
 write_db $out/6_final.odb
 write_def $out/6_final.def
-write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $handoff/flow_cache.v
-write_abstract_lef -bloat_occupied_layers $handoff/flow_cache.lef
-foreach mode {func capture shift} {
-  file copy -force constraints/$mode.sdc $handoff/flow_cache_$mode.sdc
-}
 
 # layout
 set lefs [list $lef_dir/asap7_tech_1x_201209.lef]
@@ -100,7 +68,6 @@ exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/stream_gds.py --tech $platform_dir/KLay
 # parasitics
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/6_final.spef
-file copy -force $out/6_final.spef $handoff/flow_cache.spef
 
 # timing at ss and ff on the extracted parasitics
 read_timing

@@ -67,7 +67,13 @@ place-ci: $(FLOW_BUILD)/3_1_gplace.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_2_route.odb
 final: $(FLOW_BUILD)/6_final.odb
-handoff: $(FLOW_BUILD)/handoff/flow_cache_ss.lib $(FLOW_BUILD)/handoff/flow_cache_ff.lib
+
+# hand-off views of each revision, in its handoff folder
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_VIEWS := flow_cache.gds flow_cache.lef flow_cache.v flow_cache_physical.v \
+  $(HANDOFF_CORNERS:%=flow_cache_%.lib) $(HANDOFF_CORNERS:%=flow_cache_%.spef) \
+  flow_cache_func.sdc flow_cache_capture.sdc flow_cache_shift.sdc
+handoff: $(HANDOFF_VIEWS:%=$(FLOW_BUILD)/handoff/%)
 
 # the checkout is laid anew each session, so a stage follows a checksum of its inputs, rewritten only when it changes
 define content_stamp
@@ -113,7 +119,7 @@ $(FLOW_BUILD)/eco.sum: FORCE
 	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/ties.tcl,$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(DRT_END_ITER) $(SLEW_MARGIN))
 
 $(FLOW_BUILD)/finish.sum: FORCE
-	$(call content_stamp,flow/finish.tcl flow/stream_gds.py constraints/func.sdc constraints/capture.sdc constraints/shift.sdc,)
+	$(call content_stamp,flow/finish.tcl flow/stream_gds.py $(SDC_FILE),)
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth.sum
 	BUILD_DIR=$(FLOW_BUILD) FLOW_DIR=flow RTL_FILES="$(RTL_FILES)" \
@@ -160,8 +166,41 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/finish.sum
 
 $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb
 
-$(FLOW_BUILD)/handoff/flow_cache_%.lib: $(FLOW_BUILD)/6_final.odb
-	$(FLOW_ENV) MODEL_CORNER=$* $(OPENROAD) -log $(FLOW_BUILD)/6_model_$*.log flow/finish.tcl
+# hand-off views
+$(FLOW_BUILD)/handoff.sum: FORCE
+	$(call content_stamp,flow/platform.tcl flow/handoff.tcl,)
+
+$(FLOW_BUILD)/model.sum: FORCE
+	$(call content_stamp,flow/platform.tcl flow/handoff.tcl $(SDC_FILE),)
+
+$(FLOW_BUILD)/handoff_sdc.sum: FORCE
+	$(call content_stamp,constraints/func.sdc constraints/capture.sdc constraints/shift.sdc,)
+
+$(FLOW_BUILD)/handoff/flow_cache.gds: $(FLOW_BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_BUILD)/handoff/flow_cache.lef: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/handoff.sum
+	$(FLOW_ENV) HANDOFF_VIEW=abstract $(OPENROAD) -log $(FLOW_BUILD)/6_abstract.log flow/handoff.tcl || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/handoff/flow_cache.v: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/handoff.sum
+	$(FLOW_ENV) HANDOFF_VIEW=netlist $(OPENROAD) -log $(FLOW_BUILD)/6_netlist.log flow/handoff.tcl || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/handoff/flow_cache_physical.v: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/handoff.sum
+	$(FLOW_ENV) HANDOFF_VIEW=physical_netlist $(OPENROAD) -log $(FLOW_BUILD)/6_physical_netlist.log flow/handoff.tcl || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/handoff/flow_cache_%.lib: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/model.sum
+	$(FLOW_ENV) HANDOFF_VIEW=model MODEL_CORNER=$* $(OPENROAD) -log $(FLOW_BUILD)/6_model_$*.log flow/handoff.tcl || { rm -f $@; exit 1; }
+
+# The kit has one extraction rule set with a single process corner, so every corner's SPEF holds
+# that same extraction, unscaled, and the files differ in name only.
+$(FLOW_BUILD)/handoff/flow_cache_%.spef: $(FLOW_BUILD)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_BUILD)/handoff/flow_cache_%.sdc: $(FLOW_BUILD)/handoff_sdc.sum
+	@mkdir -p $(@D)
+	cp constraints/$*.sdc $@
 
 # floorplan and scan targets, on the global placement unless told otherwise
 CHECK_DB ?= $(FLOW_BUILD)/3_1_gplace.odb
@@ -226,7 +265,7 @@ REVB_ENV := $(FLOW_ENV) BUILD_DIR=$(REVB_BUILD) REVB_START=$(FLOW_BUILD)/5_3_eco
 .PHONY: revb revb-handoff revb-compare revb-compare-bad
 
 revb: $(REVB_BUILD)/6_final.odb
-revb-handoff: $(REVB_BUILD)/handoff/flow_cache_ss.lib $(REVB_BUILD)/handoff/flow_cache_ff.lib
+revb-handoff: $(HANDOFF_VIEWS:%=$(REVB_BUILD)/handoff/%)
 
 $(REVB_BUILD)/revb.sum: FORCE
 	@mkdir -p $(REVB_BUILD)
@@ -255,8 +294,30 @@ $(REVB_BUILD)/6_final.odb: $(REVB_BUILD)/5_3_eco.odb $(FLOW_BUILD)/finish.sum
 
 $(REVB_BUILD)/6_final.gds $(REVB_BUILD)/6_final.spef: $(REVB_BUILD)/6_final.odb
 
-$(REVB_BUILD)/handoff/flow_cache_%.lib: $(REVB_BUILD)/6_final.odb
-	$(REVB_ENV) MODEL_CORNER=$* $(OPENROAD) -log $(REVB_BUILD)/6_model_$*.log flow/finish.tcl
+# Rev A's hand-off rules, on the Rev B database
+$(REVB_BUILD)/handoff/flow_cache.gds: $(REVB_BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(REVB_BUILD)/handoff/flow_cache.lef: $(REVB_BUILD)/6_final.odb $(FLOW_BUILD)/handoff.sum
+	$(REVB_ENV) HANDOFF_VIEW=abstract $(OPENROAD) -log $(REVB_BUILD)/6_abstract.log flow/handoff.tcl || { rm -f $@; exit 1; }
+
+$(REVB_BUILD)/handoff/flow_cache.v: $(REVB_BUILD)/6_final.odb $(FLOW_BUILD)/handoff.sum
+	$(REVB_ENV) HANDOFF_VIEW=netlist $(OPENROAD) -log $(REVB_BUILD)/6_netlist.log flow/handoff.tcl || { rm -f $@; exit 1; }
+
+$(REVB_BUILD)/handoff/flow_cache_physical.v: $(REVB_BUILD)/6_final.odb $(FLOW_BUILD)/handoff.sum
+	$(REVB_ENV) HANDOFF_VIEW=physical_netlist $(OPENROAD) -log $(REVB_BUILD)/6_physical_netlist.log flow/handoff.tcl || { rm -f $@; exit 1; }
+
+$(REVB_BUILD)/handoff/flow_cache_%.lib: $(REVB_BUILD)/6_final.odb $(REVB_BUILD)/6_final.spef $(FLOW_BUILD)/model.sum
+	$(REVB_ENV) HANDOFF_VIEW=model MODEL_CORNER=$* $(OPENROAD) -log $(REVB_BUILD)/6_model_$*.log flow/handoff.tcl || { rm -f $@; exit 1; }
+
+$(REVB_BUILD)/handoff/flow_cache_%.spef: $(REVB_BUILD)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(REVB_BUILD)/handoff/flow_cache_%.sdc: $(FLOW_BUILD)/handoff_sdc.sum
+	@mkdir -p $(@D)
+	cp constraints/$*.sdc $@
 
 # moved cells, macros and pins of Rev B against Rev A's routed database
 revb-compare: $(FLOW_BUILD)/5_3_eco.odb $(REVB_BUILD)/6_final.odb
