@@ -47,13 +47,4 @@ ci: reference check-design place-ci early check-floorplan check-floorplan-bad \
 
 # full sign-off from the checkout; SIGNOFF_RECORD=--record renews runs/signoff.csv
 SIGNOFF_RECORD ?=
-# Rev B is built and signed off after Rev A, so that a Rev B failure leaves Rev A's run whole
-signoff: $(FLOW_BUILD)/6_final.odb handoff
-	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full $(SIGNOFF_RECORD) || status=1; \
-	{ $(MAKE) --no-print-directory revb revb-handoff && \
-	  signoff run $(CONFIG_REVB) -j $(THREADS) --out $(BUILD)/signoff/revb $(SIGNOFF_RECORD); } || { echo "Rev B failed"; status=1; }; \
-	for target in clock-report layout-checks scan-shift four-state revb-compare; do \
-	  $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
-	done; \
-	exit $$status
+include flow/signoff.mk
