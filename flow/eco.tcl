@@ -38,53 +38,129 @@ proc placement_snapshot {} {
   return $snapshot
 }
 
+# cells of a path's data part, from the endpoint back to the launching register
+# A path's pins run from the endpoint back through the launch clock's tree to the clock port, so the
+# walk stops at the launching register's clock pin and never swaps a clock buffer.
+proc data_cells {path_end} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    set name [get_full_name $cell]
+    if {[lindex $cells end] ne $name} {
+      lappend cells $name
+    }
+    if {[get_property $pin is_register_clock]} break
+  }
+  return $cells
+}
+
 set log [open $reports/eco.txt w]
 
-# setup repair by Vt swap
+# Vt swaps
 # The flavours of a cell differ only in their implant layers, so a swap keeps every routed wire.
 # The resizer is not used for it, because on a routed database read afresh it follows each swap in
 # the global router, which crashes outside its incremental mode, and that mode takes the wires off
-# every net it reroutes. Each LVT or RVT cell on a path under the margin takes its SLVT flavour,
-# unless the hold slack at its output is under the guard.
+# every net it reroutes. Cells and guards of a pass are read before its first swap, since a slack
+# read between swaps comes out of date (1.4 ns of setup was reported that a fresh session did not
+# read).
 set margin 5
 set hold_guard 10
-read_extracted
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-puts $log [format "vt swap  setup %.1f ps  hold %.1f ps" $setup [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-for {set pass 1} {$pass <= $::env(SETUP_REPAIR_PASSES) && $setup < $margin} {incr pass} {
-  # cells and guards are read before the first swap, since a swap sends the paths out of date
-  set names {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
-    foreach pin [[$path_end path] pins] {
-      dict set names [get_full_name [get_cells -of_objects $pin]] 1
+set setup_guard 20
+set slower_flavour {SL L L R}
+
+# setup repair: each LVT or RVT cell on a path under the margin takes its SLVT flavour, unless the
+# hold slack at its outputs is under the guard
+proc setup_swaps {label} {
+  global log margin hold_guard
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  for {set pass 1} {$pass <= $::env(SETUP_REPAIR_PASSES) && $setup < $margin} {incr pass} {
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+      foreach name [data_cells $path_end] {
+        dict set names $name 1
+      }
     }
+    set swaps {}
+    foreach name [dict keys $names] {
+      set cell [get_cells $name]
+      if {![regexp {^(.*)_ASAP7_75t_[LR]$} [get_property $cell ref_name] -> base]} continue
+      if {[regexp {^(ICG|TAP|FILL|HB|DLL|DHL)} $base]} continue
+      set faster [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+      if {[llength $faster] == 0} continue
+      set guard 1e9
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $output slack_min]
+        if {$slack ne "" && $slack < $guard} {
+          set guard $slack
+        }
+      }
+      if {$guard >= $hold_guard} {
+        lappend swaps $cell [lindex $faster 0]
+      }
+    }
+    foreach {cell faster} $swaps {
+      replace_cell $cell $faster
+    }
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts $log [format "%s pass %d  %d cells  setup %.1f ps  hold %.1f ps" $label $pass [expr {[llength $swaps] / 2}] \
+      $setup [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    if {[llength $swaps] == 0} break
+  }
+}
+
+read_extracted
+puts $log [format "vt swap  setup %.1f ps  hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+setup_swaps "setup swap"
+
+# hold repair
+# The hold misses left after routing lie on short paths into scan inputs (run r24). Each SLVT or LVT
+# data cell on such a path takes its next slower flavour where the setup slack at its pins is above
+# the guard. Capturing registers keep their flavour, since a slower one needs more hold time, and a
+# register's inputs are guarded with its outputs, since its setup time grows too.
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+for {set pass 1} {$pass <= $::env(SETUP_REPAIR_PASSES) && $hold < 0} {incr pass} {
+  set names {}
+  set captures {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    set cells [data_cells $path_end]
+    foreach name $cells {
+      dict set names $name 1
+    }
+    dict set captures [lindex $cells 0] 1
   }
   set swaps {}
   foreach name [dict keys $names] {
+    if {[dict exists $captures $name]} continue
     set cell [get_cells $name]
-    if {![regexp {^(.*)_ASAP7_75t_[LR]$} [get_property $cell ref_name] -> base]} continue
-    if {[regexp {^(ICG|TAP|FILL|HB|DLL|DHL)} $base]} continue
-    set faster [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
-    if {[llength $faster] == 0} continue
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [get_property $cell ref_name] -> base flavour]} continue
+    if {[regexp {^(ICG|TAP|FILL|TIE)} $base]} continue
+    set slower [get_lib_cells -quiet */${base}_ASAP7_75t_[dict get $slower_flavour $flavour]]
+    if {[llength $slower] == 0} continue
     set guard 1e9
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-      set slack [get_property $output slack_min]
+    foreach pin [get_pins -of_objects $cell] {
+      set slack [get_property $pin slack_max]
       if {$slack ne "" && $slack < $guard} {
         set guard $slack
       }
     }
-    if {$guard >= $hold_guard} {
-      lappend swaps $cell [lindex $faster 0]
+    if {$guard >= $setup_guard} {
+      lappend swaps $cell [lindex $slower 0]
     }
   }
-  foreach {cell faster} $swaps {
-    replace_cell $cell $faster
+  foreach {cell slower} $swaps {
+    replace_cell $cell $slower
   }
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  puts $log [format "vt swap pass %d  %d cells  setup %.1f ps  hold %.1f ps" $pass [expr {[llength $swaps] / 2}] \
-    $setup [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts $log [format "hold swap pass %d  %d cells  setup %.1f ps  hold %.1f ps" $pass [expr {[llength $swaps] / 2}] \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] $hold]
   if {[llength $swaps] == 0} break
 }
+
+# cells of one setup path can take slower flavours in the same pass, each within the guard alone,
+# so setup is repaired again, away from the hold paths
+setup_swaps "setup swap after hold"
 
 # repair rounds with new buffers and sizes, each followed by a detailed route
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
