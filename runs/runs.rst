@@ -299,3 +299,14 @@ area reported by the placer.
      - 0 after 15 extra passes
      - not routed
      - not read
+   * - r25
+     - r23's netlist and tree with r23e's global route, then the repairs, the router run to its own
+       end, the ECO stage and finish of c7e6342 (``runs/r25_route.rst``)
+     - final GDS and SPEF
+     - +29.3 after the global-route repairs, -46.8 routed and extracted, +5.1 after the ECO
+       stage's Vt swap (finish report)
+     - 0.0
+     - +4.9 (finish report)
+     - 0 at global route
+     - 0 router violations after 8 passes
+     - 42,667 with macros, 51.64% utilization before fill, 3.17% SLVT (``layout-checks``)

@@ -1,0 +1,152 @@
+Run r25, the router run to its own end
+======================================
+
+Question: every routed run so far stopped the detailed router after two passes
+(``DRT_END_ITER=1``) and kept about 10,000 violations, most of them along the gap between the
+macro rows. Does the router settle them when it runs to its own end, and what do the ECO stage's
+Vt swaps and the extracted timing read on that route?
+
+Setup: run r23's synthesis, placement and tree (the P3 key copies, the chains re-ordered by clock
+leaf, the SLVT tree) with run r23e's global route (no region cut, as committed since commit
+15a6b8b), then the global-route repairs, the detailed route with ``DRT_END_ITER=0``, the ECO
+stage and finish of commit c7e6342 at 12 threads, alone on the machine but for the ECO stage's
+swap trials at 2 to 4 threads during the route. The stages upstream of the repairs were held with
+``make -o``, since their databases are those of run r23 and r23e.
+
+Global-route repairs (``5_1_grt.log``, 36 minutes):
+
+.. code-block:: text
+
+   repair_design          299 slew violations, 528 buffers in 284 nets, 56 resized
+   repair_timing -setup   1,956 endpoints under the 40 ps margin, -17.8 ps -> +29.3 ps,
+                          1,054 resized (986 by Vt), 14 buffers, 2 endpoints left under the margin
+   repair_timing -hold    3,225 endpoints, 2,958 hold buffers, margin of 17 ps reached
+   after the repairs      setup +29.3 ps, hold +9.8 ps (global-route parasitics, ss and ff)
+
+Detailed routing, read from the stage's output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - r20 (two passes)
+     - r25 violations
+     - r25 time
+   * - 0
+     - 50,748
+     - 53,297
+     - 48 min
+   * - 1
+     - 10,302
+     - 10,679
+     - 51 min
+   * - 2
+     -
+     - 8,735
+     - 32 min
+   * - 3
+     -
+     - 275
+     - 15 min
+   * - 4
+     -
+     - 11
+     - 2 min
+   * - 5 to 7
+     -
+     - 8, 8, 0
+     - 3 min
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 1587941 um.
+   Total number of vias = 1725372.
+   cpu time = 26:28:10, elapsed time = 02:29:57, memory = 29460.36 (MB), peak = 37860.04 (MB)
+
+The router settles the gap's violations by itself. After pass 2 the violations stood where run
+r20's had (2,004 end-of-line keep-outs on M2, 1,249 metal spacings on M3, 553 on M1), and pass 3,
+the first with the router's later rip-up costs, took them from 8,735 to 275. The stage ran 2
+hours 30 minutes of routing at a peak of 37.9 GB. The two-pass bound of the earlier runs was the
+cause of their routing, DRC and LVS misses, not the floorplan, and no floorplan change is needed
+for the route.
+
+ECO stage (``reports/eco.txt``, 14 minutes) and finish (17 minutes):
+
+.. code-block:: text
+
+   vt swap  setup -46.8 ps  hold 3.7 ps
+   setup swap pass 1  283 cells  setup -12.6 ps  hold 3.7 ps
+   setup swap pass 2  26 cells  setup 5.1 ps  hold 3.7 ps
+
+   reports/final_timing.txt, func mode, extracted, read at ss and ff:
+   worst slack max 5.1   tns max 0.0   worst slack min 4.9   tns min 0.0
+   u_pipeline/raw_state_q[10]$_DFF_P_/D                     5.11 (MET)
+   u_pipeline/p1_desc[22]$_DFF_P_/D  (hold)                  4.92 (MET)
+   max slew: u_pipeline/_097920_/B 334.89 against 320.00, and 3 more pins
+
+   layout-checks on 5_3_eco.odb:  utilization_pct 51.64  slvt_pct 3.17  cells 128069  pins 583  LAYOUT PASS
+
+   clock-report
+   after the tree (4_cts.odb, placement parasitics)
+   ss               346.0      65.6   18889     17
+   ff               243.0      51.7   18889     17
+   after routing (6_final.odb with 6_final.spef)
+   ss               324.0      68.8   18889     17
+   ff               218.8      47.5   18889     17
+   CLOCK PASS
+
+Against run r20 and run r24 (run r20's route after the ECO stage's Vt swap):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r20 routed
+     - r24
+     - r25
+   * - router violations
+     - 10,302 after 2 passes
+     - 10,302
+     - 0 after 8 passes
+   * - setup, routed and extracted, before the ECO stage
+     - -106.3 ps
+     - -106.3 ps
+     - -46.8 ps
+   * - setup, finish report
+     - -106.3 ps
+     - +4.3 ps
+     - +5.1 ps
+   * - hold, finish report
+     - -20.8 ps
+     - -20.8 ps
+     - +4.9 ps
+   * - slew over 320 ps at SS, finish report
+     - 409.8 ps worst
+     - not read
+     - 4 pins, 334.9 ps worst
+   * - cells before fill, SLVT share
+     - 132,510, 0%
+     - 132,510, 1.43%
+     - 128,069, 3.17%
+   * - insertion delay and skew at SS, routed
+     - 365.4 ps, 74.4 ps
+     - not read
+     - 324.0 ps, 68.8 ps
+   * - insertion delay and skew at FF, routed
+     - 238.6 ps, 59.2 ps
+     - not read
+     - 218.8 ps, 47.5 ps
+
+Setup fell 76 ps from the global route (+29.3 ps) to the routed and extracted database
+(-46.8 ps), against 40 ps in run r20, so the global-route margin of 40 ps did not cover it, and the
+ECO stage's Vt swap (309 cells to SLVT) closed the rest. Hold lost 6 ps (+9.8 ps to +3.7 ps) and
+needed no swap. The SLVT tree is 26.2 ps within the insertion limit at SS after routing, 22 ps
+earlier than after the tree stage. With the chains re-ordered by clock leaf, the global-route hold repair added
+2,958 buffers, and the routed design holds 4,441 fewer cells than run r20's.
+
+Not run on this database when this record was written: sign-off's clocks, crossings and the
+function checks, the hand-off views, the scan shift simulation and Rev B.
+
+The routed picture (``make routed-picture``) is committed as ``runs/routed.png``.
