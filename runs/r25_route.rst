@@ -146,7 +146,44 @@ needed no swap. The SLVT tree is 26.2 ps within the insertion limit at SS after 
 earlier than after the tree stage. With the chains re-ordered by clock leaf, the global-route hold repair added
 2,958 buffers, and the routed design holds 4,441 fewer cells than run r20's.
 
-Not run on this database when this record was written: sign-off's clocks, crossings and the
-function checks, the hand-off views, the scan shift simulation and Rev B.
+Own checks on the final database: ``make scan-shift`` on the hand-off netlist
+(``SCAN_NETLIST=build/flow_cache/handoff/flow_cache.v``, the chains as the tree stage re-ordered
+them) flushed all 16 chains with no mismatch (PASS), and ``make handoff`` built every hand-off
+view. Rev B's outline step on this database moved 2,406 of 128,069 standard cells (1.88%), and
+3,160 nets lost their wires (``reports/revb.txt``); Rev B was not routed.
+
+Sign-off of DRC and LVS (``signoff run --only routing,drc,lvs,slack,electrical -j 12``, commit
+c7e6342, alone on the machine but for the hand-off views and the scan shift simulation). DRC and
+LVS took 27 and 28 minutes. The routing check's tiles ran one strip at a time and the timing
+checks had not started after 33 minutes, so the run was stopped there and slack and electrical
+were run on their own (below).
+
+.. code-block:: text
+
+   OPEN  drc   2 of 10 items passed, 1639 s
+     fail gds/wires: 18 wires, vias or pins of the database are missing from the GDS: on M2 at
+          338.016 11.385 um, on M2 at 46.734 36.297 um, ... and 13 more
+     fail rule/M2.S.2: 3       fail rule/M2.S.6: 849     fail rule/M3.S.6: 4848
+     fail rule/M4.S.2: 6       fail rule/V1.M2.EN.2: 43662
+     fail rule/V1.S.2: 1       fail rule/V1.S.3: 51
+     note: the deck ran on 175 of the die's 875 windows
+     note: 84159 markers lie in 17 rules that stock blocks break too, and are not judged
+   OPEN  lvs   6 of 7 items passed, 1676 s
+     fail gds/wires: the same 18 shapes
+     note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins
+
+LVS finds no short and no open: the 599 shorts of run r15 went with the router's violations, and
+the only miss left is the 18 M2 shapes of the database that the GDS lacks. Where they come from
+was not read.
+
+The corner-to-corner spacings on M2 and M3 (M2.S.6, M3.S.6, 5,697 markers) are rules of the deck
+that the router's technology LEF does not carry. They lie in most sampled windows, with 643 at
+the gap's west end (x 60 to 100 um, y 85 to 110 um) and 359 east of the state macros (x 240 to
+290 um, y 75 to 100 um), where the router's violations stood before pass 3. The 43,662
+V1.M2.EN.2 markers lie all over the die.
+Two of them were read in the GDS: each is a signal V1 cut whose M2 is only the VIA12 pad, which
+ends exactly 5.0 nm beyond the cut on both sides along x. The deck opens that end-cap region by
+2.5 nm on each side, which leaves nothing of a 5.0 nm end-cap at this GDS's 0.25 nm grid, so it
+reports the cut. Whether a stock block avoids these cuts by its routes or its grid was not read.
 
 The routed picture (``make routed-picture``) is committed as ``runs/routed.png``.

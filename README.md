@@ -19,7 +19,7 @@ stage's DEF.
 
 ![routed](runs/routed.png)
 
-The second picture is run r20's final GDS after two passes of detailed routing: M2 light blue, M3
+The second picture is run r25's final GDS, routed with no router violation: M2 light blue, M3
 green and M4 orange drawn solid, M5 to M7 (with the power straps) in stipples, and the SRAM
 macros white. It is drawn by `scripts/gds_picture.py` (`make routed-picture`).
 
@@ -47,7 +47,10 @@ global route) from synthesis, run r23a is the gap trial at global route on run r
 runs r23d and r23e route run r23's tree with the gap region alone and with no cut
 (`runs/r23_row_gap.rst`).
 Run r24 is run r20's routed database through the ECO stage's Vt swap of commit 93aac65, finish
-and a sign-off run of slack, clocks, electrical and crossings (`runs/r24_eco.rst`).
+and a sign-off run of slack, clocks, electrical and crossings (`runs/r24_eco.rst`). Run r25 is
+run r23's tree with run r23e's global route through the repairs, the detailed router run to its
+own end, the ECO stage and finish of commit c7e6342, and a sign-off run of routing, DRC, LVS,
+slack and electrical (`runs/r25_route.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -58,21 +61,21 @@ and a sign-off run of slack, clocks, electrical and crossings (`runs/r24_eco.rst
 | line and branch coverage | 90% | 99.5% and 98.2% | `make ci` on e6fd257 |
 | core clock, placed | within 50 ps of 1.0 ns at SS, 5% OCV | met: -7.6 ps (TNS -12.3 ps) after placement repair with SLVT freed for setup repair, ideal clocks; -10.4 ps with the P3 key copies (run r23); -32.3 ps before SLVT (run r15) | r22 |
 | core clock, after the tree | 1.0 GHz at SS, hold at FF | not met: +0.1 ps setup and -20.2 ps hold after the tree's repairs with the SLVT tree (run r22); -3.1 ps and +0.1 ps with the P3 key copies and the chains re-ordered by clock leaf (run r23, 4,877 hold buffers); -81.1 ps and -22.5 ps in run r19 | r22, r23 |
-| core clock, global route | 1.0 GHz at SS, hold at FF | met on global-route parasitics: -23.7 ps setup and -13.9 ps hold before repair, +10.2 ps and +2.6 ps after the setup repair with a 40 ps margin, the hold repair with a 17 ps margin (2,689 buffers) and the slew repair (run r22). Run r20 read -83.6 ps and -23.0 ps before repair and -66.2 ps and -3.4 ps after On run r23's tree (P3 key copies, chains re-ordered) the route read -17.8 ps and -15.2 ps before repair (run r23e); its repairs were not run | r22; r23e |
-| core clock, routed | 1.0 GHz at SS, hold at FF | not met. Run r24 (run r20's routed database through the ECO stage's Vt swap, 1,893 cells to SLVT), by sign-off's `slack`: setup met in every mode and corner (+5.5 ps in func at SS), hold -20.8 ps at FF on 372 of 40,539 endpoints, -8.6 ps at TT (46) and -1.3 ps at SS (3), on scan inputs first. Run r20 before the swap read -106.3 ps of setup by the finish report, run r15 -197.8 ps by sign-off | r24 sign-off |
-| slew, ports | 320 ps, a buffer at every port | not met. Run r24, sign-off's `electrical`: 219 pins over at SS, 46 at TT and 44 at FF, 377 ps worst at SS on a placement buffer's input, every port buffered. The 20% slew margin of every electrical repair (commit 033a5a8) has not been routed. Run r15: 352 pins over at SS, on the loads of one tie cell | r24 sign-off |
-| utilization | 50% | 49.79% at global placement (floorplan check); 51.83% routed, before fill (`layout-checks`) | `make ci` on e6fd257; r20 routed |
-| Rev B strip | at most 5% of the cells | 1.65% at global placement; 2.07% of the routed cells moved by the outline step on run r24 | `make ci` on e6fd257; r24 |
-| standard cells | about 48,000, corrected to a planned 114,000 synthesized (ceiling 228,000) | 113,909 synthesized with the P3 key copies (113,833 before); 132,510 instances routed in run r20, before fill | r23; r20 routed |
-| insertion delay, skew | 350 ps, 80 ps | not met at SS after routing: 365.4 ps and 74.4 ps at SS, 238.6 ps and 59.2 ps at FF, routed and extracted with the LVT tree (`make clock-report`, run r20). The SLVT tree of commit 033a5a8 reads 323.5 ps and 44.7 ps at SS, 228.5 ps and 39.9 ps at FF after the tree stage (`scripts/clock_report.py`, CLOCK PASS there), against 377.7 ps at SS for the LVT tree; it has not been routed | r20 routed; r22 tree |
+| core clock, global route | 1.0 GHz at SS, hold at FF | met on global-route parasitics: -17.8 ps setup and -15.2 ps hold before repair on run r23's tree (run r23e), +29.3 ps and +9.8 ps after the setup repair with a 40 ps margin, the hold repair with a 17 ps margin (2,958 buffers) and the slew repair (run r25); run r22 read +10.2 ps and +2.6 ps after its repairs | r25; r22 |
+| core clock, routed | 1.0 GHz at SS, hold at FF | met by the flow's STA: +5.1 ps setup and +4.9 ps hold in func at SS and FF, routed and extracted, after the ECO stage's Vt swap (309 cells to SLVT) from -46.8 ps and +3.7 ps (finish report, run r25). Sign-off's `slack` on run r24 (run r20's route) met setup and read -20.8 ps of hold at FF | r25; r24 sign-off |
+| slew, ports | 320 ps, a buffer at every port | not met by the flow's STA: 4 pins over at SS, 334.9 ps worst (finish report, run r25), against 219 pins by sign-off's `electrical` on run r24; every port buffered | r25; r24 sign-off |
+| utilization | 50% | 49.79% at global placement (floorplan check); 51.64% routed, before fill (`layout-checks`) | `make ci` on e6fd257; r25 |
+| Rev B strip | at most 5% of the cells | 1.65% at global placement; 1.88% of the routed cells (2,406 of 128,069) moved by the outline step on run r25's database | `make ci` on e6fd257; r25 |
+| standard cells | about 48,000, corrected to a planned 114,000 synthesized (ceiling 228,000) | 113,909 synthesized with the P3 key copies; 128,069 instances routed, before fill | r23; r25 |
+| insertion delay, skew | 350 ps, 80 ps | met after routing: 324.0 ps and 68.8 ps at SS, 218.8 ps and 47.5 ps at FF with the SLVT tree, routed and extracted (`make clock-report`, CLOCK PASS after the tree and after routing). Run r20's LVT tree read 365.4 ps at SS | r25 |
 | clock pins | sign-off's `clocks` | not met: clock-pin slew over 60 ps on 20 of 18,720 pins at TT (73.2 ps worst); port-register skew passed. Run r15 had 221 pins over (211.9 ps) and one port register at 58.2 ps | r24 sign-off |
 | global route | no overflow | 0 overflowed edges at 25.70% usage after 12 extra passes (run r22), 0 at 25.98% after 15 on run r23's tree (run r23e); 126 with the gap's capacity cut (run r23d) | r22; r23e |
-| detailed route | no violation | not met: 10,302 violations after the router's passes 0 and 1 (`DRT_END_ITER=1`, 1 h 47 min at 12 threads), from 50,748 after pass 0; two thirds in a tenth of the map, along the gap between the macro rows, most at its west end, and east of the state macros (run r15: 11,410, where sign-off's `routing` counted 10,158 rule violations and 1,212 shorts between nets, and no open net) | r20 routed; r15 sign-off |
-| SLVT share | at most 25% | 1.43% of 132,510 cells after the ECO stage's Vt swap (`layout-checks`, run r24); 2.27% of 136,106 cells after the global-route repairs of run r22 | r24; r22 |
-| pin placement | sides of the plan | 583 pins on their sides (`layout-checks`) | r20 routed |
-| scan chains | 16, chain 0 on `hclk`, balanced | 16 chains of 104 and 1,240 or 1,241 flops; `scripts/scan_shift.py` flushed every chain of the routed hand-off netlist with no mismatch, as `make scan-shift` did on the stitched one | r15 routed, r15 |
+| detailed route | no violation | met: no violation after the router's 8 passes run to its own end (53,297 after pass 0, 10,679 after pass 1, 275 after pass 3), 2 h 30 min at 12 threads, 37.9 GB. Runs r15 and r20 stopped after two passes with about 10,000 | r25 |
+| SLVT share | at most 25% | 3.17% of 128,069 cells (`layout-checks`) | r25 |
+| pin placement | sides of the plan | 583 pins on their sides (`layout-checks`) | r25 |
+| scan chains | 16, chain 0 on `hclk`, balanced | 16 chains of 104 and 1,258 flops, re-ordered by clock leaf after the tree; `make scan-shift` flushed every chain of run r25's hand-off netlist with no mismatch | r25 |
 | static IR drop | 3% | met: 2.33% on VDD (16.3 mV) and 2.28% on VSS, at 152.2 mW on the workload run at TT, fed from the M7 pins | r15 sign-off |
-| DRC, LVS, sign-off | SIGNOFF PASS | not met. The first full sign-off run (run r15, 4 hours 48 minutes) passed lock, design, bench, size, equiv, rtl, structure, coverage, mutants, gatesim, placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions and goals on the design, and left slack, clocks, electrical, routing, crossings, DRC (479 markers) and LVS (599 shorts) open. On run r24, `signoff run --only slack,clocks,electrical,crossings` passed crossings on the design (it failed only on the stale pending row, now removed) and left slack (hold), clocks (20 clock pins over 60 ps of slew) and electrical (slew) open. Routing, DRC and LVS follow from the router's violations and were not run again | r15 sign-off; r24 sign-off |
+| DRC, LVS, sign-off | SIGNOFF PASS | not met. On run r25's GDS, sign-off's `lvs` finds no short and no open, and misses only 18 M2 shapes of the database that the GDS lacks; `drc` finds the same 18 shapes and 49,420 markers in seven rules on 175 of 875 windows, 43,662 of them V1.M2.EN.2 on cuts whose M2 end-cap is exactly 5.0 nm, and 5,697 corner-to-corner spacings on M2 and M3. The first full sign-off run (run r15, 4 hours 48 minutes) passed lock, design, bench, size, equiv, rtl, structure, coverage, mutants, gatesim, placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions and goals on the design. No full run has read run r25 | r25 sign-off; r15 sign-off |
 
 ## Status
 
@@ -87,15 +90,18 @@ tree builder's by default, with the clock gates split by location ahead of it an
 pins hung on its register tree, or the flow's own (`CLOCK_TREE=script`); in both the branches are
 balanced by pad buffers. SLVT is freed for setup repair and the clock tree, the scan chains are
 re-ordered by clock leaf after the tree, the global route chooses layers by resistance and is
-followed by setup, hold and slew repair with margins, and the ECO stage repairs setup by Vt swap
-without a new route. Runs r15 and r20 went through detailed routing (two passes,
-`DRT_END_ITER=1`), the ECO stage, fill, GDS and extraction, and `layout-checks` passed on both and
-on run r24. The requirements' estimate of about 48,000 cells is corrected to a planned size of
+followed by setup, hold and slew repair with margins, the detailed router runs to its own end,
+and the ECO stage repairs setup and hold by Vt swap without a new route. Run r25 went through
+that route with no router violation, the ECO stage, fill, GDS and extraction, and
+`layout-checks` and `clock-report` pass on it. The hand-off views of both revisions are built by
+make (`make handoff`, `make revb-handoff`), `make signoff` keeps each sign-off run and own check
+as a reusable result, and the integration notes are written (doc/integration.rst). The requirements' estimate of about 48,000 cells is corrected to a planned size of
 114,000 synthesized cells at the smallest accepted top-count depth (16), with no function cut,
 and the specification's ceiling is 228,000 cells (doc/spec.rst, Size).
 The first full sign-off run, on run r15's GDS, has completed, with its verdict, misses and
 figures recorded (`runs/r15_signoff.rst`, `runs/signoff.csv`, `signoff/pending`). A sign-off run
-of slack, clocks, electrical and crossings has read run r24's GDS. The scripts of Rev B (outline,
+of slack, clocks, electrical and crossings has read run r24's GDS, and one of routing, DRC, LVS,
+slack and electrical run r25's. The scripts of Rev B (outline,
 routing, repair, its sign-off configuration and its comparison with Rev A), the scan shift and four-state simulations, and the
 clock, utilization, SLVT and pin checks are written, each check with an input on which it must
 fail.
@@ -107,36 +113,34 @@ outline since commit 2890df3.
 
 Open, each with its reason in `signoff/pending`:
 
-- Hold is not met after routing. On run r24 (run r20's routed database after the ECO stage's Vt
-  swap) sign-off's `slack` meets setup in every mode and corner (+5.5 ps in func at SS) and reads
-  -20.8 ps of hold at FF on 372 endpoints, scan inputs first. Hold needs new cells, and every
-  detailed route on a routed database of this design ran out of memory within its first pass (the
-  ECO round of run r20, two probes and Rev B's route, `runs/r24_eco.rst`), so the ECO stage's
-  buffer round (`ECO_ROUNDS`) stays off by default. The ECO stage now repairs setup by Vt swap
-  alone, which keeps every routed wire. Run r22 meets setup and hold at global route (+10.2 ps and
-  +2.6 ps after its repairs), with SLVT in setup repair and repair margins from run r20's routing
-  loss, and run r23's tree, with the P3 key copies and the chains re-ordered by clock leaf, meets
-  hold after the tree stage and reads -17.8 ps before the global-route repairs (run r23e). Neither
-  is routed yet.
-- Insertion delay at SS is 365.4 ps after routing with run r20's LVT tree, 15.4 ps over. The SLVT
-  tree reads 323.5 ps and 44.7 ps of skew at SS after the tree stage in run r22 and 346.0 ps and
-  65.6 ps in run r23, and has not been routed.
-  Sign-off's `clocks` on run r24 passed port skew and found 20 clock pins over 60 ps of slew at
-  TT (73.2 ps worst).
-- The routed databases keep the router's violations after two passes (10,302 in run r20), so
-  routing, DRC and LVS are open, and the committed route has not yet run the router to its own
-  end. The violations at the gap's west end and east of the state macros are on the nets of the
-  cells there, not on wires passing through (`runs/r23_row_gap.rst`). Halving M2 and M4 capacity
-  over the gap at global route halved the demand there on run r19's tree for 3.4 ps of setup, but
-  left 126 overflowed edges and -458.3 ps on run r23's tree, so the cut is off by default
-  (`GRT_ADJUST_GAP=0`); the cause lies in what the gap's placement holds.
-- Slew is over its limit on 219 pins at SS in run r24 (377 ps worst), on placement buffers'
-  inputs. The 20% slew margin of every electrical repair (commit 033a5a8) has not been routed.
-- Every Rev B stage after its outline step is open: the outline step moved 2,741 of 132,510 cells
-  (2.07%) on run r24's database, and its detailed route was stopped at 37 GB.
-- Continuous integration took 21 minutes 31 seconds on a clean checkout of commit 734e101 with an
-  empty HOME and nothing else running, against an aim of 20 minutes (28 minutes 18 seconds on
-  commit 1c4572e, before the flow took 9 threads beside 6 for the function checks).
+- Run r25 is the first route with the router run to its own end, and it has no router violation
+  after 8 passes. Its own checks pass (`layout-checks`, `clock-report`), and the flow's STA meets
+  setup and hold after the ECO stage's Vt swap (+5.1 ps and +4.9 ps). The sign-off of run r25
+  named below is the only one, and no full `signoff run` has read it, so every class that the
+  full run judges stays open until one does.
+- Sign-off's `lvs` on run r25 finds no short and no open, and misses only 18 M2 shapes of the
+  database that the GDS lacks; `drc` finds the same 18 shapes and 49,420 markers in seven rules,
+  43,662 of them V1.M2.EN.2 on cuts whose M2 end-cap is exactly the VIA12 pad's 5.0 nm, and
+  5,697 corner-to-corner spacings on M2 and M3, which the router's technology LEF does not carry.
+  Sign-off's routing check did not finish on run r25 (its strips ran one at a time).
+- Sign-off's `slack` and `electrical` have not read run r25. On run r24 (run r20's route) `slack`
+  met setup in every mode and corner and read -20.8 ps of hold at FF on 372 endpoints.
+- Slew is over its limit on 4 pins at SS by the flow's STA on run r25 (334.9 ps worst).
+- Sign-off's `clocks` has not read run r25's SLVT tree. On run r24 (LVT tree) it passed port skew
+  and found 20 clock pins over 60 ps of slew at TT.
+- Every Rev B stage after its outline step is open. Rev B's route now clears every wire and
+  routes afresh (commit c7e6342), because every detailed route on a routed database passed 33 GB
+  within its first pass, and it has not run. Rev A's database for it is now run r25's.
+- The ECO stage's buffer round (`ECO_ROUNDS`) stays off by default and has not run to its end on
+  a routed database. The stage now repairs setup and hold by Vt swap alone, which keeps every
+  wire; on run r24 its hold swap took hold from -20.8 ps to -12.1 ps with setup kept at +5.5 ps.
+- The top-count rows' clock-gate enables still launch a sub-tree late (the worst setup endpoint
+  after the global-route repairs of run r25 is a row's clock-gate enable); the gates were not put
+  at the leaf level.
+- Continuous integration took 22 minutes 32 seconds on a clean checkout of commit c7e6342 with an
+  empty HOME, beside run r25's ECO and finish stages at 12 threads, against an aim of 20 minutes
+  (21 minutes 31 seconds on commit 734e101 with nothing else running).
+- No `make signoff` has run from a clean checkout.
 
 Known weaknesses: the mutant draw passes both bars. Of the seven survivors of CI on commit
 f69eb5c, four are now caught by directed phases of the bench. `signoff run --only
@@ -168,9 +172,11 @@ the heavy bit of a forwarded word come from the P8 word in the same cycle, so a 
 pass the bench. The four-state simulation runs on RTL elaborated by Yosys, because Icarus 13
 can't read three constructs of the RTL. The Rev B outline step has run on run r24's routed database, and
 its routing only on the `gcd` example of the installed flow scripts. The chain re-order lengthens
-the chains' wire by about 43% (run r23), and its hold gain was measured on run r19's tree only. The
-ECO stage's Vt swap reads the hold slack of each cell once per pass, before any swap, so a pass
-can lower hold slack on a path through several swapped cells by more than the guard.
+the chains' wire by about 43% (run r23). The ECO stage's Vt swaps read each pass's slacks before
+its first swap, because a slack read between swaps in the same session came out wrong (1.4 ns of
+setup that a fresh session did not read, on run r24). A pass can therefore lower the slack of a
+path through several swapped cells by more than the guard: the hold swap on run r24 took setup
+from +5.5 ps to -1.1 ps, and the setup swap that follows it brought it back to +5.5 ps.
 
 The design is not signed off.
 
@@ -184,20 +190,33 @@ The design is not signed off.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, each saving a database in `build/flow_cache/` |
 | `make place-ci` | the flow through global placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make revb`, `make revb-handoff` | Rev B from Rev A's routed database, with its final database, GDS and hand-off views in `build/flow_cache_revb/` |
-| `make signoff` | the flow to `6_final` and the hand-off views, `signoff run signoff/flow_cache.toml`, then Rev B and `signoff run signoff/flow_cache_revb.toml`, and the scan shift, four-state, clock, layout and Rev B comparison scripts (`SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the flow of both revisions to `6_final` and their hand-off views, `signoff run` on `signoff/flow_cache.toml` and `signoff/flow_cache_revb.toml`, and the scan shift, four-state, clock, layout and Rev B comparison scripts, each kept as a result in `build/results/` (`SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
+| `make handoff`, `make revb-handoff` | the hand-off views of each revision in its `handoff/` folder: GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF, and the SDC of each mode (doc/integration.rst) |
 | `make scan-shift`, `make four-state`, `make clock-report`, `make layout-checks`, `make revb-compare` | the project's own checks |
 
 `.ci/run` calls `make ci` with 9 threads for the flow and 6 jobs for the function checks.
 Stages are redone when the content of their inputs changes. Thread counts are pinned by
 `THREADS` (4 by default).
 
-`make signoff` runs the flow and both revisions' sign-off in one sequence and has not yet been
-split into targets that a later session can reuse. The one full sign-off run so far took 4 hours
-48 minutes, 4.6 hours of it in the DRC tiles (run r15, beside other runs), and the sign-off of
-slack, clocks, electrical and crossings alone took 2 hours 24 minutes at `-j 4` (run r24), 2.3
-hours of it in `clocks`. An interrupted
-`make signoff` resumes its flow stages from the last database whose inputs are unchanged, but its
-`signoff run` starts again.
+`make signoff` keeps every sign-off run and own check as a result in `build/results/`, beside a
+checksum of its inputs, and a later session reuses each result whose inputs are unchanged in
+content, a failed one too (`flow/signoff.mk`). One job of 12 cores (a flow stage or a full
+`signoff run`) runs at a time under a lock, with one job of 3 cores beside it, and nothing runs
+beside a detailed route, which peaks at 38 GB of the machine's 47 (run r20). Rev B's route waits
+for Rev A's full sign-off run and its clock and layout checks, so Rev A's results never wait for
+Rev B. A level passes only on SIGNOFF PASS of one full run (a run with `--only` is no sign-off),
+and `make signoff` exits non-zero while any result failed or was not reached. It ends with a
+table of every result, its verdict, time and whether it was run or reused. A result is run again
+by deleting its file (for example `build/results/flow_cache.result`), and an interrupted run
+starts again from its beginning.
+
+No `make signoff` has run from a clean checkout. From the run records, a full one is estimated at
+16 to 19 hours: about 3 hours for Rev A's flow through global route and repair (run r23 and r25's
+repair stage), 1 hour 47 minutes for a detailed route bounded at two passes (run r20), the full
+sign-off run of 4 hours 48 minutes (run r15, beside other runs, 4.6 hours of it in the DRC tiles),
+and the same again for Rev B, plus the ECO, finish and hand-off stages. The sign-off of slack,
+clocks, electrical and crossings alone took 2 hours 24 minutes at `-j 4` (run r24), 2.3 hours of
+it in `clocks`.
 
 ## Tools
 
