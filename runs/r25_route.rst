@@ -156,7 +156,7 @@ Sign-off of DRC and LVS (``signoff run --only routing,drc,lvs,slack,electrical -
 c7e6342, alone on the machine but for the hand-off views and the scan shift simulation). DRC and
 LVS took 27 and 28 minutes. The routing check's tiles ran one strip at a time and the timing
 checks had not started after 33 minutes, so the run was stopped there and slack and electrical
-were run on their own (below).
+were run on their own.
 
 .. code-block:: text
 
@@ -173,8 +173,9 @@ were run on their own (below).
      note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins
 
 LVS finds no short and no open: the 599 shorts of run r15 went with the router's violations, and
-the only miss left is the 18 M2 shapes of the database that the GDS lacks. Where they come from
-was not read.
+the only miss left is the 18 M2 shapes of the database that the GDS lacks. At the first of them
+the DEF ends an M2 wire with a 3 nm segment of zero end extension (``( 338010 * ) ( 338013 * 0 )``
+after a VIA23). The GDS was not read there, and the other 17 were not read.
 
 The corner-to-corner spacings on M2 and M3 (M2.S.6, M3.S.6, 5,697 markers) are rules of the deck
 that the router's technology LEF does not carry. They lie in most sampled windows, with 643 at
@@ -187,3 +188,37 @@ ends exactly 5.0 nm beyond the cut on both sides along x. The deck opens that en
 reports the cut. Whether a stock block avoids these cuts by its routes or its grid was not read.
 
 The routed picture (``make routed-picture``) is committed as ``runs/routed.png``.
+
+Sign-off of slack and electrical (``signoff run --only slack,electrical -j 12``, commit c7e6342,
+beside a CI run). The tool timed one mode and corner at a time, each in about 14 minutes on its
+own extraction, and the run was stopped when the session ended, before its verdict. The figures
+below are read from the reports of the runs that had finished (``timing/MODE/CORNER/*.rpt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+     - slew, capacitance, fanout
+   * - func, SS
+     - +5.1
+     - +24.0
+     - 4 pins over 320 ps (334.9 ps worst, u_pipeline/_097920_/B)
+   * - func, FF
+     - +214.6
+     - +4.4
+     - none over
+   * - capture, TT
+     - +1,624.1
+     - +15.8
+     - none over
+   * - shift, FF
+     - +1,712.5
+     - +2.7
+     - none over
+
+The worst hold path at FF in func runs from ``scan_in[6]`` through a hold buffer and the port's
+buffer to the scan input of u_pipeline/p5_key[3] (+4.4 ps). Sign-off's STA agrees with the finish
+report at SS (+5.1 ps of setup) and reads 0.5 ps less hold at FF. Not read: func at TT, capture
+at SS and FF, shift at SS and TT, and the tool's verdicts of slack and electrical.

@@ -49,8 +49,9 @@ runs r23d and r23e route run r23's tree with the gap region alone and with no cu
 Run r24 is run r20's routed database through the ECO stage's Vt swap of commit 93aac65, finish
 and a sign-off run of slack, clocks, electrical and crossings (`runs/r24_eco.rst`). Run r25 is
 run r23's tree with run r23e's global route through the repairs, the detailed router run to its
-own end, the ECO stage and finish of commit c7e6342, and a sign-off run of routing, DRC, LVS,
-slack and electrical (`runs/r25_route.rst`).
+own end, the ECO stage and finish of commit c7e6342, sign-off's DRC and LVS, and sign-off's
+slack and electrical stopped before their verdict with four of nine mode and corner runs read
+(`runs/r25_route.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -62,8 +63,8 @@ slack and electrical (`runs/r25_route.rst`).
 | core clock, placed | within 50 ps of 1.0 ns at SS, 5% OCV | met: -7.6 ps (TNS -12.3 ps) after placement repair with SLVT freed for setup repair, ideal clocks; -10.4 ps with the P3 key copies (run r23); -32.3 ps before SLVT (run r15) | r22 |
 | core clock, after the tree | 1.0 GHz at SS, hold at FF | not met: +0.1 ps setup and -20.2 ps hold after the tree's repairs with the SLVT tree (run r22); -3.1 ps and +0.1 ps with the P3 key copies and the chains re-ordered by clock leaf (run r23, 4,877 hold buffers); -81.1 ps and -22.5 ps in run r19 | r22, r23 |
 | core clock, global route | 1.0 GHz at SS, hold at FF | met on global-route parasitics: -17.8 ps setup and -15.2 ps hold before repair on run r23's tree (run r23e), +29.3 ps and +9.8 ps after the setup repair with a 40 ps margin, the hold repair with a 17 ps margin (2,958 buffers) and the slew repair (run r25); run r22 read +10.2 ps and +2.6 ps after its repairs | r25; r22 |
-| core clock, routed | 1.0 GHz at SS, hold at FF | met by the flow's STA: +5.1 ps setup and +4.9 ps hold in func at SS and FF, routed and extracted, after the ECO stage's Vt swap (309 cells to SLVT) from -46.8 ps and +3.7 ps (finish report, run r25). Sign-off's `slack` on run r24 (run r20's route) met setup and read -20.8 ps of hold at FF | r25; r24 sign-off |
-| slew, ports | 320 ps, a buffer at every port | not met by the flow's STA: 4 pins over at SS, 334.9 ps worst (finish report, run r25), against 219 pins by sign-off's `electrical` on run r24; every port buffered | r25; r24 sign-off |
+| core clock, routed | 1.0 GHz at SS, hold at FF | met where read: sign-off's STA on run r25 reads +5.1 ps of setup and +24.0 ps of hold in func at SS, +4.4 ps of hold in func at FF, +2.7 ps in shift at FF and +15.8 ps in capture at TT; the other five mode and corner runs and the tool's verdict were not reached. The finish report reads +5.1 ps and +4.9 ps after the ECO stage's Vt swap (309 cells to SLVT) from -46.8 ps and +3.7 ps | r25 sign-off (partial); r25 |
+| slew, ports | 320 ps, a buffer at every port | not met: 4 pins over at SS in func, 334.9 ps worst, by sign-off's STA on run r25 and by the finish report, none at FF in func, shift or at TT in capture; every port buffered. Sign-off's `electrical` on run r24 found 219 pins over at SS | r25 sign-off (partial) |
 | utilization | 50% | 49.79% at global placement (floorplan check); 51.64% routed, before fill (`layout-checks`) | `make ci` on e6fd257; r25 |
 | Rev B strip | at most 5% of the cells | 1.65% at global placement; 1.88% of the routed cells (2,406 of 128,069) moved by the outline step on run r25's database | `make ci` on e6fd257; r25 |
 | standard cells | about 48,000, corrected to a planned 114,000 synthesized (ceiling 228,000) | 113,909 synthesized with the P3 key copies; 128,069 instances routed, before fill | r23; r25 |
@@ -100,8 +101,7 @@ as a reusable result, and the integration notes are written (doc/integration.rst
 and the specification's ceiling is 228,000 cells (doc/spec.rst, Size).
 The first full sign-off run, on run r15's GDS, has completed, with its verdict, misses and
 figures recorded (`runs/r15_signoff.rst`, `runs/signoff.csv`, `signoff/pending`). A sign-off run
-of slack, clocks, electrical and crossings has read run r24's GDS, and one of routing, DRC, LVS,
-slack and electrical run r25's. The scripts of Rev B (outline,
+of slack, clocks, electrical and crossings has read run r24's GDS, and DRC and LVS run r25's. The scripts of Rev B (outline,
 routing, repair, its sign-off configuration and its comparison with Rev A), the scan shift and four-state simulations, and the
 clock, utilization, SLVT and pin checks are written, each check with an input on which it must
 fail.
@@ -123,9 +123,11 @@ Open, each with its reason in `signoff/pending`:
   43,662 of them V1.M2.EN.2 on cuts whose M2 end-cap is exactly the VIA12 pad's 5.0 nm, and
   5,697 corner-to-corner spacings on M2 and M3, which the router's technology LEF does not carry.
   Sign-off's routing check did not finish on run r25 (its strips ran one at a time).
-- Sign-off's `slack` and `electrical` have not read run r25. On run r24 (run r20's route) `slack`
-  met setup in every mode and corner and read -20.8 ps of hold at FF on 372 endpoints.
-- Slew is over its limit on 4 pins at SS by the flow's STA on run r25 (334.9 ps worst).
+- Sign-off's `slack` and `electrical` on run r25 were stopped before their verdict. The four of
+  nine mode and corner runs that finished meet setup and hold (+5.1 ps of setup in func at SS,
+  +2.7 ps of hold in shift at FF at worst) and find 4 pins over the slew limit in func at SS.
+- Slew is over its limit on 4 pins at SS on run r25 (334.9 ps worst), by sign-off's STA and the
+  finish report alike.
 - Sign-off's `clocks` has not read run r25's SLVT tree. On run r24 (LVT tree) it passed port skew
   and found 20 clock pins over 60 ps of slew at TT.
 - Every Rev B stage after its outline step is open. Rev B's route now clears every wire and
@@ -211,12 +213,13 @@ by deleting its file (for example `build/results/flow_cache.result`), and an int
 starts again from its beginning.
 
 No `make signoff` has run from a clean checkout. From the run records, a full one is estimated at
-16 to 19 hours: about 3 hours for Rev A's flow through global route and repair (run r23 and r25's
-repair stage), 1 hour 47 minutes for a detailed route bounded at two passes (run r20), the full
-sign-off run of 4 hours 48 minutes (run r15, beside other runs, 4.6 hours of it in the DRC tiles),
-and the same again for Rev B, plus the ECO, finish and hand-off stages. The sign-off of slack,
-clocks, electrical and crossings alone took 2 hours 24 minutes at `-j 4` (run r24), 2.3 hours of
-it in `clocks`.
+about 20 hours: for Rev A about 3 hours 10 minutes from synthesis through the global-route
+repairs (run r22 at 4 threads), 2 hours 44 minutes for the detailed route run to its end, 14
+minutes for the ECO stage, 17 for finish and 12 for the hand-off views (run r25 at 12 threads),
+and 4 hours 48 minutes for the full sign-off run (run r15, beside other runs, 4.6 hours of it in
+the routing check's tiles); for Rev B about 3 hours 30 minutes of flow, its route being a route
+from no wires, and another full sign-off run. The sign-off of slack, clocks, electrical and
+crossings alone took 2 hours 24 minutes at `-j 4` (run r24), 2.3 hours of it in `clocks`.
 
 ## Tools
 
