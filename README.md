@@ -139,9 +139,10 @@ Open, each with its reason in `signoff/pending`:
 - The top-count rows' clock-gate enables still launch a sub-tree late (the worst setup endpoint
   after the global-route repairs of run r25 is a row's clock-gate enable); the gates were not put
   at the leaf level.
-- Continuous integration took 22 minutes 32 seconds on a clean checkout of commit c7e6342 with an
-  empty HOME, beside run r25's ECO and finish stages at 12 threads, against an aim of 20 minutes
-  (21 minutes 31 seconds on commit 734e101 with nothing else running).
+- Continuous integration took 21 minutes 13 seconds on a clean checkout of commit 902ca10 with an
+  empty HOME, beside one of sign-off's STA runs, against an aim of 20 minutes (22 minutes 32
+  seconds on commit c7e6342 beside run r25's ECO and finish stages, 21 minutes 31 seconds on
+  commit 734e101 with nothing else running).
 - No `make signoff` has run from a clean checkout.
 
 Known weaknesses: the mutant draw passes both bars. Of the seven survivors of CI on commit
