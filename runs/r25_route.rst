@@ -205,11 +205,19 @@ below are read from the reports of the runs that had finished (``timing/MODE/COR
      - +5.1
      - +24.0
      - 4 pins over 320 ps (334.9 ps worst, u_pipeline/_097920_/B)
+   * - func, TT
+     - +157.2
+     - +15.8
+     - none over
    * - func, FF
      - +214.6
      - +4.4
      - none over
    * - capture, TT
+     - +1,624.1
+     - +15.8
+     - none over
+   * - shift, TT
      - +1,624.1
      - +15.8
      - none over
@@ -220,5 +228,5 @@ below are read from the reports of the runs that had finished (``timing/MODE/COR
 
 The worst hold path at FF in func runs from ``scan_in[6]`` through a hold buffer and the port's
 buffer to the scan input of u_pipeline/p5_key[3] (+4.4 ps). Sign-off's STA agrees with the finish
-report at SS (+5.1 ps of setup) and reads 0.5 ps less hold at FF. Not read: func at TT, capture
-at SS and FF, shift at SS and TT, and the tool's verdicts of slack and electrical.
+report at SS (+5.1 ps of setup) and reads 0.5 ps less hold at FF. Not read: capture at SS and FF,
+shift at SS, and the tool's verdicts of slack and electrical.
