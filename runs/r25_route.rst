@@ -205,6 +205,10 @@ below are read from the reports of the runs that had finished (``timing/MODE/COR
      - +5.1
      - +24.0
      - 4 pins over 320 ps (334.9 ps worst, u_pipeline/_097920_/B)
+   * - capture, SS
+     - +1,466.7
+     - +24.0
+     - the same 4 pins over 320 ps
    * - func, TT
      - +157.2
      - +15.8
@@ -228,5 +232,5 @@ below are read from the reports of the runs that had finished (``timing/MODE/COR
 
 The worst hold path at FF in func runs from ``scan_in[6]`` through a hold buffer and the port's
 buffer to the scan input of u_pipeline/p5_key[3] (+4.4 ps). Sign-off's STA agrees with the finish
-report at SS (+5.1 ps of setup) and reads 0.5 ps less hold at FF. Not read: capture at SS and FF,
-shift at SS, and the tool's verdicts of slack and electrical.
+report at SS (+5.1 ps of setup) and reads 0.5 ps less hold at FF. Not read: capture at FF, shift at
+SS, and the tool's verdicts of slack and electrical.

@@ -50,7 +50,7 @@ Run r24 is run r20's routed database through the ECO stage's Vt swap of commit 9
 and a sign-off run of slack, clocks, electrical and crossings (`runs/r24_eco.rst`). Run r25 is
 run r23's tree with run r23e's global route through the repairs, the detailed router run to its
 own end, the ECO stage and finish of commit c7e6342, sign-off's DRC and LVS, and sign-off's
-slack and electrical stopped before their verdict with six of nine mode and corner runs read
+slack and electrical stopped before their verdict with seven of nine mode and corner runs read
 (`runs/r25_route.rst`).
 
 | target | specification | measured | run |
@@ -63,8 +63,8 @@ slack and electrical stopped before their verdict with six of nine mode and corn
 | core clock, placed | within 50 ps of 1.0 ns at SS, 5% OCV | met: -7.6 ps (TNS -12.3 ps) after placement repair with SLVT freed for setup repair, ideal clocks; -10.4 ps with the P3 key copies (run r23); -32.3 ps before SLVT (run r15) | r22 |
 | core clock, after the tree | 1.0 GHz at SS, hold at FF | not met: +0.1 ps setup and -20.2 ps hold after the tree's repairs with the SLVT tree (run r22); -3.1 ps and +0.1 ps with the P3 key copies and the chains re-ordered by clock leaf (run r23, 4,877 hold buffers); -81.1 ps and -22.5 ps in run r19 | r22, r23 |
 | core clock, global route | 1.0 GHz at SS, hold at FF | met on global-route parasitics: -17.8 ps setup and -15.2 ps hold before repair on run r23's tree (run r23e), +29.3 ps and +9.8 ps after the setup repair with a 40 ps margin, the hold repair with a 17 ps margin (2,958 buffers) and the slew repair (run r25); run r22 read +10.2 ps and +2.6 ps after its repairs | r25; r22 |
-| core clock, routed | 1.0 GHz at SS, hold at FF | met where read: sign-off's STA on run r25 reads +5.1 ps of setup and +24.0 ps of hold in func at SS, +4.4 ps of hold in func at FF, +2.7 ps in shift at FF and +15.8 ps at TT in all three modes; capture at SS and FF, shift at SS and the tool's verdict were not reached. The finish report reads +5.1 ps and +4.9 ps after the ECO stage's Vt swap (309 cells to SLVT) from -46.8 ps and +3.7 ps | r25 sign-off (partial); r25 |
-| slew, ports | 320 ps, a buffer at every port | not met: 4 pins over at SS in func, 334.9 ps worst, by sign-off's STA on run r25 and by the finish report, none in the five other mode and corner runs read; every port buffered. Sign-off's `electrical` on run r24 found 219 pins over at SS | r25 sign-off (partial) |
+| core clock, routed | 1.0 GHz at SS, hold at FF | met where read: sign-off's STA on run r25 reads +5.1 ps of setup and +24.0 ps of hold in func at SS, +4.4 ps of hold in func at FF, +2.7 ps in shift at FF, +24.0 ps in capture at SS and +15.8 ps at TT in all three modes; capture at FF, shift at SS and the tool's verdict were not reached. The finish report reads +5.1 ps and +4.9 ps after the ECO stage's Vt swap (309 cells to SLVT) from -46.8 ps and +3.7 ps | r25 sign-off (partial); r25 |
+| slew, ports | 320 ps, a buffer at every port | not met: 4 pins over at SS in func, 334.9 ps worst, by sign-off's STA on run r25 and by the finish report, the same 4 in capture at SS, none in the five other mode and corner runs read; every port buffered. Sign-off's `electrical` on run r24 found 219 pins over at SS | r25 sign-off (partial) |
 | utilization | 50% | 49.79% at global placement (floorplan check); 51.64% routed, before fill (`layout-checks`) | `make ci` on e6fd257; r25 |
 | Rev B strip | at most 5% of the cells | 1.65% at global placement; 1.88% of the routed cells (2,406 of 128,069) moved by the outline step on run r25's database | `make ci` on e6fd257; r25 |
 | standard cells | about 48,000, corrected to a planned 114,000 synthesized (ceiling 228,000) | 113,909 synthesized with the P3 key copies; 128,069 instances routed, before fill | r23; r25 |
@@ -123,9 +123,9 @@ Open, each with its reason in `signoff/pending`:
   43,662 of them V1.M2.EN.2 on cuts whose M2 end-cap is exactly the VIA12 pad's 5.0 nm, and
   5,697 corner-to-corner spacings on M2 and M3, which the router's technology LEF does not carry.
   Sign-off's routing check did not finish on run r25 (its strips ran one at a time).
-- Sign-off's `slack` and `electrical` on run r25 were stopped before their verdict. The six of
+- Sign-off's `slack` and `electrical` on run r25 were stopped before their verdict. The seven of
   nine mode and corner runs that finished meet setup and hold (+5.1 ps of setup in func at SS,
-  +2.7 ps of hold in shift at FF at worst) and find 4 pins over the slew limit in func at SS.
+  +2.7 ps of hold in shift at FF at worst) and find 4 pins over the slew limit at SS.
 - Slew is over its limit on 4 pins at SS on run r25 (334.9 ps worst), by sign-off's STA and the
   finish report alike.
 - Sign-off's `clocks` has not read run r25's SLVT tree. On run r24 (LVT tree) it passed port skew
