@@ -12,7 +12,6 @@ set_parasitics
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
-set rcx_rules $platform_dir/rcx_patterns.rules
 set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1]
 # the router's pass bound of the detailed-route stage holds here too
 if {$::env(DRT_END_ITER) > 0} {
@@ -20,10 +19,16 @@ if {$::env(DRT_END_ITER) > 0} {
 }
 
 
+# parasitics from a snapshot of the database, extracted in a session of its own (flow/extract.tcl),
+# since extraction in this session would drop the router's patches from the database that it writes
 proc read_extracted {} {
-  global out rcx_rules
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $out/eco.spef
+  global out
+  write_db $out/eco_extract.odb
+  set ::env(EXTRACT_DB) $out/eco_extract.odb
+  set ::env(EXTRACT_SPEF) $out/eco.spef
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit -log $out/eco_extract.log \
+    $::env(FLOW_DIR)/extract.tcl >@ stdout 2>@ stderr
+  file delete $out/eco_extract.odb
   foreach corner {ss ff} {
     read_spef -corner $corner $out/eco.spef
   }
