@@ -167,6 +167,64 @@ for {set pass 1} {$pass <= $::env(SETUP_REPAIR_PASSES) && $hold < 0} {incr pass}
 # so setup is repaired again, away from the hold paths
 setup_swaps "setup swap after hold"
 
+# slew repair
+# Each pin over the slew limit has its net's driver take the next faster flavour (RVT to LVT, LVT to
+# SLVT), unless the hold slack at the driver's outputs is under the guard. After run r25's ECO
+# stage, 4 pins on two nets were over 320 ps at SS (334.9 ps worst), each net driven by an RVT cell
+# (an OR3x1 into a 54 um wire, a BUFx5 into 14 loads over 80 um); the finish report and sign-off's
+# electrical check read the same 4 pins.
+set faster_flavour {R L L SL}
+proc slew_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set pins [slew_violators]
+  if {[llength $pins] == 0} break
+  set drivers {}
+  foreach name $pins {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set swaps {}
+  foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [get_property $cell ref_name] -> base flavour]} continue
+    set faster [get_lib_cells -quiet */${base}_ASAP7_75t_[dict get $faster_flavour $flavour]]
+    if {[llength $faster] == 0} continue
+    set guard 1e9
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $output slack_min]
+      if {$slack ne "" && $slack < $guard} {
+        set guard $slack
+      }
+    }
+    if {$guard >= $hold_guard} {
+      lappend swaps $cell [lindex $faster 0]
+    } else {
+      puts $log "slew swap pass $pass  $name kept, hold slack [format %.1f $guard] ps under the guard"
+    }
+  }
+  foreach {cell faster} $swaps {
+    replace_cell $cell $faster
+  }
+  puts $log [format "slew swap pass %d  %d pins over the limit  %d drivers swapped" $pass [llength $pins] \
+    [expr {[llength $swaps] / 2}]]
+  if {[llength $swaps] == 0} break
+}
+puts $log "slew  [llength [slew_violators]] pins over the limit"
+
 # repair rounds with new buffers and sizes, each followed by a detailed route
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   read_extracted
