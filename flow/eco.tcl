@@ -280,6 +280,65 @@ if {$::env(ECO_ROUNDS) > 0} {
   puts $log [format "after %d rounds  setup %.1f ps  hold %.1f ps" $::env(ECO_ROUNDS) \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
+
+# wire edits
+# The layout deck spaces V1 cuts that face corner to corner by 23 nm where both have a 5 nm M2
+# end-cap (V1.S.2), a rule that the technology LEF does not give the router. Run r26's route put
+# one pin access cut 4 nm by 18 nm from a V1 of the same pin inside an ICGx8DC, the deck's only
+# V1.S.2 marker on its 175 windows and the only such pair on the die (flow/v1_pairs.py). Each edit
+# takes routing statements off a net and puts others on, after checking that the old ones stand;
+# the net's wire is then encoded afresh (flow/wires.tcl). flow/v1_pairs.py then reads the stage's
+# DEF and the stage fails on any routed V1 cut under 23 nm from a cell's V1, so that a new route
+# that brings another pair stops here.
+source $::env(FLOW_DIR)/wires.tcl
+# net, statements taken off, statements put on, reason
+set wire_edits {
+  {clknet_leaf_66_clk
+    {{M2 ( 309033 92151 ) ( 309105 * )} {M3 ( 309033 91692 ) ( * 92151 )} {M1 ( 309105 92151 ) VIA12}
+     {M2 ( 309033 92151 ) VIA23}}
+    {{M3 ( 309033 91692 ) ( * 92187 )} {M2 ( 309033 92187 ) VIA23} {M2 ( 309033 92187 ) ( 309083 * )}}
+    "the CLK pin of the ICGx8DC at 308.826 92.070 (FS) is reached on its own M2 at y 92.187 from the
+     net's M3 at x 309.033, in place of an M2 jog on y 92.151 and a cut onto the pin's M1 at x 309.105"}
+}
+set def_file $out/eco_wires.def
+write_def $def_file
+foreach edit $wire_edits {
+  lassign $edit name removed added reason
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: wire edit of $name: no such net"
+  }
+  set statements [def_net_routing $def_file $name]
+  foreach statement $removed {
+    set index [lsearch -exact $statements $statement]
+    if {$index < 0} {
+      error "eco: wire edit of $name: the net's routing has no '$statement'"
+    }
+    set statements [lreplace $statements $index $index]
+  }
+  encode_net_routing $net [concat $statements $added]
+  puts $log "wire edit $name: [llength $removed] statements off, [llength $added] on; [regsub -all {\s+} $reason { }]"
+}
+write_def $def_file
+set lefs [list $lef_dir/asap7_tech_1x_201209.lef]
+foreach vt {L R SL} {
+  lappend lefs $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+lappend lefs $lef_dir/fakeram_256x128.lef $lef_dir/fakeram7_64x256.lef
+set gds_files {}
+foreach vt {L R SL} {
+  lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/v1_pairs.py --tech $platform_dir/KLayout/asap7.lyt \
+  --def $def_file --lef {*}$lefs --gds {*}$gds_files --out $reports/v1_pairs.txt 2>@ stderr >@ stdout
+file delete $def_file
+set pairs [string trim [read [set file [open $reports/v1_pairs.txt]]]]
+close $file
+puts $log "v1 pairs  [expr {$pairs eq "" ? 0 : [llength [split $pairs \n]]}] under 23 nm after the wire edits"
+if {$pairs ne ""} {
+  close $log
+  error "eco: routed V1 cuts under 23 nm from a cell's V1 ($reports/v1_pairs.txt): $pairs"
+}
 close $log
 
 write_db $out/5_3_eco.odb

@@ -116,7 +116,7 @@ $(FLOW_BUILD)/route.sum: FORCE
 	$(call content_stamp,flow/detail_route.tcl,$(DRT_END_ITER))
 
 $(FLOW_BUILD)/eco.sum: FORCE
-	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/extract.tcl flow/ties.tcl,$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(DRT_END_ITER) $(SLEW_MARGIN))
+	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl,$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(DRT_END_ITER) $(SLEW_MARGIN))
 
 $(FLOW_BUILD)/finish.sum: FORCE
 	$(call content_stamp,flow/finish.tcl flow/stream_gds.py $(SDC_FILE),)
