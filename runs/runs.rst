@@ -310,3 +310,33 @@ area reported by the placer.
      - 0 at global route
      - 0 router violations after 8 passes
      - 42,667 with macros, 51.64% utilization before fill, 3.17% SLVT (``layout-checks``)
+   * - r26
+     - r25's detailed route through the ECO stage and finish of d4a8690, extraction in a session of
+       its own (``runs/r26_patches.rst``)
+     - final GDS and SPEF
+     - +5.1 (finish report)
+     - 0.0
+     - +4.9 (finish report)
+     - 0 at global route
+     - sign-off's drc: 1 marker (V1.S.2) on 175 of 875 windows, from 49,420 on run r25; lvs with
+       no miss
+     - 42,667 with macros
+   * - r27
+     - r26 with the slew swap of 7ea0b9c
+     - final GDS, SPEF and hand-off views; full sign-off run
+     - +5.1 (sign-off's slack, func at SS)
+     - 0.0
+     - +2.7 (sign-off's slack, capture and shift at FF)
+     - 0 at global route
+     - sign-off's drc: the same V1.S.2 marker; routing check: 33, 100 and 38 markers in its first
+       three strips
+     - 42,667 with macros, 51.64% utilization before fill, 3.17% SLVT (``layout-checks``)
+   * - r28
+     - r27 with the wire edit of 2676d33
+     - final GDS and SPEF; Rev B outline
+     - +5.1 (finish report)
+     - 0.0
+     - +4.9 (finish report)
+     - 0 at global route
+     - sign-off's drc and lvs pass (175 of 875 windows)
+     - 42,667 with macros

@@ -19,7 +19,8 @@ stage's DEF.
 
 ![routed](runs/routed.png)
 
-The second picture is run r25's final GDS, routed with no router violation: M2 light blue, M3
+The second picture is run r28's final GDS (run r25's route after the ECO stage of commit
+2676d33), whose drc and lvs pass at sign-off: M2 light blue, M3
 green and M4 orange drawn solid, M5 to M7 (with the power straps) in stipples, and the SRAM
 macros white. It is drawn by `scripts/gds_picture.py` (`make routed-picture`).
 
@@ -52,6 +53,11 @@ run r23's tree with run r23e's global route through the repairs, the detailed ro
 own end, the ECO stage and finish of commit c7e6342, sign-off's DRC and LVS, and sign-off's
 slack and electrical stopped before their verdict with seven of nine mode and corner runs read
 (`runs/r25_route.rst`).
+Runs r26, r27 and r28 take run r25's detailed route through the ECO stage and finish of commits
+d4a8690 (extraction in a session of its own, which keeps the router's patches), 7ea0b9c (the slew
+swap) and 2676d33 (the wire edit off a cell's V1); run r27 was judged by a full sign-off run
+(`make signoff-flow_cache`, commit 6565600) and run r28 by sign-off's drc and lvs
+(`runs/r26_patches.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -63,20 +69,20 @@ slack and electrical stopped before their verdict with seven of nine mode and co
 | core clock, placed | within 50 ps of 1.0 ns at SS, 5% OCV | met: -7.6 ps (TNS -12.3 ps) after placement repair with SLVT freed for setup repair, ideal clocks; -10.4 ps with the P3 key copies (run r23); -32.3 ps before SLVT (run r15) | r22 |
 | core clock, after the tree | 1.0 GHz at SS, hold at FF | not met: +0.1 ps setup and -20.2 ps hold after the tree's repairs with the SLVT tree (run r22); -3.1 ps and +0.1 ps with the P3 key copies and the chains re-ordered by clock leaf (run r23, 4,877 hold buffers); -81.1 ps and -22.5 ps in run r19 | r22, r23 |
 | core clock, global route | 1.0 GHz at SS, hold at FF | met on global-route parasitics: -17.8 ps setup and -15.2 ps hold before repair on run r23's tree (run r23e), +29.3 ps and +9.8 ps after the setup repair with a 40 ps margin, the hold repair with a 17 ps margin (2,958 buffers) and the slew repair (run r25); run r22 read +10.2 ps and +2.6 ps after its repairs | r25; r22 |
-| core clock, routed | 1.0 GHz at SS, hold at FF | met where read: sign-off's STA on run r25 reads +5.1 ps of setup and +24.0 ps of hold in func at SS, +4.4 ps of hold in func at FF, +2.7 ps in shift at FF, +24.0 ps in capture at SS and +15.8 ps at TT in all three modes; capture at FF, shift at SS and the tool's verdict were not reached. The finish report reads +5.1 ps and +4.9 ps after the ECO stage's Vt swap (309 cells to SLVT) from -46.8 ps and +3.7 ps | r25 sign-off (partial); r25 |
-| slew, ports | 320 ps, a buffer at every port | not met: 4 pins over at SS in func, 334.9 ps worst, by sign-off's STA on run r25 and by the finish report, the same 4 in capture at SS, none in the five other mode and corner runs read; every port buffered. Sign-off's `electrical` on run r24 found 219 pins over at SS | r25 sign-off (partial) |
-| utilization | 50% | 49.79% at global placement (floorplan check); 51.64% routed, before fill (`layout-checks`) | `make ci` on e6fd257; r25 |
-| Rev B strip | at most 5% of the cells | 1.65% at global placement; 1.88% of the routed cells (2,406 of 128,069) moved by the outline step on run r25's database | `make ci` on e6fd257; r25 |
-| standard cells | about 48,000, corrected to a planned 114,000 synthesized (ceiling 228,000) | 113,909 synthesized with the P3 key copies; 128,069 instances routed, before fill | r23; r25 |
-| insertion delay, skew | 350 ps, 80 ps | met after routing: 324.0 ps and 68.8 ps at SS, 218.8 ps and 47.5 ps at FF with the SLVT tree, routed and extracted (`make clock-report`, CLOCK PASS after the tree and after routing). Run r20's LVT tree read 365.4 ps at SS | r25 |
+| core clock, routed | 1.0 GHz at SS, hold at FF | met: sign-off's `slack` passes (69 of 69 items) on run r27 in func, capture and shift at SS, TT and FF: setup +5.1 ps in func at SS, +157.2 ps at TT, +214.6 ps at FF; hold +24.0, +15.8 and +4.4 ps in func at SS, TT and FF, +2.7 ps in capture and shift at FF. The finish report reads +5.1 ps and +4.9 ps after the ECO stage's Vt swap (309 cells to SLVT) from -46.8 ps and +3.7 ps routed and extracted | r27 sign-off |
+| slew, ports | 320 ps, a buffer at every port | met by sign-off's STA on run r27: 318.7 ps worst at SS in every mode, 298.4 ps at TT and 291.8 ps at FF, after the ECO stage's slew swap (2 drivers to LVT); every port buffered. The `electrical` verdict: see the run record. Run r25 had 4 pins over (334.9 ps) | r27 sign-off |
+| utilization | 50% | 49.79% at global placement (floorplan check); 51.64% routed, before fill (`layout-checks`) | `make ci` on e6fd257; r27 |
+| Rev B strip | at most 5% of the cells | 1.65% at global placement; 1.88% of the routed cells (2,406 of 128,069) moved by the outline step on run r28's database | `make ci` on e6fd257; r28 |
+| standard cells | about 48,000, corrected to a planned 114,000 synthesized (ceiling 228,000) | 113,909 synthesized with the P3 key copies; 128,069 instances routed, before fill | r23; r27 |
+| insertion delay, skew | 350 ps, 80 ps | met after routing: 324.0 ps and 68.8 ps at SS, 218.8 ps and 47.5 ps at FF with the SLVT tree, routed and extracted (`make clock-report`, CLOCK PASS after the tree and after routing). Run r20's LVT tree read 365.4 ps at SS | r27 |
 | clock pins | sign-off's `clocks` | not met: clock-pin slew over 60 ps on 20 of 18,720 pins at TT (73.2 ps worst); port-register skew passed. Run r15 had 221 pins over (211.9 ps) and one port register at 58.2 ps | r24 sign-off |
 | global route | no overflow | 0 overflowed edges at 25.70% usage after 12 extra passes (run r22), 0 at 25.98% after 15 on run r23's tree (run r23e); 126 with the gap's capacity cut (run r23d) | r22; r23e |
-| detailed route | no violation | met: no violation after the router's 8 passes run to its own end (53,297 after pass 0, 10,679 after pass 1, 275 after pass 3), 2 h 30 min at 12 threads, 37.9 GB. Runs r15 and r20 stopped after two passes with about 10,000 | r25 |
-| SLVT share | at most 25% | 3.17% of 128,069 cells (`layout-checks`) | r25 |
+| detailed route | no violation | the router reports none after its 8 passes run to its own end (53,297 after pass 0, 10,679 after pass 1, 275 after pass 3), 2 h 30 min at 12 threads, 37.9 GB (run r25, whose route runs r26 to r28 keep); sign-off's routing check on run r27 finds 33, 100 and 38 markers in its first three strips. Runs r15 and r20 stopped after two passes with about 10,000 | r25; r27 sign-off |
+| SLVT share | at most 25% | 3.17% of 128,069 cells (`layout-checks`) | r27 |
 | pin placement | sides of the plan | 583 pins on their sides (`layout-checks`) | r25 |
-| scan chains | 16, chain 0 on `hclk`, balanced | 16 chains of 104 and 1,258 flops, re-ordered by clock leaf after the tree; `make scan-shift` flushed every chain of run r25's hand-off netlist with no mismatch | r25 |
+| scan chains | 16, chain 0 on `hclk`, balanced | 16 chains of 104 and 1,258 flops, re-ordered by clock leaf after the tree; `make scan-shift` flushed every chain of run r27's hand-off netlist with no mismatch | r27 |
 | static IR drop | 3% | met: 2.33% on VDD (16.3 mV) and 2.28% on VSS, at 152.2 mW on the workload run at TT, fed from the M7 pins | r15 sign-off |
-| DRC, LVS, sign-off | SIGNOFF PASS | not met. On run r25's GDS, sign-off's `lvs` finds no short and no open, and misses only 18 M2 shapes of the database that the GDS lacks; `drc` finds the same 18 shapes and 49,420 markers in seven rules on 175 of 875 windows, 43,662 of them V1.M2.EN.2 on cuts whose M2 end-cap is exactly 5.0 nm, and 5,697 corner-to-corner spacings on M2 and M3. The first full sign-off run (run r15, 4 hours 48 minutes) passed lock, design, bench, size, equiv, rtl, structure, coverage, mutants, gatesim, placement, macros, grid, power, ir, corners, parasitics, sdc, constrained, exceptions and goals on the design. No full run has read run r25 | r25 sign-off; r15 sign-off |
+| DRC, LVS, sign-off | SIGNOFF PASS | not met. The full sign-off run on run r27 fails drc on one V1.S.2 marker and the routing check on its markers, and passes lvs with no miss; on run r28 (the wire edit that removes the V1.S.2 cut) `signoff run --only drc,lvs` passes both on 175 of the die's 875 windows. Run r25's 49,420 DRC markers and 18 LVS misses came from the ECO stage's extraction, which dropped the router's patches | r27 sign-off; r28 sign-off (drc, lvs) |
 
 ## Status
 
@@ -92,16 +98,18 @@ pins hung on its register tree, or the flow's own (`CLOCK_TREE=script`); in both
 balanced by pad buffers. SLVT is freed for setup repair and the clock tree, the scan chains are
 re-ordered by clock leaf after the tree, the global route chooses layers by resistance and is
 followed by setup, hold and slew repair with margins, the detailed router runs to its own end,
-and the ECO stage repairs setup and hold by Vt swap without a new route. Run r25 went through
-that route with no router violation, the ECO stage, fill, GDS and extraction, and
-`layout-checks` and `clock-report` pass on it. The hand-off views of both revisions are built by
+and the ECO stage repairs setup, hold and slew by Vt swap without a new route, extracts in a
+session of its own so that the router's patches stay, and edits a wire by script where a
+routed cut stands too close to a cell's own V1. Run r25 went through that route with no router
+violation, and runs r26 to r28 through the ECO stage, fill, GDS and extraction; `layout-checks`,
+`clock-report`, `scan-shift` and `four-state` pass on run r27, and sign-off's slack and lvs pass
+on it. The hand-off views of both revisions are built by
 make (`make handoff`, `make revb-handoff`), `make signoff` keeps each sign-off run and own check
 as a reusable result, and the integration notes are written (doc/integration.rst). The requirements' estimate of about 48,000 cells is corrected to a planned size of
 114,000 synthesized cells at the smallest accepted top-count depth (16), with no function cut,
 and the specification's ceiling is 228,000 cells (doc/spec.rst, Size).
-The first full sign-off run, on run r15's GDS, has completed, with its verdict, misses and
-figures recorded (`runs/r15_signoff.rst`, `runs/signoff.csv`, `signoff/pending`). A sign-off run
-of slack, clocks, electrical and crossings has read run r24's GDS, and DRC and LVS run r25's. The scripts of Rev B (outline,
+The first full sign-off run read run r15's GDS (`runs/r15_signoff.rst`), and the second run
+r27's (`runs/r26_patches.rst`). The scripts of Rev B (outline,
 routing, repair, its sign-off configuration and its comparison with Rev A), the scan shift and four-state simulations, and the
 clock, utilization, SLVT and pin checks are written, each check with an input on which it must
 fail.
@@ -113,37 +121,31 @@ outline since commit 2890df3.
 
 Open, each with its reason in `signoff/pending`:
 
-- Run r25 is the first route with the router run to its own end, and it has no router violation
-  after 8 passes. Its own checks pass (`layout-checks`, `clock-report`), and the flow's STA meets
-  setup and hold after the ECO stage's Vt swap (+5.1 ps and +4.9 ps). The sign-off of run r25
-  named below is the only one, and no full `signoff run` has read it, so every class that the
-  full run judges stays open until one does.
-- Sign-off's `lvs` on run r25 finds no short and no open, and misses only 18 M2 shapes of the
-  database that the GDS lacks; `drc` finds the same 18 shapes and 49,420 markers in seven rules,
-  43,662 of them V1.M2.EN.2 on cuts whose M2 end-cap is exactly the VIA12 pad's 5.0 nm, and
-  5,697 corner-to-corner spacings on M2 and M3, which the router's technology LEF does not carry.
-  Sign-off's routing check did not finish on run r25 (its strips ran one at a time).
-- Sign-off's `slack` and `electrical` on run r25 were stopped before their verdict. The seven of
-  nine mode and corner runs that finished meet setup and hold (+5.1 ps of setup in func at SS,
-  +2.7 ps of hold in shift at FF at worst) and find 4 pins over the slew limit at SS.
-- Slew is over its limit on 4 pins at SS on run r25 (334.9 ps worst), by sign-off's STA and the
-  finish report alike.
-- Sign-off's `clocks` has not read run r25's SLVT tree. On run r24 (LVT tree) it passed port skew
-  and found 20 clock pins over 60 ps of slew at TT.
-- Every Rev B stage after its outline step is open. Rev B's route now clears every wire and
-  routes afresh (commit c7e6342), because every detailed route on a routed database passed 33 GB
-  within its first pass, and it has not run. Rev A's database for it is now run r25's.
+- Rev A is not signed off. The full sign-off run on run r27 (`make signoff-flow_cache`, commit
+  6565600, `runs/r26_patches.rst`) passes slack at every mode and corner (+5.1 ps of setup in
+  func at SS, +2.7 ps of hold in capture and shift at FF at worst), lvs, corners, parasitics,
+  power, macros, grid, crossings and the function checks, and fails drc on one V1.S.2 marker and
+  the routing check on router markers (33, 100 and 38 in its first three strips).
+- The V1.S.2 marker is removed by the ECO stage's wire edit (commit 2676d33): on run r28, drc and
+  lvs pass (`signoff run --only drc,lvs`), but no full run has read run r28.
+- Sign-off's routing check finds end-of-line keep-outs, spacings, corner spacings and minimum
+  widths that the router's last pass did not report; their cause is not found and no route has
+  cleared them. A detailed route started on the routed database redoes track assignment and
+  routes the whole design again (about 2.5 hours at 38 GB), so it was not run beside the sign-off
+  run.
+- Every Rev B stage after its outline step is open: Rev B's route (from no wires, about 2.5 hours
+  at 38 GB) has not run. The outline step on run r28's database moved 2,406 of 128,069 cells
+  (1.88%).
 - The ECO stage's buffer round (`ECO_ROUNDS`) stays off by default and has not run to its end on
-  a routed database. The stage now repairs setup and hold by Vt swap alone, which keeps every
-  wire; on run r24 its hold swap took hold from -20.8 ps to -12.1 ps with setup kept at +5.5 ps.
-- The top-count rows' clock-gate enables still launch a sub-tree late (the worst setup endpoint
-  after the global-route repairs of run r25 is a row's clock-gate enable); the gates were not put
-  at the leaf level.
+  a routed database. The stage repairs setup, hold and slew by Vt swap, which keeps every wire.
+- The top-count rows' clock-gate enables still launch a sub-tree late; the gates were not put at
+  the leaf level. Setup is met at sign-off without it.
 - Continuous integration took 21 minutes 13 seconds on a clean checkout of commit 902ca10 with an
   empty HOME, beside one of sign-off's STA runs, against an aim of 20 minutes (22 minutes 32
   seconds on commit c7e6342 beside run r25's ECO and finish stages, 21 minutes 31 seconds on
   commit 734e101 with nothing else running).
-- No `make signoff` has run from a clean checkout.
+- No `make signoff` has run from a clean checkout; the full run of Rev A above was made by
+  `make signoff-flow_cache` on run r27's databases, which the flow had built stage by stage.
 
 Known weaknesses: the mutant draw passes both bars. Of the seven survivors of CI on commit
 f69eb5c, four are now caught by directed phases of the bench. `signoff run --only
@@ -173,8 +175,11 @@ The other three change no port under inputs that the specification allows, so th
 The SCAN compare of decision copy 0 can't be reached at the ports, and no bench run makes
 the heavy bit of a forwarded word come from the P8 word in the same cycle, so a fault there would
 pass the bench. The four-state simulation runs on RTL elaborated by Yosys, because Icarus 13
-can't read three constructs of the RTL. The Rev B outline step has run on run r24's routed database, and
-its routing only on the `gcd` example of the installed flow scripts. The chain re-order lengthens
+can't read three constructs of the RTL. The Rev B outline step has run on runs r24, r25 and r28's routed
+databases, and its routing only on the `gcd` example of the installed flow scripts. The ECO
+stage's wire edit names its net and statements, and stops when a new route no longer holds them;
+the check after it (`flow/v1_pairs.py`) covers the 23 nm corner rule of V1 cuts against cells'
+own V1 only, not the wider rules V1.S.3 and V1.S.4. The chain re-order lengthens
 the chains' wire by about 43% (run r23). The ECO stage's Vt swaps read each pass's slacks before
 its first swap, because a slack read between swaps in the same session came out wrong (1.4 ns of
 setup that a fresh session did not read, on run r24). A pass can therefore lower the slack of a
