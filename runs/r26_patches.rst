@@ -40,8 +40,9 @@ ECO stage of run r27).
      note: the deck ran on 175 of the die's 875 windows
      note: 87020 markers lie in 15 rules that stock blocks break too, and are not judged
 
-LVS passes with no miss: the 18 M2 shapes that run r25's GDS lacked were the same extraction's
-work, since its rewritten wires ended some M2 segments with a zero extension. DRC keeps one
+LVS passes with no miss: the 18 M2 shapes that run r25's GDS lacked are gone with the patches
+kept (at the first of them, run r25's DEF had ended an M2 wire with a 3 nm segment of zero
+extension; the rewritten wires of the extraction were not read further). DRC keeps one
 marker of the 49,420 on the same 175 windows: V1.M2.EN.2, M2.S.6, M3.S.6, V1.S.3, M4.S.2 and
 M2.S.2 are gone.
 
@@ -96,3 +97,101 @@ M1. The stage then runs ``flow/v1_pairs.py`` on its own DEF and fails on any pai
 
    wire edit clknet_leaf_66_clk: 4 statements off, 3 on
    v1 pairs  0 under 23 nm after the wire edits
+
+Sign-off of run r28's DRC and LVS (``signoff run --only drc,lvs -j 10``, commit 2676d33, beside
+the full run below):
+
+.. code-block:: text
+
+   PASS  lvs   7 of 7 items passed, 831 s
+   PASS  drc   3 of 3 items passed, 2290 s
+     note: the deck ran on 175 of the die's 875 windows; --seed draws others
+     note: 87020 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The routed picture (``make routed-picture`` on run r28's GDS) is committed as ``runs/routed.png``.
+
+Full sign-off run on run r27 (``make signoff-flow_cache SIGNOFF_STEPS= SIGNOFF_RECORD=--record``,
+that is ``signoff run signoff/flow_cache.toml -j 12 --record``, commit 6565600, with the
+``flow_cache`` rows taken off the pending list). Its checks ran mostly one at a time: the STA runs
+and their audits one mode and corner at a time on one thread, and the routing check one strip of
+about 68 um at a time, each in 30 to 50 minutes. The results read from its log while it ran:
+
+.. code-block:: text
+
+   PASS  lock, design, bench, size, structure, placement, equiv, coverage, gatesim, mutants, rtl
+   FAIL  drc          3 of 4 items passed, 2133 s   (rule/V1.S.2: the marker of run r26)
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  lvs          7 of 7 items passed, 3131 s
+   PASS  power        4 of 4 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        69 of 69 items passed, 6776 s
+   PASS  corners      14 of 14 items passed
+   N/A   antenna (the kit has no antenna rules), rebuilt, frozen
+
+Worst paths of ``slack``, read from ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` (path group
+``clk``) and ``max_slew.rpt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps)
+     - hold (ps)
+     - worst slew (ps, limit 320)
+   * - func
+     - SS
+     - +5.1
+     - +24.0
+     - 318.7
+   * - func
+     - TT
+     - +157.2
+     - +15.8
+     - 298.4
+   * - func
+     - FF
+     - +214.6
+     - +4.4
+     - 291.8
+   * - capture, shift
+     - SS
+     - +1,466.7
+     - +31.2
+     - 318.7
+   * - capture, shift
+     - TT
+     - +1,624.1
+     - +16.1
+     - 298.4
+   * - capture, shift
+     - FF
+     - +1,712.5
+     - +2.7
+     - 291.8
+
+The worst setup path in func at SS runs from ``u_pipeline/p6_dec[38]`` to
+``u_pipeline/raw_state_q[10]`` (+5.1 ps, as in the
+finish report). The worst hold path in func at SS runs from ``scan_in[12]`` through its port
+buffer to the scan input of ``u_topcount/g_row[2].u_row.key[81]`` (+24.0 ps). The AHB-side
+``path delay`` group (the configuration crossing's maximum delays) has +688.6 ps at SS.
+
+The routing check (``routing/tile17*.rpt``) reported 33 markers in its first strip (x below
+68.5 um), 100 in the second (68.5 to 134.2 um) and 38 in the third: 115 end-of-line keep-outs on
+M2 and M4, 26 metal spacings, 11 end-of-line spacings, 10 corner spacings and 9 minimum widths.
+Against the patch rectangles of the final DEF, 31 of the 171 touch a patch on their layer, all 9
+minimum widths among them (each is a patch, such as ``M3 ( 41085 105993 ) RECT ( -9 -29 9 -14 )``,
+a 15 nm stub that abuts its via's pad). Two were read in the GDS: the metal spacing at 18.095
+97.956 lies between two VIA23 pads of net u_pipeline/net32759 that one M2 wire of the same net
+joins (17.496 to 18.131 um, one rectangle in the GDS); the end-of-line keep-out at 12.997 91.896 on
+M4 lies between a 9 nm patch of u_pipeline/_005483_ and a VIA45 pad of u_pipeline/net32845 on the
+next track, 24 nm away. The router's own checker (``drt::check_drc``) run on the flow's databases
+of run r27 (``5_3_eco.odb`` and ``6_final.odb``) over boxes of 6 by 6 um and 4 by 4 um around
+these two reports no marker, and over a box of 50 by 60 um around the first strip's markers it
+reports 177, none at the places of sign-off's 27 in that box; the bare checker is known to report
+false markers at its own tiles' edges. Whether sign-off's markers are real is not settled, and
+no route was made to clear them: a detailed route started on the routed database redid the track
+assignment of all 1.2 million guides, which is a full route (about 2.5 hours at 38 GB), and it was
+stopped.
