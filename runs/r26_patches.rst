@@ -82,11 +82,13 @@ commit 6565600, results in ``build/results``; ``make scan-shift`` on the hand-of
    layout-checks  pass: utilization_pct 51.64, slvt_pct 3.17, cells 128069, slvt_cells 4063,
                   pins 583, LAYOUT PASS
    four-state     pass, 73 s
-   scan-shift     2580 shift cycles in Verilator on build/flow_cache/handoff/flow_cache.v, PASS
 
-``make signoff-scan-shift`` itself stopped, because its input ``4_cts.v`` is not in run r27's
-build folder (the tree stage's database was carried over from run r23 with ``make -o``, which
-writes the netlist only when the stage runs).
+``make signoff-scan-shift`` stopped, because its input ``4_cts.v`` is not in run r27's build
+folder (the tree stage's database was carried over from run r23 with ``make -o``, which writes the
+netlist only when the stage runs). ``make handoff`` on run r27, with the final database held by
+``make -o``, did nothing: the folder copied from run r25 already held run r25's views, so the scan
+shift then run on ``handoff/flow_cache.v`` read run r25's netlist, and no view of run r27 was
+built.
 
 Run r28: the same with the wire edit of commit 2676d33 (3 threads). The ECO stage re-encodes the
 net's wire from DEF statements (``flow/wires.tcl``): the pin is now reached on its own M2 at
@@ -195,3 +197,15 @@ false markers at its own tiles' edges. Whether sign-off's markers are real is no
 no route was made to clear them: a detailed route started on the routed database redid the track
 assignment of all 1.2 million guides, which is a full route (about 2.5 hours at 38 GB), and it was
 stopped.
+
+Own checks and hand-off views on run r28 (commit 2676d33, results in ``build/results``):
+
+.. code-block:: text
+
+   clock-report   pass, 543 s: after routing ss 324.0 ps insertion, 68.8 ps skew; ff 218.8 ps,
+                  47.5 ps; CLOCK PASS
+   layout-checks  pass: utilization_pct 51.64, slvt_pct 3.17, cells 128069, slvt_cells 4063,
+                  pins 583, LAYOUT PASS
+   four-state     pass, 57 s
+   make handoff   every view built from run r28's final database (the old views deleted first)
+   scan-shift     2580 shift cycles in Verilator on run r28's handoff/flow_cache.v, PASS

@@ -80,7 +80,7 @@ swap) and 2676d33 (the wire edit off a cell's V1); run r27 was judged by a full 
 | detailed route | no violation | the router reports none after its 8 passes run to its own end (53,297 after pass 0, 10,679 after pass 1, 275 after pass 3), 2 h 30 min at 12 threads, 37.9 GB (run r25, whose route runs r26 to r28 keep); sign-off's routing check on run r27 finds 33, 100 and 38 markers in its first three strips. Runs r15 and r20 stopped after two passes with about 10,000 | r25; r27 sign-off |
 | SLVT share | at most 25% | 3.17% of 128,069 cells (`layout-checks`) | r27 |
 | pin placement | sides of the plan | 583 pins on their sides (`layout-checks`) | r25 |
-| scan chains | 16, chain 0 on `hclk`, balanced | 16 chains of 104 and 1,258 flops, re-ordered by clock leaf after the tree; `make scan-shift` flushed every chain of run r27's hand-off netlist with no mismatch | r27 |
+| scan chains | 16, chain 0 on `hclk`, balanced | 16 chains of 104 and 1,258 flops, re-ordered by clock leaf after the tree; `make scan-shift` flushed every chain of run r28's hand-off netlist with no mismatch | r28 |
 | static IR drop | 3% | met: 2.33% on VDD (16.3 mV) and 2.28% on VSS, at 152.2 mW on the workload run at TT, fed from the M7 pins | r15 sign-off |
 | DRC, LVS, sign-off | SIGNOFF PASS | not met. The full sign-off run on run r27 fails drc on one V1.S.2 marker and the routing check on its markers, and passes lvs with no miss; on run r28 (the wire edit that removes the V1.S.2 cut) `signoff run --only drc,lvs` passes both on 175 of the die's 875 windows. Run r25's 49,420 DRC markers and 18 LVS misses came from the ECO stage's extraction, which dropped the router's patches | r27 sign-off; r28 sign-off (drc, lvs) |
 
@@ -102,8 +102,8 @@ and the ECO stage repairs setup, hold and slew by Vt swap without a new route, e
 session of its own so that the router's patches stay, and edits a wire by script where a
 routed cut stands too close to a cell's own V1. Run r25 went through that route with no router
 violation, and runs r26 to r28 through the ECO stage, fill, GDS and extraction; `layout-checks`,
-`clock-report`, `scan-shift` and `four-state` pass on run r27, and sign-off's slack and lvs pass
-on it. The hand-off views of both revisions are built by
+`clock-report` and `four-state` pass on runs r27 and r28 and `scan-shift` on run r28's hand-off
+netlist; sign-off's slack and lvs pass on run r27. The hand-off views of both revisions are built by
 make (`make handoff`, `make revb-handoff`), `make signoff` keeps each sign-off run and own check
 as a reusable result, and the integration notes are written (doc/integration.rst). The requirements' estimate of about 48,000 cells is corrected to a planned size of
 114,000 synthesized cells at the smallest accepted top-count depth (16), with no function cut,
@@ -140,8 +140,9 @@ Open, each with its reason in `signoff/pending`:
   a routed database. The stage repairs setup, hold and slew by Vt swap, which keeps every wire.
 - The top-count rows' clock-gate enables still launch a sub-tree late; the gates were not put at
   the leaf level. Setup is met at sign-off without it.
-- Continuous integration took 21 minutes 13 seconds on a clean checkout of commit 902ca10 with an
-  empty HOME, beside one of sign-off's STA runs, against an aim of 20 minutes (22 minutes 32
+- Continuous integration took 22 minutes 36 seconds on a clean checkout of commit c9e9c66 with
+  an empty HOME, beside the full sign-off run, and 21 minutes 13 seconds on commit 902ca10 beside
+  one of sign-off's STA runs, against an aim of 20 minutes (22 minutes 32
   seconds on commit c7e6342 beside run r25's ECO and finish stages, 21 minutes 31 seconds on
   commit 734e101 with nothing else running).
 - No `make signoff` has run from a clean checkout; the full run of Rev A above was made by
