@@ -116,7 +116,8 @@ Full sign-off run on run r27 (``make signoff-flow_cache SIGNOFF_STEPS= SIGNOFF_R
 that is ``signoff run signoff/flow_cache.toml -j 12 --record``, commit 6565600, with the
 ``flow_cache`` rows taken off the pending list). Its checks ran mostly one at a time: the STA runs
 and their audits one mode and corner at a time on one thread, and the routing check one strip of
-about 68 um at a time, each in 30 to 50 minutes. The results read from its log while it ran:
+about 68 um at a time, each in 30 to 50 minutes. Its verdict, ``SIGNOFF FAIL: 26 passed; failed: drc, clocks``,
+after about 3 hours 32 minutes; the results read from its log:
 
 .. code-block:: text
 
@@ -130,8 +131,20 @@ about 68 um at a time, each in 30 to 50 minutes. The results read from its log w
    PASS  parasitics   3 of 3 items passed
    PASS  slack        69 of 69 items passed, 6776 s
    PASS  corners      14 of 14 items passed
-   N/A   antenna (the kit has no antenna rules), rebuilt, frozen
+   PASS  electrical   19 of 19 items passed
+   PASS  ir, exceptions, constrained, sdc, goals
+   PASS  routing      5 of 5 items passed
+   FAIL  clocks       slew/func|capture|shift/TT: 67.255 ps (at most 60),
+                      u_topcount/g_row[6].u_row.key[93]$_DFF_P_/CLK; 9 of 18976 pins over
+   N/A   antenna (the kit has no antenna rules), rebuilt, frozen, levels, faults
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
 
+   figures: setup_slack 5.106 ps, hold_slack 2.75 ps, power 157.35 mW, wire 1.5879e6 um,
+            cell area 18,279 um2, die 85,167 um2
+
+The ``runs/signoff.csv`` that this run wrote lay in the run's own clone of the repository, and
+was lost with the machine before it was committed, so the committed file is still run r15's.
+The clock-pin slew is read in ``runs/r29_rebuild.rst``.
 Worst paths of ``slack``, read from ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` (path group
 ``clk``) and ``max_slew.rpt``:
 
@@ -180,7 +193,8 @@ finish report). The worst hold path in func at SS runs from ``scan_in[12]`` thro
 buffer to the scan input of ``u_topcount/g_row[2].u_row.key[81]`` (+24.0 ps). The AHB-side
 ``path delay`` group (the configuration crossing's maximum delays) has +688.6 ps at SS.
 
-The routing check (``routing/tile17*.rpt``) reported 33 markers in its first strip (x below
+The routing check passed 5 of 5 items at the end of the run. While it ran, its strip reports
+(``routing/tile17*.rpt``) had shown 33 markers in its first strip (x below
 68.5 um), 100 in the second (68.5 to 134.2 um) and 38 in the third: 115 end-of-line keep-outs on
 M2 and M4, 26 metal spacings, 11 end-of-line spacings, 10 corner spacings and 9 minimum widths.
 Against the patch rectangles of the final DEF, 31 of the 171 touch a patch on their layer, all 9
@@ -193,8 +207,8 @@ next track, 24 nm away. The router's own checker (``drt::check_drc``) run on the
 of run r27 (``5_3_eco.odb`` and ``6_final.odb``) over boxes of 6 by 6 um and 4 by 4 um around
 these two reports no marker, and over a box of 50 by 60 um around the first strip's markers it
 reports 177, none at the places of sign-off's 27 in that box; the bare checker is known to report
-false markers at its own tiles' edges. Whether sign-off's markers are real is not settled, and
-no route was made to clear them: a detailed route started on the routed database redid the track
+false markers at its own tiles' edges. The check's verdict does not count these markers as misses; how it
+judged them was not read before the machine was replaced. No route was made to clear them: a detailed route started on the routed database redid the track
 assignment of all 1.2 million guides, which is a full route (about 2.5 hours at 38 GB), and it was
 stopped.
 

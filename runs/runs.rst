@@ -328,8 +328,8 @@ area reported by the placer.
      - 0.0
      - +2.7 (sign-off's slack, capture and shift at FF)
      - 0 at global route
-     - sign-off's drc: the same V1.S.2 marker; routing check: 33, 100 and 38 markers in its first
-       three strips
+     - full sign-off run: FAIL on drc (the same V1.S.2 marker) and clocks (clock-pin slew 67.3 ps
+       at TT on 9 of 18,976 pins); routing passes 5 of 5 items
      - 42,667 with macros, 51.64% utilization before fill, 3.17% SLVT (``layout-checks``)
    * - r28
      - r27 with the wire edit of 2676d33
@@ -339,4 +339,14 @@ area reported by the placer.
      - +4.9 (finish report)
      - 0 at global route
      - sign-off's drc and lvs pass (175 of 875 windows)
+     - 42,667 with macros
+   * - r29
+     - the committed flow of a244363 rebuilt from synthesis at 12 threads on a new machine
+       (``runs/r29_rebuild.rst``)
+     - detailed route; ECO stage and finish running at the end of the record
+     - (the same figures as r23, r23e and r25 where read)
+     - not read
+     - not read
+     - 0 at global route, 1,861,910 um
+     - 0 router violations after 8 passes (53,297, 10,679, 8,735, 275, 11, 8, 8, 0), as r25
      - 42,667 with macros

@@ -57,7 +57,8 @@ Runs r26, r27 and r28 take run r25's detailed route through the ECO stage and fi
 d4a8690 (extraction in a session of its own, which keeps the router's patches), 7ea0b9c (the slew
 swap) and 2676d33 (the wire edit off a cell's V1); run r27 was judged by a full sign-off run
 (`make signoff-flow_cache`, commit 6565600) and run r28 by sign-off's drc and lvs
-(`runs/r26_patches.rst`).
+(`runs/r26_patches.rst`). Run r29 rebuilds commit a244363 from synthesis on a new machine at 12
+threads and repeats runs r23, r23e and r25 through the detailed route (`runs/r29_rebuild.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -75,14 +76,14 @@ swap) and 2676d33 (the wire edit off a cell's V1); run r27 was judged by a full 
 | Rev B strip | at most 5% of the cells | 1.65% at global placement; 1.88% of the routed cells (2,406 of 128,069) moved by the outline step on run r28's database | `make ci` on e6fd257; r28 |
 | standard cells | about 48,000, corrected to a planned 114,000 synthesized (ceiling 228,000) | 113,909 synthesized with the P3 key copies; 128,069 instances routed, before fill | r23; r27 |
 | insertion delay, skew | 350 ps, 80 ps | met after routing: 324.0 ps and 68.8 ps at SS, 218.8 ps and 47.5 ps at FF with the SLVT tree, routed and extracted (`make clock-report`, CLOCK PASS after the tree and after routing). Run r20's LVT tree read 365.4 ps at SS | r27 |
-| clock pins | sign-off's `clocks` | not met: clock-pin slew over 60 ps on 20 of 18,720 pins at TT (73.2 ps worst); port-register skew passed. Run r15 had 221 pins over (211.9 ps) and one port register at 58.2 ps | r24 sign-off |
+| clock pins | sign-off's `clocks` | not met: clock-pin slew over 60 ps on 9 of 18,976 pins at TT (67.3 ps worst), all below one clock gate copy of top-count row 6, which already reads 62.6 ps at global route (run r29); port-register skew passed. Run r24 had 20 pins over (73.2 ps), run r15 221 (211.9 ps) and one port register at 58.2 ps | r27 sign-off; r29 |
 | global route | no overflow | 0 overflowed edges at 25.70% usage after 12 extra passes (run r22), 0 at 25.98% after 15 on run r23's tree (run r23e); 126 with the gap's capacity cut (run r23d) | r22; r23e |
-| detailed route | no violation | the router reports none after its 8 passes run to its own end (53,297 after pass 0, 10,679 after pass 1, 275 after pass 3), 2 h 30 min at 12 threads, 37.9 GB (run r25, whose route runs r26 to r28 keep); sign-off's routing check on run r27 finds 33, 100 and 38 markers in its first three strips. Runs r15 and r20 stopped after two passes with about 10,000 | r25; r27 sign-off |
+| detailed route | no violation | the router reports none after its 8 passes run to its own end (53,297 after pass 0, 10,679 after pass 1, 275 after pass 3), 2 h 30 min at 12 threads, 37.9 GB (run r25, whose route runs r26 to r28 keep); sign-off's `routing` passes 5 of 5 items on run r27. Run r29 repeats the same route at 12 threads (2 h 13 min, 37.6 GB). Runs r15 and r20 stopped after two passes with about 10,000 | r25; r27 sign-off; r29 |
 | SLVT share | at most 25% | 3.17% of 128,069 cells (`layout-checks`) | r27 |
 | pin placement | sides of the plan | 583 pins on their sides (`layout-checks`) | r25 |
 | scan chains | 16, chain 0 on `hclk`, balanced | 16 chains of 104 and 1,258 flops, re-ordered by clock leaf after the tree; `make scan-shift` flushed every chain of run r28's hand-off netlist with no mismatch | r28 |
 | static IR drop | 3% | met: 2.33% on VDD (16.3 mV) and 2.28% on VSS, at 152.2 mW on the workload run at TT, fed from the M7 pins | r15 sign-off |
-| DRC, LVS, sign-off | SIGNOFF PASS | not met. The full sign-off run on run r27 fails drc on one V1.S.2 marker and the routing check on its markers, and passes lvs with no miss; on run r28 (the wire edit that removes the V1.S.2 cut) `signoff run --only drc,lvs` passes both on 175 of the die's 875 windows. Run r25's 49,420 DRC markers and 18 LVS misses came from the ECO stage's extraction, which dropped the router's patches | r27 sign-off; r28 sign-off (drc, lvs) |
+| DRC, LVS, sign-off | SIGNOFF PASS | not met. The full sign-off run on run r27 ends SIGNOFF FAIL with 26 checks passed, lvs and routing among them, and fails drc on one V1.S.2 marker and clocks on 9 clock pins; on run r28 (the wire edit that removes the V1.S.2 cut) `signoff run --only drc,lvs` passes both on 175 of the die's 875 windows. Run r25's 49,420 DRC markers and 18 LVS misses came from the ECO stage's extraction, which dropped the router's patches | r27 sign-off; r28 sign-off (drc, lvs) |
 
 ## Status
 
@@ -103,7 +104,8 @@ session of its own so that the router's patches stay, and edits a wire by script
 routed cut stands too close to a cell's own V1. Run r25 went through that route with no router
 violation, and runs r26 to r28 through the ECO stage, fill, GDS and extraction; `layout-checks`,
 `clock-report` and `four-state` pass on runs r27 and r28 and `scan-shift` on run r28's hand-off
-netlist; sign-off's slack and lvs pass on run r27. The hand-off views of both revisions are built by
+netlist; of the full sign-off run on run r27, 26 checks pass (slack, electrical, lvs and routing
+among them) and drc and clocks fail. The hand-off views of both revisions are built by
 make (`make handoff`, `make revb-handoff`), `make signoff` keeps each sign-off run and own check
 as a reusable result, and the integration notes are written (doc/integration.rst). The requirements' estimate of about 48,000 cells is corrected to a planned size of
 114,000 synthesized cells at the smallest accepted top-count depth (16), with no function cut,
@@ -122,17 +124,19 @@ outline since commit 2890df3.
 Open, each with its reason in `signoff/pending`:
 
 - Rev A is not signed off. The full sign-off run on run r27 (`make signoff-flow_cache`, commit
-  6565600, `runs/r26_patches.rst`) passes slack at every mode and corner (+5.1 ps of setup in
-  func at SS, +2.7 ps of hold in capture and shift at FF at worst), lvs, corners, parasitics,
-  power, macros, grid, crossings and the function checks, and fails drc on one V1.S.2 marker and
-  the routing check on router markers (33, 100 and 38 in its first three strips).
+  6565600, `runs/r26_patches.rst`) ends SIGNOFF FAIL: 26 checks pass, slack at every mode and
+  corner (+5.1 ps of setup in func at SS, +2.7 ps of hold in capture and shift at FF at worst),
+  electrical, lvs, routing, corners, parasitics, power, ir, macros, grid, crossings and the
+  function checks among them; drc fails on one V1.S.2 marker and clocks on 9 clock pins over
+  60 ps of slew at TT (67.3 ps).
 - The V1.S.2 marker is removed by the ECO stage's wire edit (commit 2676d33): on run r28, drc and
   lvs pass (`signoff run --only drc,lvs`), but no full run has read run r28.
-- Sign-off's routing check finds end-of-line keep-outs, spacings, corner spacings and minimum
-  widths that the router's last pass did not report; their cause is not found and no route has
-  cleared them. A detailed route started on the routed database redoes track assignment and
-  routes the whole design again (about 2.5 hours at 38 GB), so it was not run beside the sign-off
-  run.
+- The 9 clock pins lie under one copy of top-count row 6's clock gate, whose net already reads
+  62.6 ps at TT at global route (run r29, `scripts/gate_slew.tcl`). The gate is the largest SLVT
+  clock gate, so the fix is a further split in the tree stage, which is not written; it needs a
+  new route.
+- The `runs/signoff.csv` written by the full run on run r27 was lost with its machine before it
+  was committed; the committed file is run r15's.
 - Every Rev B stage after its outline step is open: Rev B's route (from no wires, about 2.5 hours
   at 38 GB) has not run. The outline step on run r28's database moved 2,406 of 128,069 cells
   (1.88%).
@@ -220,11 +224,11 @@ by deleting its file (for example `build/results/flow_cache.result`), and an int
 starts again from its beginning.
 
 No `make signoff` has run from a clean checkout. From the run records, a full one is estimated at
-about 20 hours: for Rev A about 3 hours 10 minutes from synthesis through the global-route
-repairs (run r22 at 4 threads), 2 hours 44 minutes for the detailed route run to its end, 14
-minutes for the ECO stage, 17 for finish and 12 for the hand-off views (run r25 at 12 threads),
-and 4 hours 48 minutes for the full sign-off run (run r15, beside other runs, 4.6 hours of it in
-the routing check's tiles); for Rev B about 3 hours 30 minutes of flow, its route being a route
+about 15 hours: for Rev A 4 hours 6 minutes from synthesis through the detailed route at 12
+threads in an empty build folder (run r29: 1 hour 53 minutes to the end of the global-route
+repairs, 2 hours 13 minutes of detailed route), 14 minutes for the ECO stage, 17 for finish and
+12 for the hand-off views (run r25), and about 3 hours 32 minutes for the full sign-off run
+(run r27, beside run r28's stages); for Rev B about 3 hours of flow, its route being a route
 from no wires, and another full sign-off run. The sign-off of slack, clocks, electrical and
 crossings alone took 2 hours 24 minutes at `-j 4` (run r24), 2.3 hours of it in `clocks`.
 
