@@ -48,8 +48,11 @@ Stage times and figures, from the stage logs (clock times of the files):
        run r25
 
 So synthesis through detailed route took 4 hours 6 minutes at 12 threads, and the stages
-before the route repeat run r23's 4-thread results exactly. The ECO stage and finish were
-started at the end of this record; their figures are not read here.
+before the route repeat run r23's 4-thread results exactly. The ECO stage (``reports/eco.txt``) and finish
+then repeat run r28: Vt swap from -46.8 ps to +5.1 ps of setup in two passes (283 and 26 cells),
+2 drivers swapped for slew, the wire edit of ``clknet_leaf_66_clk``, no V1 pair under 23 nm, and
+a finish report of +5.1 ps setup and +4.9 ps hold (``reports/final_timing.txt``), with the
+final GDS, DEF and SPEF written. No sign-off check has read run r29.
 
 Clock gates over the slew limit
 -------------------------------

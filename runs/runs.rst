@@ -343,10 +343,10 @@ area reported by the placer.
    * - r29
      - the committed flow of a244363 rebuilt from synthesis at 12 threads on a new machine
        (``runs/r29_rebuild.rst``)
-     - detailed route; ECO stage and finish running at the end of the record
-     - (the same figures as r23, r23e and r25 where read)
-     - not read
-     - not read
+     - final GDS and SPEF (no sign-off check)
+     - +5.1 (finish report), as r28
+     - 0.0
+     - +4.9 (finish report)
      - 0 at global route, 1,861,910 um
      - 0 router violations after 8 passes (53,297, 10,679, 8,735, 275, 11, 8, 8, 0), as r25
      - 42,667 with macros

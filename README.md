@@ -58,7 +58,7 @@ d4a8690 (extraction in a session of its own, which keeps the router's patches), 
 swap) and 2676d33 (the wire edit off a cell's V1); run r27 was judged by a full sign-off run
 (`make signoff-flow_cache`, commit 6565600) and run r28 by sign-off's drc and lvs
 (`runs/r26_patches.rst`). Run r29 rebuilds commit a244363 from synthesis on a new machine at 12
-threads and repeats runs r23, r23e and r25 through the detailed route (`runs/r29_rebuild.rst`).
+threads and repeats runs r23, r23e, r25 and r28 through finish (+5.1 ps setup, +4.9 ps hold in the finish report; `runs/r29_rebuild.rst`); no sign-off check has read it.
 
 | target | specification | measured | run |
 |---|---|---|---|
