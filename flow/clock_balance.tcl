@@ -336,3 +336,59 @@ proc clock_gate_split {inst size extent master} {
   }
   return [llength $groups]
 }
+
+# worst slew over the inputs on the output net of a clock gate, in the session's time unit
+proc clock_gate_sink_slew {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  set worst 0
+  if {$net eq "NULL"} {
+    return $worst
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] ne "INPUT"} continue
+    set slew [get_property [get_pins [$pin getName]] slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# a clock gate copy split into two halves along its longer side: the gate keeps the first half
+# and moves to its centre, and a new copy on the same clock, enable and test enable drives the
+# second half; returns the new copy
+proc clock_gate_halve {inst} {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach pin [$gated_net getITerms] {
+    if {[$pin getIoType] eq "INPUT"} {
+      lappend sinks [list {*}[clock_tree_pin_point $pin] $pin]
+    }
+  }
+  set halves [clock_tree_groups $sinks [expr {([llength $sinks] + 1) / 2}]]
+  set gate [odb::dbInst_create $block $master [$inst getName]_half]
+  set net [odb::dbNet_create $block [$gated_net getName]_half]
+  $net setSigType CLOCK
+  foreach pin {CLK ENA SE} {
+    [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  [$gate findITerm GCLK] connect $net
+  foreach item [lindex $halves 1] {
+    [lindex $item 2] disconnect
+    [lindex $item 2] connect $net
+  }
+  foreach half $halves cell [list $inst $gate] {
+    set x 0
+    set y 0
+    foreach item $half {
+      set x [expr {$x + [lindex $item 0]}]
+      set y [expr {$y + [lindex $item 1]}]
+    }
+    lassign [clock_tree_site [expr {$x / [llength $half]}] [expr {$y / [llength $half]}]] x y
+    $cell setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $cell setPlacementStatus PLACED
+  }
+  return $gate
+}

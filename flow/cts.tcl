@@ -185,6 +185,45 @@ if {$::env(CLOCK_TREE) eq "builder"} {
   set x [expr {([$box xMin] + [$box xMax]) / 2 - [$root_master getWidth] / 2}]
   $root setLocation $x [expr {max([$box yMin], [$core yMin] + [clock_tree_dbu 1])}]
   $root setPlacementStatus PLACED
+
+  # clock gate copies halved by slew
+  # The split by location bounds a copy's count and longest side, not its slew: run r27's
+  # sign-off found 9 clock pins over 60 ps at TT, all below one copy of 26 flops over 61.6 um
+  # (u_topcount/g_row[6].u_row.u_gate.icg_copy4), which global routing already put at 62.6 ps at
+  # TT (run r29), where the other copies read 56.0 ps and less. With the tree built, each copy
+  # whose worst flop slew at SS on placement parasitics is over GATE_SLEW_SS ps is halved, and
+  # the new copy hangs on its gate's own leaf. That estimate ranks the copies differently from
+  # global routing: on the same tree it puts icg_copy4 at 59.9 ps, fifth, and the five copies over
+  # 49 ps at TT on run r29's global route all at 57.3 ps or more (run r30), so GATE_SLEW_SS is 55,
+  # which halves about 20 copies of 663.
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set gate_slews {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gate_slews [list [clock_gate_sink_slew $inst] $inst]
+    }
+  }
+  set gate_slews [lsort -real -decreasing -index 0 $gate_slews]
+  foreach item [lrange $gate_slews 0 39] {
+    puts [format "cts: gate slew %.1f ps at SS, %s" [lindex $item 0] [[lindex $item 1] getName]]
+  }
+  set halved 0
+  foreach item $gate_slews {
+    lassign $item slew inst
+    if {$slew <= $::env(GATE_SLEW_SS)} break
+    set net [[$inst findITerm GCLK] getNet]
+    if {[llength [$net getITerms]] < 3} continue
+    lappend gate_slews [list 0 [clock_gate_halve $inst]]
+    incr halved
+  }
+  estimate_parasitics -placement
+  set worst 0
+  foreach item $gate_slews {
+    set worst [expr {max($worst, [clock_gate_sink_slew [lindex $item 1]])}]
+  }
+  puts [format "cts: %d of %d clock gate copies halved over %s ps at SS, worst copy now %.1f ps" \
+    $halved [expr {[llength $gate_slews] - $halved}] $::env(GATE_SLEW_SS) $worst]
 } elseif {$::env(CLOCK_TREE) eq "script"} {
   # clock tree of clk
   # the builder's binary tree put the flops nine buffers deep behind a root 128 um from the pin (run r11),

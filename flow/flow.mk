@@ -20,6 +20,9 @@ MAX_ROUTING_LAYER := M7
 # clock tree, routing and eco
 # CLOCK_TREE is builder or script (flow/cts.tcl); routed run r15 used the builder
 CLOCK_TREE ?= builder
+# GATE_SLEW_SS halves each clock gate copy whose worst flop slew at SS, on placement parasitics
+# of the built tree, is over it (ps); see flow/cts.tcl
+GATE_SLEW_SS ?= 55
 # SETUP_REPAIR_PASSES bounds each setup repair after placement, and 0 skips it
 SETUP_REPAIR_PASSES ?= 5
 GRT_SETUP_REPAIR_PASSES ?= 3
@@ -54,7 +57,7 @@ FLOW_ENV := BUILD_DIR=$(FLOW_BUILD) FLOW_DIR=flow THREADS=$(THREADS) \
   SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) GRT_SETUP_REPAIR_PASSES=$(GRT_SETUP_REPAIR_PASSES) \
   GRT_HOLD_BUFFER_PERCENT=$(GRT_HOLD_BUFFER_PERCENT) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) \
   SLEW_MARGIN=$(SLEW_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) PYTHON_EXE=$(PYTHON_EXE) \
-  GRT_ADJUST_M2=$(GRT_ADJUST_M2) GRT_ADJUST_M3=$(GRT_ADJUST_M3) GRT_ADJUST_M4=$(GRT_ADJUST_M4) GRT_ADJUST_UPPER=$(GRT_ADJUST_UPPER) GRT_ADJUST_GAP=$(GRT_ADJUST_GAP) CLOCK_TREE=$(CLOCK_TREE) DRT_END_ITER=$(DRT_END_ITER)
+  GRT_ADJUST_M2=$(GRT_ADJUST_M2) GRT_ADJUST_M3=$(GRT_ADJUST_M3) GRT_ADJUST_M4=$(GRT_ADJUST_M4) GRT_ADJUST_UPPER=$(GRT_ADJUST_UPPER) GRT_ADJUST_GAP=$(GRT_ADJUST_GAP) CLOCK_TREE=$(CLOCK_TREE) GATE_SLEW_SS=$(GATE_SLEW_SS) DRT_END_ITER=$(DRT_END_ITER)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: synth floorplan place place-ci check-floorplan check-floorplan-bad FORCE
@@ -104,7 +107,7 @@ $(FLOW_BUILD)/place.sum: FORCE
 	$(call content_stamp,flow/platform.tcl flow/place.tcl flow/ties.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SLEW_MARGIN))
 
 $(FLOW_BUILD)/cts.sum: FORCE
-	$(call content_stamp,flow/platform.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl $(SDC_FILE),$(SETUP_REPAIR_PASSES) $(CLOCK_TREE) $(SLEW_MARGIN))
+	$(call content_stamp,flow/platform.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl $(SDC_FILE),$(SETUP_REPAIR_PASSES) $(CLOCK_TREE) $(SLEW_MARGIN) $(GATE_SLEW_SS))
 
 $(FLOW_BUILD)/grt.sum: FORCE
 	$(call content_stamp,flow/platform.tcl flow/global_route.tcl,$(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_M4) $(GRT_ADJUST_UPPER) $(GRT_ADJUST_GAP))

@@ -1,7 +1,8 @@
 # Clock-pin slew at TT below each clock gate, one line per gated net, worst first.
-# Run from the checkout: DB=<database> PAR=grt|placement BUILD_DIR=<scratch> FLOW_DIR=flow THREADS=2
-#   openroad -no_init -exit scripts/gate_slew.tcl
-# PAR=grt estimates from the database's global route, so DB must hold one (5_0_groute.odb or later).
+# Run from the checkout: DB=<database> PAR=grt|placement|spef BUILD_DIR=<scratch> FLOW_DIR=flow THREADS=2
+#   openroad -no_init -exit scripts/gate_slew.tcl (with SPEF=<file> when PAR=spef)
+# PAR=grt estimates from the database's global route, so DB must hold one (5_0_groute.odb or later);
+# PAR=spef reads the extracted parasitics in SPEF (the finish stage's 6_final.spef beside 6_final.odb).
 # It is an estimate for finding the gates to fix, not a check: sign-off's clocks check judges the
 # routed, extracted slew.
 source $::env(FLOW_DIR)/platform.tcl
@@ -13,7 +14,12 @@ foreach lib [corner_libs TT] { read_liberty -corner tt $lib }
 set ::scan_pins_free 1
 read_sdc constraints/func.sdc
 set_parasitics
-if {$::env(PAR) eq "grt"} { estimate_parasitics -global_routing } else { estimate_parasitics -placement }
+switch $::env(PAR) {
+  grt { estimate_parasitics -global_routing }
+  placement { estimate_parasitics -placement }
+  spef { read_spef $::env(SPEF) }
+  default { error "gate_slew: PAR is '$::env(PAR)', not grt, placement or spef" }
+}
 set block [ord::get_db_block]
 set rows {}
 foreach inst [$block getInsts] {

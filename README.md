@@ -144,11 +144,10 @@ Open, each with its reason in `signoff/pending`:
   a routed database. The stage repairs setup, hold and slew by Vt swap, which keeps every wire.
 - The top-count rows' clock-gate enables still launch a sub-tree late; the gates were not put at
   the leaf level. Setup is met at sign-off without it.
-- Continuous integration took 22 minutes 36 seconds on a clean checkout of commit c9e9c66 with
-  an empty HOME, beside the full sign-off run, and 21 minutes 13 seconds on commit 902ca10 beside
-  one of sign-off's STA runs, against an aim of 20 minutes (22 minutes 32
-  seconds on commit c7e6342 beside run r25's ECO and finish stages, 21 minutes 31 seconds on
-  commit 734e101 with nothing else running).
+- Continuous integration is within its aim of 20 minutes on the last two landed commits: 17
+  minutes 54 seconds on a clean checkout of commit 9179573 and 19 minutes 55 seconds on commit
+  bdd2f43, each with an empty HOME (earlier: 22 minutes 36 seconds on commit c9e9c66 beside the
+  full sign-off run, 21 minutes 31 seconds on commit 734e101 with nothing else running).
 - No `make signoff` has run from a clean checkout; the full run of Rev A above was made by
   `make signoff-flow_cache` on run r27's databases, which the flow had built stage by stage.
 
