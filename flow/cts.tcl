@@ -194,8 +194,10 @@ if {$::env(CLOCK_TREE) eq "builder"} {
   # whose worst flop slew at SS on placement parasitics is over GATE_SLEW_SS ps is halved, and
   # the new copy hangs on its gate's own leaf. That estimate ranks the copies differently from
   # global routing: on the same tree it puts icg_copy4 at 59.9 ps, fifth, and the five copies over
-  # 49 ps at TT on run r29's global route all at 57.3 ps or more (run r30), so GATE_SLEW_SS is 55,
-  # which halves about 20 copies of 663.
+  # 49 ps at TT on run r29's global route all at 57.3 ps or more (run r30), so 55 ps halves them
+  # and the copies close behind (21 of 663). GATE_SLEW_SS is off by default (flow/flow.mk) until the
+  # ECO stage passes on a halved tree; set out of reach, nothing is halved and the tree is run r29's
+  # (run r30's tree-only run repeats run r29's scan reorder figures).
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set gate_slews {}

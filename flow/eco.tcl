@@ -61,6 +61,7 @@ proc data_cells {path_end} {
 }
 
 set log [open $reports/eco.txt w]
+fconfigure $log -buffering line
 
 # Vt swaps
 # The flavours of a cell differ only in their implant layers, so a swap keeps every routed wire.
@@ -309,6 +310,19 @@ foreach edit $wire_edits {
     error "eco: wire edit of $name: no such net"
   }
   set statements [def_net_routing $def_file $name]
+  # an edit belongs to the route that it was written on: where none of its statements stand, the
+  # route is another and the edit is left out (the V1 pair check below judges that route); where
+  # only some stand, the stage fails
+  set standing 0
+  foreach statement $removed {
+    if {[lsearch -exact $statements $statement] >= 0} {
+      incr standing
+    }
+  }
+  if {$standing == 0} {
+    puts $log "wire edit $name: none of its [llength $removed] statements on this route, left out"
+    continue
+  }
   foreach statement $removed {
     set index [lsearch -exact $statements $statement]
     if {$index < 0} {

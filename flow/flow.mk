@@ -21,8 +21,11 @@ MAX_ROUTING_LAYER := M7
 # CLOCK_TREE is builder or script (flow/cts.tcl); routed run r15 used the builder
 CLOCK_TREE ?= builder
 # GATE_SLEW_SS halves each clock gate copy whose worst flop slew at SS, on placement parasitics
-# of the built tree, is over it (ps); see flow/cts.tcl
-GATE_SLEW_SS ?= 55
+# of the built tree, is over it (ps); see flow/cts.tcl. Run r30 used 55, which took the failing gate
+# under the clock-pin slew limit but left the ECO stage with 2 V1 pairs, 16 test-enable pins over
+# the slew limit and -0.9 ps of hold (runs/r30_gate_halve.rst), so it is off by default, and the
+# default flow rebuilds run r28
+GATE_SLEW_SS ?= 1000000
 # SETUP_REPAIR_PASSES bounds each setup repair after placement, and 0 skips it
 SETUP_REPAIR_PASSES ?= 5
 GRT_SETUP_REPAIR_PASSES ?= 3
