@@ -350,3 +350,13 @@ area reported by the placer.
      - 0 at global route, 1,861,910 um
      - 0 router violations after 8 passes (53,297, 10,679, 8,735, 275, 11, 8, 8, 0), as r25
      - 42,667 with macros
+   * - r30
+     - clock gate copies halved by slew in the tree stage (GATE_SLEW_SS=55, 21 of 663), from
+       synthesis at 12 threads (``runs/r30_gate_halve.rst``)
+     - routed database; the ECO stage fails on 2 V1 pairs, so no final database
+     - +5.3 (ECO stage's Vt swap, from -27.9 routed)
+     - 0.0
+     - -0.9 (3 scan inputs at FF)
+     - 0 at global route, 1,872,263 um
+     - 0 router violations after 12 passes (53,505, 11,037, 8,516, 341, 9, ...)
+     - 42,687 with macros

@@ -58,7 +58,9 @@ d4a8690 (extraction in a session of its own, which keeps the router's patches), 
 swap) and 2676d33 (the wire edit off a cell's V1); run r27 was judged by a full sign-off run
 (`make signoff-flow_cache`, commit 6565600) and run r28 by sign-off's drc and lvs
 (`runs/r26_patches.rst`). Run r29 rebuilds commit a244363 from synthesis on a new machine at 12
-threads and repeats runs r23, r23e, r25 and r28 through finish (+5.1 ps setup, +4.9 ps hold in the finish report; `runs/r29_rebuild.rst`); no sign-off check has read it.
+threads and repeats runs r23, r23e, r25 and r28 through finish (+5.1 ps setup, +4.9 ps hold in the finish report; `runs/r29_rebuild.rst`); no sign-off check has read it. Run r30 is the tree stage with the clock gate copies halved by slew (`GATE_SLEW_SS=55`, commit
+206c67a, off by default since commit 6a45ce6) from synthesis through the detailed route and the
+ECO stage, which stops on two V1 pairs (`runs/r30_gate_halve.rst`); it has no final database.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -76,9 +78,9 @@ threads and repeats runs r23, r23e, r25 and r28 through finish (+5.1 ps setup, +
 | Rev B strip | at most 5% of the cells | 1.65% at global placement; 1.88% of the routed cells (2,406 of 128,069) moved by the outline step on run r28's database | `make ci` on e6fd257; r28 |
 | standard cells | about 48,000, corrected to a planned 114,000 synthesized (ceiling 228,000) | 113,909 synthesized with the P3 key copies; 128,069 instances routed, before fill | r23; r27 |
 | insertion delay, skew | 350 ps, 80 ps | met after routing: 324.0 ps and 68.8 ps at SS, 218.8 ps and 47.5 ps at FF with the SLVT tree, routed and extracted (`make clock-report`, CLOCK PASS after the tree and after routing). Run r20's LVT tree read 365.4 ps at SS | r27 |
-| clock pins | sign-off's `clocks` | not met: clock-pin slew over 60 ps on 9 of 18,976 pins at TT (67.3 ps worst), all below one clock gate copy of top-count row 6, which already reads 62.6 ps at global route (run r29); port-register skew passed. Run r24 had 20 pins over (73.2 ps), run r15 221 (211.9 ps) and one port register at 58.2 ps | r27 sign-off; r29 |
+| clock pins | sign-off's `clocks` | not met: clock-pin slew over 60 ps on 9 of 18,976 pins at TT (67.3 ps worst), all below one clock gate copy of top-count row 6, which already reads 62.6 ps at global route (run r29); port-register skew passed. Run r24 had 20 pins over (73.2 ps), run r15 221 (211.9 ps) and one port register at 58.2 ps. With the copies halved by slew (run r30), the flow's own estimate at TT reads 47.8 ps worst at global route and 58.6 ps after routing (`scripts/gate_slew.tcl`, not a sign-off figure); no sign-off check has read run r30 | r27 sign-off; r29; r30 |
 | global route | no overflow | 0 overflowed edges at 25.70% usage after 12 extra passes (run r22), 0 at 25.98% after 15 on run r23's tree (run r23e); 126 with the gap's capacity cut (run r23d) | r22; r23e |
-| detailed route | no violation | the router reports none after its 8 passes run to its own end (53,297 after pass 0, 10,679 after pass 1, 275 after pass 3), 2 h 30 min at 12 threads, 37.9 GB (run r25, whose route runs r26 to r28 keep); sign-off's `routing` passes 5 of 5 items on run r27. Run r29 repeats the same route at 12 threads (2 h 13 min, 37.6 GB). Runs r15 and r20 stopped after two passes with about 10,000 | r25; r27 sign-off; r29 |
+| detailed route | no violation | the router reports none after its 8 passes run to its own end (53,297 after pass 0, 10,679 after pass 1, 275 after pass 3), 2 h 30 min at 12 threads, 37.9 GB (run r25, whose route runs r26 to r28 keep); sign-off's `routing` passes 5 of 5 items on run r27. Run r29 repeats the same route at 12 threads (2 h 13 min, 37.6 GB); run r30's halved tree routes with none after 12 passes (1 h 0 min, 37.2 GB). Runs r15 and r20 stopped after two passes with about 10,000 | r25; r27 sign-off; r29 |
 | SLVT share | at most 25% | 3.17% of 128,069 cells (`layout-checks`) | r27 |
 | pin placement | sides of the plan | 583 pins on their sides (`layout-checks`) | r25 |
 | scan chains | 16, chain 0 on `hclk`, balanced | 16 chains of 104 and 1,258 flops, re-ordered by clock leaf after the tree; `make scan-shift` flushed every chain of run r28's hand-off netlist with no mismatch | r28 |
@@ -132,9 +134,15 @@ Open, each with its reason in `signoff/pending`:
 - The V1.S.2 marker is removed by the ECO stage's wire edit (commit 2676d33): on run r28, drc and
   lvs pass (`signoff run --only drc,lvs`), but no full run has read run r28.
 - The 9 clock pins lie under one copy of top-count row 6's clock gate, whose net already reads
-  62.6 ps at TT at global route (run r29, `scripts/gate_slew.tcl`). The gate is the largest SLVT
-  clock gate, so the fix is a further split in the tree stage, which is not written; it needs a
-  new route.
+  62.6 ps at TT at global route (run r29, `scripts/gate_slew.tcl`). The tree stage can now halve
+  each copy whose flop slew at SS is over `GATE_SLEW_SS` (commit 206c67a). Run r30 halved 21 of
+  663 copies: the worst gated net reads 47.8 ps at global route and 58.6 ps routed in the flow's
+  estimate at TT, and the router ends with no violation, but the ECO stage fails: 2 routed V1
+  cuts under 23 nm from an ICGx8DC's own V1 at its clock pin, 16 clock-gate test-enable pins over
+  320 ps at SS (346.6 ps, one resizer buffer into 45 gate enables), and -0.9 ps of hold at FF on
+  three scan inputs whose cells have no slower flavour (`runs/r30_gate_halve.rst`). Each needs new
+  wires. So the halving is off by default, and `make` rebuilds run r28, whose clocks check fails
+  as on run r27.
 - The `runs/signoff.csv` written by the full run on run r27 was lost with its machine before it
   was committed; the committed file is run r15's.
 - Every Rev B stage after its outline step is open: Rev B's route (from no wires, about 2.5 hours
