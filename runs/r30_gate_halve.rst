@@ -173,7 +173,7 @@ sign-off run. Until then ``GATE_SLEW_SS`` is off by default, so that ``make`` re
 r28's final database (whose ECO stage passes); run r30 is ``make final GATE_SLEW_SS=55``.
 
 The clock pin of ``ICGx8DC_ASAP7_75t_SL`` (read in the kit's LEF and GDS, not changed): the pin is
-fifteen M1 pieces joined by an M2 strap through six V1 cuts, all in the LEF, and the cell's GDS
+M1 drawn in fifteen rectangles, joined by an M2 strap through six V1 cuts, all in the LEF, and the cell's GDS
 draws the same cuts. The router lands its own V1 on an M1 piece of the pin, where it keeps the
 LEF's 18 nm from the pin's cuts; the layout deck asks 23 nm corner to corner where both cuts carry
 5 nm M2 end-caps (V1.S.2). All three pairs found so far (run r26's and these two) are of that

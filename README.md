@@ -154,7 +154,8 @@ Open, each with its reason in `signoff/pending`:
   the leaf level. Setup is met at sign-off without it.
 - Continuous integration is within its aim of 20 minutes on the last two landed commits: 17
   minutes 54 seconds on a clean checkout of commit 9179573 and 19 minutes 55 seconds on commit
-  bdd2f43, each with an empty HOME (earlier: 22 minutes 36 seconds on commit c9e9c66 beside the
+  bdd2f43, each with an empty HOME; `.ci/run` on a clean clone of commit c832f19 with an empty
+  HOME passed in 10 minutes 39 seconds on the machine of run r30 (earlier: 22 minutes 36 seconds on commit c9e9c66 beside the
   full sign-off run, 21 minutes 31 seconds on commit 734e101 with nothing else running).
 - No `make signoff` has run from a clean checkout; the full run of Rev A above was made by
   `make signoff-flow_cache` on run r27's databases, which the flow had built stage by stage.
