@@ -392,3 +392,74 @@ proc clock_gate_halve {inst} {
   }
   return $gate
 }
+
+# half-perimeter of the box around the inputs on the output net of a clock gate, in microns
+proc clock_gate_sink_hpwl {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] ne "INPUT"} continue
+    lassign [clock_tree_pin_point $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} {
+    return 0
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
+}
+
+# the clock gates' test enables buffered by location: on each net that drives more than size
+# clock gate test-enable pins (SE), those pins are split into groups of at most size within extent
+# microns, and each group gets a buffer of master at its centre, driven from the net; the net's
+# other loads stay on it. Nets driven by tie cells are left alone. Returns the number of buffers.
+proc clock_gate_test_enables {size extent master} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    dict lappend nets [$net getName] [list {*}[clock_tree_pin_point $pin] $pin]
+  }
+  set count 0
+  dict for {name pins} $nets {
+    set net [$block findNet $name]
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied || [llength $pins] <= $size} continue
+    foreach group [clock_tree_groups $pins $size [clock_tree_dbu $extent]] {
+      set x 0
+      set y 0
+      foreach item $group {
+        set x [expr {$x + [lindex $item 0]}]
+        set y [expr {$y + [lindex $item 1]}]
+      }
+      lassign [clock_tree_site [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]] x y
+      set buffer_name gate_test_enable_[incr count]
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      set group_net [odb::dbNet_create $block ${buffer_name}_net]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $group_net
+      foreach item $group {
+        [lindex $item 2] disconnect
+        [lindex $item 2] connect $group_net
+      }
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+      $buffer setPlacementStatus PLACED
+    }
+    puts "cts: [llength $pins] clock gate test enables on $name buffered in groups of at most $size within $extent um"
+  }
+  return $count
+}

@@ -210,12 +210,21 @@ if {$::env(CLOCK_TREE) eq "builder"} {
   foreach item [lrange $gate_slews 0 39] {
     puts [format "cts: gate slew %.1f ps at SS, %s" [lindex $item 0] [[lindex $item 1] getName]]
   }
+  # A copy is halved too where its flops spread over more than GATE_HPWL um (half-perimeter): after
+  # run r30's route the worst gated net, u_topcount/u_report.g_row[10].u_gate.icg, read 58.6 ps at
+  # TT with 14 flops over 67.5 um, below GATE_SLEW_SS in the placement estimate, and the next
+  # widest nets (66.0 um) came after it.
   set halved 0
+  set wide 0
   foreach item $gate_slews {
     lassign $item slew inst
-    if {$slew <= $::env(GATE_SLEW_SS)} break
+    set hpwl [clock_gate_sink_hpwl $inst]
+    if {$slew <= $::env(GATE_SLEW_SS) && $hpwl <= $::env(GATE_HPWL)} continue
     set net [[$inst findITerm GCLK] getNet]
     if {[llength [$net getITerms]] < 3} continue
+    if {$slew <= $::env(GATE_SLEW_SS)} {
+      incr wide
+    }
     lappend gate_slews [list 0 [clock_gate_halve $inst]]
     incr halved
   }
@@ -224,8 +233,16 @@ if {$::env(CLOCK_TREE) eq "builder"} {
   foreach item $gate_slews {
     set worst [expr {max($worst, [clock_gate_sink_slew [lindex $item 1]])}]
   }
-  puts [format "cts: %d of %d clock gate copies halved over %s ps at SS, worst copy now %.1f ps" \
-    $halved [expr {[llength $gate_slews] - $halved}] $::env(GATE_SLEW_SS) $worst]
+  puts [format "cts: %d of %d clock gate copies halved over %s ps at SS or %s um (%d by width alone), worst copy now %.1f ps" \
+    $halved [expr {[llength $gate_slews] - $halved}] $::env(GATE_SLEW_SS) $::env(GATE_HPWL) $wide $worst]
+
+  # clock gate test enables
+  # After run r30's route, 16 test-enable pins (SE) of clock gate copies were over the 320 ps slew
+  # limit at SS (346.6 ps worst), 13 of them on one resizer net into 45 ICGx8DC pins over 41.0 by
+  # 33.7 um, which the global-route estimate had held within the limit less its margin. Each group of
+  # at most 12 pins within 20 um gets its own buffer, ahead of the repairs.
+  set buffers [clock_gate_test_enables 12 20 [$db findMaster BUFx4f_ASAP7_75t_R]]
+  puts "cts: $buffers test-enable buffers for the clock gates"
 } elseif {$::env(CLOCK_TREE) eq "script"} {
   # clock tree of clk
   # the builder's binary tree put the flops nine buffers deep behind a root 128 um from the pin (run r11),

@@ -5,6 +5,10 @@ if {![grt::have_routes]} {
   error "detail_route: 5_1_grt.odb holds no global routes"
 }
 
+# V1 keep-outs at the clock gates' clock pins (flow/v1_keepouts.tcl)
+source $::env(FLOW_DIR)/v1_keepouts.tcl
+set keepouts [v1_keepouts_add ICGx8DC* 5]
+
 # detailed route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -drc_report_iter_step 5 -verbose 1]
@@ -30,5 +34,7 @@ if {![design_is_routed]} {
   error "detail_route: some nets are not routed"
 }
 report_design_area
+
+v1_keepouts_remove $keepouts
 
 write_db $out/5_2_route.odb

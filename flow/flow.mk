@@ -21,11 +21,13 @@ MAX_ROUTING_LAYER := M7
 # CLOCK_TREE is builder or script (flow/cts.tcl); routed run r15 used the builder
 CLOCK_TREE ?= builder
 # GATE_SLEW_SS halves each clock gate copy whose worst flop slew at SS, on placement parasitics
-# of the built tree, is over it (ps); see flow/cts.tcl. Run r30 used 55, which took the failing gate
-# under the clock-pin slew limit but left the ECO stage with 2 V1 pairs, 16 test-enable pins over
-# the slew limit and -0.9 ps of hold (runs/r30_gate_halve.rst), so it is off by default, and the
-# default flow rebuilds run r28
-GATE_SLEW_SS ?= 1000000
+# of the built tree, is over it (ps), and GATE_HPWL each copy whose flops spread over more than it
+# (um, half-perimeter); see flow/cts.tcl. Run r30 used 55 ps alone, which took the failing gate under
+# the clock-pin slew limit but left the ECO stage with 2 V1 pairs, 16 test-enable pins over the slew
+# limit and -0.9 ps of hold (runs/r30_gate_halve.rst); run r31 adds the width bound, the test-enable
+# buffers, the scan-input hold margin and the V1 keep-outs against those three
+GATE_SLEW_SS ?= 55
+GATE_HPWL ?= 60
 # SETUP_REPAIR_PASSES bounds each setup repair after placement, and 0 skips it
 SETUP_REPAIR_PASSES ?= 5
 GRT_SETUP_REPAIR_PASSES ?= 3
@@ -36,6 +38,10 @@ GRT_HOLD_BUFFER_PERCENT ?= 5
 # setup and 17 ps of hold against its global route
 GRT_SETUP_MARGIN ?= 40
 GRT_HOLD_MARGIN ?= 17
+# SCAN_IN_HOLD_MARGIN is the hold slack, in ps, that each scan input port is given after the
+# global-route hold repair, with delay cells behind the port: run r30 lost about 13 ps of hold on
+# these paths from global route to routing and ended at -0.9 ps on three of them
+SCAN_IN_HOLD_MARGIN ?= 35
 # slew and capacitance margin of every electrical repair, in percent: run r20's routed slew reached
 # 409.8 ps on repair buffers' inputs against 320 ps
 SLEW_MARGIN ?= 20
@@ -58,9 +64,9 @@ FLOW_ENV := BUILD_DIR=$(FLOW_BUILD) FLOW_DIR=flow THREADS=$(THREADS) \
   CELL_GROWTH=$(CELL_GROWTH) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) SDC_FILE=$(SDC_FILE) \
   PLACE_DENSITY=$(PLACE_DENSITY) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) GRT_SETUP_REPAIR_PASSES=$(GRT_SETUP_REPAIR_PASSES) \
-  GRT_HOLD_BUFFER_PERCENT=$(GRT_HOLD_BUFFER_PERCENT) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) \
+  GRT_HOLD_BUFFER_PERCENT=$(GRT_HOLD_BUFFER_PERCENT) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) SCAN_IN_HOLD_MARGIN=$(SCAN_IN_HOLD_MARGIN) \
   SLEW_MARGIN=$(SLEW_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) PYTHON_EXE=$(PYTHON_EXE) \
-  GRT_ADJUST_M2=$(GRT_ADJUST_M2) GRT_ADJUST_M3=$(GRT_ADJUST_M3) GRT_ADJUST_M4=$(GRT_ADJUST_M4) GRT_ADJUST_UPPER=$(GRT_ADJUST_UPPER) GRT_ADJUST_GAP=$(GRT_ADJUST_GAP) CLOCK_TREE=$(CLOCK_TREE) GATE_SLEW_SS=$(GATE_SLEW_SS) DRT_END_ITER=$(DRT_END_ITER)
+  GRT_ADJUST_M2=$(GRT_ADJUST_M2) GRT_ADJUST_M3=$(GRT_ADJUST_M3) GRT_ADJUST_M4=$(GRT_ADJUST_M4) GRT_ADJUST_UPPER=$(GRT_ADJUST_UPPER) GRT_ADJUST_GAP=$(GRT_ADJUST_GAP) CLOCK_TREE=$(CLOCK_TREE) GATE_SLEW_SS=$(GATE_SLEW_SS) GATE_HPWL=$(GATE_HPWL) DRT_END_ITER=$(DRT_END_ITER)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: synth floorplan place place-ci check-floorplan check-floorplan-bad FORCE
@@ -110,16 +116,16 @@ $(FLOW_BUILD)/place.sum: FORCE
 	$(call content_stamp,flow/platform.tcl flow/place.tcl flow/ties.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SLEW_MARGIN))
 
 $(FLOW_BUILD)/cts.sum: FORCE
-	$(call content_stamp,flow/platform.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl $(SDC_FILE),$(SETUP_REPAIR_PASSES) $(CLOCK_TREE) $(SLEW_MARGIN) $(GATE_SLEW_SS))
+	$(call content_stamp,flow/platform.tcl flow/cts.tcl flow/clock_balance.tcl flow/scan_reorder.tcl $(SDC_FILE),$(SETUP_REPAIR_PASSES) $(CLOCK_TREE) $(SLEW_MARGIN) $(GATE_SLEW_SS) $(GATE_HPWL))
 
 $(FLOW_BUILD)/grt.sum: FORCE
 	$(call content_stamp,flow/platform.tcl flow/global_route.tcl,$(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_M4) $(GRT_ADJUST_UPPER) $(GRT_ADJUST_GAP))
 
 $(FLOW_BUILD)/grt_repair.sum: FORCE
-	$(call content_stamp,flow/platform.tcl flow/grt_repair.tcl $(SDC_FILE),$(GRT_SETUP_REPAIR_PASSES) $(GRT_HOLD_BUFFER_PERCENT) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(SLEW_MARGIN) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_M4) $(GRT_ADJUST_UPPER) $(GRT_ADJUST_GAP))
+	$(call content_stamp,flow/platform.tcl flow/grt_repair.tcl $(SDC_FILE),$(GRT_SETUP_REPAIR_PASSES) $(GRT_HOLD_BUFFER_PERCENT) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(SCAN_IN_HOLD_MARGIN) $(SLEW_MARGIN) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_M4) $(GRT_ADJUST_UPPER) $(GRT_ADJUST_GAP))
 
 $(FLOW_BUILD)/route.sum: FORCE
-	$(call content_stamp,flow/detail_route.tcl,$(DRT_END_ITER))
+	$(call content_stamp,flow/detail_route.tcl flow/v1_keepouts.tcl,$(DRT_END_ITER))
 
 $(FLOW_BUILD)/eco.sum: FORCE
 	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl,$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(DRT_END_ITER) $(SLEW_MARGIN))
@@ -279,7 +285,7 @@ $(REVB_BUILD)/revb.sum: FORCE
 
 $(REVB_BUILD)/revb_route.sum: FORCE
 	@mkdir -p $(REVB_BUILD)
-	$(call content_stamp,flow/revb_route.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_M4) $(GRT_ADJUST_UPPER))
+	$(call content_stamp,flow/revb_route.tcl flow/v1_keepouts.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_M4) $(GRT_ADJUST_UPPER))
 
 $(REVB_BUILD)/revb_eco.sum: FORCE
 	@mkdir -p $(REVB_BUILD)

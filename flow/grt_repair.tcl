@@ -39,6 +39,60 @@ if {$::env(GRT_HOLD_BUFFER_PERCENT) > 0} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 }
 global_route -start_incremental
+
+# hold margin on the scan inputs
+# Routing took run r30's scan input paths about 13 ps below their global-route hold slack, to -0.9 ps
+# at FF on three of them, where the ECO stage's Vt swaps had no move. Each scan input port whose
+# hold slack is under SCAN_IN_HOLD_MARGIN gets a delay cell behind it, up to three, while its setup
+# slack stays above 200 ps (the ports' input delay is 400 ps of the 1000 ps period).
+set block [ord::get_db_block]
+set scan_delay_cells 0
+set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+set port_names {}
+foreach port [get_ports scan_in*] {
+  lappend port_names [get_full_name $port]
+}
+foreach port_name [lsort -dictionary $port_names] {
+  for {set step 0} {$step < 3} {incr step} {
+    set port [get_ports $port_name]
+    # a path end is read before the next search, which frees it
+    set hold_path [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1] 0]
+    if {$hold_path eq ""} {
+      error "grt_repair: no timed hold path from $port_name"
+    }
+    set hold [get_property $hold_path slack]
+    set setup_path [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1] 0]
+    if {$setup_path eq ""} {
+      error "grt_repair: no timed setup path from $port_name"
+    }
+    set setup [get_property $setup_path slack]
+    if {$hold >= $::env(SCAN_IN_HOLD_MARGIN) || $setup < 200} break
+    set net [[$block findBTerm $port_name] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      error "grt_repair: $port_name drives no cell"
+    }
+    set box [[lindex $loads 0] getBBox]
+    set name scan_in_hold_[incr scan_delay_cells]
+    set cell [odb::dbInst_create $block $delay_master $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $new_net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $cell setPlacementStatus PLACED
+    puts [format "grt_repair: %s hold %.1f ps, setup %.1f ps: delay cell scan_in_hold_%d" $port_name $hold $setup $scan_delay_cells]
+  }
+}
+puts "grt_repair: $scan_delay_cells delay cells on scan inputs"
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $reports/congestion_repair.rpt
 check_placement -verbose

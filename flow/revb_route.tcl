@@ -37,10 +37,14 @@ close $log
 global_route -congestion_iterations 20 -allow_congestion -resistance_aware \
   -congestion_report_file $reports/revb_congestion.rpt -verbose
 set route_args [list -output_drc $reports/revb_route_drc.rpt -verbose 1]
+# V1 keep-outs at the clock gates' clock pins, as in Rev A's route (flow/v1_keepouts.tcl)
+source $::env(FLOW_DIR)/v1_keepouts.tcl
+set keepouts [v1_keepouts_add ICGx8DC* 5]
 detailed_route {*}$route_args
 if {![design_is_routed]} {
   error "revb_route: some nets are not routed"
 }
+v1_keepouts_remove $keepouts
 
 write_db $out/5_2_route.odb
 
