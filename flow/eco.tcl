@@ -226,13 +226,46 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 puts $log "slew  [llength [slew_violators]] pins over the limit"
 
+# nets named by a router's violation report
+proc violation_nets {report} {
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set nets $name 1
+      }
+    }
+  }
+  close $file
+  return [dict keys $nets]
+}
+
+proc violation_count {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
 # repair rounds with new buffers and sizes, each followed by a detailed route
+# The detailed route can end with a violation or two that its last passes do not clear (run r31:
+# one M2 spacing at an SRAM pin after 64 passes); the first round takes the wires off the nets
+# that the route's report names, so the round's route draws them afresh. A round is run while
+# setup or hold is missed or such a net exists.
+set route_report $reports/route_drc.rpt
+if {![file exists $route_report]} {
+  error "eco: no report of the detailed route ($route_report)"
+}
+set violation_nets [violation_nets $route_report]
+puts $log "detailed route  [violation_count $route_report] violations on [llength $violation_nets] nets: $violation_nets"
+source $::env(FLOW_DIR)/v1_keepouts.tcl
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   read_extracted
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts $log [format "round %d  setup %.1f ps  hold %.1f ps" $round $setup $hold]
-  if {$setup >= 0 && $hold >= 0} break
+  if {$setup >= 0 && $hold >= 0 && [llength $violation_nets] == 0} break
 
   # repair on extracted parasitics
   set before [placement_snapshot]
@@ -265,6 +298,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       }
     }
   }
+  foreach name $violation_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: the route's report names net $name, which the database does not hold"
+    }
+    dict set touched $name $net
+  }
+  set violation_nets {}
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -274,7 +315,37 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   puts $log "round $round  [dict size $touched] nets rerouted"
   global_route -end_incremental -resistance_aware
   write_db $out/5_3_eco_round$round.odb
-  detailed_route {*}$route_args
+  # the V1 keep-outs of the detailed-route stage hold for this route too (flow/v1_keepouts.tcl)
+  set keepouts [v1_keepouts_add ICGx8DC* 5]
+  # The router can stop with DRT-1231 on a pin without an access point on a net that the round did
+  # not touch (run r31: the SE pin of a top-count flop, 5 minutes into the first pass). That net's
+  # wire is then taken off too and the route run again, up to five times; the pin is read from the
+  # stage's log, since the error's message holds only its number.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} break
+    set file [open $::env(ECO_LOG)]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {$attempt > 5 || [llength $pins] == 0} {
+      error "eco: round $round detailed route, attempt $attempt: $message"
+    }
+    set pin_name [lindex $pins end]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 names $pin_name, whose instance the database does not hold"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    global_route -start_incremental
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    global_route -end_incremental -resistance_aware
+    puts $log "round $round  route attempt $attempt stopped on $pin_name (DRT-1231); [$net getName] rerouted"
+  }
+  v1_keepouts_remove $keepouts
+  puts $log "round $round  [violation_count $reports/eco_drc.rpt] router violations after its route"
 }
 if {$::env(ECO_ROUNDS) > 0} {
   read_extracted

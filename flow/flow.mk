@@ -56,8 +56,9 @@ GRT_ADJUST_UPPER ?= 0.15
 GRT_ADJUST_GAP ?= 0
 # DRT_END_ITER, when above 0, is the detailed router's last pass (passes count from 0); 0 leaves its own bound
 DRT_END_ITER ?= 0
-# the repair round of the ECO stage has not yet run to its end on a routed database of the design, so none runs by default
-ECO_ROUNDS ?= 0
+# ECO_ROUNDS bounds the ECO stage's repair rounds, each with new buffers and a detailed route on the
+# routed database; a round runs only while setup or hold is missed or the route left a violation
+ECO_ROUNDS ?= 1
 PYTHON_EXE ?= python3
 
 FLOW_ENV := BUILD_DIR=$(FLOW_BUILD) FLOW_DIR=flow THREADS=$(THREADS) \
@@ -128,7 +129,7 @@ $(FLOW_BUILD)/route.sum: FORCE
 	$(call content_stamp,flow/detail_route.tcl flow/v1_keepouts.tcl,$(DRT_END_ITER))
 
 $(FLOW_BUILD)/eco.sum: FORCE
-	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl,$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(DRT_END_ITER) $(SLEW_MARGIN))
+	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl,$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(DRT_END_ITER) $(SLEW_MARGIN))
 
 $(FLOW_BUILD)/finish.sum: FORCE
 	$(call content_stamp,flow/finish.tcl flow/stream_gds.py $(SDC_FILE),)
@@ -170,7 +171,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/route.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/5_2_route.log flow/detail_route.tcl
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/eco.sum
-	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
+	$(FLOW_ENV) ECO_LOG=$(FLOW_BUILD)/5_3_eco.log $(OPENROAD) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
 
 # a failed stream or extraction removes the database, so that make runs the stage again
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/finish.sum
