@@ -287,10 +287,47 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # nets on new, moved or resized cells lose their wires and are routed again
   # the router would otherwise keep wires that no longer reach a moved pin (DRT-1231)
-  set touched {}
+  # Cells beside a changed cell lose their nets' wires too: run r31's first round route stopped with
+  # DRT-1231 on the SE pin of a flop whose own nets were untouched, as the router keeps a wire that
+  # reaches a pin at an access point that a new neighbour can block.
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    lappend changed $inst
+  }
+  set bin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set bins {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      dict lappend bins "$x [$box yMin]" $inst
+    }
+  }
+  set reach [expr {[$block getDbUnitsPerMicron] / 2}]
+  set neighbours {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set row_height [expr {[$box yMax] - [$box yMin]}]
+    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [$box yMax]] {
+      for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+        if {![dict exists $bins "$x $y"]} continue
+        foreach other [dict get $bins "$x $y"] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} continue
+          dict set neighbours [$other getName] $other
+        }
+      }
+    }
+  }
+  set touched {}
+  set cells $changed
+  dict for {name inst} $neighbours {
+    lappend cells $inst
+  }
+  foreach inst $cells {
     foreach pin [$inst getITerms] {
       set net [$pin getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -298,6 +335,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       }
     }
   }
+  puts $log "round $round  [llength $changed] cells new, moved or resized, [dict size $neighbours] cells beside them"
   foreach name $violation_nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -320,12 +358,16 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # The router can stop with DRT-1231 on a pin without an access point on a net that the round did
   # not touch (run r31: the SE pin of a top-count flop, 5 minutes into the first pass). That net's
   # wire is then taken off too and the route run again, up to five times; the pin is read from the
-  # stage's log, since the error's message holds only its number.
+  # router's output, since the error's message holds only its number.
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} break
-    set file [open $::env(ECO_LOG)]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
+    # the router's output is caught in a string, since the log file is not yet written out when
+    # the error returns; it is printed to the log after
+    utl::redirectStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::redirectStringEnd]
+    puts $output
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
     if {$attempt > 5 || [llength $pins] == 0} {
       error "eco: round $round detailed route, attempt $attempt: $message"
     }

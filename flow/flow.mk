@@ -171,7 +171,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/route.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/5_2_route.log flow/detail_route.tcl
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/eco.sum
-	$(FLOW_ENV) ECO_LOG=$(FLOW_BUILD)/5_3_eco.log $(OPENROAD) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
+	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
 
 # a failed stream or extraction removes the database, so that make runs the stage again
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/finish.sum
