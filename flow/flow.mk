@@ -57,8 +57,11 @@ GRT_ADJUST_GAP ?= 0
 # DRT_END_ITER, when above 0, is the detailed router's last pass (passes count from 0); 0 leaves its own bound
 DRT_END_ITER ?= 0
 # ECO_ROUNDS bounds the ECO stage's repair rounds, each with new buffers and a detailed route on the
-# routed database; a round runs only while setup or hold is missed or the route left a violation
-ECO_ROUNDS ?= 1
+# routed database; a round runs only while setup or hold is missed or the route left a violation.
+# Run r31's round (266 cells changed, 2,641 nets rerouted) stopped on DRT-1231 after 5 minutes of
+# route, and its second route had not ended after an hour when it was stopped
+# (runs/r31_gate_width.rst), so none runs by default
+ECO_ROUNDS ?= 0
 PYTHON_EXE ?= python3
 
 FLOW_ENV := BUILD_DIR=$(FLOW_BUILD) FLOW_DIR=flow THREADS=$(THREADS) \

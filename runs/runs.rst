@@ -360,3 +360,14 @@ area reported by the placer.
      - 0 at global route, 1,872,263 um
      - 0 router violations after 12 passes (53,505, 11,037, 8,516, 341, 9, ...)
      - 42,687 with macros
+   * - r31
+     - r30 with the copies halved by width too (94 of 663), the gates' test enables buffered, a
+       hold margin on the scan inputs and V1 keep-outs, from synthesis at 12 threads
+       (``runs/r31_gate_width.rst``)
+     - final GDS; sign-off's drc, lvs and electrical pass (``--only``)
+     - +5.1 (finish report; ECO stage's Vt swap from -45.8 routed)
+     - 0.0
+     - +2.3 (finish report); -3.7 on the ECO stage's extraction
+     - 0 at global route, 1,860,152 um
+     - 1 router violation after 64 passes (52,260, 10,649, 8,554, 387, 18, 10, 10, then 1)
+     - 42,765 with macros

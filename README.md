@@ -61,6 +61,10 @@ swap) and 2676d33 (the wire edit off a cell's V1); run r27 was judged by a full 
 threads and repeats runs r23, r23e, r25 and r28 through finish (+5.1 ps setup, +4.9 ps hold in the finish report; `runs/r29_rebuild.rst`); no sign-off check has read it. Run r30 is the tree stage with the clock gate copies halved by slew (`GATE_SLEW_SS=55`, commit
 206c67a, off by default since commit 6a45ce6) from synthesis through the detailed route and the
 ECO stage, which stops on two V1 pairs (`runs/r30_gate_halve.rst`); it has no final database.
+Run r31 is the committed flow of commit 9dc9d37 from synthesis through finish, at 12 threads on a
+new machine: the copies halved by slew or width, the clock gates' test enables buffered, a hold
+margin on the scan inputs and V1 keep-outs at the ICGx8DC clock pins (`runs/r31_gate_width.rst`);
+its final database was read by `signoff run --only drc,lvs` and `--only clocks,electrical`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -77,15 +81,15 @@ ECO stage, which stops on two V1 pairs (`runs/r30_gate_halve.rst`); it has no fi
 | utilization | 50% | 49.79% at global placement (floorplan check); 51.64% routed, before fill (`layout-checks`) | `make ci` on e6fd257; r27 |
 | Rev B strip | at most 5% of the cells | 1.65% at global placement; 1.88% of the routed cells (2,406 of 128,069) moved by the outline step on run r28's database | `make ci` on e6fd257; r28 |
 | standard cells | about 48,000, corrected to a planned 114,000 synthesized (ceiling 228,000) | 113,909 synthesized with the P3 key copies; 128,069 instances routed, before fill | r23; r27 |
-| insertion delay, skew | 350 ps, 80 ps | met after routing: 324.0 ps and 68.8 ps at SS, 218.8 ps and 47.5 ps at FF with the SLVT tree, routed and extracted (`make clock-report`, CLOCK PASS after the tree and after routing). Run r20's LVT tree read 365.4 ps at SS | r27 |
-| clock pins | sign-off's `clocks` | not met: clock-pin slew over 60 ps on 9 of 18,976 pins at TT (67.3 ps worst), all below one clock gate copy of top-count row 6, which already reads 62.6 ps at global route (run r29); port-register skew passed. Run r24 had 20 pins over (73.2 ps), run r15 221 (211.9 ps) and one port register at 58.2 ps. With the copies halved by slew (run r30), the flow's own estimate at TT reads 47.8 ps worst at global route and 58.6 ps after routing (`scripts/gate_slew.tcl`, not a sign-off figure); no sign-off check has read run r30 | r27 sign-off; r29; r30 |
+| insertion delay, skew | 350 ps, 80 ps | met after routing on run r31: 331.8 ps and 78.0 ps at SS, 221.9 ps and 55.4 ps at FF (`make clock-report`, CLOCK PASS after the tree and after routing; the skew keeps 2 ps). Earlier, 324.0 ps and 68.8 ps at SS, 218.8 ps and 47.5 ps at FF with the SLVT tree, routed and extracted (`make clock-report`, CLOCK PASS after the tree and after routing). Run r20's LVT tree read 365.4 ps at SS | r27 |
+| clock pins | sign-off's `clocks` | not met: clock-pin slew over 60 ps on 9 of 18,976 pins at TT (67.3 ps worst), all below one clock gate copy of top-count row 6, which already reads 62.6 ps at global route (run r29); port-register skew passed. Run r24 had 20 pins over (73.2 ps), run r15 221 (211.9 ps) and one port register at 58.2 ps. With the copies halved by slew (run r30), the flow's own estimate at TT reads 47.8 ps worst at global route and 58.6 ps after routing (`scripts/gate_slew.tcl`, not a sign-off figure); no sign-off check has read run r30. Run r31 halves 94 copies (73 by width over 60 um): 48.2 ps worst at global route and 50.8 ps routed and extracted in the same estimate; sign-off's `clocks` on run r31: not read: that run was stopped unfinished after 58 minutes | r27 sign-off; r29; r30; r31 |
 | global route | no overflow | 0 overflowed edges at 25.70% usage after 12 extra passes (run r22), 0 at 25.98% after 15 on run r23's tree (run r23e); 126 with the gap's capacity cut (run r23d) | r22; r23e |
-| detailed route | no violation | the router reports none after its 8 passes run to its own end (53,297 after pass 0, 10,679 after pass 1, 275 after pass 3), 2 h 30 min at 12 threads, 37.9 GB (run r25, whose route runs r26 to r28 keep); sign-off's `routing` passes 5 of 5 items on run r27. Run r29 repeats the same route at 12 threads (2 h 13 min, 37.6 GB); run r30's halved tree routes with none after 12 passes (1 h 0 min, 37.2 GB). Runs r15 and r20 stopped after two passes with about 10,000 | r25; r27 sign-off; r29 |
-| SLVT share | at most 25% | 3.17% of 128,069 cells (`layout-checks`) | r27 |
+| detailed route | no violation | the router reports none after its 8 passes run to its own end (53,297 after pass 0, 10,679 after pass 1, 275 after pass 3), 2 h 30 min at 12 threads, 37.9 GB (run r25, whose route runs r26 to r28 keep); sign-off's `routing` passes 5 of 5 items on run r27. Run r29 repeats the same route at 12 threads (2 h 13 min, 37.6 GB); run r30's halved tree routes with none after 12 passes (1 h 0 min, 37.2 GB); run r31's route ends with one M2 spacing at an SRAM pin after the router's 64 passes (1 h 6 min, 37.4 GB), which the ECO stage cannot mend without a repair round. Runs r15 and r20 stopped after two passes with about 10,000 | r25; r27 sign-off; r29 |
+| SLVT share | at most 25% | 3.14% of 128,593 cells, 51.76% utilization (`layout-checks`, LAYOUT PASS); run r27: 3.17% of 128,069 | r31; r27 |
 | pin placement | sides of the plan | 583 pins on their sides (`layout-checks`) | r25 |
 | scan chains | 16, chain 0 on `hclk`, balanced | 16 chains of 104 and 1,258 flops, re-ordered by clock leaf after the tree; `make scan-shift` flushed every chain of run r28's hand-off netlist with no mismatch | r28 |
 | static IR drop | 3% | met: 2.33% on VDD (16.3 mV) and 2.28% on VSS, at 152.2 mW on the workload run at TT, fed from the M7 pins | r15 sign-off |
-| DRC, LVS, sign-off | SIGNOFF PASS | not met. The full sign-off run on run r27 ends SIGNOFF FAIL with 26 checks passed, lvs and routing among them, and fails drc on one V1.S.2 marker and clocks on 9 clock pins; on run r28 (the wire edit that removes the V1.S.2 cut) `signoff run --only drc,lvs` passes both on 175 of the die's 875 windows. Run r25's 49,420 DRC markers and 18 LVS misses came from the ECO stage's extraction, which dropped the router's patches | r27 sign-off; r28 sign-off (drc, lvs) |
+| DRC, LVS, sign-off | SIGNOFF PASS | not met. On run r31, `signoff run --only drc,lvs` passes every rule item of drc on 175 of the die's 875 windows (no V1.S.2 marker; the run's verdict names only the drc pending row, now dropped) and lvs (7 of 7), and `--only clocks,electrical` passes electrical (19 of 19); no full run has read run r31. The full sign-off run on run r27 ends SIGNOFF FAIL with 26 checks passed, lvs and routing among them, and fails drc on one V1.S.2 marker and clocks on 9 clock pins; on run r28 (the wire edit that removes the V1.S.2 cut) `signoff run --only drc,lvs` passes both on 175 of the die's 875 windows. Run r25's 49,420 DRC markers and 18 LVS misses came from the ECO stage's extraction, which dropped the router's patches | r27 sign-off; r28 sign-off (drc, lvs) |
 
 ## Status
 
@@ -131,25 +135,26 @@ Open, each with its reason in `signoff/pending`:
   electrical, lvs, routing, corners, parasitics, power, ir, macros, grid, crossings and the
   function checks among them; drc fails on one V1.S.2 marker and clocks on 9 clock pins over
   60 ps of slew at TT (67.3 ps).
-- The V1.S.2 marker is removed by the ECO stage's wire edit (commit 2676d33): on run r28, drc and
-  lvs pass (`signoff run --only drc,lvs`), but no full run has read run r28.
-- The 9 clock pins lie under one copy of top-count row 6's clock gate, whose net already reads
-  62.6 ps at TT at global route (run r29, `scripts/gate_slew.tcl`). The tree stage can now halve
-  each copy whose flop slew at SS is over `GATE_SLEW_SS` (commit 206c67a). Run r30 halved 21 of
-  663 copies: the worst gated net reads 47.8 ps at global route and 58.6 ps routed in the flow's
-  estimate at TT, and the router ends with no violation, but the ECO stage fails: 2 routed V1
-  cuts under 23 nm from an ICGx8DC's own V1 at its clock pin, 16 clock-gate test-enable pins over
-  320 ps at SS (346.6 ps, one resizer buffer into 45 gate enables), and -0.9 ps of hold at FF on
-  three scan inputs whose cells have no slower flavour (`runs/r30_gate_halve.rst`). Each needs new
-  wires. So the halving is off by default, and `make` rebuilds run r28, whose clocks check fails
-  as on run r27.
+- Run r31 (commit 9dc9d37, `runs/r31_gate_width.rst`) mends the three misses of run r30: the ECO
+  stage finds no V1 pair (the V1 keep-outs) and no pin over the slew limit (144 test-enable
+  buffers), and sign-off's drc and lvs pass on it. Its finish report reads +5.1 ps setup and
+  +2.3 ps hold, but the ECO stage's own extraction reads -3.7 ps of hold, and the router left one
+  M2 spacing violation (13 nm against 18 nm) beside the export SRAM's pin `wd_in[104]`. Both need
+  new wires. The ECO stage's repair round (commits e0d3660 and 34e9d0b) was tried: its route
+  stopped on DRT-1231 at a flop pin that nothing near had changed, and after the stage rerouted
+  that net its route had not ended within an hour, so it was stopped, and the round stays off by
+  default. Sign-off's slack and routing have not read run r31.
+- The clock gate copies are halved by slew or width in the tree stage by default since commit
+  9dc9d37, so `make` runs run r31's flow (its ECO stage with no round). Run r27's 9 clock pins over 60 ps lay under one copy of
+  top-count row 6's gate, which run r31 halves.
 - The `runs/signoff.csv` written by the full run on run r27 was lost with its machine before it
   was committed; the committed file is run r15's.
 - Every Rev B stage after its outline step is open: Rev B's route (from no wires, about 2.5 hours
   at 38 GB) has not run. The outline step on run r28's database moved 2,406 of 128,069 cells
   (1.88%).
 - The ECO stage's buffer round (`ECO_ROUNDS`) stays off by default and has not run to its end on
-  a routed database. The stage repairs setup, hold and slew by Vt swap, which keeps every wire.
+  a routed database (run r31: DRT-1231, then a route that did not end within an hour). The stage
+  repairs setup, hold and slew by Vt swap, which keeps every wire.
 - The top-count rows' clock-gate enables still launch a sub-tree late; the gates were not put at
   the leaf level. Setup is met at sign-off without it.
 - Continuous integration is within its aim of 20 minutes on the last two landed commits: 17
