@@ -445,8 +445,8 @@ The requirements' estimate of about 48,000 cells is corrected to a planned size 
 synthesized cells at a top-count depth of 16. The reason is the first synthesis by unit above:
 at the smallest accepted depth, with no function cut, the units count 111,693 cells (run r08)
 and 113,833 with the scan swap (run r10), and no depth inside the accepted range of 16 to 48
-comes nearer the estimate. The specification's size ceiling is twice the corrected planned
-size, 228,000 cells. The specification's die-area goals are the frozen outlines below: 85,167
+comes nearer the estimate. Sign-off's size bar is 1.5 times the corrected planned size,
+171,000 cells. The specification's die-area goals are the frozen outlines below: 85,167
 um\ :sup:`2` for Rev A and 77,450 um\ :sup:`2` for Rev B.
 
 The 111,693 cells take 14,254 um\ :sup:`2` before the scan swap, against the 10,000 um\ :sup:`2`

@@ -1,8 +1,8 @@
 kind = "block"
 kit = "asap7"
-# size ceiling: twice the corrected planned size of 114,000 synthesized cells
-# (top-count depth 16, the smallest accepted)
-cells = 228000
+# corrected planned size: 114,000 synthesized cells at top-count depth 16, the smallest
+# accepted; sign-off's size bar is 1.5 times this setting, 171,000 cells
+cells = 114000
 
 [limits]
 ir_drop_pct = 3

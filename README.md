@@ -87,7 +87,7 @@ setup and +9.0 ps hold after the repairs; it has no detailed route.
 | slew, ports | 320 ps, a buffer at every port | met: sign-off's `electrical` passes (19 of 19 items) on run r32: 319.1 ps worst at SS (the test enable of a clock gate copy), 312.4 ps at TT and 311.0 ps at FF, after the ECO stage's slew swap (6 drivers); every port buffered | r32 sign-off |
 | utilization | 50% | 49.79% at global placement (floorplan check); 51.76% routed, before fill (`layout-checks` on run r32) | `make ci` on e6fd257; r32 |
 | Rev B strip | at most 5% of the cells | 1.65% at global placement; 1.90% of the routed cells (2,438 of 128,593) moved by the outline step on run r32's database (`make revb-compare`, REVB PASS on run r32's Rev B) | `make ci` on e6fd257; r32 |
-| standard cells | about 48,000, corrected to a planned 114,000 synthesized (ceiling 228,000) | 113,892 synthesized with the P3 key copies (sign-off's figure on run r32); 128,593 instances routed, before fill | r32 sign-off |
+| standard cells | about 48,000, corrected to a planned 114,000 synthesized (sign-off's size bar 1.5 times that, 171,000) | 113,892 synthesized with the P3 key copies (sign-off's figure on run r32); 128,593 instances routed, before fill | r32 sign-off |
 | insertion delay, skew | 350 ps, 80 ps | met after routing on run r32 (run r31's tree and route): 331.8 ps and 78.0 ps at SS, 221.9 ps and 55.4 ps at FF (`make clock-report`, CLOCK PASS after the tree and after routing; the skew keeps 2 ps). Run r27's tree: 324.0 ps and 68.8 ps at SS, 218.8 ps and 47.5 ps at FF. Run r20's LVT tree read 365.4 ps at SS | r32 |
 | clock pins | sign-off's `clocks` | met: sign-off's `clocks` passes (24 of 24 items) on run r32: 48.2 ps worst clock-pin slew at TT against 60 ps, 0 of 18,976 pins over; port-register skew 25.1 ps at SS against 50 ps. Run r27 had 9 pins over (67.3 ps), all under one clock gate copy, and runs r24 and r15 20 and 221; the tree stage now halves a copy over 55 ps or 60 um (94 of 663 copies on run r31) | r32 sign-off |
 | global route | no overflow | 0 overflowed edges at 25.70% usage after 12 extra passes (run r22), 0 at 25.98% after 15 on run r23's tree (run r23e); 126 with the gap's capacity cut (run r23d) | r22; r23e |
@@ -120,8 +120,7 @@ through the ECO stage with the wire edit at the export SRAM's pin, fill, GDS and
 run, routing, drc, lvs, slack, electrical and clocks among them; ir fails. The hand-off views of both revisions are built by
 make (`make handoff`, `make revb-handoff`), `make signoff` keeps each sign-off run and own check
 as a reusable result, and the integration notes are written (doc/integration.rst). The requirements' estimate of about 48,000 cells is corrected to a planned size of
-114,000 synthesized cells at the smallest accepted top-count depth (16), with no function cut,
-and the specification's ceiling is 228,000 cells (doc/spec.rst, Size).
+114,000 synthesized cells at the smallest accepted top-count depth (16), with no function cut (doc/spec.rst, Size).
 The first full sign-off run read run r15's GDS (`runs/r15_signoff.rst`), the second run
 r27's (`runs/r26_patches.rst`) and the third run r32's (`runs/r32_signoff.rst`). The scripts of Rev B (outline,
 routing, repair, its sign-off configuration and its comparison with Rev A), the scan shift and four-state simulations, and the
