@@ -7,13 +7,13 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 10 [get_clocks {clk hclk}]
 
-# mission mode keeps the test logic off
-# The implementation flow sets scan_pins_free to leave both test pins live. scan_en then gets
-# shift-mode hold repair, and test_mode gets its fan-out buffered, since repair passes over a
-# net held constant (run r09: an inverter of test_mode drove 706 SRAM isolation gates).
+# mission mode keeps test_mode low
+# The implementation flow sets scan_pins_free to leave test_mode live, so that its fan-out is
+# buffered, since repair passes over a net held constant (run r09: an inverter of test_mode drove
+# 706 SRAM isolation gates). scan_en is live in this mode at sign-off too, so that its paths to
+# the scan flops' SE pins and to the clock gates' test enables are timed at 1 GHz.
 if {![info exists ::scan_pins_free] || !$::scan_pins_free} {
   set_case_analysis 0 [get_ports test_mode]
-  set_case_analysis 0 [get_ports scan_en]
 }
 
 # drivers and loads
@@ -71,14 +71,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # the assertion is asynchronous, so it has no hold or removal window to meet
 set_false_path -hold -from [get_ports rst_n]
 
-# static scan enable in the flow
-# scan_en is left live only so that the flow repairs shift-mode hold. It changes only in shift
-# mode, where both clocks run at 100 MHz and the shift constraints time its setup, so a setup
-# check against the 1 ns and 2.5 ns mission clocks does not apply.
+# static test mode in the flow
+# test_mode is static in every mode and held by case analysis at sign-off, so no path from it is timed
 if {[info exists ::scan_pins_free] && $::scan_pins_free} {
-  # a static enable whose shift-mode timing is in the shift constraints
-  set_false_path -setup -from [get_ports scan_en] -to [get_clocks {clk hclk}]
-  # test_mode is static in every mode and held by case analysis at sign-off, so no path from it is timed
   set_false_path -from [get_ports test_mode]
 }
 
@@ -92,6 +87,7 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # configuration handshake and core reset status, core to fabric
 # the acknowledge level and the core reset status enter two-flop synchronizers, and read data and the error flag are held until the acknowledge is seen.
 # One core period bounds them, well inside the two fabric cycles of the synchronizer.
+# scan_en, timed against clk, also reaches chain 0's flops and the fabric clock gates under this bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # no hold check between unrelated edges, the bound above replaces setup
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -128,8 +128,8 @@ endef
 
 CLOCK_FILES := $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef
 LAYOUT_FILES := $(FLOW_BUILD)/5_3_eco.odb
-SCAN_FILES := $(FLOW_BUILD)/4_cts.v $(FLOW_BUILD)/scan_chains.json
-# Rev B keeps Rev A's chains, and is shifted on its hand-off netlist
+# each revision is shifted on its hand-off netlist, and Rev B keeps Rev A's chains
+SCAN_FILES := $(FLOW_BUILD)/handoff/flow_cache.v $(FLOW_BUILD)/scan_chains.json
 REVB_SCAN_FILES := $(REVB_BUILD)/handoff/flow_cache.v $(FLOW_BUILD)/scan_chains.json
 COMPARE_FILES := $(FLOW_BUILD)/5_3_eco.odb $(REVB_BUILD)/6_final.odb
 SCAN_SOURCES := scripts/scan_shift.py tb/scan_shift_tb.sv $(wildcard models/*.sv) flow/test.mk
@@ -147,8 +147,9 @@ $(eval $(call check_rules,revb-compare,revb-compare,$(COMPARE_FILES),$(COMPARE_F
 ifeq ($(SIGNOFF_SCHEDULE),yes)
 $(FLOW_BUILD)/%.odb $(REVB_BUILD)/%.odb $(FLOW_BUILD)/handoff/% $(REVB_BUILD)/handoff/%: private OPENROAD := flock $(MAIN_LOCK) $(OPENROAD)
 $(FLOW_BUILD)/5_2_route.odb: | $(if $(filter function,$(SIGNOFF_STEPS)),$(LEVELS:%=$(RESULTS)/%-function.result)) \
-  $(RESULTS)/four-state.result $(RESULTS)/scan-shift.result
-$(REVB_BUILD)/5_2_route.odb: | $(RESULTS)/flow_cache.result $(RESULTS)/clock-report.result $(RESULTS)/layout-checks.result
+  $(RESULTS)/four-state.result
+$(REVB_BUILD)/5_2_route.odb: | $(RESULTS)/flow_cache.result $(RESULTS)/clock-report.result $(RESULTS)/layout-checks.result \
+  $(RESULTS)/scan-shift.result
 endif
 
 # results of a make signoff

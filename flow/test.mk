@@ -4,8 +4,10 @@ $(FLOW_BUILD)/3_2_stitch.v: $(FLOW_BUILD)/3_2_stitch.odb ;
 # the tree stage re-orders the chains and writes the chain list again
 $(FLOW_BUILD)/4_cts.v $(FLOW_BUILD)/scan_chains.json: $(FLOW_BUILD)/4_cts.odb ;
 
-# scan shift through every chain, on the netlist of the tree stage unless told otherwise
-SCAN_NETLIST ?= $(FLOW_BUILD)/4_cts.v
+# scan shift through every chain, on the hand-off netlist unless told otherwise
+# The tree stage writes the last chain list. The global-route repair and the ECO stage then add
+# delay cells and hold buffers on the scan nets but keep the order.
+SCAN_NETLIST ?= $(FLOW_BUILD)/handoff/flow_cache.v
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.json
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	python3 scripts/scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAINS) --work $(BUILD)/scan_shift --threads $(THREADS)

@@ -57,6 +57,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "core reset, released through the two-flop reset synchronizer"
 
+# scan enable, live in mission mode so that it is timed
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["func"]
+reason = "scan_en is held low in mission operation and changes only between shift and capture; its paths into the fabric domain's scan flops and clock gates are bounded to one core period"
+
 # configuration handshake
 [[crossing]]
 scheme = "synchroniser"
