@@ -132,7 +132,7 @@ Descriptors and results
 -----------------------
 
 A descriptor is transferred at a rising edge of ``clk`` at which ``in_valid`` and ``in_ready`` are
-both high. Its result is presented with ``res_valid`` high for exactly one cycle, in the cycle that
+both high, and ``in_valid`` may fall again without a transfer. Its result is presented with ``res_valid`` high for exactly one cycle, in the cycle that
 begins exactly 9 edges after the transfer edge. The latency never varies, because an accepted
 descriptor never waits. Results leave in transfer order.
 
@@ -202,7 +202,8 @@ Each tracked flow holds its key and a 128-bit state word:
      - bytes of the flow's descriptors in the current interval, saturating at 2**32 - 1
 
 The stored time of a descriptor is ``(in_timestamp >> TIME_SHIFT) mod 2**16``. The current time is
-the stored time of the most recently accepted descriptor. Every descriptor of a tracked flow
+the stored time of the most recently accepted descriptor, and 0 from a core reset until the first
+descriptor. Every descriptor of a tracked flow
 updates its state exactly once, including descriptors of the same flow in consecutive cycles.
 
 The interval byte count restarts at the flow's first descriptor in each interval (Top-count list).
@@ -249,15 +250,23 @@ When all four candidates of a new flow are full and the transit register is free
 candidate in way ``victim_way``, a 2-bit counter that is cleared by a core reset and advances by one
 each time a new flow takes a victim's entry.
 The victim's key and state move to the transit register, and the new flow takes its entry. The
-transit entry is then placed by KICK operations. Each KICK takes an empty candidate of the
-transit key, if there is one; otherwise it swaps the transit entry with the candidate in way
-``victim_way``, or in the next way if that is the way the transit entry came from. After
-``KICK_LIMIT`` KICK operations without an empty candidate, the transit entry moves to the lowest free
-stash slot, or, with the stash full, is removed and exported as an evicted flow. RETRY operations
-move stash entries, lowest slot first, to an empty candidate of their key, when there is one.
-A stash entry is tried once after each removal of a table entry (by a SCAN or by an indirect write
-that clears a valid bit), because only a removal can empty one of its candidates. A slot that has
-been tried waits for the next removal, so a stash entry that can't be placed takes no slots.
+transit entry is then placed by KICK operations. A KICK places the transit entry in an empty
+candidate of its key, if there is one, which ends the chain. Otherwise it swaps the transit entry
+with the candidate in way ``victim_way``, or in the next way if that is the way the transit entry
+came from. After ``KICK_LIMIT`` swaps, one more KICK moves the transit entry to the lowest free
+stash slot, or, with the stash full, removes it and exports it as an evicted flow, without looking
+for an empty candidate. With ``KICK_LIMIT`` at zero the first KICK does this. ``KICKS`` counts the
+KICKs that place or swap, and not the last one.
+
+RETRY operations move stash entries to an empty candidate of their key, when there is one. Each
+stash slot has a retry mark. Every SCAN that removes a table entry and every indirect write with
+``ACCESS_VALID`` low sets the marks of all four slots, full or empty, whatever the entry held,
+because only a removal can empty a candidate. A RETRY takes the lowest marked slot that holds an
+entry and clears that slot's mark, and only this and a core reset clear a mark. An entry placed in
+a slot that is already marked is therefore tried once with no later removal, so an entry that a
+chain end parks while one of its candidates is empty goes on to the table at once, after
+``STASH_INSERTS`` has counted it. An entry that can't be placed takes at most one slot after each
+removal.
 
 A lookup finds its key in at most one place. Every operation sees the effect of every older
 operation, including the one accepted in the previous cycle, whichever area either touches.
@@ -265,16 +274,19 @@ operation, including the one accepted in the previous cycle, whichever area eith
 Internal operations
 -------------------
 
-Operations other than LOOKUP take a pipeline slot in a cycle with no transfer. A KICK or RETRY may
-also book a slot by driving ``in_ready`` low for one cycle, at most once in every ``INTERNAL_SHARE``
-cycles, while ``in_valid`` is high. An ACCESS books the next slot. A SCAN books one only when
-``SCAN_RATE`` is not zero and no SCAN has run for ``SCAN_RATE`` cycles.
+Operations other than LOOKUP take a pipeline slot in a cycle with no transfer. Such a slot goes
+to an ACCESS, else a KICK, else a RETRY, else a SCAN, so a SCAN takes every slot that no other
+operation takes, and a pass takes 2,052 of them. A slot can also be booked by driving ``in_ready``
+low for one cycle while ``in_valid`` is high. An ACCESS books the next slot. A waiting KICK or
+RETRY books the first slot that ``INTERNAL_SHARE`` allows, at most one in every ``INTERNAL_SHARE``
+cycles. A SCAN books slots as ``SCAN_RATE`` sets.
 
 SCAN operations walk table entries way 0 index 0 to way 3 index 511, then stash slots 0 to 3, and
 start again. A SCAN of a valid entry whose age, ``(current time - last seen) mod 2**16``, is greater
 than ``TIMEOUT`` removes the entry and exports it as timed out, unless a younger operation has
 already hit that entry or chosen it as a victim, or the export queue is full. In those cases the
-entry stays, and is examined again on the next pass. Aging runs only while ``CONTROL.aging`` is set.
+entry stays, and is examined again on the next pass. The age is taken in P7 against the current
+time then, which includes descriptors accepted up to five slots after the SCAN's own slot. Aging runs only while ``CONTROL.aging`` is set.
 
 Top-count list
 --------------
@@ -305,7 +317,8 @@ report buffer is empty and no earlier descriptor that ended an interval is still
 Its timestamp becomes the start of the next interval. When that descriptor makes its offer, the
 list as it stood is first copied to the report buffer and cleared, and the offer is then applied
 to the empty list. The copy is made even if the flow is not tracked. The report buffer is exported,
-one record for each entry in rank order, as the export queue has room. An interval with an empty
+one record for each entry in rank order, as the export queue has room. It moves at most one record
+per cycle into the queue, and none in a cycle in which the pipeline queues a record. An interval with an empty
 list exports nothing. ``INTERVAL`` set to zero ends no interval.
 
 Export records
@@ -331,12 +344,14 @@ Export records
    * - [247:242]
      - rank in the list, 0 for the largest (interval records, else zero)
    * - [255:248]
-     - interval number, modulo 256 (interval records, else zero)
+     - number of the interval that ended, modulo 256, 0 for the first after a core reset
+       (interval records, else zero)
 
 Timed-out and evicted records carry the flow's state as it stood when the flow was removed.
 Records queue in a 64-entry SRAM and a two-entry output buffer and leave in the order in which they
 were queued. A record is transferred at an edge at which ``exp_valid`` and ``exp_ready`` are both
-high. An evicted record that finds the queue full is dropped and counted in ``EXPORT_DROPS``.
+high. The queue is full when 64 records wait behind the output buffer, so it then holds 64 to 66
+records. An evicted record that finds the queue full is dropped and counted in ``EXPORT_DROPS``.
 Back-pressure on ``exp_ready`` never stalls descriptors.
 
 Registers
@@ -344,7 +359,8 @@ Registers
 
 Registers are 32 bits wide, in the core domain, and reached through the AHB-Lite slave at word
 addresses. Bits not listed read as zero and are ignored on write. Every register returns to its
-reset value on a core reset.
+reset value on a core reset. A register write takes effect in some cycle while its AHB transfer is
+outstanding, so its order against descriptors transferred meanwhile is free.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +384,8 @@ reset value on a core reset.
      - ``STATUS``
      - RO
      - 0x0
-     - [0] transit register busy, [6:4] stash slots in use, [22:16] export records queued.
+     - [0] transit register busy, [6:4] stash slots in use, [22:16] records that the export queue has taken and not yet
+       transferred, 0 to 66.
    * - 0x00C
      - ``CAPABILITY``
      - RO
@@ -378,7 +395,8 @@ reset value on a core reset.
      - ``HASH_SEED0`` to ``HASH_SEED3``
      - RW
      - 0x0
-     - [8:0] seed of way 0 to 3.
+     - [8:0] seed of way 0 to 3. Must not change while flows are tracked, because every index
+       moves.
    * - 0x020
      - ``TIMEOUT``
      - RW
@@ -398,7 +416,7 @@ reset value on a core reset.
      - ``KICK_LIMIT``
      - RW
      - 0x4
-     - [3:0] KICK operations before a transit entry goes to the stash.
+     - [3:0] KICK operations that swap before the next KICK parks the transit entry.
    * - 0x030
      - ``INTERNAL_SHARE``
      - RW
@@ -408,7 +426,9 @@ reset value on a core reset.
      - ``SCAN_RATE``
      - RW
      - 0x0
-     - [15:0] longest gap between SCAN operations under load. Zero uses idle slots only.
+     - [15:0] A SCAN books a slot once this many cycles have passed without one, so under load
+       SCANs run ``SCAN_RATE`` + 2 cycles apart, later when a KICK, RETRY or ACCESS takes the
+       booked slot. Zero uses idle slots only.
    * - 0x040
      - ``DESCRIPTORS``
      - RO
@@ -448,7 +468,7 @@ reset value on a core reset.
      - ``KICKS``
      - RO
      - 0x0
-     - KICK operations run.
+     - KICK operations that place or swap a transit entry.
    * - 0x060
      - ``EXPORT_RECORDS``
      - RO
@@ -469,7 +489,7 @@ reset value on a core reset.
      - WO
      -
      - Writing [1] set runs an indirect write, else [0] set runs an indirect read. The AHB write
-       completes once the operation has left the pipeline.
+       completes once the operation has left the pipeline. Reads as zero.
    * - 0x090 to 0x09C
      - ``ACCESS_KEY0`` to ``ACCESS_KEY3``
      - RW
@@ -487,7 +507,8 @@ reset value on a core reset.
      - [0] entry valid.
 
 Counters wrap at 2**32. An indirect read copies the entry's key, state word and valid bit, as every
-older operation left them, into the ``ACCESS_`` registers. An indirect write stores those registers
+older operation left them, into the ``ACCESS_`` registers. An entry whose valid bit is clear holds
+the key and state last written to it, which are undefined after power-up. An indirect write stores those registers
 into the entry, replacing whatever it held, with no export. It is ordered among descriptors by its
 pipeline slot, so its order against a descriptor that arrives while the AHB write is outstanding is
 free. Writing a key that the table holds in another place is not allowed, and leaves the later
@@ -498,12 +519,17 @@ AHB-Lite access
 
 Only word transfers (``hsize`` = 2) at word-aligned addresses are supported. Every NONSEQ or SEQ
 transfer with ``hsel`` and ``hready`` high becomes one request to the core, and the slave inserts
-wait states until the core answers, which takes 7 to 8 ``hclk`` cycles for a register and about
-20 for an indirect access at 1.0 GHz and 400 MHz. IDLE and BUSY transfers get a zero-wait OKAY. A
+wait states until the core answers. At 1.0 GHz and 400 MHz, with no other access, ERROR or reset
+just before, a register access completes 6 to 8 ``hclk`` cycles after its address phase, and an
+indirect access about 11. IDLE and BUSY transfers get a zero-wait OKAY. A
 transfer gets a two-cycle ERROR response when its size or alignment is wrong, its address is not
-in the map, or the core enters reset before answering. A transfer that finds the core in reset
-waits up to 12 ``hclk`` cycles for the core to leave it, and then completes normally or gets an
-ERROR response, so an access made just as the core reset ends is performed. Writes to read-only registers are ignored with an OKAY response.
+in the map, or the core enters reset before answering. The slave sees the core leave reset 16
+``clk`` cycles and two ``hclk`` edges late, and waits up to 12 ``hclk`` cycles for that. A
+transfer whose address phase comes during a core reset is therefore performed when the core leaves
+reset within 10 ``hclk`` cycles less 16 ``clk`` cycles of the address phase (9 ns at 1.0 GHz and
+400 MHz), gets an ERROR response when the core leaves reset 11 ``hclk`` cycles less 16 ``clk``
+cycles after it (11.5 ns) or later, and gets either in between. A transfer whose address phase
+comes after the core left reset is performed. Writes to read-only registers are ignored with an OKAY response.
 Accesses complete in order, one at a time.
 
 Resets
@@ -519,8 +545,10 @@ Resets
        the pipeline produce no result. Every valid bit, the stash, the transit register, the
        top-count list, the report buffer and the export queue are cleared, registers and counters
        return to their reset values, and records not yet transferred are lost. An AHB transfer that
-       is outstanding gets an ERROR response, and one that arrives while the core is in reset
-       gets an ERROR response if the core is still in reset 12 ``hclk`` cycles later.
+       is outstanding gets an ERROR response, unless the core answered it before the reset
+       reached the core. It then completes normally, within 4 ``hclk`` cycles of the assertion,
+       and a write it made is cleared by the reset. A transfer made during the reset is performed
+       or refused as AHB-Lite access gives.
    * - ``rst_n`` released
      - The core leaves reset two ``clk`` edges after the release. ``in_ready`` can rise at the
        first edge after that, and a descriptor accepted then is processed normally.

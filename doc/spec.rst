@@ -4,8 +4,8 @@ Specification
 The flow cache slice tracks the flows of one 400G ingress port of the packet-broker chip. It holds
 up to 2,052 flows in a 4-way cuckoo table of 4 x 512 entries and a 4-entry stash. Every accepted
 descriptor is looked up by its 128-bit key, the flow's packet count, byte count and last-seen time
-are updated, and a result with the flow's location and its new and heavy flags leaves exactly 8
-cycles after the transfer. Flows that time out, flows that are evicted and each interval's heaviest
+are updated, and a result with the flow's location and its new and heavy flags leaves in the
+cycle that begins 9 edges after the transfer edge. Flows that time out, flows that are evicted and each interval's heaviest
 flows leave as 256-bit export records. Configuration, counters and indirect table access sit
 behind a 32-bit AHB-Lite slave on the fabric clock.
 
@@ -193,14 +193,16 @@ cleared by the core reset and advances by one each time a new flow takes a victi
 does not advance it. When all four candidates are full and the transit register is busy, the new
 flow goes to the lowest free stash slot, and with the stash full it is not tracked.
 
-At most one kick chain runs at a time. Each KICK takes the first empty candidate of the transit
-key if there is one. Otherwise it swaps the transit entry with the candidate in way
-``victim_way``, or in the next way when that is the way the transit entry came from. After
-``KICK_LIMIT`` KICK operations without an empty candidate, the transit entry moves to the lowest
-free stash slot, or, with the stash full, is removed and exported as an evicted record. RETRY
-operations move stash entries, lowest slot first, to the first empty candidate of their key.
+At most one kick chain runs at a time. A KICK places the transit entry in the first empty
+candidate of its key if there is one, which ends the chain. Otherwise it swaps the transit entry
+with the candidate in way ``victim_way``, or in the next way when that is the way the transit
+entry came from. After ``KICK_LIMIT`` swaps, one more KICK, not counted in ``KICKS``, moves the
+transit entry to the lowest free stash slot, or, with the stash full, removes it and exports it as
+an evicted record, without looking for an empty candidate. With ``KICK_LIMIT`` at zero the first
+KICK does this. RETRY operations move stash entries to the first empty candidate of their key, in
+the order of their retry marks (Interface, Hashing and placement).
 
-A new flow costs at most ``KICK_LIMIT`` internal slots, whatever the state of the table. Results
+A new flow costs at most ``KICK_LIMIT`` + 1 internal slots, whatever the state of the table. Results
 report the flow's location after its own descriptor, so a flow that a later KICK moves is found
 by its next lookup at the new location.
 
@@ -301,8 +303,9 @@ reset reaches the logic.
 
 A core reset alone empties the pipeline, clears the valid bits, the stash, the transit register,
 ``victim_way``, the top-count list, the report buffer and the export queue pointers, and returns
-every register and counter to its reset value. The fabric side is not reset, but every access
-that meets a core reset gets an ERROR response.
+every register and counter to its reset value. The fabric side is not reset. An access that meets a core reset gets an ERROR
+response, unless the core answered it before the reset reached the core or the core leaves reset
+soon enough after its address phase (Interface, AHB-Lite access and Resets).
 
 ``hresetn`` is released by the chip synchronously to ``hclk``, as AHB-Lite expects, and is used
 directly as the fabric domain's synchronous reset. A release synchronizer would hold the slave
@@ -706,13 +709,14 @@ drain whenever their macro is idle.
 
 With new flows, KICK and RETRY take at most one slot in ``INTERNAL_SHARE`` (12) while
 descriptors wait, so descriptors get at least 11 of every 12 slots (0.917) in any state of the
-table. A new flow costs at most ``KICK_LIMIT`` (4) slots, so 2% new flows need at most 8 internal
-slots per 100 descriptors, and throughput is at least 100 / 108 = 0.926. ``SCAN_RATE`` is zero in
+table. A new flow costs at most ``KICK_LIMIT`` + 1 (5) slots, so 2% new flows need at most 10
+internal slots per 100 descriptors, and throughput is at least 100 / 110 = 0.909. ``SCAN_RATE`` is zero in
 this measurement, so SCAN takes only idle slots.
 
-A RETRY is issued for a stash slot only once after each removal of a table entry, because nothing
-else can empty a candidate. A flow parked in the stash whose candidates stay full therefore takes
-no slots, and a link of hits to tracked flows keeps one descriptor per cycle. Without that rule a
+A stash entry that can't be placed takes at most one RETRY slot after each removal of a table
+entry, because nothing else can empty a candidate (Interface, Hashing and placement). Without
+removals a flow parked in the stash whose candidates stay full therefore takes at most one slot,
+and a link of hits to tracked flows keeps one descriptor per cycle. Without that rule a
 RETRY would take one slot in twelve for good, and throughput would stay at 0.917.
 
 Critical paths
