@@ -292,7 +292,7 @@ $(REVB_BUILD)/revb.sum: FORCE
 
 $(REVB_BUILD)/revb_groute.sum: FORCE
 	@mkdir -p $(REVB_BUILD)
-	$(call content_stamp,flow/revb_groute.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_M4) $(GRT_ADJUST_UPPER))
+	$(call content_stamp,flow/platform.tcl flow/revb_groute.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_ADJUST_M2) $(GRT_ADJUST_M3) $(GRT_ADJUST_M4) $(GRT_ADJUST_UPPER) $(SLEW_MARGIN) $(GRT_SETUP_MARGIN) $(GRT_SETUP_REPAIR_PASSES) $(GRT_HOLD_MARGIN) $(GRT_HOLD_BUFFER_PERCENT))
 
 $(REVB_BUILD)/revb_route.sum: FORCE
 	@mkdir -p $(REVB_BUILD)

@@ -37,4 +37,45 @@ close $log
 global_route -congestion_iterations 20 -allow_congestion -resistance_aware \
   -congestion_report_file $reports/revb_congestion.rpt -verbose
 
+# electrical and timing repair on global route parasitics, with Rev A's margins
+# The outline step stretches the nets that cross the moved rows. Repaired only after the detailed
+# route, by Vt swaps, run r32's Rev B kept 219 pins over the slew limit behind SLVT buffers. Rev A's
+# logic is kept, so the repair adds buffers and sizes only.
+set_cell_rules
+set_parasitics
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+if {$::env(GRT_SETUP_REPAIR_PASSES) > 0} {
+  allow_slvt
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 20 -max_passes $::env(GRT_SETUP_REPAIR_PASSES) \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  set_dont_use *_ASAP7_75t_SL
+}
+if {$::env(GRT_HOLD_BUFFER_PERCENT) > 0} {
+  unset_dont_use {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
+  if {[catch {repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(GRT_HOLD_BUFFER_PERCENT) \
+      -skip_pin_swap -skip_gate_cloning -skip_buffer_removal} message]} {
+    puts "revb_groute: hold repair stopped: $message"
+  }
+  set_dont_use {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/revb_congestion_repair.rpt
+check_placement -verbose
+
+# reports at ss and ff
+estimate_parasitics -global_routing
+utl::redirectFileBegin $reports/revb_grt_timing.txt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -corner ss -group_path_count 5 -format end
+report_checks -path_delay min -corner ff -group_path_count 5 -format end
+report_design_area
+utl::redirectFileEnd
+
 write_db $out/5_2_groute.odb
