@@ -1505,6 +1505,7 @@ module flow_cache_tb;
 
     phase_scan_race();
     phase_closed_entries();
+    phase_aged_runs();
   endtask
 
   // top-count churn, ties, re-entry and interval rollover
@@ -1552,6 +1553,7 @@ module flow_cache_tb;
 
     phase_interval_bytes();
     phase_report_backpressure();
+    phase_eviction_during_report();
     phase_member_restart();
   endtask
 
@@ -2349,6 +2351,63 @@ module flow_cache_tb;
     $display("closed_entries: report %0d has %0d records, %0d entries closed", number, report_count(number), closes_seen);
   endtask
 
+  // runs of aged entries met by one SCAN pass
+  task automatic phase_aged_runs();
+    key_t         runs [8][$];
+    key_t         key;
+    flow_t        state;
+    logic [127:0] word;
+    logic [31:0]  stamp;
+    logic [8:0]   index;
+    int           removed_count;
+
+    restart_core();
+    evictions_expected = 0;
+    export_mode = 0;
+    csr_write(REG_CONTROL, 32'h2);
+    csr_write(REG_TIME_SHIFT, 32'd0);
+    csr_write(REG_TIMEOUT, 32'd50);
+
+    // every written entry is 100 units older than the descriptor that follows
+    stamp = timestamp_now + 32'd100000;
+    state.packets = 28'd1;
+    state.bytes = 34'd100;
+    state.first_seen = stored_time(stamp, 5'd0) - 16'd100;
+    state.last_seen = state.first_seen;
+    state.parity = 1'b0;
+    state.interval_bytes = 32'd100;
+    word = state_word(state, 0);
+    for (int word_index = 0; word_index < 4; word_index++) csr_write(REG_ACCESS_STATE0 + 12'(4 * word_index), word[32 * word_index +: 32]);
+    csr_write(REG_ACCESS_VALID, 32'h1);
+
+    // runs of 2 to 9 entries in way 2, 48 walk positions apart
+    foreach (runs[run]) begin
+      for (int position = 0; position < run + 2; position++) begin
+        index = 9'(48 * run + position);
+        do key = new_key(); while (way_index(key, 2) != index);
+        csr_write(REG_ACCESS_LOCATION, {21'h0, 2'd2, index});
+        for (int word_index = 0; word_index < 4; word_index++) csr_write(REG_ACCESS_KEY0 + 12'(4 * word_index), key[32 * word_index +: 32]);
+        csr_write(REG_ACCESS_CONTROL, 32'h2);
+        tracked[key] = state;
+        runs[run].push_back(key);
+      end
+    end
+    timestamp_now = stamp - 1;
+    send(new_key(), 16'd64);
+    wait_results();
+
+    // The scanner stood near the start of way 0 while aging was off, so this window reaches
+    // every run once and none twice.
+    csr_write(REG_CONTROL, 32'h3);
+    cycles(2352);
+    foreach (runs[run]) begin
+      removed_count = 0;
+      foreach (runs[run][position]) if (!tracked.exists(runs[run][position])) removed_count++;
+      $display("aged_runs: %0d of a run of %0d aged entries removed in one pass", removed_count, run + 2);
+      if (removed_count != run + 2) fail($sformatf("%0d of a run of %0d aged entries removed in one SCAN pass", removed_count, run + 2));
+    end
+  endtask
+
   // export reads in test mode
   task automatic phase_test_mode_export();
     key_t flows [$];
@@ -2467,6 +2526,63 @@ module flow_cache_tb;
     wait_results();
     cycles(200);
     if (report_count(number + 1) != depth) fail($sformatf("report %0d has %0d records", number + 1, report_count(number + 1)));
+  endtask
+
+  // evictions while an interval report drains into the export queue
+  task automatic phase_eviction_during_report();
+    key_t        flows [$];
+    key_t        group [$];
+    key_t        used [$];
+    logic [31:0] value;
+    logic [31:0] evictions;
+    logic [31:0] drops;
+    int          pending;
+
+    for (int distance = 1; distance <= 10; distance++) begin
+      restart_core();
+      evictions_expected = 1;
+      export_mode = 0;
+      csr_write(REG_TIME_SHIFT, 32'd0);
+      csr_write(REG_TIMEOUT, 32'hFFFF);
+      csr_write(REG_KICK_LIMIT, 32'd1);
+      csr_write(REG_INTERVAL, 32'd100000);
+
+      // a full list
+      flows.delete();
+      repeat (20) flows.push_back(new_key());
+      foreach (flows[index]) send(flows[index], 16'(100 + 7 * index));
+      wait_results();
+
+      // four candidates and the stash filled by one candidate set
+      used = flows;
+      fresh_group(9, group, used);
+      for (int member = 0; member < 8; member++) send(group[member], 16'd64, 60);
+      wait_results();
+      cycles(100);
+      csr_read(REG_STATUS, value);
+      if (value[0] || value[6:4] != 3'd4) fail($sformatf("STATUS %h before the report, expected a full stash and a free transit register", value));
+
+      // the boundary starts the report, and the ninth key of the set evicts while it drains
+      timestamp_now += 32'd100000;
+      send(new_key(), 16'd64);
+      send(group[8], 16'd64, distance - 1);
+      while (!last_location.exists(group[8])) @(posedge clk);
+      pending = report_expected.size();
+      wait_results();
+      cycles(200);
+
+      csr_read(REG_EVICTIONS, evictions);
+      csr_read(REG_EXPORT_DROPS, drops);
+      $display("eviction_during_report: distance %0d, %0d report records due at the ninth result, %0d evictions, %0d evicted records, %0d drops",
+               distance, pending, evictions, evicted_records, drops);
+      if (pending == 0) fail($sformatf("report already exported when the ninth key, %0d cycles after the boundary, had its result", distance));
+      if (evictions != 1) fail($sformatf("EVICTIONS %0d with the ninth key %0d cycles after the boundary, expected 1", evictions, distance));
+      if (drops != 0 || evicted_records != 1) begin
+        fail($sformatf("eviction %0d cycles after the boundary: EXPORT_DROPS %0d and %0d evicted records taken behind a report of %0d",
+                       distance, drops, evicted_records, reports_built.size() > 0 ? reports_built[0] : 0));
+      end
+    end
+    evictions_expected = 0;
   endtask
 
   // indirect writes during removals
