@@ -268,10 +268,11 @@ Export path
 
 Export records come from SCAN (timed out), from kick chains with the stash full (evicted) and from
 the report buffer (interval). They queue in the 64-entry macro and leave through a two-entry flop
-buffer, so ``exp_data`` is driven from flops. The single-port macro alternates writes and reads.
-When the queue is full, a SCAN leaves the entry in place, the report buffer waits, and an evicted
-record is dropped and counted in ``EXPORT_DROPS``. Back-pressure on ``exp_ready`` never stops
-descriptors.
+buffer, so ``exp_data`` is driven from flops. The single-port macro alternates writes and reads,
+but gives writes priority while records arrive in consecutive cycles, so that a record is refused
+only when the queue is full, with 64 records waiting behind the output buffer. When the queue is
+full, a SCAN leaves the entry in place, the report buffer waits, and an evicted record is dropped
+and counted in ``EXPORT_DROPS``. Back-pressure on ``exp_ready`` never stops descriptors.
 
 Configuration path
 ------------------

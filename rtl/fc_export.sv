@@ -71,9 +71,7 @@ module fc_export
   logic                   room_next;
   logic [6:0]             stored_next;
   logic                   hold_valid_next;
-  logic                   last_write_next;
   logic [1:0]             out_valid_next;
-  logic                   read_wanted_next;
 
   // incoming records, pipeline first
   assign report_ready = record_room & ~record_valid;
@@ -83,20 +81,21 @@ module fc_export
   // macro arbitration
   // a read is issued only when the output buffer is sure to have a place for its data
   // two cycles later, which keeps exp_ready out of the macro and record_room paths
+  // A record that arrives behind a full hold register moves the hold register into the macro in
+  // place of a read, so the record always has a place and only a full macro lowers the room.
   assign out_count = {1'b0, out_valid[0]} + {1'b0, out_valid[1]};
   assign in_flight = {1'b0, sram_read} + {1'b0, read_returning};
   assign read_wanted = (stored != 7'd0) & (({1'b0, out_count} + {1'b0, in_flight}) < 3'd2);
   assign write_wanted = hold_valid | incoming_valid;
-  assign issue_read = read_wanted & (~write_wanted | last_write);
-  assign issue_write = write_wanted & ~issue_read;
+  assign issue_read = read_wanted & (~write_wanted | last_write) & ~(hold_valid & incoming_valid);
+  assign issue_write = (write_wanted & ~(read_wanted & last_write)) | (hold_valid & incoming_valid);
 
-  // refuse a record while the macro is fully reserved, and also when the hold register
-  // is busy in a read cycle, because the record would have nowhere to wait
+  // room while fewer than 64 records wait behind the output buffer
   // The room is registered from the next state of the registers it depends on, so that the
   // pipeline's record decision does not wait on the queue's adders. room_check holds it to
   // the same function of the present state.
   assign reserved = stored + {6'd0, hold_valid};
-  assign room_check = (reserved < 7'(QUEUE_ENTRIES)) & ~(hold_valid & last_write & read_wanted);
+  assign room_check = reserved < 7'(QUEUE_ENTRIES);
   assign record_room = rst_n & room;
 
   // hold register
@@ -178,20 +177,14 @@ module fc_export
   // next room
   always_comb begin
     stored_next = stored;
-    last_write_next = last_write;
     if (issue_write) begin
       stored_next = stored + 7'd1;
-      last_write_next = 1'b1;
     end else if (issue_read) begin
       stored_next = stored - 7'd1;
-      last_write_next = 1'b0;
     end
   end
 
-  assign read_wanted_next = (stored_next != 7'd0)
-    & (({1'b0, out_next_count} + {2'b0, issue_read} + {2'b0, sram_read}) < 3'd2);
-  assign room_next = ((stored_next + {6'd0, hold_valid_next}) < 7'(QUEUE_ENTRIES))
-    & ~(hold_valid_next & last_write_next & read_wanted_next);
+  assign room_next = (stored_next + {6'd0, hold_valid_next}) < 7'(QUEUE_ENTRIES);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -206,6 +199,8 @@ module fc_export
     if (rst_n) begin
       assert (room == room_check)
         else $error("export: registered room %0b differs from the queue state %0b", room, room_check);
+      assert (held <= 7'(QUEUE_ENTRIES + 2))
+        else $error("export: %0d records held, more than the queue and output buffer", held);
     end
   end
 `endif
