@@ -87,7 +87,12 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # configuration handshake and core reset status, core to fabric
 # the acknowledge level and the core reset status enter two-flop synchronizers, and read data and the error flag are held until the acknowledge is seen.
 # One core period bounds them, well inside the two fabric cycles of the synchronizer.
-# scan_en, timed against clk, also reaches chain 0's flops and the fabric clock gates under this bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # no hold check between unrelated edges, the bound above replaces setup
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# scan enable into the fabric domain
+# scan_en is timed against clk, but chain 0's flops and the fabric clock gates take it on hclk. It
+# changes only in the test modes, with both clocks at 100 MHz, so one hclk period bounds it there
+# in place of the core period above, which its input delay alone nearly fills.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]

@@ -66,7 +66,7 @@ reason = "core reset, released through the two-flop reset synchronizer"
 scheme = "static"
 from = ["scan_en"]
 modes = ["func"]
-reason = "scan_en is held low in mission operation and changes only between shift and capture; its paths into the fabric domain's scan flops and clock gates are bounded to one core period"
+reason = "scan_en is held low in mission operation and changes only between shift and capture; its paths into the fabric domain's scan flops and clock gates are bounded to one hclk period"
 
 # configuration handshake
 [[crossing]]
