@@ -1226,6 +1226,7 @@ module flow_cache_tb;
     wait_results();
 
     phase_buffer_pressure();
+    phase_crowded_hits();
   endtask
 
   // keys that share all four candidate entries with base
@@ -2079,6 +2080,52 @@ module flow_cache_tb;
     end
     repeat (600) send(fresh[random_below(fresh.size())], 0);
     wait_results();
+  endtask
+
+  // hits alone at full rate over flows that crowd bank 0, then over random flows
+  task automatic phase_crowded_hits();
+    key_t flows [$];
+    key_t hits [$];
+    key_t key;
+    real  rate;
+    int   stalls;
+    int   sizes [2] = '{600, 1200};
+    int   window = 20000;
+    string where;
+
+    evictions_expected = 1;
+    foreach (sizes[case_index]) begin
+      restart_core();
+      where = case_index == 0 ? "flows in bank 0" : "random flows";
+      flows.delete();
+      while (flows.size() < sizes[case_index]) begin
+        key = new_key();
+        if (case_index == 1 || (way_index(key, 0) < 256 && way_index(key, 1) < 256 && way_index(key, 2) < 256 && way_index(key, 3) < 256)) begin
+          flows.push_back(key);
+        end
+      end
+      foreach (flows[index]) begin
+        send(flows[index], 0);
+        if (index % 64 == 63) wait_results();
+      end
+      wait_results();
+
+      hits.delete();
+      foreach (flows[index]) if (tracked.exists(flows[index])) hits.push_back(flows[index]);
+      if (hits.size() < flows.size() * 98 / 100) fail($sformatf("crowded_hits: only %0d of %0d flows tracked", hits.size(), flows.size()));
+      repeat (window + 400) send(hits[random_below(hits.size())], 0);
+      cycles(200);
+      measure(window, rate);
+      wait_results();
+      stalls = window_cycles - window_transfers;
+      $display("crowded_hits: %0d %s, %0d stall cycles in %0d, %0.4f descriptors per cycle",
+               hits.size(), where, stalls, window_cycles, rate);
+      if (stalls != 0) begin
+        fail($sformatf("hits over %0d %s stall %0d of %0d cycles (%0.4f descriptors per cycle)",
+                       hits.size(), where, stalls, window_cycles, rate));
+      end
+    end
+    evictions_expected = 0;
   endtask
 
   // candidate set apart from used
