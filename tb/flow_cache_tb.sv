@@ -1223,7 +1223,10 @@ module flow_cache_tb;
       repeat (3) send(new_key(), 0);
     end
     repeat (3000) send(pressure[random_below(48)], 0);
+    cycles(200);
+    measure(2000, rate);
     wait_results();
+    $display("bank_pair: 48 flows in one state macro, %0.4f descriptors per cycle", rate);
 
     phase_buffer_pressure();
     phase_crowded_hits();
