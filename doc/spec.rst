@@ -170,11 +170,14 @@ transfer. The rules are as follows.
 4. Key writes are posted in P5 to a shared buffer of ten entries, and state writes in P8 to a
    shared buffer of seventeen. A write to a location already buffered replaces that entry. Each
    cycle, one buffered write of each bank half (index bit 8) drains to its macro, if that macro
-   is not read in the cycle. ``in_ready`` is held low while the key buffer holds four entries or
-   the state buffer eight, counted from registers with the current cycle's write taken as certain.
-   Operations already accepted still post their writes after the hold, up to seven keys and ten
-   states, which the remaining entries take even when no entry can drain. A state hold at four entries stalled hits
-   about once in 5,000 cycles, so it sits at eight.
+   is not read in the cycle. The state buffer chooses that write a cycle ahead and prefers one
+   whose macro the next state read leaves idle, where the read is expected in the way that the
+   registered P3 compare matched. A state write posted in the choosing cycle is taken only when
+   no buffered write is preferred. ``in_ready`` is held low while the key buffer holds four
+   entries or the state buffer eight, counted from registers with the current cycle's write taken
+   as certain. Operations already accepted still post their writes after the hold, up to seven
+   keys and ten states, which the remaining entries take even when no entry can drain. A state
+   hold at four entries stalled hits about once in 5,000 cycles, so it sits at eight.
 5. The P7 update is a one-cycle loop. Its forward select takes the newest state of the location,
    including the word that P7 itself produced in the previous cycle, so consecutive descriptors of
    one flow each update it exactly once.
@@ -700,9 +703,14 @@ latency does not vary.
 Throughput
 ~~~~~~~~~~
 
-With no new flows and no internal work every cycle carries a descriptor. One flow at full rate does
-not stall, because its state is forwarded instead of read (hazard rule 3), and the write buffers
-drain whenever their macro is idle.
+With no new flows and no internal work every cycle carries a descriptor while the hits spread over
+both bank halves. One flow at full rate does not stall, because its state is forwarded instead of
+read (hazard rule 3). When every hit falls in one bank half, that half must take one state write
+per cycle, and a cycle in which all of its buffered writes wait for the macro being read leaves a
+backlog that only a replaced entry or a stall removes. Random hits over 600 flows with every
+candidate in bank 0 lose 11 to 105 cycles in 20,000 (0.995 to 0.999 descriptors per cycle), and 48
+flows in one state macro, which every hit both reads and writes, run at 0.60 to 0.66 descriptors
+per cycle.
 
 With new flows, KICK and RETRY take at most one slot in ``INTERNAL_SHARE`` (12) while
 descriptors wait, so descriptors get at least 11 of every 12 slots (0.917) in any state of the

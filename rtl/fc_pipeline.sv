@@ -188,6 +188,7 @@ module fc_pipeline
   logic                                    state_push;
   logic [2*WAYS-1:0]                       state_macro_busy;
   logic [2*WAYS-1:0]                       state_busy_next;
+  logic [WAYS-1:0]                         expected_read;
   logic [STATE_BUFFER_DEPTH-1:0]           state_drain_done;
   logic [WAYS-1:0]                         state_in_flight4;
   logic                                    p5_read_skip;
@@ -647,6 +648,13 @@ module fc_pipeline
     end
   end
 
+  // The P5 state read of the next cycle is expected in the way whose registered compare found the
+  // key, or in the target way of a SCAN or ACCESS, and in every candidate when no way is known. A
+  // wrong guess costs a drain only, since each drain is checked against the read itself.
+  for (genvar way = 0; way < WAYS; way++) begin : g_expected_read
+    assign expected_read[way] = reads_all_ways ? valid4[way] & equal4[way] : (info[4].target_way == 2'(way));
+  end
+
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
       logic key_drain_here;
@@ -659,7 +667,7 @@ module fc_pipeline
       assign key_ram_address[way][bank] = key_macro_busy[2 * way + bank] ? index2[way][7:0] : key_drain_address[bank];
 
       assign state_macro_busy[2 * way + bank] = state_read & (p5_dec.table_way == 2'(way)) & (p5_dec.table_index[8] == 1'(bank));
-      assign state_busy_next[2 * way + bank] = info[4].valid & (index4[way][8] == 1'(bank));
+      assign state_busy_next[2 * way + bank] = info[4].valid & (index4[way][8] == 1'(bank)) & (expected_read[way] | ~|expected_read);
       assign state_drain_here = state_drain_valid[bank] & (state_drain_way[bank] == 2'(way));
       assign state_ram_enable[way][bank] = state_macro_busy[2 * way + bank] | state_drain_here;
       assign state_ram_write[way][bank] = state_drain_here;

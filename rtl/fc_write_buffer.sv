@@ -44,11 +44,11 @@ module fc_write_buffer
   logic                  merge;
   logic [$clog2(DEPTH+1)-1:0] level_kept;
 
-  // The drain is staged: an entry is chosen from registers alone one cycle ahead, and its write
-  // goes to the macro only if the macro is not read in that cycle. Address and enable come from
-  // flops, and the data from the entry itself through a one-hot select that is also a register,
-  // so a write that replaced the entry meanwhile is the one drained. The entry stays valid, and
-  // visible to every compare, until the cycle in which its write is done.
+  // The drain is staged: an entry is chosen one cycle ahead, from registers and the push of that
+  // cycle, and its write goes to the macro only if the macro is not read in the drain cycle.
+  // Address and enable come from flops, and the data from the entry itself through a one-hot
+  // select that is also a register, so a write that replaced the entry meanwhile is the one
+  // drained. The entry stays valid, and visible to every compare, until its write is done.
   for (genvar bank = 0; bank < 2; bank++) begin : g_drain
     assign drain_valid[bank] = staged_valid[bank] & ~macro_busy[{staged_way[bank], 1'(bank)}];
     assign drain_way[bank] = staged_way[bank];
@@ -88,12 +88,22 @@ module fc_write_buffer
   assign write_entry = write_select;
   assign valid_next = (entry_valid & ~drain_done) | write_select;
 
-  // next drain of each bank half, preferring a macro that the next cycle is not expected to read
+  // Next drain of each bank half, preferring a macro that the next cycle is not expected to read.
+  // The push of this cycle is staged only when no waiting entry is preferred, so that a lone write
+  // drains in the cycle after its push while waiting entries still go first.
   for (genvar bank = 0; bank < 2; bank++) begin : g_stage
+    logic push_here;
+    logic push_preferred;
+    logic take_push;
+
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_eligible
       assign eligible[bank][entry] = entry_valid[entry] & (entry_index[entry][8] == 1'(bank)) & ~staged_entry[bank][entry];
       assign preferred[bank][entry] = eligible[bank][entry] & ~busy_next[{entry_way[entry], 1'(bank)}];
     end
+
+    assign push_here = push & (push_index[8] == 1'(bank));
+    assign push_preferred = push_here & ~busy_next[{push_way, 1'(bank)}];
+    assign take_push = push_here & ~|preferred[bank] & (push_preferred | ~|eligible[bank]);
 
     always_comb begin
       bank_select[bank] = '0;
@@ -109,18 +119,24 @@ module fc_write_buffer
       if (!rst_n) begin
         staged_valid[bank] <= 1'b0;
       end else begin
-        staged_valid[bank] <= |eligible[bank];
+        staged_valid[bank] <= |eligible[bank] | push_here;
       end
     end
 
     always_ff @(posedge clk) begin
-      staged_entry[bank] <= bank_select[bank];
-      staged_way[bank] <= '0;
-      staged_address[bank] <= '0;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (bank_select[bank][entry]) begin
-          staged_way[bank] <= entry_way[entry];
-          staged_address[bank] <= entry_index[entry][7:0];
+      if (take_push) begin
+        staged_entry[bank] <= write_select;
+        staged_way[bank] <= push_way;
+        staged_address[bank] <= push_index[7:0];
+      end else begin
+        staged_entry[bank] <= bank_select[bank];
+        staged_way[bank] <= '0;
+        staged_address[bank] <= '0;
+        for (int entry = 0; entry < DEPTH; entry++) begin
+          if (bank_select[bank][entry]) begin
+            staged_way[bank] <= entry_way[entry];
+            staged_address[bank] <= entry_index[entry][7:0];
+          end
         end
       end
     end
