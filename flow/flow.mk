@@ -65,6 +65,8 @@ DRT_END_ITER ?= 0
 # route, and its second route had not ended after an hour when it was stopped
 # (runs/r31_gate_width.rst), so none runs by default
 ECO_ROUNDS ?= 0
+# WIRE_EDITS names a file of the ECO stage's wire edits, written for one detailed route
+WIRE_EDITS ?=
 PYTHON_EXE ?= python3
 
 FLOW_ENV := BUILD_DIR=$(FLOW_BUILD) FLOW_DIR=flow THREADS=$(THREADS) \
@@ -73,7 +75,7 @@ FLOW_ENV := BUILD_DIR=$(FLOW_BUILD) FLOW_DIR=flow THREADS=$(THREADS) \
   SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) GRT_SETUP_REPAIR_PASSES=$(GRT_SETUP_REPAIR_PASSES) \
   GRT_HOLD_BUFFER_PERCENT=$(GRT_HOLD_BUFFER_PERCENT) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) SCAN_IN_HOLD_MARGIN=$(SCAN_IN_HOLD_MARGIN) \
   SLEW_MARGIN=$(SLEW_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) PYTHON_EXE=$(PYTHON_EXE) \
-  GRT_ADJUST_M2=$(GRT_ADJUST_M2) GRT_ADJUST_M3=$(GRT_ADJUST_M3) GRT_ADJUST_M4=$(GRT_ADJUST_M4) GRT_ADJUST_UPPER=$(GRT_ADJUST_UPPER) GRT_ADJUST_GAP=$(GRT_ADJUST_GAP) CLOCK_TREE=$(CLOCK_TREE) GATE_SLEW_SS=$(GATE_SLEW_SS) GATE_HPWL=$(GATE_HPWL) DRT_END_ITER=$(DRT_END_ITER) RAIL_STUB_MAX=$(RAIL_STUB_MAX)
+  GRT_ADJUST_M2=$(GRT_ADJUST_M2) GRT_ADJUST_M3=$(GRT_ADJUST_M3) GRT_ADJUST_M4=$(GRT_ADJUST_M4) GRT_ADJUST_UPPER=$(GRT_ADJUST_UPPER) GRT_ADJUST_GAP=$(GRT_ADJUST_GAP) CLOCK_TREE=$(CLOCK_TREE) GATE_SLEW_SS=$(GATE_SLEW_SS) GATE_HPWL=$(GATE_HPWL) DRT_END_ITER=$(DRT_END_ITER) RAIL_STUB_MAX=$(RAIL_STUB_MAX) WIRE_EDITS=$(WIRE_EDITS)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: synth floorplan place place-ci check-floorplan check-floorplan-bad FORCE
@@ -135,7 +137,7 @@ $(FLOW_BUILD)/route.sum: FORCE
 	$(call content_stamp,flow/detail_route.tcl flow/v1_keepouts.tcl,$(DRT_END_ITER))
 
 $(FLOW_BUILD)/eco.sum: FORCE
-	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl,$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(DRT_END_ITER) $(SLEW_MARGIN))
+	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
 
 $(FLOW_BUILD)/finish.sum: FORCE
 	$(call content_stamp,flow/finish.tcl flow/stream_gds.py $(SDC_FILE),)
@@ -302,7 +304,7 @@ $(REVB_BUILD)/revb_route.sum: FORCE
 # only on the route they were written on, the V1 pair check), run in the Rev B folder
 $(REVB_BUILD)/revb_eco.sum: FORCE
 	@mkdir -p $(REVB_BUILD)
-	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(SDC_FILE),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(DRT_END_ITER) $(SLEW_MARGIN))
+	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(SDC_FILE) $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
 
 $(REVB_BUILD)/5_1_revb.odb: $(FLOW_BUILD)/5_3_eco.odb $(REVB_BUILD)/revb.sum
 	$(REVB_ENV) $(OPENROAD) -log $(REVB_BUILD)/5_1_revb.log flow/revb.tcl
