@@ -11,6 +11,57 @@ set_parasitics
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
+# clock gate test enables
+# The clock gates take their clock 60 to 100 ps ahead of the flops, so scan_en reaches their test
+# enables through a branch of its own from the port buffer, which the repairs below buffer and time
+# apart from the scan flops' fan-out (run r34's tree stage: -84 ps at a gate's SE).
+set block [ord::get_db_block]
+set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set enable_net [[$port_buffer findITerm Y] getNet]
+set pending [list $enable_net]
+set gate_pins {}
+set tree_buffers {}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend tree_buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "SE"} {
+      lappend gate_pins $iterm
+    }
+  }
+}
+if {[llength $gate_pins] == 0} {
+  error "place: no clock gate test enable on scan_en"
+}
+set gate_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] scan_enable_gates]
+set gate_net [odb::dbNet_create $block scan_enable_gates]
+[$gate_buffer findITerm A] connect $enable_net
+[$gate_buffer findITerm Y] connect $gate_net
+foreach iterm $gate_pins {
+  $iterm disconnect
+  $iterm connect $gate_net
+}
+$gate_buffer setLocation {*}[$port_buffer getLocation]
+$gate_buffer setPlacementStatus PLACED
+# buffers of the old fan-out left with no load
+set removed 0
+foreach inst [lreverse $tree_buffers] {
+  set net [[$inst findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "place: [llength $gate_pins] clock gate test enables on their own branch, $removed buffers left with no load removed"
+
 # electrical repair
 split_tie_nets
 estimate_parasitics -placement

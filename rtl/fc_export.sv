@@ -99,7 +99,9 @@ module fc_export
   assign record_room = rst_n & room;
 
   // hold register
-  assign hold_load = incoming_valid & (hold_valid ? issue_write : ~issue_write);
+  // an arriving record waits here while the macro reads, or takes the place of the record that
+  // is written this cycle, so the enable needs nothing of the arrival but its valid
+  assign hold_load = incoming_valid & (hold_valid | (read_wanted & last_write));
 
   fc_clock_gate u_hold_gate (
     .clk         (clk),
