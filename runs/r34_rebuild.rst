@@ -1,0 +1,126 @@
+Run r34: export room, state write staging, scan checks, rebuilt from synthesis
+=============================================================================
+
+Run r34 is the flow of commit 280c3bf from synthesis on a new machine, at 12 threads. It carries
+four changes: the export queue refuses a record only when it is full (commit 683ac21), the state
+write buffer stages its drain against the expected read (commit 42a5849), ``scan_en`` is timed in
+the mission mode (commits 97fb1cc and f75fbd4), and the scan shift reads the hand-off netlist
+(commit 97fb1cc). The grid is that of commit a4a9ee0, which no earlier run routed.
+
+Export queue
+------------
+
+The queue lowered its room whenever the hold register held a record and the macro's next cycle
+was a read, which is every other cycle while records stream in. The pipeline takes a low room as a
+full queue, so an eviction during an interval report was dropped and a SCAN left aged entries for
+another pass. A record that arrives behind a full hold register now sends that register to the
+macro, and the room depends on the fill alone. ``phase_eviction_during_report`` (``test=topcount``)
+and ``phase_aged_runs`` (``test=aging``) fail on the RTL before the change:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 31480: eviction 2 cycles after the boundary: EXPORT_DROPS 1 and 0 evicted records taken behind a report of 16
+   BENCH FAIL cycle 60224: 3 of a run of 4 aged entries removed in one SCAN pass
+
+and pass after it.
+
+State write buffer
+------------------
+
+``busy_next`` marked every candidate bank of the operation in P4, so with every candidate in one
+bank half no buffered write was preferred and a staged drain was lost whenever P5 read its macro.
+The expected read is now the way that the registered P3 compare matched, and a lone write is
+staged in the cycle of its push. ``phase_crowded_hits`` (``test=bank_pair``), 20,000 cycles of
+random hits with no new flow, seeds 1 to 40:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hits over
+     - Before (stall cycles)
+     - After (stall cycles)
+   * - 600 flows, every candidate in bank half 0
+     - 4,831 to 5,103 (about 0.75 descriptors per cycle)
+     - 11 to 105 (0.995 to 0.999); 93 on the bench's seed
+   * - 1,200 random flows
+     - 4 on seed 14, none on the others
+     - none
+
+The first case stays short of one descriptor per cycle and is a listed miss (signoff/pending,
+``flow_cache:bench``). Every hit posts a state write into the one half, which drains one write per
+cycle, so a run of reads of one macro leaves a backlog that only the hold removes. A 21-entry
+buffer with a hold of twelve passed the phase on 11 of 12 seeds (seed 7: 11 stalls) and every
+other run, but its synthesized netlist lost 60 to 70 ps against the 17-entry one on the paths
+that set the routed slack (ideal clocks, no wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - 17 entries, hold 8 (ps)
+     - 21 entries, hold 12 (ps)
+   * - ``in_ready_q``
+     - 153.7
+     - 92.0
+   * - ``slot_open_q``
+     - 163.8
+     - 100.6
+   * - ``p5_dec``
+     - 140.9
+     - 105.6
+   * - state buffer ``staged_address``
+     - 137.5
+     - 70.7
+
+so the depth stays at 17. bench, mutants, coverage and gatesim need every run to pass and are
+open with the miss.
+
+scan_en timing
+--------------
+
+The mission constraints held ``scan_en`` at zero at sign-off and false-pathed its setup in the
+flow, and no mode timed it. It is now live in func, with the 400 ps input delay of the integration
+notes against ``clk``. Into the fabric domain it first fell under the clk-to-hclk bound of one core
+period, which its input delay (counted from the mean clock arrival, 376 ps at SS) nearly filled:
+the tree stage of a trial on the previous RTL read -74.9 ps at chain 0's flops. It is bounded there
+by one ``hclk`` period, since it changes only in the test modes with both clocks at 100 MHz.
+
+The first try of this run reached the tree stage at -83.8 ps, on two structures:
+
+.. code-block:: text
+
+   u_pipeline/g_stage_gate[6].u_gate.icg_copy17/SE (ICGx8DC_ASAP7_75t_SL) 1162.45 1246.29  -83.84 (VIOLATED)
+   u_export/u_hold_gate.icg_copy1/ENA (ICGx8DC_ASAP7_75t_SL) 1139.02 1221.68  -82.66 (VIOLATED)
+
+The clock gate copies take their clock 60 to 100 ps ahead of the flops, and ``scan_en`` reached
+their test enables through the flops' fan-out. The place stage now gives the gates' SE pins a
+branch of their own from the port buffer. The export hold register's enable took the arriving
+record's valid through the queue's write and read decisions. It is now written as
+``incoming_valid & (hold_valid | (read_wanted & last_write))``, the same function, so the arrival
+passes one gate (commit 280c3bf). The run was restarted from synthesis with both.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run r34
+     - Run r31 (r33 from global placement)
+   * - synthesized cells
+     - 114,807
+     - 113,892
+   * - placement (ideal clocks)
+     - -35.9 ps setup
+     - not in its record
+   * - tree stage, after its repairs
+     - -19.3 ps setup, +13.9 ps hold (worst at a top-count row's gate enable)
+     - -7.0 ps setup, -10.4 ps hold
+   * - global route
+     - no overflow, 1,895,529 um, 26.50%
+     - no overflow, 1,874,166 um (run r33)
+   * - global-route repairs
+     - 547 buffers in 287 nets for slew, 1,069 cells resized (934 by Vt), 2,977 hold buffers;
+       +2.9 ps setup (a top-count row's gate enable), +9.9 ps hold
+     - +33.4 ps setup, +9.0 ps hold (run r33)

@@ -73,13 +73,17 @@ Run r33 is the grid of commit a4a9ee0 from global placement through the global-r
 (`runs/r33_grid.rst`): placement and tree as run r31's, no overflow, 0.75% more wire, +33.4 ps
 setup and +9.0 ps hold after the repairs; it has no detailed route.
 
+Rows that name run r32 or earlier runs are of the RTL before commits 683ac21, 42a5849 and 280c3bf
+and of the constraints before commit 97fb1cc. Run r34 (`runs/r34_rebuild.rst`) builds commit
+280c3bf and has no sign-off run.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| descriptors per cycle, no new flows | 1.0 | 1.0 | `make ci` on e6fd257, `test=workload` |
-| descriptors per cycle, 2% new flows | at least 0.9 | 0.9748 | same |
+| descriptors per cycle, no new flows | 1.0 | 1.0 on the workload; not met with every hit in one bank half: 0.9953 (93 stall cycles in 20,000) in `test=bank_pair`, a listed miss, and 0.60 to 0.66 with 48 flows in one state macro | `make check-design` on 7bced9b |
+| descriptors per cycle, 2% new flows | at least 0.9 | 0.9696 | same, `test=workload` |
 | result latency | at most 11 cycles | 9 | same |
-| mutants caught, all and control | 85% and 70% | 96.7% and 90.0% | `make ci` on e6fd257 |
-| line and branch coverage | 90% | 99.5% and 98.2% | `make ci` on e6fd257 |
+| mutants caught, all and control | 85% and 70% | open: not judged while `test=bank_pair` fails; 96.7% and 90.0% on commit e6fd257 | `make check-design` on 7bced9b; `make ci` on e6fd257 |
+| line and branch coverage | 90% | open: not judged while `test=bank_pair` fails; 99.5% and 98.2% on commit e6fd257 | same |
 | core clock, placed | within 50 ps of 1.0 ns at SS, 5% OCV | met: -7.6 ps (TNS -12.3 ps) after placement repair with SLVT freed for setup repair, ideal clocks; -10.4 ps with the P3 key copies (run r23); -32.3 ps before SLVT (run r15) | r22 |
 | core clock, after the tree | 1.0 GHz at SS, hold at FF | not met: +0.1 ps setup and -20.2 ps hold after the tree's repairs with the SLVT tree (run r22); -3.1 ps and +0.1 ps with the P3 key copies and the chains re-ordered by clock leaf (run r23, 4,877 hold buffers); -81.1 ps and -22.5 ps in run r19 | r22, r23 |
 | core clock, global route | 1.0 GHz at SS, hold at FF | met on global-route parasitics: -17.8 ps setup and -15.2 ps hold before repair on run r23's tree (run r23e), +29.3 ps and +9.8 ps after the setup repair with a 40 ps margin, the hold repair with a 17 ps margin (2,958 buffers) and the slew repair (run r25); run r22 read +10.2 ps and +2.6 ps after its repairs | r25; r22 |
@@ -87,7 +91,7 @@ setup and +9.0 ps hold after the repairs; it has no detailed route.
 | slew, ports | 320 ps, a buffer at every port | met: sign-off's `electrical` passes (19 of 19 items) on run r32: 319.1 ps worst at SS (the test enable of a clock gate copy), 312.4 ps at TT and 311.0 ps at FF, after the ECO stage's slew swap (6 drivers); every port buffered | r32 sign-off |
 | utilization | 50% | 49.79% at global placement (floorplan check); 51.76% routed, before fill (`layout-checks` on run r32) | `make ci` on e6fd257; r32 |
 | Rev B strip | at most 5% of the cells | 1.65% at global placement; 1.90% of the routed cells (2,438 of 128,593) moved by the outline step on run r32's database (`make revb-compare`, REVB PASS on run r32's Rev B) | `make ci` on e6fd257; r32 |
-| standard cells | about 48,000, corrected to a planned 114,000 synthesized (sign-off's size bar 1.5 times that, 171,000) | 113,892 synthesized with the P3 key copies (sign-off's figure on run r32); 128,593 instances routed, before fill | r32 sign-off |
+| standard cells | about 48,000, corrected to a planned 114,000 synthesized (sign-off's size bar 1.5 times that, 171,000) | 114,807 synthesized (run r34's synthesis report); 113,892 on run r32 (sign-off's figure), 128,593 instances routed, before fill | r34; r32 sign-off |
 | insertion delay, skew | 350 ps, 80 ps | met after routing on run r32 (run r31's tree and route): 331.8 ps and 78.0 ps at SS, 221.9 ps and 55.4 ps at FF (`make clock-report`, CLOCK PASS after the tree and after routing; the skew keeps 2 ps). Run r27's tree: 324.0 ps and 68.8 ps at SS, 218.8 ps and 47.5 ps at FF. Run r20's LVT tree read 365.4 ps at SS | r32 |
 | clock pins | sign-off's `clocks` | met: sign-off's `clocks` passes (24 of 24 items) on run r32: 48.2 ps worst clock-pin slew at TT against 60 ps, 0 of 18,976 pins over; port-register skew 25.1 ps at SS against 50 ps. Run r27 had 9 pins over (67.3 ps), all under one clock gate copy, and runs r24 and r15 20 and 221; the tree stage now halves a copy over 55 ps or 60 um (94 of 663 copies on run r31) | r32 sign-off |
 | global route | no overflow | 0 overflowed edges at 25.70% usage after 12 extra passes (run r22), 0 at 25.98% after 15 on run r23's tree (run r23e); 126 with the gap's capacity cut (run r23d) | r22; r23e |
@@ -132,26 +136,60 @@ The RTL is frozen at commit 4280c6a, with the Rev A and Rev B outlines in the sp
 there, the last the two P3 key copies of commit b48584d. The floorplan uses the frozen Rev A
 outline since commit 2890df3.
 
+Since run r32 the RTL, constraints and flow have changed as follows, and run r34
+(`runs/r34_rebuild.rst`) rebuilds them from synthesis:
+
+- The export queue refuses a record only when it is full, 64 records behind the output buffer
+  (commit 683ac21). It had refused one in every other cycle while records streamed in, so an
+  eviction during an interval report was dropped and a SCAN left aged entries for a later pass.
+  `test=topcount` and `test=aging` have phases that fail on the RTL before it.
+- The state write buffer stages each drain against the state read that P5 is expected to make,
+  and a lone write in the cycle of its push (commit 42a5849). Hits over 600 flows with every
+  candidate in one bank half went from 5,020 stall cycles in 20,000 to 93, and hits over 1,200
+  random flows from 4 (on one seed of 40) to none. The first case is still short of one
+  descriptor per cycle (below).
+- `scan_en` is timed in the mission mode against `clk` with the integration notes' 400 ps input
+  delay, to the scan flops' SE pins and the clock gates' test enables, and into the fabric domain
+  within one `hclk` period (commits 97fb1cc and f75fbd4). The place stage gives the clock gates'
+  test enables a branch of their own, and the export hold register's enable takes the arriving
+  record's valid through one gate (commit 280c3bf).
+- `make scan-shift` and `make signoff` shift the chains of the hand-off netlist, in place of the
+  tree stage's, whose scan nets the later repairs edit (commit 97fb1cc).
+- The ECO stage's wire edits are read from the file that `WIRE_EDITS` names, none by default. The
+  two edits of run r31's route are in `flow/wire_edits_r31.tcl`, outside the build; the build ran
+  them by default up to commit f44a145, and `make final WIRE_EDITS=flow/wire_edits_r31.tcl` runs
+  them on that route (commit 36dba77).
+- Rev B's global route stage repairs slew, setup and hold with Rev A's margins, by buffers and
+  sizes only (commit 41fdf51). No run has used it.
+
 Open, each with its reason in `signoff/pending`:
 
-- Rev A is not signed off. The full sign-off run on run r32 (`make signoff-flow_cache
-  SIGNOFF_RECORD=--record`, commit 1574694, `runs/r32_signoff.rst`) ends SIGNOFF FAIL: 27 checks
-  pass and ir fails, with 3.208% of static drop on VDD and 3.015% on VSS (limit 3%) at a clock
-  leaf buffer at the end of a 9.2 um rail stub west of a state macro's halo.
-- The grid stage of commit a4a9ee0 adds a strap pair at each rail end with no strap within 4.5 um
-  of a macro's halo. The flow's own estimate (`make ir-estimate`) reads 1.53% and 1.35% with it on
-  run r32's placement, but no run has routed and signed off the new grid. Run r33 took it through
-  the global-route repairs (no overflow, `runs/r33_grid.rst`); its detailed route, ECO stage and
-  finish (about 1.5 hours at 12 threads) and the full sign-off run (about 2 hours) are next.
+- Rev A is not signed off. The last full sign-off run, on run r32 (`make signoff-flow_cache
+  SIGNOFF_RECORD=--record`, commit 1574694, `runs/r32_signoff.rst`), ended SIGNOFF FAIL: 27
+  checks passed and ir failed, with 3.208% of static drop on VDD and 3.015% on VSS (limit 3%) at
+  a clock leaf buffer at the end of a 9.2 um rail stub west of a state macro's halo. The grid
+  stage of commit a4a9ee0 adds a strap pair at each such rail end, and the flow's own estimate
+  (`make ir-estimate`) reads 1.53% and 1.35% with it on run r32's placement. Run r34 is the first
+  to route that grid; no sign-off check has read run r34.
+- `test=bank_pair` fails its crowded-hits phase, a listed miss against one descriptor per cycle
+  with no new flows: random hits over 600 flows whose candidates all lie in bank half 0 stall 93
+  of 20,000 cycles on the bench's seed (11 to 105 on seeds 1 to 40). Each hit posts a state write
+  into that half, which drains one write per cycle, and a run of reads of one macro leaves a
+  backlog that the 17-entry buffer holds only up to its hold at eight. A 21-entry buffer with a
+  hold of twelve passed on 11 of 12 seeds, but cost 60 to 70 ps on `in_ready_q`, `slot_open_q`,
+  `p5_dec` and the drain staging in synthesis. Flows crowded into one state macro, which every
+  hit both reads and writes, run at 0.60 to 0.66 descriptors per cycle, the single-port bound.
+  While the phase fails, sign-off's bench, mutants, coverage and gatesim are open.
 - Rev B has no sign-off run. Run r32's Rev B (its ECO stage now Rev A's, commit 34e17c4; its
   global route a stage of its own, commit 7627d5b; run r32's grid) reached a final database: the
   outline step moved 2,438 of 128,593 standard cells (1.90%), its route from no wires took 1 h
   10 min at 12 threads (42.9 GB) and left one M2 spacing at the export SRAM's pin edge, and its
   finish report reads +5.2 ps setup and +3.8 ps hold. `make clock-report-revb` passes (327.3 ps
   and 74.2 ps at SS, 216.4 ps and 53.5 ps at FF) and `make revb-compare` passes (after the fix of
-  commit 14b6bf7); SLVT is 4.01%. Open: 219 pins over the slew limit after its ECO stage, since
-  Rev B has no repair at global route and its route lengthens nets that flavour swaps cannot
-  repair, the router's one violation, and the grid of commit a4a9ee0, which Rev B has not had.
+  commit 14b6bf7); SLVT is 4.01%. It left 219 pins over the slew limit after its ECO stage,
+  since its route lengthens nets that flavour swaps cannot repair, for which Rev B's global route
+  stage now repairs by buffers and sizes (commit 41fdf51, not yet run), and the router's one
+  violation. Rev B has not been built on run r34 or on the grid of commit a4a9ee0.
 - The ECO stage's buffer round (`ECO_ROUNDS`) stays off by default and has not run to its end on
   a routed database (run r31: DRT-1231, then a route that did not end within an hour). The stage
   repairs setup, hold and slew by Vt swap, which keeps every wire, and mends single router
@@ -160,10 +198,10 @@ Open, each with its reason in `signoff/pending`:
   the leaf level. Setup is met at sign-off without it.
 - Hold at FF keeps 2.3 ps on `scan_in[3]` (sign-off's slack on run r32); a chip's flat timing can
   read a block's inner hold a few picoseconds worse than the block alone.
-- Continuous integration: `.ci/run` on a clean clone with an empty HOME passed on commit 14b6bf7,
-  the last with changes outside docs, run records and signoff/pending, in 12 minutes 35 seconds
-  beside run r33's placement, on commit fe431a8 in 11 minutes 59 seconds beside Rev B's ECO stage, and on commit 34e17c4 in 11 minutes 46 seconds
-  beside the sign-off run of run r32 (commit c832f19: 10 minutes 39 seconds alone).
+- Continuous integration: `.ci/run` on a clean clone with an empty HOME passed on commit 280c3bf,
+  the last with changes outside docs, run records and signoff/pending, in 9 minutes 48 seconds
+  beside run r34's global route. Its function checks end SIGNOFF PARTIAL, with bench, coverage
+  and mutants open on the listed miss of `test=bank_pair`.
 - No `make signoff` has run from a clean checkout; the full run of Rev A above was made by
   `make signoff-flow_cache` on databases that the flow had built stage by stage (runs r31 and
   r32).
@@ -197,9 +235,9 @@ The SCAN compare of decision copy 0 can't be reached at the ports, and no bench 
 the heavy bit of a forwarded word come from the P8 word in the same cycle, so a fault there would
 pass the bench. The four-state simulation runs on RTL elaborated by Yosys, because Icarus 13
 can't read three constructs of the RTL. The Rev B outline step has run on runs r24, r25 and r28's routed
-databases, and its routing only on the `gcd` example of the installed flow scripts. The ECO
-stage's wire edit names its net and statements, and stops when a new route no longer holds them;
-the check after it (`flow/v1_pairs.py`) covers the 23 nm corner rule of V1 cuts against cells'
+databases, and its routing only on the `gcd` example of the installed flow scripts. An ECO
+stage's wire edit names its net and statements, is left out on a route that holds none of them,
+and stops the stage on one that holds only some; the check after it (`flow/v1_pairs.py`) covers the 23 nm corner rule of V1 cuts against cells'
 own V1 only, not the wider rules V1.S.3 and V1.S.4. The chain re-order lengthens
 the chains' wire by about 43% (run r23). The ECO stage's Vt swaps read each pass's slacks before
 its first swap, because a slack read between swaps in the same session came out wrong (1.4 ns of
@@ -233,8 +271,8 @@ checksum of its inputs, and a later session reuses each result whose inputs are 
 content, a failed one too (`flow/signoff.mk`). One job of 12 cores (a flow stage or a full
 `signoff run`) runs at a time under a lock, with one job of 3 cores beside it, and nothing runs
 beside a detailed route, which peaks at 38 GB of the machine's 47 (run r20). Rev B's route waits
-for Rev A's full sign-off run and its clock and layout checks, so Rev A's results never wait for
-Rev B. A level passes only on SIGNOFF PASS of one full run (a run with `--only` is no sign-off),
+for Rev A's full sign-off run and its clock, layout and scan-shift checks, so Rev A's results
+never wait for Rev B. A level passes only on SIGNOFF PASS of one full run (a run with `--only` is no sign-off),
 and `make signoff` exits non-zero while any result failed or was not reached. It ends with a
 table of every result, its verdict, time and whether it was run or reused. A result is run again
 by deleting its file (for example `build/results/flow_cache.result`), and an interrupted run
