@@ -12,6 +12,19 @@ set_parasitics
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
+
+# an instance named like a net is renamed, since a SPEF reader takes the net's node NAME:N for a
+# pin of that instance (run r34: the place stage's scan_enable_gates buffer, 61 nodes dropped)
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    if {![$inst rename ${name}_buffer]} {
+      error "eco: instance $name, named like a net, can't be renamed"
+    }
+    puts "eco: instance $name renamed ${name}_buffer, since a net has its name"
+  }
+}
+
 set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1]
 # the router's pass bound of the detailed-route stage holds here too
 if {$::env(DRT_END_ITER) > 0} {
