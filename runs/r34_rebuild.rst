@@ -124,3 +124,32 @@ Results
      - 547 buffers in 287 nets for slew, 1,069 cells resized (934 by Vt), 2,977 hold buffers;
        +2.9 ps setup (a top-count row's gate enable), +9.9 ps hold
      - +33.4 ps setup, +9.0 ps hold (run r33)
+   * - detailed route
+     - 1 h 19 min at 12 threads, 38.8 GB peak; 55,561, 11,836, 9,288, 462, 85, 31, 27, 27, then 1
+       violation through its last passes
+     - 1 h 6 min, 37.4 GB; 1 violation (run r31)
+
+Detailed route
+--------------
+
+The route ends with one violation, of the same class as run r31's and run r32's Rev B, at the
+export SRAM's west pin edge (``reports/route_drc.rpt``):
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: inst:u_export/u_queue.u_macro net:u_export/u_queue.macro_read_data\[207\]
+   	bbox = (288.9950, 16.8120) - (289.0080, 16.8300) on Layer M2
+
+The net leaves pin ``rd_out[207]`` (M4, y 12.156) on the M3 track at x 288.981, next to the
+macro, and turns west on M2 at y 16.821, where the VIA23's M2 pad at x 288.981 stands 13 nm from
+the macro's M2 obstruction. The edit of commit b956f04 moved such a net onto that track to avoid a
+jog; here the M3 tracks west of it (x 288.909 to 288.945) carry ``macro_read_data[215]`` and
+``[172]`` over y 13.0 to 17.7, so no one-track move frees the via. Not done in this run: a wire
+edit through M4, or a keep-out on M2 along the macro's pin edges before routing, which would stop
+the class.
+
+The ECO stage's extraction of the first try dropped 61 nodes of the net ``scan_enable_gates``
+(``STA-1652``), because the place stage gave its buffer the same name and a SPEF reader takes
+``scan_enable_gates:N`` for a pin of that instance. The ECO stage of commit 91e6d20 renames such an
+instance before it extracts, and the ECO stage and finish were run again from the route.

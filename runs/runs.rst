@@ -401,3 +401,13 @@ area reported by the placer.
      - 0 at global route, 1,874,166 um
      - not routed
      - not read
+   * - r34
+     - commit 280c3bf from synthesis: export room, state drain staging, scan_en timed, the grid of
+       commit a4a9ee0 (``runs/r34_rebuild.rst``)
+     - R34_STAGE
+     - R34_SETUP
+     - 0.0
+     - R34_HOLD
+     - 0 at global route, 1,895,529 um
+     - R34_DRC
+     - not read

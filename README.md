@@ -72,6 +72,7 @@ committed one.
 Run r33 is the grid of commit a4a9ee0 from global placement through the global-route repairs
 (`runs/r33_grid.rst`): placement and tree as run r31's, no overflow, 0.75% more wire, +33.4 ps
 setup and +9.0 ps hold after the repairs; it has no detailed route.
+Run r34 builds commit 280c3bf from synthesis with that grid (`runs/r34_rebuild.rst`): R34_SUMMARY
 
 Rows that name run r32 or earlier runs are of the RTL before commits 683ac21, 42a5849 and 280c3bf
 and of the constraints before commit 97fb1cc. Run r34 (`runs/r34_rebuild.rst`) builds commit
