@@ -153,3 +153,56 @@ The ECO stage's extraction of the first try dropped 61 nodes of the net ``scan_e
 (``STA-1652``), because the place stage gave its buffer the same name and a SPEF reader takes
 ``scan_enable_gates:N`` for a pin of that instance. The ECO stage of commit 91e6d20 renames such an
 instance before it extracts, and the ECO stage and finish were run again from the route.
+
+ECO stage and finish
+--------------------
+
+The ECO stage of commit 91e6d20 (``reports/eco.txt``):
+
+.. code-block:: text
+
+   vt swap  setup -29.9 ps  hold -9.0 ps
+   setup swap pass 1  261 cells  setup 2.6 ps  hold -9.0 ps
+   setup swap pass 2  14 cells  setup 5.4 ps  hold -9.0 ps
+   hold swap pass 3  3 cells  setup 5.4 ps  hold -3.0 ps
+   hold swap pass 4  0 cells  setup 5.4 ps  hold -3.0 ps
+   slew  0 pins over the limit
+   detailed route  1 violations on 1 nets: {u_export/u_queue.macro_read_data\[207\]}
+
+The finish report (``reports/final_timing.txt``) reads +5.5 ps setup at SS and -2.6 ps hold at FF,
+on two endpoints:
+
+.. code-block:: text
+
+   u_pipeline/g_compare[0].u_key_copy/q[20]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  225.20  222.56   -2.64 (VIOLATED)
+   u_pipeline/buffer_word_q[91]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  246.29  245.93   -0.36 (VIOLATED)
+
+The hold swaps have no slower flavour left on those paths, and the stage's buffer round is off.
+
+Own checks
+----------
+
+- ``make layout-checks``: LAYOUT PASS, 51.88% utilization, 3.04% SLVT (3,946 of 129,730 cells),
+  583 pins on their sides.
+- ``make scan-shift`` on the hand-off netlist with the tree stage's chain list: PASS, all 16
+  chains flushed with no mismatch (chain 0 of 104 flops on ``hclk``, chains 1 to 15 of 1,258).
+- ``make four-state``: FOUR-STATE PASS.
+- ``make clock-report``: CLOCK FAIL at SS:
+
+  .. code-block:: text
+
+     after the tree
+     ss               360.0      57.3   18889     17
+     ff               242.5      42.1   18889     17
+     MISS ss: insertion delay 360.0 ps is over 350 ps (u_topcount/g_row[6].u_row.key[82]$_DFF_P_/CLK)
+     after routing
+     ss               362.0      97.2   18889     17
+     ff               235.9      62.4   18889     17
+     MISS ss: insertion delay 362.0 ps is over 350 ps (u_pipeline/u_buffer_key_copy/q[115]$_DFF_P_/CLK)
+     MISS ss: skew 97.2 ps is over 80 ps (u_pipeline/u_state_buffer.entry_index[43]$_DFFE_PP_/CLK to u_pipeline/u_buffer_key_copy/q[115]$_DFF_P_/CLK)
+
+  Run r32 read 331.8 ps and 78.0 ps at SS after routing. The tree stage's balance ended with its
+  sinks at 297.7 to 350.3 ps (``4_cts.log``). The cause was not read further in this run.
+
+Not run on run r34: any sign-off check, ``make handoff`` beyond the netlist, the IR estimate (it
+needs a sign-off run's instance powers), and Rev B.

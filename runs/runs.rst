@@ -404,10 +404,10 @@ area reported by the placer.
    * - r34
      - commit 280c3bf from synthesis: export room, state drain staging, scan_en timed, the grid of
        commit a4a9ee0 (``runs/r34_rebuild.rst``)
-     - R34_STAGE
-     - R34_SETUP
+     - final GDS; no sign-off run; clock-report fails (362.0 ps, 97.2 ps at SS)
+     - +5.5 (finish report; ECO stage's Vt swap from -29.9 routed)
      - 0.0
-     - R34_HOLD
+     - -2.6 (finish report, a key copy's SI at FF)
      - 0 at global route, 1,895,529 um
-     - R34_DRC
+     - 1 router violation (M2 spacing at the export SRAM's pin rd_out[207])
      - not read

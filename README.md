@@ -19,8 +19,7 @@ stage's DEF.
 
 ![routed](runs/routed.png)
 
-The second picture is run r32's final GDS (run r31's route after the ECO stage of commit
-b956f04), the database of the full sign-off run in which every check but ir passes: M2 light blue, M3
+The second picture is run r34's final GDS, which no sign-off check has read: M2 light blue, M3
 green and M4 orange drawn solid, M5 to M7 (with the power straps) in stipples, and the SRAM
 macros white. It is drawn by `scripts/gds_picture.py` (`make routed-picture`).
 
@@ -72,7 +71,11 @@ committed one.
 Run r33 is the grid of commit a4a9ee0 from global placement through the global-route repairs
 (`runs/r33_grid.rst`): placement and tree as run r31's, no overflow, 0.75% more wire, +33.4 ps
 setup and +9.0 ps hold after the repairs; it has no detailed route.
-Run r34 builds commit 280c3bf from synthesis with that grid (`runs/r34_rebuild.rst`): R34_SUMMARY
+Run r34 builds commit 280c3bf from synthesis with that grid, and its ECO stage and finish are
+those of commit 91e6d20 (`runs/r34_rebuild.rst`): no overflow at global route, a detailed route
+of 1 h 19 min that leaves one M2 spacing at the export SRAM's pin, +5.5 ps setup and -2.6 ps hold
+in the finish report, and `make clock-report` over its limits (362.0 ps and 97.2 ps at SS); no
+sign-off check has read it.
 
 Rows that name run r32 or earlier runs are of the RTL before commits 683ac21, 42a5849 and 280c3bf
 and of the constraints before commit 97fb1cc. Run r34 (`runs/r34_rebuild.rst`) builds commit
@@ -93,13 +96,13 @@ and of the constraints before commit 97fb1cc. Run r34 (`runs/r34_rebuild.rst`) b
 | utilization | 50% | 49.79% at global placement (floorplan check); 51.76% routed, before fill (`layout-checks` on run r32) | `make ci` on e6fd257; r32 |
 | Rev B strip | at most 5% of the cells | 1.65% at global placement; 1.90% of the routed cells (2,438 of 128,593) moved by the outline step on run r32's database (`make revb-compare`, REVB PASS on run r32's Rev B) | `make ci` on e6fd257; r32 |
 | standard cells | about 48,000, corrected to a planned 114,000 synthesized (sign-off's size bar 1.5 times that, 171,000) | 114,807 synthesized (run r34's synthesis report); 113,892 on run r32 (sign-off's figure), 128,593 instances routed, before fill | r34; r32 sign-off |
-| insertion delay, skew | 350 ps, 80 ps | met after routing on run r32 (run r31's tree and route): 331.8 ps and 78.0 ps at SS, 221.9 ps and 55.4 ps at FF (`make clock-report`, CLOCK PASS after the tree and after routing; the skew keeps 2 ps). Run r27's tree: 324.0 ps and 68.8 ps at SS, 218.8 ps and 47.5 ps at FF. Run r20's LVT tree read 365.4 ps at SS | r32 |
+| insertion delay, skew | 350 ps, 80 ps | not met on run r34: 362.0 ps and 97.2 ps at SS, 235.9 ps and 62.4 ps at FF after routing, 360.0 ps and 57.3 ps at SS after the tree (`make clock-report`, CLOCK FAIL). Met after routing on run r32 (run r31's tree and route): 331.8 ps and 78.0 ps at SS, 221.9 ps and 55.4 ps at FF (`make clock-report`, CLOCK PASS after the tree and after routing; the skew keeps 2 ps). Run r27's tree: 324.0 ps and 68.8 ps at SS, 218.8 ps and 47.5 ps at FF. Run r20's LVT tree read 365.4 ps at SS | r34; r32 |
 | clock pins | sign-off's `clocks` | met: sign-off's `clocks` passes (24 of 24 items) on run r32: 48.2 ps worst clock-pin slew at TT against 60 ps, 0 of 18,976 pins over; port-register skew 25.1 ps at SS against 50 ps. Run r27 had 9 pins over (67.3 ps), all under one clock gate copy, and runs r24 and r15 20 and 221; the tree stage now halves a copy over 55 ps or 60 um (94 of 663 copies on run r31) | r32 sign-off |
 | global route | no overflow | 0 overflowed edges at 25.70% usage after 12 extra passes (run r22), 0 at 25.98% after 15 on run r23's tree (run r23e); 126 with the gap's capacity cut (run r23d) | r22; r23e |
 | detailed route | no violation | met: sign-off's `routing` passes (5 of 5 items) on run r32: 0 violations, 0 shorts, 0 of 131,156 nets open. Its route (run r31, 64 passes, 1 h 6 min at 12 threads, 37.4 GB) left one M2 spacing at the export SRAM's pin `wd_in[104]`, which the ECO stage's wire edit of commit b956f04 removes. Run r25's route had none after 8 passes (2 h 30 min); runs r15 and r20 stopped after two passes with about 10,000 | r32 sign-off; r31 |
-| SLVT share | at most 25% | 3.14% of 128,593 cells, 51.76% utilization (`layout-checks`, LAYOUT PASS) | r32 |
+| SLVT share | at most 25% | 3.04% of 129,730 cells, 51.88% utilization (`layout-checks`, LAYOUT PASS); run r32: 3.14% | r34; r32 |
 | pin placement | sides of the plan | 583 pins on their sides (`layout-checks`) | r25 |
-| scan chains | 16, chain 0 on `hclk`, balanced | 16 chains of 104 and 1,258 flops, re-ordered by clock leaf after the tree; `make scan-shift` flushed every chain of run r32's tree-stage netlist with no mismatch (run r28: its hand-off netlist) | r32 |
+| scan chains | 16, chain 0 on `hclk`, balanced | 16 chains of 104 and 1,258 flops, re-ordered by clock leaf after the tree; `make scan-shift` flushed every chain of run r34's hand-off netlist with no mismatch | r34 |
 | static IR drop | 3% | not met: 3.208% on VDD (22.5 mV) and 3.015% on VSS on run r32, at a clock leaf buffer (59 uW) at the end of a 9.2 um rail stub between a channel's only core strap and a state macro's halo. The grid stage of commit a4a9ee0 adds a strap pair at every rail end farther than 4.5 um from a strap (five pairs); the flow's own estimate (`make ir-estimate`, not a sign-off figure) reads 1.53% and 1.35% with it on run r32's placement and sign-off powers, against 3.17% and 2.98% for the grid as built. No run has routed the new grid. Run r27 passed ir; run r15 read 2.33% | r32 sign-off |
 | DRC, LVS, sign-off | SIGNOFF PASS | not met: the full sign-off run on run r32 (commit 1574694, 1 h 53 min) ends SIGNOFF FAIL with 27 checks passed and ir failed: drc passes 3 of 3 items on 175 of the die's 875 windows (87,779 markers in 16 rules that stock blocks break too, not judged), lvs 7 of 7, routing 5 of 5, slack, electrical and clocks. The full run on run r27 failed drc (one V1.S.2 marker) and clocks (9 pins) | r32 sign-off |
 
@@ -172,6 +175,14 @@ Open, each with its reason in `signoff/pending`:
   stage of commit a4a9ee0 adds a strap pair at each such rail end, and the flow's own estimate
   (`make ir-estimate`) reads 1.53% and 1.35% with it on run r32's placement. Run r34 is the first
   to route that grid; no sign-off check has read run r34.
+- Run r34 misses three targets that run r32 met, and its fixes are not written: `make
+  clock-report` reads 362.0 ps insertion and 97.2 ps skew at SS after routing (limits 350 ps and
+  80 ps; the tree stage already read 360.0 ps), the finish report reads -2.6 ps hold at FF on a
+  key copy's scan input after the ECO stage's hold swaps ran out of slower flavours, and the
+  detailed route leaves one M2 spacing at the export SRAM's pin `rd_out[207]`, where the M3
+  tracks beside the via are taken, so the edit of commit b956f04 does not carry over. A keep-out
+  on M2 along the SRAM's pin edges before routing would stop that class of violation; it has not
+  been tried.
 - `test=bank_pair` fails its crowded-hits phase, a listed miss against one descriptor per cycle
   with no new flows: random hits over 600 flows whose candidates all lie in bank half 0 stall 93
   of 20,000 cycles on the bench's seed (11 to 105 on seeds 1 to 40). Each hit posts a state write
