@@ -210,10 +210,10 @@ Open, each with its reason in `signoff/pending`:
   the leaf level. Setup is met at sign-off without it.
 - Hold at FF keeps 2.3 ps on `scan_in[3]` (sign-off's slack on run r32); a chip's flat timing can
   read a block's inner hold a few picoseconds worse than the block alone.
-- Continuous integration: `.ci/run` on a clean clone with an empty HOME passed on commit 280c3bf,
-  the last with changes outside docs, run records and signoff/pending, in 9 minutes 48 seconds
-  beside run r34's global route. Its function checks end SIGNOFF PARTIAL, with bench, coverage
-  and mutants open on the listed miss of `test=bank_pair`.
+- Continuous integration: `.ci/run` on a clean clone with an empty HOME passed on commit 04f13ba
+  in 10 minutes 39 seconds alone, and on commit 280c3bf in 9 minutes 48 seconds beside run r34's
+  global route. Its function checks end SIGNOFF PARTIAL, with bench, coverage and mutants open on
+  the listed miss of `test=bank_pair`.
 - No `make signoff` has run from a clean checkout; the full run of Rev A above was made by
   `make signoff-flow_cache` on databases that the flow had built stage by stage (runs r31 and
   r32).
