@@ -463,3 +463,112 @@ proc clock_gate_test_enables {size extent master} {
   }
   return $count
 }
+
+# latest and earliest sink arrival below each clock cell, and the clock cell that drives each sink
+# and cell, kept in clock_spread and clock_driver
+proc clock_tree_spread {net driver arrivals} {
+  upvar #0 clock_spread spread clock_driver parent
+  set latest -1e9
+  set earliest 1e9
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set key [$iterm getName]
+    if {[dict exists $arrivals $key]} {
+      set late [dict get $arrivals $key]
+      set early $late
+    } else {
+      set inst [$iterm getInst]
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set key [$inst getName]
+      lassign [clock_tree_spread [$output getNet] $key $arrivals] late early
+      dict set spread $key [list $late $early]
+    }
+    dict set parent $key $driver
+    set latest [expr {max($latest, $late)}]
+    set earliest [expr {min($earliest, $early)}]
+  }
+  return [list $latest $earliest]
+}
+
+# flavour of a clock buffer one step faster or slower, or "" where there is none; only pad buffers
+# go down to RVT, since a slow tree buffer would break the clock slew limit
+proc clock_flavour {inst direction} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF[A-Za-z0-9]*)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} {
+    return ""
+  }
+  if {$direction eq "faster"} {
+    set next [dict get {SL "" L SL R L} $flavour]
+  } else {
+    set next [dict get {SL L L R R ""} $flavour]
+    if {$next eq "R" && ![string match clkpad_* [$inst getName]]} {
+      set next ""
+    }
+  }
+  if {$next eq ""} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_$next
+}
+
+# Sinks later than high get a faster flavour of the nearest clock buffer above them whose branch
+# stays above low, and sinks earlier than low a slower one whose branch stays under high. A swap
+# keeps the cell's footprint and pins, so a routed tree keeps its wires. A swap is taken to move its
+# branch by a third of the cell's delay, and each round reads the arrivals again.
+proc clock_vt_trim {clock low high rounds} {
+  upvar #0 clock_spread spread clock_driver parent
+  set block [ord::get_db_block]
+  set root_net [[$block findBTerm $clock] getNet]
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set arrivals [clock_sink_arrivals $clock]
+    set spread {}
+    set parent {}
+    lassign [clock_tree_spread $root_net "" $arrivals] latest earliest
+    set late {}
+    set early {}
+    dict for {key time} $arrivals {
+      if {$time > $high} {
+        lappend late [list $key $time]
+      } elseif {$time < $low} {
+        lappend early [list $key $time]
+      }
+    }
+    puts [format "clock trim: round %d, sinks %.1f to %.1f ps, %d over %.0f ps and %d under %.0f ps" \
+      $round $earliest $latest [llength $late] $high [llength $early] $low]
+    if {[llength $late] == 0 && [llength $early] == 0} break
+    set swaps {}
+    foreach {items direction} [list [lsort -real -decreasing -index 1 $late] faster [lsort -real -index 1 $early] slower] {
+      foreach item $items {
+        set name [dict get $parent [lindex $item 0]]
+        while {$name ne ""} {
+          if {[dict exists $swaps $name]} break
+          set inst [$block findInst $name]
+          set master [clock_flavour $inst $direction]
+          if {$master ne ""} {
+            set input [[$inst findITerm A] getName]
+            set output [[$inst findITerm Y] getName]
+            set delay [expr {[get_property [get_pins $output] arrival_max_rise] - [get_property [get_pins $input] arrival_max_rise]}]
+            lassign [dict get $spread $name] branch_late branch_early
+            if {$direction eq "faster" && $branch_early - $delay / 3.0 >= $low} {
+              dict set swaps $name $master
+              break
+            }
+            if {$direction eq "slower" && $branch_late + $delay / 3.0 <= $high} {
+              dict set swaps $name $master
+              break
+            }
+          }
+          set name [dict get $parent $name]
+        }
+      }
+    }
+    if {[dict size $swaps] == 0} break
+    dict for {name master} $swaps {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    }
+    incr total [dict size $swaps]
+  }
+  return $total
+}

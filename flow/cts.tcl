@@ -344,9 +344,15 @@ set_dont_use {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
 repair_design -max_wire_length 200 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+
+# clock trim
+# The balance's pads add 18 to 47 ps each, by their input slew, so the branches that they reach can
+# overshoot the latest sink (run r34: 350.3 ps in the balance, 360.0 ps at the end of this stage).
+set trimmed [clock_vt_trim clk 272 338 8]
+puts "cts: $trimmed clock buffers trimmed by flavour"
 
 # reports at ss and ff
-estimate_parasitics -placement
 utl::redirectFileBegin $reports/cts_timing.txt
 report_worst_slack -max -digits 1
 report_tns -digits 1

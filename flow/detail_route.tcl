@@ -5,9 +5,11 @@ if {![grt::have_routes]} {
   error "detail_route: 5_1_grt.odb holds no global routes"
 }
 
-# V1 keep-outs at the clock gates' clock pins (flow/v1_keepouts.tcl)
+# V1 keep-outs at the clock gates' clock pins and V2 keep-outs along the SRAMs' pin edges
+# (flow/v1_keepouts.tcl)
 source $::env(FLOW_DIR)/v1_keepouts.tcl
 set keepouts [v1_keepouts_add ICGx8DC* 5]
+lappend keepouts {*}[macro_keepouts_add 45]
 
 # detailed route
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)

@@ -129,6 +129,15 @@ proc setup_swaps {label} {
 }
 
 read_extracted
+
+# clock trim
+# Routing spreads the tree's arrivals (run r34: 264.8 to 362.0 ps at SS, against 302.7 to 360.0 ps
+# after the tree), so the branches outside the window take a faster or slower flavour of a buffer
+# above them. The window keeps 12 ps of the insertion limit and 14 ps of the skew limit.
+source $::env(FLOW_DIR)/clock_balance.tcl
+set trimmed [clock_vt_trim clk 272 338 8]
+puts $log [format "clock trim  %d buffers  setup %.1f ps  hold %.1f ps" $trimmed \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $log [format "vt swap  setup %.1f ps  hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 setup_swaps "setup swap"
@@ -366,8 +375,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   puts $log "round $round  [dict size $touched] nets rerouted"
   global_route -end_incremental -resistance_aware
   write_db $out/5_3_eco_round$round.odb
-  # the V1 keep-outs of the detailed-route stage hold for this route too (flow/v1_keepouts.tcl)
+  # the keep-outs of the detailed-route stage hold for this route too (flow/v1_keepouts.tcl)
   set keepouts [v1_keepouts_add ICGx8DC* 5]
+  lappend keepouts {*}[macro_keepouts_add 45]
   # The router can stop with DRT-1231 on a pin without an access point on a net that the round did
   # not touch (run r31: the SE pin of a top-count flop, 5 minutes into the first pass). That net's
   # wire is then taken off too and the route run again, up to five times; the pin is read from the

@@ -38,9 +38,9 @@ GRT_SETUP_REPAIR_PASSES ?= 3
 # and 0 skips that repair
 GRT_HOLD_BUFFER_PERCENT ?= 5
 # repair margins after global routing, in ps: detailed routing and extraction cost run r20 40 ps of
-# setup and 17 ps of hold against its global route
+# setup and 17 ps of hold against its global route, and run r34 up to 19 ps of hold
 GRT_SETUP_MARGIN ?= 40
-GRT_HOLD_MARGIN ?= 17
+GRT_HOLD_MARGIN ?= 22
 # SCAN_IN_HOLD_MARGIN is the hold slack, in ps, that each scan input port is given after the
 # global-route hold repair, with delay cells behind the port: run r30 lost about 13 ps of hold on
 # these paths from global route to routing and ended at -0.9 ps on three of them
@@ -137,7 +137,7 @@ $(FLOW_BUILD)/route.sum: FORCE
 	$(call content_stamp,flow/detail_route.tcl flow/v1_keepouts.tcl,$(DRT_END_ITER))
 
 $(FLOW_BUILD)/eco.sum: FORCE
-	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
+	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
 
 $(FLOW_BUILD)/finish.sum: FORCE
 	$(call content_stamp,flow/finish.tcl flow/stream_gds.py $(SDC_FILE),)
@@ -304,7 +304,7 @@ $(REVB_BUILD)/revb_route.sum: FORCE
 # only on the route they were written on, the V1 pair check), run in the Rev B folder
 $(REVB_BUILD)/revb_eco.sum: FORCE
 	@mkdir -p $(REVB_BUILD)
-	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(SDC_FILE) $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
+	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(SDC_FILE) $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
 
 $(REVB_BUILD)/5_1_revb.odb: $(FLOW_BUILD)/5_3_eco.odb $(REVB_BUILD)/revb.sum
 	$(REVB_ENV) $(OPENROAD) -log $(REVB_BUILD)/5_1_revb.log flow/revb.tcl

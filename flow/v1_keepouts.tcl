@@ -52,3 +52,42 @@ proc v1_keepouts_remove {keepouts} {
     odb::dbObstruction_destroy $keepout
   }
 }
+
+# V2 keep-outs along the SRAMs' pin edges, for a detailed route
+# The router lands VIA23 on the last M3 track beside an SRAM's pin edge, 27 nm from the macro,
+# where the cut's M2 pad stands 13 nm from the macro's M2 obstruction (run r31: wd_in[104], run r34:
+# rd_out[207], both at the export SRAM). A V2 obstruction over the 45 nm beside each pin edge keeps
+# the cut off that track, and the M4 pins stay reachable on M3 and M4.
+proc macro_keepouts_add {width} {
+  set block [ord::get_db_block]
+  set v2_layer [[[ord::get_db] getTech] findLayer V2]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set low 1e12
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set low [expr {min($low, [$shape xMin])}]
+        }
+      }
+    }
+    if {$low > [$master getWidth] / 2} {
+      error "macro_keepouts: [$inst getName] has its pins off its left edge"
+    }
+    set box [$inst getBBox]
+    switch [$inst getOrient] {
+      R0 - MX { set x0 [expr {[$box xMin] - $width}]; set x1 [$box xMin] }
+      MY - R180 { set x0 [$box xMax]; set x1 [expr {[$box xMax] + $width}] }
+      default { error "macro_keepouts: [$inst getName] has orientation [$inst getOrient]" }
+    }
+    lappend keepouts [odb::dbObstruction_create $block $v2_layer $x0 [$box yMin] $x1 [$box yMax]]
+  }
+  if {[llength $keepouts] == 0} {
+    error "macro_keepouts: no SRAM found"
+  }
+  puts "macro_keepouts: [llength $keepouts] V2 keep-outs along the SRAMs' pin edges"
+  return $keepouts
+}
