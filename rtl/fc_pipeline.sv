@@ -75,6 +75,9 @@ module fc_pipeline
   localparam int KEY_HOLD_LEVEL = 4;
   localparam int STATE_BUFFER_DEPTH = 17;
   localparam int STATE_HOLD_LEVEL = 8;
+  // drains per bank half
+  localparam int KEY_DRAINS = 1;
+  localparam int STATE_DRAINS = WAYS;
   localparam logic [2:0] TRANSIT = 3'd4;
   localparam logic [11:0] SCAN_LAST = 12'(WAYS * WAY_ENTRIES + STASH_SLOTS - 1);
 
@@ -175,10 +178,10 @@ module fc_pipeline
   // write buffers
   logic                                    key_push;
   logic [2*WAYS-1:0]                       key_macro_busy;
-  logic [1:0]                              key_drain_valid;
-  logic [1:0][1:0]                         key_drain_way;
-  logic [1:0][7:0]                         key_drain_address;
-  logic [1:0][KEY_BITS-1:0]                key_drain_data;
+  logic [1:0][KEY_DRAINS-1:0]              key_drain_valid;
+  logic [1:0][KEY_DRAINS-1:0][1:0]         key_drain_way;
+  logic [1:0][KEY_DRAINS-1:0][7:0]         key_drain_address;
+  logic [1:0][KEY_DRAINS-1:0][KEY_BITS-1:0] key_drain_data;
   logic [KEY_BUFFER_DEPTH-1:0]             key_entry_valid;
   logic [KEY_BUFFER_DEPTH-1:0][1:0]        key_entry_way;
   logic [KEY_BUFFER_DEPTH-1:0][INDEX_BITS-1:0] key_entry_index;
@@ -187,8 +190,6 @@ module fc_pipeline
 
   logic                                    state_push;
   logic [2*WAYS-1:0]                       state_macro_busy;
-  logic [2*WAYS-1:0]                       state_busy_next;
-  logic [WAYS-1:0]                         expected_read;
   logic [STATE_BUFFER_DEPTH-1:0]           state_drain_done;
   logic [WAYS-1:0]                         state_in_flight4;
   logic                                    p5_read_skip;
@@ -204,10 +205,10 @@ module fc_pipeline
   logic [STATE_BUFFER_DEPTH-1:0]           state_match8;
   logic [WAYS-1:0][KEY_BUFFER_DEPTH-1:0]   buffer_hit2;
   logic [WAYS-1:0][KEY_BUFFER_DEPTH-1:0]   buffer_hit3;
-  logic [1:0]                              state_drain_valid;
-  logic [1:0][1:0]                         state_drain_way;
-  logic [1:0][7:0]                         state_drain_address;
-  logic [1:0][STATE_BITS-1:0]              state_drain_data;
+  logic [1:0][STATE_DRAINS-1:0]            state_drain_valid;
+  logic [1:0][STATE_DRAINS-1:0][1:0]       state_drain_way;
+  logic [1:0][STATE_DRAINS-1:0][7:0]       state_drain_address;
+  logic [1:0][STATE_DRAINS-1:0][STATE_BITS-1:0] state_drain_data;
   logic [STATE_BUFFER_DEPTH-1:0]           state_entry_valid;
   logic [STATE_BUFFER_DEPTH-1:0][1:0]      state_entry_way;
   logic [STATE_BUFFER_DEPTH-1:0][INDEX_BITS-1:0] state_entry_index;
@@ -648,30 +649,25 @@ module fc_pipeline
     end
   end
 
-  // The P5 state read of the next cycle is expected in the way whose registered compare found the
-  // key, or in the target way of a SCAN or ACCESS, and in every candidate when no way is known. A
-  // wrong guess costs a drain only, since each drain is checked against the read itself.
-  for (genvar way = 0; way < WAYS; way++) begin : g_expected_read
-    assign expected_read[way] = reads_all_ways ? valid4[way] & equal4[way] : (info[4].target_way == 2'(way));
-  end
-
   for (genvar way = 0; way < WAYS; way++) begin : g_way
+    localparam int KEY_PORT = way % KEY_DRAINS;
+    localparam int STATE_PORT = way % STATE_DRAINS;
+
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
       logic key_drain_here;
       logic state_drain_here;
 
       assign key_macro_busy[2 * way + bank] = key_read_way[way] & (index2[way][8] == 1'(bank));
-      assign key_drain_here = key_drain_valid[bank] & (key_drain_way[bank] == 2'(way));
+      assign key_drain_here = key_drain_valid[bank][KEY_PORT] & (key_drain_way[bank][KEY_PORT] == 2'(way));
       assign key_ram_enable[way][bank] = key_macro_busy[2 * way + bank] | key_drain_here;
       assign key_ram_write[way][bank] = key_drain_here;
-      assign key_ram_address[way][bank] = key_macro_busy[2 * way + bank] ? index2[way][7:0] : key_drain_address[bank];
+      assign key_ram_address[way][bank] = key_macro_busy[2 * way + bank] ? index2[way][7:0] : key_drain_address[bank][KEY_PORT];
 
       assign state_macro_busy[2 * way + bank] = state_read & (p5_dec.table_way == 2'(way)) & (p5_dec.table_index[8] == 1'(bank));
-      assign state_busy_next[2 * way + bank] = info[4].valid & (index4[way][8] == 1'(bank)) & (expected_read[way] | ~|expected_read);
-      assign state_drain_here = state_drain_valid[bank] & (state_drain_way[bank] == 2'(way));
+      assign state_drain_here = state_drain_valid[bank][STATE_PORT] & (state_drain_way[bank][STATE_PORT] == 2'(way));
       assign state_ram_enable[way][bank] = state_macro_busy[2 * way + bank] | state_drain_here;
       assign state_ram_write[way][bank] = state_drain_here;
-      assign state_ram_address[way][bank] = state_macro_busy[2 * way + bank] ? p5_dec.table_index[7:0] : state_drain_address[bank];
+      assign state_ram_address[way][bank] = state_macro_busy[2 * way + bank] ? p5_dec.table_index[7:0] : state_drain_address[bank][STATE_PORT];
 
       fc_sram_256x128 u_key_ram (
         .clk          (clk),
@@ -679,7 +675,7 @@ module fc_pipeline
         .chip_enable  (key_ram_enable[way][bank]),
         .write_enable (key_ram_write[way][bank]),
         .address      (key_ram_address[way][bank]),
-        .write_data   (key_drain_data[bank]),
+        .write_data   (key_drain_data[bank][KEY_PORT]),
         .read_data    (key_ram_data[way][bank])
       );
 
@@ -689,7 +685,7 @@ module fc_pipeline
         .chip_enable  (state_ram_enable[way][bank]),
         .write_enable (state_ram_write[way][bank]),
         .address      (state_ram_address[way][bank]),
-        .write_data   (state_drain_data[bank]),
+        .write_data   (state_drain_data[bank][STATE_PORT]),
         .read_data    (state_ram_data[way][bank])
       );
     end
@@ -1026,7 +1022,8 @@ module fc_pipeline
 
   fc_write_buffer #(
     .DEPTH      (KEY_BUFFER_DEPTH),
-    .HOLD_LEVEL (KEY_HOLD_LEVEL)
+    .HOLD_LEVEL (KEY_HOLD_LEVEL),
+    .DRAINS     (KEY_DRAINS)
   ) u_key_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -1036,8 +1033,6 @@ module fc_pipeline
     .push_data   (p5_key),
     .push_match  (key_match5[p5_dec.table_way]),
     .macro_busy  (key_macro_busy),
-    // the next key read's banks come out of the hash too late to steer the staged drain
-    .busy_next   ('0),
     .drain_valid (key_drain_valid),
     .drain_way   (key_drain_way),
     .drain_address (key_drain_address),
@@ -1343,7 +1338,8 @@ module fc_pipeline
 
   fc_write_buffer #(
     .DEPTH      (STATE_BUFFER_DEPTH),
-    .HOLD_LEVEL (STATE_HOLD_LEVEL)
+    .HOLD_LEVEL (STATE_HOLD_LEVEL),
+    .DRAINS     (STATE_DRAINS)
   ) u_state_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -1353,7 +1349,6 @@ module fc_pipeline
     .push_data   (committed_table_state),
     .push_match  (state_match8),
     .macro_busy  (state_macro_busy),
-    .busy_next   (state_busy_next),
     .drain_valid (state_drain_valid),
     .drain_way   (state_drain_way),
     .drain_address (state_drain_address),
