@@ -67,14 +67,15 @@ module fc_pipeline
   localparam int STAGES = 9;
   // in_ready and the internal slot fall when a buffer, less its drains and with a push assumed,
   // reaches its hold level. Operations already in P0 to P5, and one transferred in the cycle the
-  // hold registers, still post up to seven key writes, and those in P0 to P8 with the same one up
-  // to ten state writes, with no drain when every entry waits for a macro read in each of those
-  // cycles. The state hold stays at eight because a hold at four stalled a run of hits alone about
-  // once in 5,000 cycles.
+  // hold registers, still post up to seven key writes, with no drain when every entry waits for a
+  // key read. Those in P0 to P8 with the same one post up to ten state writes, but their state
+  // reads end after the seventh, and every state macro has a drain of its own, so the last three
+  // writes are met by drains and the state buffer needs its hold level plus seven entries. A hold
+  // at eight stalled random hits over flows crowded into one bank half, and one at eleven does not.
   localparam int KEY_BUFFER_DEPTH = 10;
   localparam int KEY_HOLD_LEVEL = 4;
-  localparam int STATE_BUFFER_DEPTH = 17;
-  localparam int STATE_HOLD_LEVEL = 8;
+  localparam int STATE_BUFFER_DEPTH = 18;
+  localparam int STATE_HOLD_LEVEL = 11;
   // drains per bank half
   localparam int KEY_DRAINS = 1;
   localparam int STATE_DRAINS = WAYS;
