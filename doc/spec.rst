@@ -168,16 +168,18 @@ transfer. The rules are as follows.
    of the macro is skipped and the copy is forwarded, so one flow at full rate never reads and
    writes one bank in the same cycle.
 4. Key writes are posted in P5 to a shared buffer of ten entries, and state writes in P8 to a
-   shared buffer of seventeen. A write to a location already buffered replaces that entry. Each
-   cycle, one buffered write of each bank half (index bit 8) drains to its macro, if that macro
-   is not read in the cycle. The state buffer chooses that write a cycle ahead and prefers one
-   whose macro the next state read leaves idle, where the read is expected in the way that the
-   registered P3 compare matched. A state write posted in the choosing cycle is taken only when
-   no buffered write is preferred. ``in_ready`` is held low while the key buffer holds four
-   entries or the state buffer eight, counted from registers with the current cycle's write taken
-   as certain. Operations already accepted still post their writes after the hold, up to seven
-   keys and ten states, which the remaining entries take even when no entry can drain. A state
-   hold at four entries stalled hits about once in 5,000 cycles, so it sits at eight.
+   shared buffer of eighteen. A write to a location already buffered replaces that entry. Each
+   cycle, one buffered key write of each bank half (index bit 8) drains to its macro, and every
+   state macro takes one buffered write of its own, if the macro is not read in the cycle. Each
+   drain is chosen a cycle ahead, the lowest waiting entry first, and a write posted in the
+   choosing cycle is taken only when no entry waits. A state drain that meets a read of its macro
+   is tried again in the next cycle, while a key drain moves on to another entry. ``in_ready`` is
+   held low while the key buffer holds four entries or the state buffer eleven, counted from
+   registers with the current cycle's write taken as certain. Operations already accepted still
+   post their writes after the hold, up to seven keys and ten states. The key buffer takes its
+   seven even when no entry can drain. The state reads of those operations end after the
+   seventh cycle, so every macro with a waiting write drains from then on and the last three state
+   writes are met by drains. The state buffer therefore needs its hold plus seven entries.
 5. The P7 update is a one-cycle loop. Its forward select takes the newest state of the location,
    including the word that P7 itself produced in the previous cycle, so consecutive descriptors of
    one flow each update it exactly once.
@@ -460,7 +462,7 @@ The 111,693 cells take 14,254 um\ :sup:`2` before the scan swap, against the 10,
 planned, so the area is 43% over the plan while the count is more than twice the estimate. ASAP7
 builds most functions from small cells and gives every flop an inverted output, which raises the
 count more than the area. A top-count entry holds 162 flops in the list and 161 in the report
-buffer, which the plan did not count. The pipeline's write buffers of 10 and 17 entries, with
+buffer, which the plan did not count. The pipeline's write buffers of 10 and 18 entries, with
 their forwarding compares and staged drains, replace the plan's two of 4, and the split of the
 compare and the decision added a stage of registers.
 
@@ -709,12 +711,11 @@ Throughput
 
 With no new flows and no internal work every cycle carries a descriptor while the hits spread over
 both bank halves. One flow at full rate does not stall, because its state is forwarded instead of
-read (hazard rule 3). When every hit falls in one bank half, that half must take one state write
-per cycle, and a cycle in which all of its buffered writes wait for the macro being read leaves a
-backlog that only a replaced entry or a stall removes. Random hits over 600 flows with every
-candidate in bank 0 lose 11 to 105 cycles in 20,000 (0.995 to 0.999 descriptors per cycle), and 48
-flows in one state macro, which every hit both reads and writes, run at 0.60 to 0.66 descriptors
-per cycle.
+read (hazard rule 3). When every hit falls in one bank half, each hit reads and writes a state
+macro of that half, and a run of reads of one macro leaves its writes waiting in the buffer. The
+state hold of eleven entries is set for this case. Random hits over 600 flows with every candidate
+in bank 0 run without a stall for 20,000 cycles on seeds 1 to 40. 48 flows in one state macro,
+which every hit both reads and writes, run at 0.63 to 0.75 descriptors per cycle.
 
 With new flows, KICK and RETRY take at most one slot in ``INTERNAL_SHARE`` (12) while
 descriptors wait, so descriptors get at least 11 of every 12 slots (0.917) in any state of the
