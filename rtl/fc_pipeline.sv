@@ -69,16 +69,17 @@ module fc_pipeline
   // reaches its hold level. Operations already in P0 to P5, and one transferred in the cycle the
   // hold registers, still post up to seven key writes, with no drain when every entry waits for a
   // key read. Those in P0 to P8 with the same one post up to ten state writes, but their state
-  // reads end after the seventh, and every state macro has a drain of its own, so the last three
-  // writes are met by drains and the state buffer needs its hold level plus seven entries. A hold
-  // at eight stalled random hits over flows crowded into one bank half, and one at eleven does not.
+  // reads end after the seventh, and from then on each bank half with a waiting state write drains
+  // at least one per cycle, so the last three writes are met by drains and the state buffer needs
+  // its hold level plus seven entries. With two state drains per half, holds at nine and ten still
+  // stalled random hits over flows crowded into one bank half, and one at eleven does not.
   localparam int KEY_BUFFER_DEPTH = 10;
   localparam int KEY_HOLD_LEVEL = 4;
   localparam int STATE_BUFFER_DEPTH = 18;
   localparam int STATE_HOLD_LEVEL = 11;
-  // drains per bank half
+  // drain ports per bank half
   localparam int KEY_DRAINS = 1;
-  localparam int STATE_DRAINS = WAYS;
+  localparam int STATE_DRAINS = 2;
   localparam logic [2:0] TRANSIT = 3'd4;
   localparam logic [11:0] SCAN_LAST = 12'(WAYS * WAY_ENTRIES + STASH_SLOTS - 1);
 
@@ -179,10 +180,9 @@ module fc_pipeline
   // write buffers
   logic                                    key_push;
   logic [2*WAYS-1:0]                       key_macro_busy;
-  logic [1:0][KEY_DRAINS-1:0]              key_drain_valid;
-  logic [1:0][KEY_DRAINS-1:0][1:0]         key_drain_way;
-  logic [1:0][KEY_DRAINS-1:0][7:0]         key_drain_address;
-  logic [1:0][KEY_DRAINS-1:0][KEY_BITS-1:0] key_drain_data;
+  logic [2*WAYS-1:0]                       key_macro_write;
+  logic [2*WAYS-1:0][7:0]                  key_macro_address;
+  logic [2*WAYS-1:0][KEY_BITS-1:0]         key_macro_data;
   logic [KEY_BUFFER_DEPTH-1:0]             key_entry_valid;
   logic [KEY_BUFFER_DEPTH-1:0][1:0]        key_entry_way;
   logic [KEY_BUFFER_DEPTH-1:0][INDEX_BITS-1:0] key_entry_index;
@@ -191,6 +191,8 @@ module fc_pipeline
 
   logic                                    state_push;
   logic [2*WAYS-1:0]                       state_macro_busy;
+  logic [2*WAYS-1:0]                       state_busy_next;
+  logic [WAYS-1:0]                         expected_read;
   logic [STATE_BUFFER_DEPTH-1:0]           state_drain_done;
   logic [WAYS-1:0]                         state_in_flight4;
   logic                                    p5_read_skip;
@@ -206,10 +208,9 @@ module fc_pipeline
   logic [STATE_BUFFER_DEPTH-1:0]           state_match8;
   logic [WAYS-1:0][KEY_BUFFER_DEPTH-1:0]   buffer_hit2;
   logic [WAYS-1:0][KEY_BUFFER_DEPTH-1:0]   buffer_hit3;
-  logic [1:0][STATE_DRAINS-1:0]            state_drain_valid;
-  logic [1:0][STATE_DRAINS-1:0][1:0]       state_drain_way;
-  logic [1:0][STATE_DRAINS-1:0][7:0]       state_drain_address;
-  logic [1:0][STATE_DRAINS-1:0][STATE_BITS-1:0] state_drain_data;
+  logic [2*WAYS-1:0]                       state_macro_write;
+  logic [2*WAYS-1:0][7:0]                  state_macro_address;
+  logic [2*WAYS-1:0][STATE_BITS-1:0]       state_macro_data;
   logic [STATE_BUFFER_DEPTH-1:0]           state_entry_valid;
   logic [STATE_BUFFER_DEPTH-1:0][1:0]      state_entry_way;
   logic [STATE_BUFFER_DEPTH-1:0][INDEX_BITS-1:0] state_entry_index;
@@ -650,25 +651,27 @@ module fc_pipeline
     end
   end
 
+  // The P5 state read of the next cycle is expected in the way whose registered compare found the
+  // key, or in the target way of a SCAN or ACCESS, and in every candidate when no way is known. A
+  // wrong guess costs a drain only, since each drain is checked against the read itself.
+  for (genvar way = 0; way < WAYS; way++) begin : g_expected_read
+    assign expected_read[way] = reads_all_ways ? valid4[way] & equal4[way] : (info[4].target_way == 2'(way));
+  end
+
   for (genvar way = 0; way < WAYS; way++) begin : g_way
-    localparam int KEY_PORT = way % KEY_DRAINS;
-    localparam int STATE_PORT = way % STATE_DRAINS;
-
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-      logic key_drain_here;
-      logic state_drain_here;
+      localparam int MACRO = 2 * way + bank;
 
-      assign key_macro_busy[2 * way + bank] = key_read_way[way] & (index2[way][8] == 1'(bank));
-      assign key_drain_here = key_drain_valid[bank][KEY_PORT] & (key_drain_way[bank][KEY_PORT] == 2'(way));
-      assign key_ram_enable[way][bank] = key_macro_busy[2 * way + bank] | key_drain_here;
-      assign key_ram_write[way][bank] = key_drain_here;
-      assign key_ram_address[way][bank] = key_macro_busy[2 * way + bank] ? index2[way][7:0] : key_drain_address[bank][KEY_PORT];
+      assign key_macro_busy[MACRO] = key_read_way[way] & (index2[way][8] == 1'(bank));
+      assign key_ram_enable[way][bank] = key_macro_busy[MACRO] | key_macro_write[MACRO];
+      assign key_ram_write[way][bank] = key_macro_write[MACRO];
+      assign key_ram_address[way][bank] = key_macro_busy[MACRO] ? index2[way][7:0] : key_macro_address[MACRO];
 
-      assign state_macro_busy[2 * way + bank] = state_read & (p5_dec.table_way == 2'(way)) & (p5_dec.table_index[8] == 1'(bank));
-      assign state_drain_here = state_drain_valid[bank][STATE_PORT] & (state_drain_way[bank][STATE_PORT] == 2'(way));
-      assign state_ram_enable[way][bank] = state_macro_busy[2 * way + bank] | state_drain_here;
-      assign state_ram_write[way][bank] = state_drain_here;
-      assign state_ram_address[way][bank] = state_macro_busy[2 * way + bank] ? p5_dec.table_index[7:0] : state_drain_address[bank][STATE_PORT];
+      assign state_macro_busy[MACRO] = state_read & (p5_dec.table_way == 2'(way)) & (p5_dec.table_index[8] == 1'(bank));
+      assign state_busy_next[MACRO] = info[4].valid & (index4[way][8] == 1'(bank)) & (expected_read[way] | ~|expected_read);
+      assign state_ram_enable[way][bank] = state_macro_busy[MACRO] | state_macro_write[MACRO];
+      assign state_ram_write[way][bank] = state_macro_write[MACRO];
+      assign state_ram_address[way][bank] = state_macro_busy[MACRO] ? p5_dec.table_index[7:0] : state_macro_address[MACRO];
 
       fc_sram_256x128 u_key_ram (
         .clk          (clk),
@@ -676,7 +679,7 @@ module fc_pipeline
         .chip_enable  (key_ram_enable[way][bank]),
         .write_enable (key_ram_write[way][bank]),
         .address      (key_ram_address[way][bank]),
-        .write_data   (key_drain_data[bank][KEY_PORT]),
+        .write_data   (key_macro_data[MACRO]),
         .read_data    (key_ram_data[way][bank])
       );
 
@@ -686,7 +689,7 @@ module fc_pipeline
         .chip_enable  (state_ram_enable[way][bank]),
         .write_enable (state_ram_write[way][bank]),
         .address      (state_ram_address[way][bank]),
-        .write_data   (state_drain_data[bank][STATE_PORT]),
+        .write_data   (state_macro_data[MACRO]),
         .read_data    (state_ram_data[way][bank])
       );
     end
@@ -1034,10 +1037,11 @@ module fc_pipeline
     .push_data   (p5_key),
     .push_match  (key_match5[p5_dec.table_way]),
     .macro_busy  (key_macro_busy),
-    .drain_valid (key_drain_valid),
-    .drain_way   (key_drain_way),
-    .drain_address (key_drain_address),
-    .drain_data  (key_drain_data),
+    // the next key read's banks come out of the hash too late to steer the staged drain
+    .busy_next   ('0),
+    .macro_write (key_macro_write),
+    .macro_address (key_macro_address),
+    .macro_data  (key_macro_data),
     .drain_done  (key_drain_done),
     .write_entry (key_write_entry),
     .entry_valid (key_entry_valid),
@@ -1350,10 +1354,10 @@ module fc_pipeline
     .push_data   (committed_table_state),
     .push_match  (state_match8),
     .macro_busy  (state_macro_busy),
-    .drain_valid (state_drain_valid),
-    .drain_way   (state_drain_way),
-    .drain_address (state_drain_address),
-    .drain_data  (state_drain_data),
+    .busy_next   (state_busy_next),
+    .macro_write (state_macro_write),
+    .macro_address (state_macro_address),
+    .macro_data  (state_macro_data),
     .drain_done  (state_drain_done),
     .write_entry (state_write_entry),
     .entry_valid (state_entry_valid),

@@ -15,10 +15,10 @@ module fc_write_buffer
   input  logic [DEPTH-1:0]                push_match,
 
   input  logic [2*WAYS-1:0]               macro_busy,
-  output logic [1:0][DRAINS-1:0]          drain_valid,
-  output logic [1:0][DRAINS-1:0][1:0]     drain_way,
-  output logic [1:0][DRAINS-1:0][7:0]     drain_address,
-  output logic [1:0][DRAINS-1:0][127:0]   drain_data,
+  input  logic [2*WAYS-1:0]               busy_next,
+  output logic [2*WAYS-1:0]               macro_write,
+  output logic [2*WAYS-1:0][7:0]          macro_address,
+  output logic [2*WAYS-1:0][127:0]        macro_data,
   output logic [DEPTH-1:0]                drain_done,
   output logic [DEPTH-1:0]                write_entry,
 
@@ -34,8 +34,8 @@ module fc_write_buffer
   logic [1:0][DRAINS-1:0][DEPTH-1:0] staged_entry;
   logic [1:0][DRAINS-1:0][1:0]       staged_way;
   logic [1:0][DRAINS-1:0][7:0]       staged_address;
-  logic [1:0][DRAINS-1:0][DEPTH-1:0] eligible;
-  logic [1:0][DRAINS-1:0][DEPTH-1:0] drain_select;
+  logic [1:0][DRAINS-1:0]            drain_valid;
+  logic [1:0][DRAINS-1:0][127:0]     drain_data;
   logic [DEPTH-1:0]      same_location;
   logic [DEPTH-1:0]      free_select;
   logic [DEPTH-1:0]      write_select;
@@ -46,18 +46,18 @@ module fc_write_buffer
   logic [COUNT_BITS-1:0] valid_count;
   logic [COUNT_BITS-1:0] drain_count;
 
-  // Each bank half has DRAINS drain ports, and port p serves the ways whose number modulo DRAINS
-  // is p, so the drains of one half always aim at different macros. A drain is staged one cycle
-  // ahead, from registers and the push of that cycle, and its write goes to the macro only if the
-  // macro is not read in the drain cycle. Address and enable come from flops, and the data from
-  // the entry itself through a one-hot select that is also a register, so a write that replaced
-  // the entry meanwhile is the one drained. The entry stays valid, and visible to every compare,
-  // until its write is done.
+  if (DRAINS != 1 && DRAINS != 2) begin : g_drains_unsupported
+    $error("fc_write_buffer takes one or two drains per bank half");
+  end
+
+  // A drain is staged one cycle ahead, from registers and the push of that cycle, and its write
+  // goes to the macro only if the macro is not read in the drain cycle. Address and enable come
+  // from flops, and the data from the entry itself through a one-hot select that is also a
+  // register, so a write that replaced the entry meanwhile is the one drained. The entry stays
+  // valid, and visible to every compare, until its write is done.
   for (genvar bank = 0; bank < 2; bank++) begin : g_drain
     for (genvar port = 0; port < DRAINS; port++) begin : g_port
-      assign drain_way[bank][port] = (staged_way[bank][port] & ~2'(DRAINS - 1)) | 2'(port);
-      assign drain_valid[bank][port] = staged_valid[bank][port] & ~macro_busy[{drain_way[bank][port], 1'(bank)}];
-      assign drain_address[bank][port] = staged_address[bank][port];
+      assign drain_valid[bank][port] = staged_valid[bank][port] & ~macro_busy[{staged_way[bank][port], 1'(bank)}];
 
       always_comb begin
         drain_data[bank][port] = '0;
@@ -103,61 +103,198 @@ module fc_write_buffer
   assign write_entry = write_select;
   assign valid_next = (entry_valid & ~drain_done) | write_select;
 
-  // Next drain of each port, the lowest waiting entry of its macros. The push of this cycle is
-  // staged only when no entry waits, so that a lone write drains in the cycle after its push while
-  // waiting entries still go first. A port of one macro keeps a write that met a read of that
-  // macro and tries it again, while a shared port moves on, so that one busy macro does not hold
-  // back the others. The keep acts only on the register enables, because the drain is late.
-  for (genvar bank = 0; bank < 2; bank++) begin : g_stage
-    for (genvar port = 0; port < DRAINS; port++) begin : g_port
-      logic push_here;
-      logic take_push;
-      logic retry;
+  // lowest offered way, among the ways expected idle when there are any
+  function automatic logic [WAYS-1:0] first_way(input logic [WAYS-1:0] offered, input logic [WAYS-1:0] idle);
+    logic [WAYS-1:0] pool;
+    pool = |(offered & idle) ? offered & idle : offered;
+    return pool & (~pool + WAYS'(1));
+  endfunction
+
+  // One port per bank half stages the lowest waiting entry of the half, and the push of this cycle
+  // only when no entry waits, so that a lone write drains in the cycle after its push while
+  // waiting entries still go first. A drain that meets a read is dropped and the entry waits again.
+  if (DRAINS == 1) begin : g_single
+    for (genvar bank = 0; bank < 2; bank++) begin : g_stage
+      logic [DEPTH-1:0] eligible;
+      logic [DEPTH-1:0] drain_select;
+      logic             push_here;
+      logic             take_push;
 
       for (genvar entry = 0; entry < DEPTH; entry++) begin : g_eligible
-        assign eligible[bank][port][entry] = entry_valid[entry] & (entry_index[entry][8] == 1'(bank))
-          & (2'(entry_way[entry] % DRAINS) == 2'(port)) & ~staged_entry[bank][port][entry];
+        assign eligible[entry] = entry_valid[entry] & (entry_index[entry][8] == 1'(bank)) & ~staged_entry[bank][0][entry];
       end
 
-      assign push_here = push & (push_index[8] == 1'(bank)) & (2'(push_way % DRAINS) == 2'(port));
-      assign take_push = push_here & ~|eligible[bank][port];
-      assign retry = (DRAINS == WAYS) & staged_valid[bank][port] & ~drain_valid[bank][port];
+      assign push_here = push & (push_index[8] == 1'(bank));
+      assign take_push = push_here & ~|eligible;
 
       always_comb begin
-        drain_select[bank][port] = '0;
+        drain_select = '0;
         for (int entry = DEPTH - 1; entry >= 0; entry--) begin
-          if (eligible[bank][port][entry]) begin
-            drain_select[bank][port] = '0;
-            drain_select[bank][port][entry] = 1'b1;
+          if (eligible[entry]) begin
+            drain_select = '0;
+            drain_select[entry] = 1'b1;
           end
         end
       end
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          staged_valid[bank][port] <= 1'b0;
+          staged_valid[bank][0] <= 1'b0;
         end else begin
-          staged_valid[bank][port] <= retry | |eligible[bank][port] | push_here;
+          staged_valid[bank][0] <= |eligible | push_here;
         end
       end
 
       always_ff @(posedge clk) begin
-        if (take_push & ~retry) begin
-          staged_entry[bank][port] <= write_select;
-          staged_way[bank][port] <= push_way;
-          staged_address[bank][port] <= push_index[7:0];
-        end else if (~retry) begin
-          staged_entry[bank][port] <= drain_select[bank][port];
-          staged_way[bank][port] <= '0;
-          staged_address[bank][port] <= '0;
+        if (take_push) begin
+          staged_entry[bank][0] <= write_select;
+          staged_way[bank][0] <= push_way;
+          staged_address[bank][0] <= push_index[7:0];
+        end else begin
+          staged_entry[bank][0] <= drain_select;
+          staged_way[bank][0] <= '0;
+          staged_address[bank][0] <= '0;
           for (int entry = 0; entry < DEPTH; entry++) begin
-            if (drain_select[bank][port][entry]) begin
-              staged_way[bank][port] <= entry_way[entry];
-              staged_address[bank][port] <= entry_index[entry][7:0];
+            if (drain_select[entry]) begin
+              staged_way[bank][0] <= entry_way[entry];
+              staged_address[bank][0] <= entry_index[entry][7:0];
             end
           end
         end
       end
+
+      for (genvar way = 0; way < WAYS; way++) begin : g_macro
+        assign macro_write[2 * way + bank] = drain_valid[bank][0] & (staged_way[bank][0] == 2'(way));
+        assign macro_address[2 * way + bank] = staged_address[bank][0];
+        assign macro_data[2 * way + bank] = drain_data[bank][0];
+      end
+    end
+
+  end else begin : g_dual
+    localparam logic [1:0][WAYS-1:0] PORT_WAYS = {~WAYS'(1), ~(WAYS'(1) << (WAYS - 1))};
+
+    // Two ports per bank half aim at two different ways. Each way offers its lowest waiting entry,
+    // or the push of this cycle when none of its entries waits, and the first two ways in order of
+    // way number are taken, those that the next state read is expected to leave idle first. The
+    // lower way of the two goes to port 0, so port 0 never aims at the last way and port 1 never
+    // at way 0, and only the macros of the middle ways need a data select between the ports.
+    // A port whose drain met a read keeps its entry and tries it again, and the other port then
+    // picks among its remaining ways. The drains are late, so the keep only selects between
+    // choices made in parallel and drives the register enables.
+    for (genvar bank = 0; bank < 2; bank++) begin : g_stage
+      logic [WAYS-1:0][DEPTH-1:0] eligible;
+      logic [WAYS-1:0][DEPTH-1:0] way_entry;
+      logic [WAYS-1:0][7:0]       way_address;
+      logic [WAYS-1:0]            offered;
+      logic [WAYS-1:0]            idle_next;
+      logic [WAYS-1:0]            first;
+      logic [WAYS-1:0]            second;
+      logic [WAYS-1:0]            pair;
+      logic [WAYS-1:0]            lower;
+      logic [WAYS-1:0]            upper;
+      logic [1:0][WAYS-1:0]       held;
+      logic [1:0][WAYS-1:0]       beside;
+      logic [1:0][WAYS-1:0]       choice;
+      logic [1:0][WAYS-1:0]       aim;
+      logic [1:0]                 retry;
+
+      for (genvar way = 0; way < WAYS; way++) begin : g_way
+        logic [DEPTH-1:0] lowest;
+        logic             push_here;
+
+        for (genvar entry = 0; entry < DEPTH; entry++) begin : g_eligible
+          assign eligible[way][entry] = entry_valid[entry] & (entry_index[entry][8] == 1'(bank)) & (entry_way[entry] == 2'(way))
+            & ~staged_entry[bank][0][entry] & ~staged_entry[bank][1][entry];
+        end
+
+        always_comb begin
+          lowest = '0;
+          for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+            if (eligible[way][entry]) begin
+              lowest = '0;
+              lowest[entry] = 1'b1;
+            end
+          end
+        end
+
+        always_comb begin
+          way_address[way] = push_index[7:0];
+          if (|eligible[way]) begin
+            way_address[way] = '0;
+            for (int entry = 0; entry < DEPTH; entry++) begin
+              if (lowest[entry]) begin
+                way_address[way] = way_address[way] | entry_index[entry][7:0];
+              end
+            end
+          end
+        end
+
+        assign push_here = push & (push_index[8] == 1'(bank)) & (push_way == 2'(way));
+        assign offered[way] = |eligible[way] | push_here;
+        assign way_entry[way] = |eligible[way] ? lowest : write_select;
+        assign idle_next[way] = ~busy_next[2 * way + bank];
+      end
+
+      for (genvar port = 0; port < 2; port++) begin : g_port
+        assign held[port] = staged_valid[bank][port] ? WAYS'(1) << staged_way[bank][port] : '0;
+        assign retry[port] = staged_valid[bank][port] & ~drain_valid[bank][port];
+      end
+
+      assign first = first_way(offered, idle_next);
+      assign second = first_way(offered & ~first, idle_next);
+      assign pair = first | second;
+      assign lower = pair & (~pair + WAYS'(1));
+      assign upper = pair & ~lower;
+      assign beside[0] = first_way(offered & ~held[1] & PORT_WAYS[0], idle_next);
+      assign beside[1] = first_way(offered & ~held[0] & PORT_WAYS[1], idle_next);
+      assign choice[0] = retry[1] ? beside[0] : (lower & PORT_WAYS[0]);
+      assign choice[1] = retry[0] ? beside[1] : (upper | (lower & ~PORT_WAYS[0]));
+
+      for (genvar port = 0; port < 2; port++) begin : g_register
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            staged_valid[bank][port] <= 1'b0;
+            aim[port] <= '0;
+          end else if (!retry[port]) begin
+            staged_valid[bank][port] <= |choice[port];
+            aim[port] <= choice[port];
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          if (!retry[port]) begin
+            staged_entry[bank][port] <= '0;
+            staged_way[bank][port] <= '0;
+            staged_address[bank][port] <= '0;
+            for (int way = 0; way < WAYS; way++) begin
+              if (choice[port][way]) begin
+                staged_entry[bank][port] <= way_entry[way];
+                staged_way[bank][port] <= 2'(way);
+                staged_address[bank][port] <= way_address[way];
+              end
+            end
+          end
+        end
+      end
+
+      for (genvar way = 0; way < WAYS; way++) begin : g_macro
+        assign macro_write[2 * way + bank] = (aim[0][way] | aim[1][way]) & ~macro_busy[2 * way + bank];
+        if (way == 0) begin : g_lower
+          assign macro_address[2 * way + bank] = staged_address[bank][0];
+          assign macro_data[2 * way + bank] = drain_data[bank][0];
+        end else if (way == WAYS - 1) begin : g_upper
+          assign macro_address[2 * way + bank] = staged_address[bank][1];
+          assign macro_data[2 * way + bank] = drain_data[bank][1];
+        end else begin : g_both
+          assign macro_address[2 * way + bank] = aim[1][way] ? staged_address[bank][1] : staged_address[bank][0];
+          assign macro_data[2 * way + bank] = aim[1][way] ? drain_data[bank][1] : drain_data[bank][0];
+        end
+      end
+
+      port_ways : assert property (@(posedge clk) disable iff (!rst_n) !(|(aim[0] & ~PORT_WAYS[0]) || |(aim[1] & ~PORT_WAYS[1])));
+      ports_apart : assert property (@(posedge clk) disable iff (!rst_n) !(|(aim[0] & aim[1])));
+      aim_matches : assert property (@(posedge clk) disable iff (!rst_n)
+        (aim[0] == held[0]) && (aim[1] == held[1]));
     end
   end
 
@@ -212,12 +349,12 @@ module fc_write_buffer
 
       for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
         drain_location : assert property (@(posedge clk) disable iff (!rst_n) (drain_valid[bank][port] && staged_entry[bank][port][entry])
-          |-> (entry_valid[entry] && (entry_way[entry] == drain_way[bank][port]) && (entry_index[entry] == {1'(bank), drain_address[bank][port]})));
+          |-> (entry_valid[entry] && (entry_way[entry] == staged_way[bank][port]) && (entry_index[entry] == {1'(bank), staged_address[bank][port]})));
       end
 
       for (genvar other = port + 1; other < DRAINS; other++) begin : g_other
         distinct_macros : assert property (@(posedge clk) disable iff (!rst_n)
-          !(drain_valid[bank][port] && drain_valid[bank][other] && (drain_way[bank][port] == drain_way[bank][other])));
+          !(drain_valid[bank][port] && drain_valid[bank][other] && (staged_way[bank][port] == staged_way[bank][other])));
       end
     end
   end
