@@ -71,8 +71,8 @@ module fc_pipeline
   // key read. Those in P0 to P8 with the same one post up to ten state writes, but their state
   // reads end after the seventh, and from then on each bank half with a waiting state write drains
   // at least one per cycle, so the last three writes are met by drains and the state buffer needs
-  // its hold level plus seven entries. With two state drains per half, holds at nine and ten still
-  // stalled random hits over flows crowded into one bank half, and one at eleven does not.
+  // its hold level plus seven entries. With two state drains per half, random hits over flows
+  // crowded into one bank half run without a stall at a hold of eleven.
   localparam int KEY_BUFFER_DEPTH = 10;
   localparam int KEY_HOLD_LEVEL = 4;
   localparam int STATE_BUFFER_DEPTH = 18;

@@ -46,6 +46,12 @@ module fc_write_buffer
   logic [COUNT_BITS-1:0] valid_count;
   logic [COUNT_BITS-1:0] drain_count;
 
+  function automatic logic [DEPTH-1:0] parity_mask(input int parity);
+    for (int entry = 0; entry < DEPTH; entry++) parity_mask[entry] = (entry % 2 == parity);
+  endfunction
+
+  localparam logic [1:0][DEPTH-1:0] ENTRY_PARITY = {parity_mask(1), parity_mask(0)};
+
   if (DRAINS != 1 && DRAINS != 2) begin : g_drains_unsupported
     $error("fc_write_buffer takes one or two drains per bank half");
   end
@@ -61,7 +67,7 @@ module fc_write_buffer
 
       always_comb begin
         drain_data[bank][port] = '0;
-        for (int entry = 0; entry < DEPTH; entry++) begin
+        for (int entry = port; entry < DEPTH; entry += DRAINS) begin
           if (staged_entry[bank][port][entry]) begin
             drain_data[bank][port] = drain_data[bank][port] | entry_data[entry];
           end
@@ -171,84 +177,91 @@ module fc_write_buffer
     end
 
   end else begin : g_dual
-    localparam logic [1:0][WAYS-1:0] PORT_WAYS = {~WAYS'(1), ~(WAYS'(1) << (WAYS - 1))};
-
-    // Two ports per bank half aim at two different ways. Each way offers its lowest waiting entry,
-    // or the push of this cycle when none of its entries waits, and the first two ways in order of
-    // way number are taken, those that the next state read is expected to leave idle first. The
-    // lower way of the two goes to port 0, so port 0 never aims at the last way and port 1 never
-    // at way 0, and only the macros of the middle ways need a data select between the ports.
-    // A port whose drain met a read keeps its entry and tries it again, and the other port then
-    // picks among its remaining ways. The drains are late, so the keep only selects between
-    // choices made in parallel and drives the register enables.
+    // Two ports per bank half aim at two different ways. Port 0 drains only even entries and
+    // port 1 only odd ones, so each data select spans half the buffer. For each port, every way
+    // offers its lowest waiting entry of the port's parity, or the push of this cycle when it lands
+    // in such an entry and none of them waits. Each port takes the first offered way in way
+    // order, those that the next state read is expected to leave idle first, and the port that
+    // goes second skips the way of the first. Port 0 goes first unless only the other order
+    // stages both. A port whose drain met a read keeps its entry and tries it again, and the other
+    // port then picks among the remaining ways. When the next read is expected in the same macro,
+    // the port lets the entry wait and picks again instead. The drains are late, so the keep only
+    // selects between choices made in parallel and drives the register enables.
     for (genvar bank = 0; bank < 2; bank++) begin : g_stage
-      logic [WAYS-1:0][DEPTH-1:0] eligible;
-      logic [WAYS-1:0][DEPTH-1:0] way_entry;
-      logic [WAYS-1:0][7:0]       way_address;
-      logic [WAYS-1:0]            offered;
+      logic [1:0][WAYS-1:0][DEPTH-1:0] eligible;
+      logic [1:0][WAYS-1:0][DEPTH-1:0] way_entry;
+      logic [1:0][WAYS-1:0][7:0]       way_address;
+      logic [1:0][WAYS-1:0]            offered;
       logic [WAYS-1:0]            idle_next;
-      logic [WAYS-1:0]            first;
-      logic [WAYS-1:0]            second;
-      logic [WAYS-1:0]            pair;
-      logic [WAYS-1:0]            lower;
-      logic [WAYS-1:0]            upper;
+      logic [1:0][WAYS-1:0]       lead;
+      logic [1:0][WAYS-1:0]       follow;
       logic [1:0][WAYS-1:0]       held;
       logic [1:0][WAYS-1:0]       beside;
       logic [1:0][WAYS-1:0]       choice;
       logic [1:0][WAYS-1:0]       aim;
       logic [1:0]                 retry;
+      logic                       lead_first;
 
-      for (genvar way = 0; way < WAYS; way++) begin : g_way
-        logic [DEPTH-1:0] lowest;
-        logic             push_here;
+      for (genvar port = 0; port < 2; port++) begin : g_port_way
+        for (genvar way = 0; way < WAYS; way++) begin : g_way
+          logic [DEPTH-1:0] lowest;
+          logic             push_here;
 
-        for (genvar entry = 0; entry < DEPTH; entry++) begin : g_eligible
-          assign eligible[way][entry] = entry_valid[entry] & (entry_index[entry][8] == 1'(bank)) & (entry_way[entry] == 2'(way))
-            & ~staged_entry[bank][0][entry] & ~staged_entry[bank][1][entry];
-        end
-
-        always_comb begin
-          lowest = '0;
-          for (int entry = DEPTH - 1; entry >= 0; entry--) begin
-            if (eligible[way][entry]) begin
-              lowest = '0;
-              lowest[entry] = 1'b1;
+          for (genvar entry = 0; entry < DEPTH; entry++) begin : g_eligible
+            if (entry % 2 == port) begin : g_own
+              assign eligible[port][way][entry] = entry_valid[entry] & (entry_index[entry][8] == 1'(bank)) & (entry_way[entry] == 2'(way))
+                & ~staged_entry[bank][port][entry];
+            end else begin : g_other
+              assign eligible[port][way][entry] = 1'b0;
             end
           end
-        end
 
-        always_comb begin
-          way_address[way] = push_index[7:0];
-          if (|eligible[way]) begin
-            way_address[way] = '0;
-            for (int entry = 0; entry < DEPTH; entry++) begin
-              if (lowest[entry]) begin
-                way_address[way] = way_address[way] | entry_index[entry][7:0];
+          always_comb begin
+            lowest = '0;
+            for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+              if (eligible[port][way][entry]) begin
+                lowest = '0;
+                lowest[entry] = 1'b1;
               end
             end
           end
-        end
 
-        assign push_here = push & (push_index[8] == 1'(bank)) & (push_way == 2'(way));
-        assign offered[way] = |eligible[way] | push_here;
-        assign way_entry[way] = |eligible[way] ? lowest : write_select;
+          always_comb begin
+            way_address[port][way] = push_index[7:0];
+            if (|eligible[port][way]) begin
+              way_address[port][way] = '0;
+              for (int entry = 0; entry < DEPTH; entry++) begin
+                if (lowest[entry]) begin
+                  way_address[port][way] = way_address[port][way] | entry_index[entry][7:0];
+                end
+              end
+            end
+          end
+
+          assign push_here = push & (push_index[8] == 1'(bank)) & (push_way == 2'(way)) & |(write_select & ENTRY_PARITY[port]);
+          assign offered[port][way] = |eligible[port][way] | push_here;
+          assign way_entry[port][way] = |eligible[port][way] ? lowest : write_select;
+        end
+      end
+
+      for (genvar way = 0; way < WAYS; way++) begin : g_idle
         assign idle_next[way] = ~busy_next[2 * way + bank];
       end
 
       for (genvar port = 0; port < 2; port++) begin : g_port
         assign held[port] = staged_valid[bank][port] ? WAYS'(1) << staged_way[bank][port] : '0;
-        assign retry[port] = staged_valid[bank][port] & ~drain_valid[bank][port];
+        assign retry[port] = staged_valid[bank][port] & ~drain_valid[bank][port] & ~busy_next[{staged_way[bank][port], 1'(bank)}];
       end
 
-      assign first = first_way(offered, idle_next);
-      assign second = first_way(offered & ~first, idle_next);
-      assign pair = first | second;
-      assign lower = pair & (~pair + WAYS'(1));
-      assign upper = pair & ~lower;
-      assign beside[0] = first_way(offered & ~held[1] & PORT_WAYS[0], idle_next);
-      assign beside[1] = first_way(offered & ~held[0] & PORT_WAYS[1], idle_next);
-      assign choice[0] = retry[1] ? beside[0] : (lower & PORT_WAYS[0]);
-      assign choice[1] = retry[0] ? beside[1] : (upper | (lower & ~PORT_WAYS[0]));
+      assign lead[0] = first_way(offered[0], idle_next);
+      assign follow[1] = first_way(offered[1] & ~lead[0], idle_next);
+      assign lead[1] = first_way(offered[1], idle_next);
+      assign follow[0] = first_way(offered[0] & ~lead[1], idle_next);
+      assign lead_first = |follow[1] | ~|follow[0];
+      assign beside[0] = first_way(offered[0] & ~held[1], idle_next);
+      assign beside[1] = first_way(offered[1] & ~held[0], idle_next);
+      assign choice[0] = retry[1] ? beside[0] : (lead_first ? lead[0] : follow[0]);
+      assign choice[1] = retry[0] ? beside[1] : (lead_first ? follow[1] : lead[1]);
 
       for (genvar port = 0; port < 2; port++) begin : g_register
         always_ff @(posedge clk) begin
@@ -268,9 +281,9 @@ module fc_write_buffer
             staged_address[bank][port] <= '0;
             for (int way = 0; way < WAYS; way++) begin
               if (choice[port][way]) begin
-                staged_entry[bank][port] <= way_entry[way];
+                staged_entry[bank][port] <= way_entry[port][way];
                 staged_way[bank][port] <= 2'(way);
-                staged_address[bank][port] <= way_address[way];
+                staged_address[bank][port] <= way_address[port][way];
               end
             end
           end
@@ -279,22 +292,15 @@ module fc_write_buffer
 
       for (genvar way = 0; way < WAYS; way++) begin : g_macro
         assign macro_write[2 * way + bank] = (aim[0][way] | aim[1][way]) & ~macro_busy[2 * way + bank];
-        if (way == 0) begin : g_lower
-          assign macro_address[2 * way + bank] = staged_address[bank][0];
-          assign macro_data[2 * way + bank] = drain_data[bank][0];
-        end else if (way == WAYS - 1) begin : g_upper
-          assign macro_address[2 * way + bank] = staged_address[bank][1];
-          assign macro_data[2 * way + bank] = drain_data[bank][1];
-        end else begin : g_both
-          assign macro_address[2 * way + bank] = aim[1][way] ? staged_address[bank][1] : staged_address[bank][0];
-          assign macro_data[2 * way + bank] = aim[1][way] ? drain_data[bank][1] : drain_data[bank][0];
-        end
+        assign macro_address[2 * way + bank] = aim[1][way] ? staged_address[bank][1] : staged_address[bank][0];
+        assign macro_data[2 * way + bank] = aim[1][way] ? drain_data[bank][1] : drain_data[bank][0];
       end
 
-      port_ways : assert property (@(posedge clk) disable iff (!rst_n) !(|(aim[0] & ~PORT_WAYS[0]) || |(aim[1] & ~PORT_WAYS[1])));
       ports_apart : assert property (@(posedge clk) disable iff (!rst_n) !(|(aim[0] & aim[1])));
       aim_matches : assert property (@(posedge clk) disable iff (!rst_n)
         (aim[0] == held[0]) && (aim[1] == held[1]));
+      entry_parity : assert property (@(posedge clk) disable iff (!rst_n)
+        !(|(staged_entry[bank][0] & ~ENTRY_PARITY[0]) || |(staged_entry[bank][1] & ~ENTRY_PARITY[1])));
     end
   end
 
