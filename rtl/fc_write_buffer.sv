@@ -180,27 +180,25 @@ module fc_write_buffer
     // Two ports per bank half aim at two different ways. Port 0 drains only even entries and
     // port 1 only odd ones, so each data select spans half the buffer. For each port, every way
     // offers its lowest waiting entry of the port's parity, or the push of this cycle when it lands
-    // in such an entry and none of them waits. Each port takes the first offered way in way
-    // order, those that the next state read is expected to leave idle first, and the port that
-    // goes second skips the way of the first. Port 0 goes first unless only the other order
-    // stages both. A port whose drain met a read keeps its entry and tries it again, and the other
-    // port then picks among the remaining ways. When the next read is expected in the same macro,
-    // the port lets the entry wait and picks again instead. The drains are late, so the keep only
-    // selects between choices made in parallel and drives the register enables.
+    // in such an entry and none of them waits. Port 0 takes the first offered way in way order,
+    // those that the next state read is expected to leave idle first, and port 1 takes the first
+    // of its other offered ways. A port whose drain met a read keeps its entry and tries it again,
+    // and the other port then picks among the remaining ways. When the next read is expected in
+    // the same macro, the port lets the entry wait and picks again instead. The drains are late,
+    // so the keep only selects between choices made in parallel and drives the register enables.
     for (genvar bank = 0; bank < 2; bank++) begin : g_stage
       logic [1:0][WAYS-1:0][DEPTH-1:0] eligible;
       logic [1:0][WAYS-1:0][DEPTH-1:0] way_entry;
       logic [1:0][WAYS-1:0][7:0]       way_address;
       logic [1:0][WAYS-1:0]            offered;
       logic [WAYS-1:0]            idle_next;
-      logic [1:0][WAYS-1:0]       lead;
-      logic [1:0][WAYS-1:0]       follow;
+      logic [WAYS-1:0]            lead;
+      logic [WAYS-1:0]            follow;
       logic [1:0][WAYS-1:0]       held;
       logic [1:0][WAYS-1:0]       beside;
       logic [1:0][WAYS-1:0]       choice;
       logic [1:0][WAYS-1:0]       aim;
       logic [1:0]                 retry;
-      logic                       lead_first;
 
       for (genvar port = 0; port < 2; port++) begin : g_port_way
         for (genvar way = 0; way < WAYS; way++) begin : g_way
@@ -253,15 +251,12 @@ module fc_write_buffer
         assign retry[port] = staged_valid[bank][port] & ~drain_valid[bank][port] & ~busy_next[{staged_way[bank][port], 1'(bank)}];
       end
 
-      assign lead[0] = first_way(offered[0], idle_next);
-      assign follow[1] = first_way(offered[1] & ~lead[0], idle_next);
-      assign lead[1] = first_way(offered[1], idle_next);
-      assign follow[0] = first_way(offered[0] & ~lead[1], idle_next);
-      assign lead_first = |follow[1] | ~|follow[0];
+      assign lead = first_way(offered[0], idle_next);
+      assign follow = first_way(offered[1] & ~lead, idle_next);
       assign beside[0] = first_way(offered[0] & ~held[1], idle_next);
       assign beside[1] = first_way(offered[1] & ~held[0], idle_next);
-      assign choice[0] = retry[1] ? beside[0] : (lead_first ? lead[0] : follow[0]);
-      assign choice[1] = retry[0] ? beside[1] : (lead_first ? follow[1] : lead[1]);
+      assign choice[0] = retry[1] ? beside[0] : lead;
+      assign choice[1] = retry[0] ? beside[1] : follow;
 
       for (genvar port = 0; port < 2; port++) begin : g_register
         always_ff @(posedge clk) begin
