@@ -173,9 +173,9 @@ transfer. The rules are as follows.
    bank half takes up to two buffered state writes, to two different ways, if their macros are
    not read in the cycle. Each drain is chosen a cycle ahead. A key drain takes the lowest
    waiting entry of its half. The first state port of a half drains even entries and the second
-   odd ones. For each port, every way offers its lowest waiting entry, and the port takes the
-   first way in way order, preferring those whose macro the next state read leaves idle, while
-   the other port skips that way. That read is expected in the way that the registered P3
+   odd ones. For each port, every way offers its lowest waiting entry. The first port takes the
+   first offered way in way order, preferring those whose macro the next state read leaves idle,
+   and the second port takes the first of its other offered ways in the same order. That read is expected in the way that the registered P3
    compare matched. A write posted in the choosing cycle is taken for its way only when no entry
    of that way waits. A state drain that meets a read of its macro is tried again in the next
    cycle, and the other port of the half then chooses among the other ways, unless the next
@@ -724,7 +724,7 @@ two state drains of the half then go to the other macros. The state hold of elev
 for this case. Random hits over 600 flows with every candidate in bank 0 run without a stall for
 20,000 cycles on seeds 1 to 40. Without the second choice for a drain whose macro is read again
 in the next cycle, seed 24 stalls 7 cycles. 48 flows in one state macro, which every hit both
-reads and writes, run at 0.64 to 0.76 descriptors per cycle.
+reads and writes, run at 0.64 to 0.75 descriptors per cycle.
 
 With new flows, KICK and RETRY take at most one slot in ``INTERNAL_SHARE`` (12) while
 descriptors wait, so descriptors get at least 11 of every 12 slots (0.917) in any state of the
