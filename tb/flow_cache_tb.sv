@@ -1227,6 +1227,7 @@ module flow_cache_tb;
     measure(2000, rate);
     wait_results();
     $display("bank_pair: 48 flows in one state macro, %0.4f descriptors per cycle", rate);
+    sweep_and_check();
 
     phase_buffer_pressure();
     phase_crowded_hits();
@@ -2071,6 +2072,11 @@ module flow_cache_tb;
       end
       wait_results();
       $display("buffer_pressure: %0d flows in one state macro, %0d results", flows.size(), descriptors_seen);
+
+      // Flows are aged out and their records checked before the next core reset, because a word
+      // forwarded from a deep buffer entry shows only in the packet and byte counts. The last
+      // case's flows stay in the table for the fresh flows below.
+      if (size_index < $size(sizes) - 1) sweep_and_check();
     end
 
     while (fresh.size() < 240) begin
@@ -2085,6 +2091,7 @@ module flow_cache_tb;
     end
     repeat (600) send(fresh[random_below(fresh.size())], 0);
     wait_results();
+    sweep_and_check();
   endtask
 
   // hits alone at full rate over flows that crowd bank 0, then over random flows
