@@ -252,6 +252,7 @@ module flow_cache_tb;
   int closes_seen;
   int reports_built [$];
   longint last_record_edge;
+  longint timeout_edge [key_t];
 
   function automatic void scoreboard_reset();
     expected.delete();
@@ -284,6 +285,7 @@ module flow_cache_tb;
     pending_boundaries = 0;
     closes_seen = 0;
     reports_built.delete();
+    timeout_edge.delete();
     watch_history.delete();
     watch_heavy.delete();
     shadow_defaults();
@@ -487,6 +489,7 @@ module flow_cache_tb;
     last_record_edge = edge_count;
     kind = record[241:240];
     key = record[127:0];
+    if (kind == KIND_TIMEOUT) timeout_edge[key] = edge_count;
 
     // records read from the queue macro in test mode carry zero data
     if (test_mode_phase) begin
@@ -1511,6 +1514,7 @@ module flow_cache_tb;
     phase_scan_race();
     phase_closed_entries();
     phase_aged_runs();
+    phase_scan_order();
   endtask
 
   // top-count churn, ties, re-entry and interval rollover
@@ -2466,6 +2470,101 @@ module flow_cache_tb;
   endtask
 
   // export reads in test mode
+  // removal times of aged entries below and above walk position 1024 under full load
+  task automatic phase_scan_order();
+    int           positions [8] = '{16, 400, 812, 1023, 1024, 1044, 1736, 2047};
+    int           scan_rate = 6;
+    int           pass_slots = 2052;
+    key_t         targets [8];
+    key_t         live [$];
+    key_t         key;
+    flow_t        state;
+    logic [127:0] word;
+    logic [31:0]  stamp;
+    logic [1:0]   way;
+    logic [8:0]   index;
+    longint       start_edge;
+    longint       elapsed;
+    int           spacing;
+    int           slot;
+    int           expected_slot;
+    int           first;
+    bit           done;
+
+    restart_core();
+    evictions_expected = 0;
+    export_mode = 0;
+    csr_write(REG_CONTROL, 32'h2);
+    csr_write(REG_TIME_SHIFT, 32'd0);
+    csr_write(REG_TIMEOUT, 32'd50);
+    csr_write(REG_SCAN_RATE, 32'(scan_rate));
+    spacing = scan_rate + 2;
+
+    // aged entries written at known walk positions
+    stamp = timestamp_now + 32'd4000;
+    state.packets = 28'd1;
+    state.bytes = 34'd100;
+    state.first_seen = stored_time(stamp, 5'd0) - 16'd100;
+    state.last_seen = state.first_seen;
+    state.parity = 1'b0;
+    state.interval_bytes = 32'd100;
+    word = state_word(state, 0);
+    for (int word_index = 0; word_index < 4; word_index++) csr_write(REG_ACCESS_STATE0 + 12'(4 * word_index), word[32 * word_index +: 32]);
+    csr_write(REG_ACCESS_VALID, 32'h1);
+    foreach (positions[target]) begin
+      way = 2'(positions[target] / 512);
+      index = 9'(positions[target] % 512);
+      do key = new_key(); while (way_index(key, way) != index);
+      csr_write(REG_ACCESS_LOCATION, {21'h0, way, index});
+      for (int word_index = 0; word_index < 4; word_index++) csr_write(REG_ACCESS_KEY0 + 12'(4 * word_index), key[32 * word_index +: 32]);
+      csr_write(REG_ACCESS_CONTROL, 32'h2);
+      tracked[key] = state;
+      targets[target] = key;
+    end
+
+    // live flows keep every slot busy, so a SCAN runs every SCAN_RATE + 2 cycles
+    if (timestamp_now >= stamp) fail("scan_order: the indirect writes outlasted the timestamp step");
+    timestamp_now = stamp - 1;
+    repeat (8) live.push_back(new_key());
+    foreach (live[number]) send(live[number], 16'd64);
+    wait_results();
+    repeat ((pass_slots + 100) * spacing / 8) foreach (live[number]) send(live[number], 16'd64);
+    cycles(100);
+    csr_write(REG_CONTROL, 32'h3);
+    start_edge = edge_count;
+    done = 0;
+    while (!done && edge_count < start_edge + longint'(pass_slots + 50) * spacing) begin
+      cycles(16);
+      done = 1;
+      foreach (targets[target]) if (!timeout_edge.exists(targets[target])) done = 0;
+    end
+    send_queue.delete();
+    wait_results();
+
+    // SCAN slots from the first removal, against the walk order
+    first = -1;
+    foreach (targets[target]) begin
+      if (!timeout_edge.exists(targets[target])) begin
+        fail($sformatf("aged entry at walk position %0d not removed within one SCAN pass", positions[target]));
+      end else if (first < 0 || timeout_edge[targets[target]] < timeout_edge[targets[first]]) begin
+        first = target;
+      end
+    end
+    if (first < 0) return;
+    foreach (targets[target]) begin
+      if (!timeout_edge.exists(targets[target])) continue;
+      elapsed = timeout_edge[targets[target]] - timeout_edge[targets[first]];
+      slot = int'(real'(elapsed) / real'(spacing));
+      expected_slot = (positions[target] - positions[first] + pass_slots) % pass_slots;
+      $display("scan_order: walk position %0d removed %0d cycles (%0d SCAN slots) after position %0d, expected %0d slots",
+               positions[target], elapsed, slot, positions[first], expected_slot);
+      if (slot != expected_slot) begin
+        fail($sformatf("aged entry at walk position %0d removed %0d SCAN slots after position %0d, expected %0d",
+                       positions[target], slot, positions[first], expected_slot));
+      end
+    end
+  endtask
+
   task automatic phase_test_mode_export();
     key_t flows [$];
     bit   found;
