@@ -2571,6 +2571,10 @@ module flow_cache_tb;
 
     for (int attempt = 0; attempt < 6; attempt++) begin
       restart_core();
+
+      // A SCAN in test mode reads zero or stale words from the macros and can remove a flow with
+      // a record that leaves after test_mode falls, so aging is off while the report drains.
+      csr_write(REG_CONTROL, 32'h2);
       csr_write(REG_INTERVAL, 32'd400);
       flows.delete();
       repeat (24) flows.push_back(new_key());
