@@ -223,11 +223,12 @@ Pipeline), so the findings above apply to it as follows.
   case (``test=new_flow``), and disabling either overlay in a scratch copy failed 8 of the 12
   bench runs.
 - The hold of the second finding is met by buffer depth instead of a count of decided writes.
-  ``in_ready`` falls at four key entries and eleven state entries, counted from registers with
-  the current cycle's write taken as certain, and the key and state buffers hold 10 and 18
-  entries, which leaves room for every write that operations already accepted can still post
-  (seven keys, and ten states of which the last three meet drains). An overflow assertion in the buffer fires in every bench run that overruns it, and
-  ``test=bank_pair`` drives one state macro until the buffer holds 13 entries.
+  ``in_ready`` falls at four key entries and eleven state entries, counted from registers with the
+  current cycle's write taken as certain, and the key and state buffers hold 10 and 18 entries,
+  which leaves room for every write that operations already accepted can still post (seven keys, and
+  ten states of which the last three meet drains). An overflow assertion in the buffer fires in
+  every bench run that overruns it, and ``test=bank_pair`` drives one state macro until the buffer
+  holds 13 entries.
 - Forwarding takes the newest older write (P6, then P7, then P8, then the buffer), as the third
   finding requires.
 - The SCAN cancel covers every younger operation in P5 to P7 that touched the location, as the

@@ -167,26 +167,26 @@ transfer. The rules are as follows.
 3. The P5 state read follows the same rule. When a newer copy of the state is in flight, the read
    of the macro is skipped and the copy is forwarded, so one flow at full rate never reads and
    writes one bank in the same cycle.
-4. Key writes are posted in P5 to a shared buffer of ten entries, and state writes in P8 to a
-   shared buffer of eighteen. A write to a location already buffered replaces that entry. Each
-   cycle, one buffered key write of each bank half (index bit 8) drains to its macro, and each
-   bank half takes up to two buffered state writes, to two different ways, if their macros are
-   not read in the cycle. Each drain is chosen a cycle ahead. A key drain takes the lowest
-   waiting entry of its half. The first state port of a half drains even entries and the second
-   odd ones. For each port, every way offers its lowest waiting entry. The first port takes the
-   first offered way in way order, preferring those whose macro the next state read leaves idle,
-   and the second port takes the first of its other offered ways in the same order. That read is expected in the way that the registered P3
-   compare matched. A write posted in the choosing cycle is taken for its way only when no entry
-   of that way waits. A state drain that meets a read of its macro is tried again in the next
-   cycle, and the other port of the half then chooses among the other ways, unless the next
-   state read is expected in that macro as well, in which case the port chooses again. A key
-   drain moves on to another entry. ``in_ready`` is held low while the key buffer holds four
-   entries or the state buffer eleven, counted from registers with the current cycle's write
-   taken as certain. Operations already accepted still post their writes after the hold, up to seven keys
-   and ten states. The key buffer takes its seven even when no entry can drain. The state reads
-   of those operations end after the seventh cycle, so from then on each bank half with a
-   waiting write drains at least one per cycle and the last three state writes are met by
-   drains. The state buffer therefore needs its hold plus seven entries.
+4. Key writes are posted in P5 to a shared buffer of ten entries, and state writes in P8 to a shared
+   buffer of eighteen. A write to a location already buffered replaces that entry. Each cycle, one
+   buffered key write of each bank half (index bit 8) drains to its macro, and each bank half takes
+   up to two buffered state writes, to two different ways, if their macros are not read in the
+   cycle. Each drain is chosen a cycle ahead. A key drain takes the lowest waiting entry of its
+   half. The first state port of a half drains even entries and the second odd ones. For each port,
+   every way offers its lowest waiting entry. The first port takes the first offered way in way
+   order, preferring those whose macro the next state read leaves idle, and the second port takes
+   the first of its other offered ways in the same order. That read is expected in the way that the
+   registered P3 compare matched. A write posted in the choosing cycle is taken for its way only
+   when no entry of that way waits. A state drain that meets a read of its macro is tried again in
+   the next cycle, and the other port of the half then chooses among the other ways, unless the next
+   state read is expected in that macro as well, in which case the port chooses again. A key drain
+   moves on to another entry. ``in_ready`` is held low while the key buffer holds four entries or
+   the state buffer eleven, counted from registers with the current cycle's write taken as certain.
+   Operations already accepted still post their writes after the hold, up to seven keys and ten
+   states. The key buffer takes its seven even when no entry can drain. The state reads of those
+   operations end after the seventh cycle, so from then on each bank half with a waiting write
+   drains at least one per cycle and the last three state writes are met by drains. The state buffer
+   therefore needs its hold plus seven entries.
 5. The P7 update is a one-cycle loop. Its forward select takes the newest state of the location,
    including the word that P7 itself produced in the previous cycle, so consecutive descriptors of
    one flow each update it exactly once.
@@ -718,13 +718,12 @@ Throughput
 
 With no new flows and no internal work every cycle carries a descriptor while the hits spread over
 both bank halves. One flow at full rate does not stall, because its state is forwarded instead of
-read (hazard rule 3). When every hit falls in one bank half, each hit reads and writes a state
-macro of that half, and a run of reads of one macro leaves its writes waiting in the buffer. The
-two state drains of the half then go to the other macros. The state hold of eleven entries is set
-for this case. Random hits over 600 flows with every candidate in bank 0 run without a stall for
-20,000 cycles on seeds 1 to 40. Without the second choice for a drain whose macro is read again
-in the next cycle, seed 24 stalls 7 cycles. 48 flows in one state macro, which every hit both
-reads and writes, run at 0.64 to 0.75 descriptors per cycle.
+read (hazard rule 3). When every hit falls in one bank half, each hit reads and writes a state macro
+of that half, and a run of reads of one macro leaves its writes waiting in the buffer. The two state
+drains of the half then go to the other macros. The state hold of eleven entries is set for this
+case. Random hits over 600 flows with every candidate in bank 0 run without a stall for 20,000
+cycles on seeds 1 to 40. 48 flows in one state macro, which every hit both reads and writes, run at
+0.64 to 0.75 descriptors per cycle.
 
 With new flows, KICK and RETRY take at most one slot in ``INTERNAL_SHARE`` (12) while
 descriptors wait, so descriptors get at least 11 of every 12 slots (0.917) in any state of the
