@@ -227,8 +227,8 @@ Pipeline), so the findings above apply to it as follows.
   current cycle's write taken as certain, and the key and state buffers hold 10 and 18 entries,
   which leaves room for every write that operations already accepted can still post (seven keys, and
   ten states of which the last three meet drains). An overflow assertion in the buffer fires in
-  every bench run that overruns it, and ``test=bank_pair`` drives one state macro until the buffer
-  holds 13 entries.
+  every bench run that overruns it, and ``test=bank_pair`` drives one state macro until the hold
+  stops descriptors.
 - Forwarding takes the newest older write (P6, then P7, then P8, then the buffer), as the third
   finding requires.
 - The SCAN cancel covers every younger operation in P5 to P7 that touched the location, as the
