@@ -149,8 +149,8 @@ after the review. Each changed the plan and is covered as listed.
        writes after ``in_ready`` falls, up to eight state writes with no drain when all of them
        wait for one macro.
      - serious
-     - Key and state buffers of 10 and 17 entries, with ``in_ready`` held at 4 and 8.
-     - overflow assertions in every run, ``test=bank_pair`` (one macro, 13 entries buffered)
+     - Key and state buffers of 10 and 18 entries, with ``in_ready`` held at 4 and 11.
+     - overflow assertions in every run, ``test=bank_pair`` (one macro until the hold stops descriptors)
    * - I4
      - The Murphi model found that an operation in P2 sampled the valid bits in the cycle an
        older operation committed in P7, and that a hold on a full buffer came too late.

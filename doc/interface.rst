@@ -140,7 +140,7 @@ descriptor never waits. Results leave in transfer order.
 
 - the core is in reset (``in_ready`` falls as soon as ``rst_n`` is asserted);
 - an internal operation has booked the next pipeline slot (see Internal operations);
-- the key write buffer holds four or more entries, or the state write buffer eight or more.
+- the key write buffer holds four or more entries, or the state write buffer eleven or more.
 
 ``res_location`` encodes where the flow is held once the descriptor has been applied:
 
