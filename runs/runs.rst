@@ -411,3 +411,25 @@ area reported by the placer.
      - 0 at global route, 1,895,529 um
      - 1 router violation (M2 spacing at the export SRAM's pin rd_out[207])
      - not read
+   * - r34t
+     - r34's detailed route through the ECO stage and finish of commit ab62e73 (the clock trim)
+       (``runs/r35_drains_and_trim.rst``)
+     - final GDS; no sign-off run; ``make clock-report``'s script passes (337.5 ps, 65.5 ps at SS)
+     - +5.6 (finish report)
+     - 0.0
+     - +0.1 (finish report)
+     - r34's
+     - r34's (1 router violation)
+     - not read
+   * - r35
+     - commit 1a42103 from synthesis: a drain port for every state macro
+       (``runs/r35_drains_and_trim.rst``)
+     - global route; stopped in the global-route repairs for its area (54.7% estimated
+       utilization)
+     - -16.4 (after the tree)
+     - -541.1 (after the tree)
+     - -12.3 (after the tree)
+     - 0 at global route, 2,135,881 um
+     - not routed
+     - 41,008 synthesized, with macros
+

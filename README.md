@@ -19,7 +19,7 @@ stage's DEF.
 
 ![routed](runs/routed.png)
 
-The second picture is run r34's final GDS, which no sign-off check has read: M2 light blue, M3
+The second picture is run r34's final GDS, which sign-off read only in a run with `--only`: M2 light blue, M3
 green and M4 orange drawn solid, M5 to M7 (with the power straps) in stipples, and the SRAM
 macros white. It is drawn by `scripts/gds_picture.py` (`make routed-picture`).
 
@@ -74,37 +74,41 @@ setup and +9.0 ps hold after the repairs; it has no detailed route.
 Run r34 builds commit 280c3bf from synthesis with that grid, and its ECO stage and finish are
 those of commit 91e6d20 (`runs/r34_rebuild.rst`): no overflow at global route, a detailed route
 of 1 h 19 min that leaves one M2 spacing at the export SRAM's pin, +5.5 ps setup and -2.6 ps hold
-in the finish report, and `make clock-report` over its limits (362.0 ps and 97.2 ps at SS); no
-sign-off check has read it.
+in the finish report, and `make clock-report` over its limits (362.0 ps and 97.2 ps at SS). Run
+r34t is run r34's route through the ECO stage and finish of commit ab62e73, with the clock trim;
+the sign-off checks other than the function checks read run r34 with `--only`. Run r35 built the
+drain-per-macro RTL of commit 1a42103 through the global route and was stopped for its area, and
+run r36 builds commit b5b8e14 from synthesis (`runs/r35_drains_and_trim.rst`).
 
-Rows that name run r32 or earlier runs are of the RTL before commits 683ac21, 42a5849 and 280c3bf
-and of the constraints before commit 97fb1cc. Run r34 (`runs/r34_rebuild.rst`) builds commit
-280c3bf and has no sign-off run.
+Rows that name run r34 or earlier runs are of the RTL before the two state drains of commit
+b5b8e14, and rows that name run r32 or earlier also of the RTL before commits 683ac21 and 280c3bf
+and the constraints before commit 97fb1cc. Run r36 (`runs/r35_drains_and_trim.rst`) builds commit
+b5b8e14 with the flow of commit ab62e73 and has no sign-off run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| descriptors per cycle, no new flows | 1.0 | 1.0 on the workload; not met with every hit in one bank half: 0.9953 (93 stall cycles in 20,000) in `test=bank_pair`, a listed miss, and 0.60 to 0.66 with 48 flows in one state macro | `make check-design` on 7bced9b |
-| descriptors per cycle, 2% new flows | at least 0.9 | 0.9696 | same, `test=workload` |
+| descriptors per cycle, no new flows | 1.0 | 1.0 on the workload, and with every hit in one bank half (no stall in 20,000 cycles on seeds 1 to 40, `test=bank_pair`); 0.643 to 0.748 with 48 flows in one state macro, a listed shortfall | `make check-design` on 8553a76; seeds 1 to 40 on b5b8e14 |
+| descriptors per cycle, 2% new flows | at least 0.9 | 0.9696 | `make check-design` on 8553a76, `test=workload` |
 | result latency | at most 11 cycles | 9 | same |
-| mutants caught, all and control | 85% and 70% | open: not judged while `test=bank_pair` fails; 96.7% and 90.0% on commit e6fd257 | `make check-design` on 7bced9b; `make ci` on e6fd257 |
-| line and branch coverage | 90% | open: not judged while `test=bank_pair` fails; 99.5% and 98.2% on commit e6fd257 | same |
+| mutants caught, all and control | 85% and 70% | met: 93.3% and 90.0% (28 of 30 and 18 of 20), 4 survivors (below) | `make check-design` on 8553a76 |
+| line and branch coverage | 90% | met: 99.6% line and 98.3% branch | same |
 | core clock, placed | within 50 ps of 1.0 ns at SS, 5% OCV | met: -7.6 ps (TNS -12.3 ps) after placement repair with SLVT freed for setup repair, ideal clocks; -10.4 ps with the P3 key copies (run r23); -32.3 ps before SLVT (run r15) | r22 |
 | core clock, after the tree | 1.0 GHz at SS, hold at FF | not met: +0.1 ps setup and -20.2 ps hold after the tree's repairs with the SLVT tree (run r22); -3.1 ps and +0.1 ps with the P3 key copies and the chains re-ordered by clock leaf (run r23, 4,877 hold buffers); -81.1 ps and -22.5 ps in run r19 | r22, r23 |
 | core clock, global route | 1.0 GHz at SS, hold at FF | met on global-route parasitics: -17.8 ps setup and -15.2 ps hold before repair on run r23's tree (run r23e), +29.3 ps and +9.8 ps after the setup repair with a 40 ps margin, the hold repair with a 17 ps margin (2,958 buffers) and the slew repair (run r25); run r22 read +10.2 ps and +2.6 ps after its repairs | r25; r22 |
-| core clock, routed | 1.0 GHz at SS, hold at FF | met: sign-off's `slack` passes (69 of 69 items) on run r32 in func, capture and shift at SS, TT and FF: setup +5.1 ps in func at SS, +167.2 ps at TT, +229.6 ps at FF; hold +23.0, +10.6 and +2.3 ps at SS, TT and FF, the worst in every mode on `scan_in[3]` into a key copy's scan input. The finish report reads +5.1 ps and +2.3 ps after the ECO stage's Vt swap (233 cells to SLVT) from -45.8 ps routed and extracted. Run r27: +5.1 ps and +2.7 ps | r32 sign-off; r27 sign-off |
+| core clock, routed | 1.0 GHz at SS, hold at FF | not met on run r34: sign-off's `slack` (`--only`) passes 66 of 69 items, with +5.5 ps setup and -2.7 ps hold at FF in every mode, `scan_in[2]` into a key copy's scan input (2 endpoints). Run r34t's finish report reads +5.6 ps and +0.1 ps after the clock trim; no sign-off check read it. Met on run r32 (69 of 69 items, +5.1 ps setup, +2.3 ps hold at FF) | r34 (`--only`); r34t; r32 sign-off |
 | slew, ports | 320 ps, a buffer at every port | met: sign-off's `electrical` passes (19 of 19 items) on run r32: 319.1 ps worst at SS (the test enable of a clock gate copy), 312.4 ps at TT and 311.0 ps at FF, after the ECO stage's slew swap (6 drivers); every port buffered | r32 sign-off |
 | utilization | 50% | 49.79% at global placement (floorplan check); 51.76% routed, before fill (`layout-checks` on run r32) | `make ci` on e6fd257; r32 |
 | Rev B strip | at most 5% of the cells | 1.65% at global placement; 1.90% of the routed cells (2,438 of 128,593) moved by the outline step on run r32's database (`make revb-compare`, REVB PASS on run r32's Rev B) | `make ci` on e6fd257; r32 |
 | standard cells | about 48,000, corrected to a planned 114,000 synthesized (sign-off's size bar 1.5 times that, 171,000) | 114,807 synthesized (run r34's synthesis report); 113,892 on run r32 (sign-off's figure), 128,593 instances routed, before fill | r34; r32 sign-off |
-| insertion delay, skew | 350 ps, 80 ps | not met on run r34: 362.0 ps and 97.2 ps at SS, 235.9 ps and 62.4 ps at FF after routing, 360.0 ps and 57.3 ps at SS after the tree (`make clock-report`, CLOCK FAIL). Met after routing on run r32 (run r31's tree and route): 331.8 ps and 78.0 ps at SS, 221.9 ps and 55.4 ps at FF (`make clock-report`, CLOCK PASS after the tree and after routing; the skew keeps 2 ps). Run r27's tree: 324.0 ps and 68.8 ps at SS, 218.8 ps and 47.5 ps at FF. Run r20's LVT tree read 365.4 ps at SS | r34; r32 |
-| clock pins | sign-off's `clocks` | met: sign-off's `clocks` passes (24 of 24 items) on run r32: 48.2 ps worst clock-pin slew at TT against 60 ps, 0 of 18,976 pins over; port-register skew 25.1 ps at SS against 50 ps. Run r27 had 9 pins over (67.3 ps), all under one clock gate copy, and runs r24 and r15 20 and 221; the tree stage now halves a copy over 55 ps or 60 um (94 of 663 copies on run r31) | r32 sign-off |
+| insertion delay, skew | 350 ps, 80 ps | met on run r34t (run r34's route with the clock trim): 337.5 ps and 65.5 ps at SS, 233.3 ps and 59.5 ps at FF after routing (`make clock-report`'s script). Run r34 without the trim: 362.0 ps and 97.2 ps at SS after routing, 360.0 ps after the tree. Run r32: 331.8 ps and 78.0 ps | r34t; r34; r32 |
+| clock pins | sign-off's `clocks` | not met on run r34: 23 of 24 items pass, port-register skew 57.3 ps at SS against 50 ps (`u_buffer_key_copy/q[6]` at 334.6 ps, mean 277.3 ps, 4 of 18,871 registers over), clock-pin slew passes; the trim of run r34t was not read by sign-off. Run r32 passed 24 of 24 (25.1 ps port-register skew) | r34 (`--only`); r32 sign-off |
 | global route | no overflow | 0 overflowed edges at 25.70% usage after 12 extra passes (run r22), 0 at 25.98% after 15 on run r23's tree (run r23e); 126 with the gap's capacity cut (run r23d) | r22; r23e |
-| detailed route | no violation | met: sign-off's `routing` passes (5 of 5 items) on run r32: 0 violations, 0 shorts, 0 of 131,156 nets open. Its route (run r31, 64 passes, 1 h 6 min at 12 threads, 37.4 GB) left one M2 spacing at the export SRAM's pin `wd_in[104]`, which the ECO stage's wire edit of commit b956f04 removes. Run r25's route had none after 8 passes (2 h 30 min); runs r15 and r20 stopped after two passes with about 10,000 | r32 sign-off; r31 |
+| detailed route | no violation | not met on run r34: one M2 spacing at the export SRAM's pin `rd_out[207]` (sign-off's `routing`, 4 of 5 items), the class of run r31's one violation, for which the route now keeps V2 off the last track beside each SRAM's pin edge. Run r32 passed (run r31's route with a wire edit) | r34 (`--only`); r32 sign-off |
 | SLVT share | at most 25% | 3.04% of 129,730 cells, 51.88% utilization (`layout-checks`, LAYOUT PASS); run r32: 3.14% | r34; r32 |
 | pin placement | sides of the plan | 583 pins on their sides (`layout-checks`) | r25 |
 | scan chains | 16, chain 0 on `hclk`, balanced | 16 chains of 104 and 1,258 flops, re-ordered by clock leaf after the tree; `make scan-shift` flushed every chain of run r34's hand-off netlist with no mismatch | r34 |
-| static IR drop | 3% | not met: 3.208% on VDD (22.5 mV) and 3.015% on VSS on run r32, at a clock leaf buffer (59 uW) at the end of a 9.2 um rail stub between a channel's only core strap and a state macro's halo. The grid stage of commit a4a9ee0 adds a strap pair at every rail end farther than 4.5 um from a strap (five pairs); the flow's own estimate (`make ir-estimate`, not a sign-off figure) reads 1.53% and 1.35% with it on run r32's placement and sign-off powers, against 3.17% and 2.98% for the grid as built. No run has routed the new grid. Run r27 passed ir; run r15 read 2.33% | r32 sign-off |
-| DRC, LVS, sign-off | SIGNOFF PASS | not met: the full sign-off run on run r32 (commit 1574694, 1 h 53 min) ends SIGNOFF FAIL with 27 checks passed and ir failed: drc passes 3 of 3 items on 175 of the die's 875 windows (87,779 markers in 16 rules that stock blocks break too, not judged), lvs 7 of 7, routing 5 of 5, slack, electrical and clocks. The full run on run r27 failed drc (one V1.S.2 marker) and clocks (9 pins) | r32 sign-off |
+| static IR drop | 3% | met on run r34, the first route of the grid of commit a4a9ee0: 1.60% on VDD (11.2 mV) and 1.54% on VSS (sign-off's `ir`, `--only` run). Run r32 read 3.208% and 3.015% on the grid before it | r34 (`--only`); r32 sign-off |
+| DRC, LVS, sign-off | SIGNOFF PASS | not met: no full sign-off run since run r32 (SIGNOFF FAIL, ir alone). On run r34 (`--only`, no sign-off) drc passes 3 of 3 items on 175 of the die's 875 windows, lvs 7 of 7, and 17 checks pass; clocks, routing and slack miss as in their rows | r34 (`--only`); r32 sign-off |
 
 ## Status
 
@@ -140,25 +144,35 @@ The RTL is frozen at commit 4280c6a, with the Rev A and Rev B outlines in the sp
 there, the last the two P3 key copies of commit b48584d. The floorplan uses the frozen Rev A
 outline since commit 2890df3.
 
-Since run r32 the RTL, constraints and flow have changed as follows, and run r34
-(`runs/r34_rebuild.rst`) rebuilds them from synthesis:
+Since run r32 the RTL, constraints and flow have changed as follows. Run r34
+(`runs/r34_rebuild.rst`) built the first four from synthesis, and run r36
+(`runs/r35_drains_and_trim.rst`) builds all of them:
 
 - The export queue refuses a record only when it is full, 64 records behind the output buffer
   (commit 683ac21). It had refused one in every other cycle while records streamed in, so an
   eviction during an interval report was dropped and a SCAN left aged entries for a later pass.
   `test=topcount` and `test=aging` have phases that fail on the RTL before it.
-- The state write buffer stages each drain against the state read that P5 is expected to make,
-  and a lone write in the cycle of its push (commit 42a5849). Hits over 600 flows with every
-  candidate in one bank half went from 5,020 stall cycles in 20,000 to 93, and hits over 1,200
-  random flows from 4 (on one seed of 40) to none. The first case is still short of one
-  descriptor per cycle (below).
+- Each bank half of the state write buffer drains up to two buffered writes a cycle, to two
+  different macros, through two ports that choose their macros a cycle ahead (commits 9326336 to
+  b5b8e14), with 18 entries and the hold at eleven. One staged drain a half had fallen behind one
+  state write per cycle. Hits over 600 flows whose candidates all lie in bank half 0 now run
+  without a stall for 20,000 cycles on seeds 1 to 40 (before: 11 to 105 stall cycles, and 5,020
+  before commit 42a5849). `test=bank_pair`'s crowded-hits phase fails on the RTL before it. A
+  drain port for every state macro (commit 7db0d16) met the same figure but added 1,800 um2 of
+  synthesized area, more than the fixed outline takes within its utilization band; the two ports
+  add 519 um2 (39,706 um2 with the macros, 119,916 cells).
 - `scan_en` is timed in the mission mode against `clk` with the integration notes' 400 ps input
   delay, to the scan flops' SE pins and the clock gates' test enables, and into the fabric domain
   within one `hclk` period (commits 97fb1cc and f75fbd4). The place stage gives the clock gates'
-  test enables a branch of their own, and the export hold register's enable takes the arriving
-  record's valid through one gate (commit 280c3bf).
+  test enables a branch of their own (commit 280c3bf).
 - `make scan-shift` and `make signoff` shift the chains of the hand-off netlist, in place of the
   tree stage's, whose scan nets the later repairs edit (commit 97fb1cc).
+- The tree stage and the ECO stage give the clock buffer above each sink outside 272 to 338 ps at
+  SS a faster or slower flavour (commit ab62e73). On run r34's route this took the sinks from
+  264.8-362.0 ps to 272.0-337.5 ps and the finish report's hold from -2.6 to +0.1 ps (run r34t).
+- The detailed route puts a V2 keep-out over the 45 nm beside each SRAM's pin edge, where runs r31
+  and r34 each left their one router violation, and the global route's hold margin is 22 ps
+  (commit ab62e73).
 - The ECO stage's wire edits are read from the file that `WIRE_EDITS` names, none by default. The
   two edits of run r31's route are in `flow/wire_edits_r31.tcl`, outside the build; the build ran
   them by default up to commit f44a145, and `make final WIRE_EDITS=flow/wire_edits_r31.tcl` runs
@@ -166,62 +180,41 @@ Since run r32 the RTL, constraints and flow have changed as follows, and run r34
 - Rev B's global route stage repairs slew, setup and hold with Rev A's margins, by buffers and
   sizes only (commit 41fdf51). No run has used it.
 
+Sign-off checks have read run r34 (`--only`, no sign-off): the grid of commit a4a9ee0 passes
+static IR drop at 1.60% on VDD and 1.54% on VSS, and 17 checks pass (drc, lvs, crossings,
+electrical, power, macros among them). Its clock port skew (57.3 ps against 50 ps), hold (-2.7 ps
+at FF) and router violation failed; the clock trim and the keep-outs above are written for them.
+
 Open, each with its reason in `signoff/pending`:
 
-- Rev A is not signed off. The last full sign-off run, on run r32 (`make signoff-flow_cache
-  SIGNOFF_RECORD=--record`, commit 1574694, `runs/r32_signoff.rst`), ended SIGNOFF FAIL: 27
-  checks passed and ir failed, with 3.208% of static drop on VDD and 3.015% on VSS (limit 3%) at
-  a clock leaf buffer at the end of a 9.2 um rail stub west of a state macro's halo. The grid
-  stage of commit a4a9ee0 adds a strap pair at each such rail end, and the flow's own estimate
-  (`make ir-estimate`) reads 1.53% and 1.35% with it on run r32's placement. Run r34 is the first
-  to route that grid; no sign-off check has read run r34.
-- Run r34 misses three targets that run r32 met, and its fixes are not written: `make
-  clock-report` reads 362.0 ps insertion and 97.2 ps skew at SS after routing (limits 350 ps and
-  80 ps; the tree stage already read 360.0 ps), the finish report reads -2.6 ps hold at FF on a
-  key copy's scan input after the ECO stage's hold swaps ran out of slower flavours, and the
-  detailed route leaves one M2 spacing at the export SRAM's pin `rd_out[207]`, where the M3
-  tracks beside the via are taken, so the edit of commit b956f04 does not carry over. A keep-out
-  on M2 along the SRAM's pin edges before routing would stop that class of violation; it has not
-  been tried.
-- `test=bank_pair` fails its crowded-hits phase, a listed miss against one descriptor per cycle
-  with no new flows: random hits over 600 flows whose candidates all lie in bank half 0 stall 93
-  of 20,000 cycles on the bench's seed (11 to 105 on seeds 1 to 40). Each hit posts a state write
-  into that half, which drains one write per cycle, and a run of reads of one macro leaves a
-  backlog that the 17-entry buffer holds only up to its hold at eight. A 21-entry buffer with a
-  hold of twelve passed on 11 of 12 seeds, but cost 60 to 70 ps on `in_ready_q`, `slot_open_q`,
-  `p5_dec` and the drain staging in synthesis. Flows crowded into one state macro, which every
-  hit both reads and writes, run at 0.60 to 0.66 descriptors per cycle, the single-port bound.
-  While the phase fails, sign-off's bench, mutants, coverage and gatesim are open.
-- Rev B has no sign-off run. Run r32's Rev B (its ECO stage now Rev A's, commit 34e17c4; its
-  global route a stage of its own, commit 7627d5b; run r32's grid) reached a final database: the
-  outline step moved 2,438 of 128,593 standard cells (1.90%), its route from no wires took 1 h
-  10 min at 12 threads (42.9 GB) and left one M2 spacing at the export SRAM's pin edge, and its
-  finish report reads +5.2 ps setup and +3.8 ps hold. `make clock-report-revb` passes (327.3 ps
-  and 74.2 ps at SS, 216.4 ps and 53.5 ps at FF) and `make revb-compare` passes (after the fix of
-  commit 14b6bf7); SLVT is 4.01%. It left 219 pins over the slew limit after its ECO stage,
-  since its route lengthens nets that flavour swaps cannot repair, for which Rev B's global route
-  stage now repairs by buffers and sizes (commit 41fdf51, not yet run), and the router's one
-  violation. Rev B has not been built on run r34 or on the grid of commit a4a9ee0.
+- Rev A is not signed off. Run r36 is the first layout of the RTL and flow above, and no sign-off
+  check has read it. Its synthesis, placement, tree and global route are recorded in `runs/r35_drains_and_trim.rst`.
+- Rev B has no sign-off run and has not been built on run r34 or r36. Run r32's Rev B (its ECO
+  stage Rev A's, commit 34e17c4; its global route a stage of its own, commit 7627d5b; run r32's
+  grid) reached a final database: the outline step moved 1.90% of the standard cells, its finish
+  report read +5.2 ps setup and +3.8 ps hold, `make clock-report-revb` and `make revb-compare`
+  passed, and 219 pins stayed over the slew limit, which Rev B's global route stage now repairs
+  (commit 41fdf51, not yet run).
+- 48 flows in one state macro, which every hit both reads and writes, run at 0.643 to 0.748
+  descriptors per cycle on seeds 1 to 40, a shortfall against one descriptor per cycle with no
+  new flows. A single-port macro read in every cycle can't take the hits' writes as well.
 - The ECO stage's buffer round (`ECO_ROUNDS`) stays off by default and has not run to its end on
-  a routed database (run r31: DRT-1231, then a route that did not end within an hour). The stage
-  repairs setup, hold and slew by Vt swap, which keeps every wire, and mends single router
-  violations by wire edits.
+  a routed database (run r31: DRT-1231, then a route that did not end within an hour).
 - The top-count rows' clock-gate enables still launch a sub-tree late; the gates were not put at
-  the leaf level. Setup is met at sign-off without it.
-- Hold at FF keeps 2.3 ps on `scan_in[3]` (sign-off's slack on run r32); a chip's flat timing can
-  read a block's inner hold a few picoseconds worse than the block alone.
-- Continuous integration: `.ci/run` on a clean clone with an empty HOME passed on commit 04f13ba
-  in 10 minutes 39 seconds alone, and on commit 280c3bf in 9 minutes 48 seconds beside run r34's
-  global route. Its function checks end SIGNOFF PARTIAL, with bench, coverage and mutants open on
-  the listed miss of `test=bank_pair`.
-- No `make signoff` has run from a clean checkout; the full run of Rev A above was made by
-  `make signoff-flow_cache` on databases that the flow had built stage by stage (runs r31 and
-  r32).
+  the leaf level.
+- Continuous integration: `.ci/run` on a clean clone with an empty HOME passed on commit c867699
+  in 11 minutes 45 seconds beside run r36's global route. Its function checks pass bench,
+  coverage and mutants.
+- No `make signoff` has run from a clean checkout; the full runs of Rev A so far were made by
+  `make signoff-flow_cache` on databases that the flow had built stage by stage.
 
-Known weaknesses: the mutant draw passes both bars. Of the seven survivors of CI on commit
-f69eb5c, four are now caught by directed phases of the bench. `signoff run --only
-bench,mutants,coverage` on commit d6254eb caught 96.7% of all and 90.0% of control mutants (29 of
-30 and 18 of 20), with 99.5% line and 98.2% branch coverage.
+Known weaknesses: `make check-design` on commit 8553a76 passes with 4 survivors among the drawn
+mutants. The bench caught the others, among them two survivors of the drain-per-macro RTL: a bit
+of a deep buffer entry in the P5 forward, now caught by records checked before each core reset in
+`test=bank_pair`, and a bit of the SCAN walk pointer, now caught by the removal times of aged
+entries across the walk (`phase_scan_order`, `test=aging`). The test-mode export phase of
+`test=aging` now runs with aging off, since a SCAN in test mode reads zero or stale macro words
+and made its records depend on where the random flows lay.
 
 | survivor on commit f69eb5c | caught by |
 |---|---|
@@ -230,7 +223,8 @@ bench,mutants,coverage` on commit d6254eb caught 96.7% of all and 90.0% of contr
 | the AHB slave's reset-arrival flag | a core reset while an access waits out the quiet cycles after an ERROR (`test=core_reset`) |
 | the member term of the heavy flag | a listed flow whose interval byte count restarts below the last entry (`test=topcount`) |
 
-The other three change no port under inputs that the specification allows, so they remain:
+The four survivors change no port under inputs that the specification allows, as read from the
+RTL (no run shows it):
 
 - The test-mode term of the export macro's chip enable. `test_mode` is static, and while it is
   high the wrapper forces the read data to zero, so the mutant can show only in a record read in
@@ -242,20 +236,27 @@ The other three change no port under inputs that the specification allows, so th
 - `bus_done` stuck at 1 where the configuration target loads its answer register. The register
   is then loaded in every cycle of an access instead of its last only, and the fabric reads it
   only under the acknowledge, which rises after that last load.
+- The choice between a waiting entry and the write of the cycle in a state drain port
+  (`|eligible[port][way]` stuck at 1 in `way_entry`, `rtl/fc_write_buffer.sv`). A lone write
+  staged in the cycle of its push then drains a zero word and is not marked done, so the entry
+  stays in the buffer, every read of its location is forwarded from it, and its own drain follows.
+  The zero word is seen only if a core reset clears the buffer in between, when the location's
+  valid bit is cleared too, and the specification does not state which buffered writes reach an
+  entry ahead of a reset.
 
 The SCAN compare of decision copy 0 can't be reached at the ports, and no bench run makes
 the heavy bit of a forwarded word come from the P8 word in the same cycle, so a fault there would
 pass the bench. The four-state simulation runs on RTL elaborated by Yosys, because Icarus 13
-can't read three constructs of the RTL. The Rev B outline step has run on runs r24, r25 and r28's routed
-databases, and its routing only on the `gcd` example of the installed flow scripts. An ECO
-stage's wire edit names its net and statements, is left out on a route that holds none of them,
-and stops the stage on one that holds only some; the check after it (`flow/v1_pairs.py`) covers the 23 nm corner rule of V1 cuts against cells'
-own V1 only, not the wider rules V1.S.3 and V1.S.4. The chain re-order lengthens
-the chains' wire by about 43% (run r23). The ECO stage's Vt swaps read each pass's slacks before
-its first swap, because a slack read between swaps in the same session came out wrong (1.4 ns of
-setup that a fresh session did not read, on run r24). A pass can therefore lower the slack of a
-path through several swapped cells by more than the guard: the hold swap on run r24 took setup
-from +5.5 ps to -1.1 ps, and the setup swap that follows it brought it back to +5.5 ps.
+can't read three constructs of the RTL. An ECO stage's wire edit names its net and statements, is
+left out on a route that holds none of them, and stops the stage on one that holds only some; the
+check after it (`flow/v1_pairs.py`) covers the 23 nm corner rule of V1 cuts against cells' own V1
+only, not the wider rules V1.S.3 and V1.S.4. The chain re-order lengthens the chains' wire by
+about 43% (run r23). The ECO stage's Vt swaps read each pass's slacks before its first swap,
+because a slack read between swaps in the same session came out wrong (run r24), so a pass can
+lower the slack of a path through several swapped cells by more than the guard. The clock trim
+takes a swap to move its branch by a third of the cell's delay and reads the arrivals again each
+round, for at most eight rounds; it leaves a sink outside its window where no buffer above it has
+a flavour left that keeps the rest of its branch inside.
 
 The design is not signed off.
 
