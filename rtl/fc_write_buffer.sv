@@ -36,6 +36,11 @@ module fc_write_buffer
   logic [1:0][DRAINS-1:0][7:0]       staged_address;
   logic [1:0][DRAINS-1:0]            drain_valid;
   logic [1:0][DRAINS-1:0][127:0]     drain_data;
+
+  // copies of the entry select, one for each quarter of the data word
+  localparam int SLICES = 4;
+  localparam int SLICE_BITS = 128 / SLICES;
+  logic [1:0][DRAINS-1:0][SLICES-1:0][DEPTH-1:0] slice_entry;
   logic [DEPTH-1:0]      same_location;
   logic [DEPTH-1:0]      free_select;
   logic [DEPTH-1:0]      write_select;
@@ -65,11 +70,14 @@ module fc_write_buffer
     for (genvar port = 0; port < DRAINS; port++) begin : g_port
       assign drain_valid[bank][port] = staged_valid[bank][port] & ~macro_busy[{staged_way[bank][port], 1'(bank)}];
 
-      always_comb begin
-        drain_data[bank][port] = '0;
-        for (int entry = port; entry < DEPTH; entry += DRAINS) begin
-          if (staged_entry[bank][port][entry]) begin
-            drain_data[bank][port] = drain_data[bank][port] | entry_data[entry];
+      for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+        always_comb begin
+          drain_data[bank][port][slice*SLICE_BITS +: SLICE_BITS] = '0;
+          for (int entry = port; entry < DEPTH; entry += DRAINS) begin
+            if (slice_entry[bank][port][slice][entry]) begin
+              drain_data[bank][port][slice*SLICE_BITS +: SLICE_BITS] = drain_data[bank][port][slice*SLICE_BITS +: SLICE_BITS]
+                | entry_data[entry][slice*SLICE_BITS +: SLICE_BITS];
+            end
           end
         end
       end
@@ -149,6 +157,10 @@ module fc_write_buffer
         end else begin
           staged_valid[bank][0] <= |eligible | push_here;
         end
+      end
+
+      for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+        assign slice_entry[bank][0][slice] = staged_entry[bank][0];
       end
 
       always_ff @(posedge clk) begin
@@ -269,19 +281,44 @@ module fc_write_buffer
           end
         end
 
-        always_ff @(posedge clk) begin
+        logic [DEPTH-1:0] entry_next;
+
+        always_comb begin
+          entry_next = staged_entry[bank][port];
           if (!retry[port]) begin
-            staged_entry[bank][port] <= '0;
+            entry_next = '0;
+            for (int way = 0; way < WAYS; way++) begin
+              if (choice[port][way]) begin
+                entry_next = way_entry[port][way];
+              end
+            end
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          staged_entry[bank][port] <= entry_next;
+          if (!retry[port]) begin
             staged_way[bank][port] <= '0;
             staged_address[bank][port] <= '0;
             for (int way = 0; way < WAYS; way++) begin
               if (choice[port][way]) begin
-                staged_entry[bank][port] <= way_entry[port][way];
                 staged_way[bank][port] <= 2'(way);
                 staged_address[bank][port] <= way_address[port][way];
               end
             end
           end
+        end
+
+        // Each select bit drives a quarter of the 128 data bits from a register of its own, since
+        // one register for all 128 took four buffer levels to the macros (run r36's tree stage).
+        for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+          fc_key_copy #(.BITS(DEPTH)) u_select (
+            .clk (clk),
+            .d   (entry_next),
+            .q   (slice_entry[bank][port][slice])
+          );
+
+          select_copy : assert property (@(posedge clk) disable iff (!rst_n) slice_entry[bank][port][slice] == staged_entry[bank][port]);
         end
       end
 
