@@ -540,6 +540,13 @@ Changes after the freeze:
        stash, transit, load and older-operation compares
      - run r20 finish report (routed, extracted): ``equal4`` at -106.3 ps at SS from ``p3_key``,
        each of whose bits still loaded 23 compares across the die and the P4 key register
+   * - b5b8e14
+     - two state drains in each bank half, 18 state buffer entries with the hold at eleven
+     - one descriptor per cycle with every hit in one bank half (``test=bank_pair``)
+   * - 6fdbd1f
+     - four copies of each state drain's entry select, each driving a quarter of the data word
+     - run r36 tree stage: state macro write data at -33.6 ps, one select bit loading 128 data
+       bits through four buffer levels
 
 Floorplan
 ~~~~~~~~~

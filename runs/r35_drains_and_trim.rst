@@ -135,3 +135,29 @@ at 12 threads: 119,916 synthesized cells, 52.8% estimated utilization at the flo
 stage's balance ended at 293.3 to 335.7 ps and the trim had nothing to change (286.2 to 336.3 ps
 at SS on the stage's last parasitics), with -33.6 ps setup and +10.9 ps hold after its repairs
 (``reports/cts_timing.txt``). Global route: no overflow, 1,931,137 um, 27.00% usage.
+
+The global-route repairs took setup from -46.8 ps (6,541 endpoints under the 40 ps margin) to
++1.5 ps and inserted 3,756 hold buffers, but left -13.7 ps of hold at FF on one clock gate's test
+enable (``u_pipeline/g_stage_gate[8].u_gate.icg/SE``, RSZ-0064), from ``scan_en``, which the
+mission mode now times (``reports/grt_timing.txt``). Seven delay cells went on scan inputs.
+The worst paths after the tree ran from a staged entry select of a state drain port to the state
+macros' write data:
+
+.. code-block:: text
+
+   u_pipeline/u_state_buffer.staged_entry[55]$_DFFE_PN_/QN   86.9   480.6
+   place36156/Y (BUFx3)                                      72.2   552.8
+   u_pipeline/place36153/Y (BUFx5, 17 loads)                133.8   686.6
+   u_pipeline/place36149/Y (BUFx5, 20 loads)                116.3   802.9
+   u_pipeline/place36148/Y (BUFx2, 10 loads)                 98.7   901.6
+   ... OA222, OR4, OR2, OA21
+   u_pipeline/g_way[0].g_bank[1].u_state_ram.u_macro/wd_in[22]     1323.3   -51.3 slack
+
+(tree-stage database, placement parasitics without the clock wire setting, so 18 ps worse than
+the stage's own report). Each select bit loads its entry's 128 data bits. Commit 6fdbd1f gives
+each drain port four copies of its select, each loading 32 bits and each a module of its own so
+that synthesis keeps them apart, with an assertion that the copies equal the select. The bench
+passes all twelve runs on it. Run r36 was stopped 35 minutes into its detailed route (pass 0 at
+50%, 33,918 violations, 39.6 GB), and run r37 builds commit 6fdbd1f from synthesis. It had not
+reached the detailed route when these records were written.
+

@@ -432,4 +432,15 @@ area reported by the placer.
      - 0 at global route, 2,135,881 um
      - not routed
      - 41,008 synthesized, with macros
+   * - r36
+     - commit b5b8e14 from synthesis: two state drains in each bank half, the flow of commit
+       ab62e73 (``runs/r35_drains_and_trim.rst``)
+     - global-route repairs; stopped 35 minutes into the detailed route for the select copies of
+       commit 6fdbd1f
+     - +1.5 (global-route parasitics, after repair; -33.6 after the tree)
+     - 0.0
+     - -13.7 (a clock gate's test enable, after repair)
+     - 0 at global route, 1,931,137 um
+     - not routed
+     - 39,706 synthesized, with macros
 

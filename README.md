@@ -78,12 +78,14 @@ in the finish report, and `make clock-report` over its limits (362.0 ps and 97.2
 r34t is run r34's route through the ECO stage and finish of commit ab62e73, with the clock trim;
 the sign-off checks other than the function checks read run r34 with `--only`. Run r35 built the
 drain-per-macro RTL of commit 1a42103 through the global route and was stopped for its area, and
-run r36 builds commit b5b8e14 from synthesis (`runs/r35_drains_and_trim.rst`).
+run r36 built commit b5b8e14 from synthesis through the global-route repairs and was stopped in its
+detailed route for the select copies of commit 6fdbd1f, which run r37 builds
+(`runs/r35_drains_and_trim.rst`).
 
 Rows that name run r34 or earlier runs are of the RTL before the two state drains of commit
 b5b8e14, and rows that name run r32 or earlier also of the RTL before commits 683ac21 and 280c3bf
-and the constraints before commit 97fb1cc. Run r36 (`runs/r35_drains_and_trim.rst`) builds commit
-b5b8e14 with the flow of commit ab62e73 and has no sign-off run.
+and the constraints before commit 97fb1cc. No run has laid out the RTL of commit 6fdbd1f to the
+end (`runs/r35_drains_and_trim.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -145,8 +147,8 @@ there, the last the two P3 key copies of commit b48584d. The floorplan uses the 
 outline since commit 2890df3.
 
 Since run r32 the RTL, constraints and flow have changed as follows. Run r34
-(`runs/r34_rebuild.rst`) built the first four from synthesis, and run r36
-(`runs/r35_drains_and_trim.rst`) builds all of them:
+(`runs/r34_rebuild.rst`) built the first four from synthesis, and runs r36 and r37
+(`runs/r35_drains_and_trim.rst`) build all of them:
 
 - The export queue refuses a record only when it is full, 64 records behind the output buffer
   (commit 683ac21). It had refused one in every other cycle while records streamed in, so an
@@ -154,7 +156,8 @@ Since run r32 the RTL, constraints and flow have changed as follows. Run r34
   `test=topcount` and `test=aging` have phases that fail on the RTL before it.
 - Each bank half of the state write buffer drains up to two buffered writes a cycle, to two
   different macros, through two ports that choose their macros a cycle ahead (commits 9326336 to
-  b5b8e14), with 18 entries and the hold at eleven. One staged drain a half had fallen behind one
+  b5b8e14), with 18 entries and the hold at eleven, and each port's entry select in four copies
+  that each drive a quarter of the data word (commit 6fdbd1f). One staged drain a half had fallen behind one
   state write per cycle. Hits over 600 flows whose candidates all lie in bank half 0 now run
   without a stall for 20,000 cycles on seeds 1 to 40 (before: 11 to 105 stall cycles, and 5,020
   before commit 42a5849). `test=bank_pair`'s crowded-hits phase fails on the RTL before it. A
@@ -187,9 +190,13 @@ at FF) and router violation failed; the clock trim and the keep-outs above are w
 
 Open, each with its reason in `signoff/pending`:
 
-- Rev A is not signed off. Run r36 is the first layout of the RTL and flow above, and no sign-off
-  check has read it. Its synthesis, placement, tree and global route are recorded in `runs/r35_drains_and_trim.rst`.
-- Rev B has no sign-off run and has not been built on run r34 or r36. Run r32's Rev B (its ECO
+- Rev A is not signed off, and no run has laid out the RTL and flow above to the end. Run r36
+  (commit b5b8e14) reached the detailed route with no overflow, +1.5 ps setup and -13.7 ps hold
+  after the global-route repairs, the hold miss on a clock gate's test enable from `scan_en`. Its
+  tree stage showed the state drains' select loading 128 data bits (-33.6 ps at the macros' write
+  data), so it was stopped for the select copies of commit 6fdbd1f, and run r37 builds that
+  commit from synthesis.
+- Rev B has no sign-off run and has not been built on runs r34 to r37. Run r32's Rev B (its ECO
   stage Rev A's, commit 34e17c4; its global route a stage of its own, commit 7627d5b; run r32's
   grid) reached a final database: the outline step moved 1.90% of the standard cells, its finish
   report read +5.2 ps setup and +3.8 ps hold, `make clock-report-revb` and `make revb-compare`
