@@ -27,7 +27,7 @@ macros white. It is drawn by `scripts/gds_picture.py` (`make routed-picture`).
 
 Figures come from the runs named in the last column, recorded in `runs/`. The function figures are
 those of `signoff run --only lock,design,bench,mutants,coverage` in `make ci` on a clean checkout
-of commit e6fd257. Runs r12 to r17 are described in `runs/runs.rst`: r12 routes run r11's tree
+of commit 6bcf903. Runs r12 to r17 are described in `runs/runs.rst`: r12 routes run r11's tree
 database, r13 is the clock tree built by script on run r10's placement, r14 is the floorplan of
 commit 3f77acc through global route, r15 is the same with the wider gap between the macro rows,
 routed through two passes of detailed routing, fill, GDS and extraction (`runs/r15_route.rst`),
@@ -89,10 +89,10 @@ end (`runs/r35_drains_and_trim.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| descriptors per cycle, no new flows | 1.0 | 1.0 on the workload, and with every hit in one bank half (no stall in 20,000 cycles on seeds 1 to 40, `test=bank_pair`); 0.643 to 0.748 with 48 flows in one state macro, a listed shortfall | `make check-design` on 8553a76; seeds 1 to 40 on b5b8e14 |
-| descriptors per cycle, 2% new flows | at least 0.9 | 0.9696 | `make check-design` on 8553a76, `test=workload` |
+| descriptors per cycle, no new flows | 1.0 | 1.0 on the workload, and with every hit in one bank half (no stall in 20,000 cycles on seeds 1 to 40, `test=bank_pair`); 0.643 to 0.748 with 48 flows in one state macro, a listed shortfall | `make ci` on 6bcf903; seeds 1 to 40 on b5b8e14 |
+| descriptors per cycle, 2% new flows | at least 0.9 | 0.9696 | `make ci` on 6bcf903, `test=workload` |
 | result latency | at most 11 cycles | 9 | same |
-| mutants caught, all and control | 85% and 70% | met: 93.3% and 90.0% (28 of 30 and 18 of 20), 4 survivors (below) | `make check-design` on 8553a76 |
+| mutants caught, all and control | 85% and 70% | met: 93.3% and 90.0% (28 of 30 and 18 of 20), 4 survivors (below) | `make ci` on 6bcf903; `make check-design` on 8553a76 |
 | line and branch coverage | 90% | met: 99.6% line and 98.3% branch | same |
 | core clock, placed | within 50 ps of 1.0 ns at SS, 5% OCV | met: -7.6 ps (TNS -12.3 ps) after placement repair with SLVT freed for setup repair, ideal clocks; -10.4 ps with the P3 key copies (run r23); -32.3 ps before SLVT (run r15) | r22 |
 | core clock, after the tree | 1.0 GHz at SS, hold at FF | not met: +0.1 ps setup and -20.2 ps hold after the tree's repairs with the SLVT tree (run r22); -3.1 ps and +0.1 ps with the P3 key copies and the chains re-ordered by clock leaf (run r23, 4,877 hold buffers); -81.1 ps and -22.5 ps in run r19 | r22, r23 |
@@ -209,14 +209,15 @@ Open, each with its reason in `signoff/pending`:
   a routed database (run r31: DRT-1231, then a route that did not end within an hour).
 - The top-count rows' clock-gate enables still launch a sub-tree late; the gates were not put at
   the leaf level.
-- Continuous integration: `.ci/run` on a clean clone with an empty HOME passed on commit c867699
-  in 11 minutes 45 seconds beside run r36's global route. Its function checks pass bench,
-  coverage and mutants.
+- Continuous integration: `.ci/run` on a clean clone with an empty HOME passed on commit 6bcf903
+  (the RTL of commit 6fdbd1f) in 14 minutes 17 seconds beside run r37's synthesis and placement,
+  and on commit c867699 in 11 minutes 45 seconds. Its function checks pass bench, coverage (99.6%
+  line, 98.3% branch) and mutants (93.3% and 90.0%, the four survivors below).
 - No `make signoff` has run from a clean checkout; the full runs of Rev A so far were made by
   `make signoff-flow_cache` on databases that the flow had built stage by stage.
 
-Known weaknesses: `make check-design` on commit 8553a76 passes with 4 survivors among the drawn
-mutants. The bench caught the others, among them two survivors of the drain-per-macro RTL: a bit
+Known weaknesses: `make ci` on commit 6bcf903 and `make check-design` on commit 8553a76 pass
+with 4 survivors among the drawn mutants. The bench caught the others, among them two survivors of the drain-per-macro RTL: a bit
 of a deep buffer entry in the P5 forward, now caught by records checked before each core reset in
 `test=bank_pair`, and a bit of the SCAN walk pointer, now caught by the removal times of aged
 entries across the walk (`phase_scan_order`, `test=aging`). The test-mode export phase of
