@@ -279,7 +279,8 @@ to an ACCESS, else a KICK, else a RETRY, else a SCAN, so a SCAN takes every slot
 operation takes, and a pass takes 2,052 of them. A slot can also be booked by driving ``in_ready``
 low for one cycle while ``in_valid`` is high. An ACCESS books the next slot. A waiting KICK or
 RETRY books the first slot that ``INTERNAL_SHARE`` allows, at most one in every ``INTERNAL_SHARE``
-cycles. A SCAN books slots as ``SCAN_RATE`` sets.
+cycles. A KICK or RETRY can take a slot only when no operation of its kind is in P0 to P5, so the
+KICKs of a chain and successive RETRYs are at least seven cycles apart, and eight under load. A SCAN books slots as ``SCAN_RATE`` sets.
 
 SCAN operations walk table entries way 0 index 0 to way 3 index 511, then stash slots 0 to 3, and
 start again. A SCAN of a valid entry whose age, ``(current time - last seen) mod 2**16``, is greater
@@ -524,12 +525,14 @@ just before, a register access completes 6 to 8 ``hclk`` cycles after its addres
 indirect access about 11. IDLE and BUSY transfers get a zero-wait OKAY. A
 transfer gets a two-cycle ERROR response when its size or alignment is wrong, its address is not
 in the map, or the core enters reset before answering. The slave sees the core leave reset 16
-``clk`` cycles and two ``hclk`` edges late, and waits up to 12 ``hclk`` cycles for that. A
-transfer whose address phase comes during a core reset is therefore performed when the core leaves
-reset within 10 ``hclk`` cycles less 16 ``clk`` cycles of the address phase (9 ns at 1.0 GHz and
-400 MHz), gets an ERROR response when the core leaves reset 11 ``hclk`` cycles less 16 ``clk``
-cycles after it (11.5 ns) or later, and gets either in between. A transfer whose address phase
-comes after the core left reset is performed. Writes to read-only registers are ignored with an OKAY response.
+``clk`` cycles and two ``hclk`` edges late, and waits up to 12 ``hclk`` cycles for that. It sees
+the assertion two ``hclk`` edges late as well, so a transfer whose address phase ends at either of
+the first two ``hclk`` edges after ``rst_n`` is asserted gets an ERROR response, however soon the
+core leaves reset. A later transfer whose address phase comes during a core reset is performed when
+the core leaves reset within 10 ``hclk`` cycles less 16 ``clk`` cycles of the address phase (9 ns
+at 1.0 GHz and 400 MHz), gets an ERROR response when the core leaves reset 11 ``hclk`` cycles less
+16 ``clk`` cycles after it (11.5 ns) or later, and gets either in between. A transfer whose address
+phase comes after the core left reset and after those two edges is performed. Writes to read-only registers are ignored with an OKAY response.
 Accesses complete in order, one at a time.
 
 Resets

@@ -148,7 +148,8 @@ Slot booking
 ``in_ready`` for that cycle, so the descriptor that would collide with it is never transferred.
 An accepted descriptor therefore never waits, and no skid buffer is used. KICK and RETRY together
 book at most one slot in ``INTERNAL_SHARE`` cycles while ``in_valid`` is high, and also take any
-idle slot. A SCAN takes idle slots, and books one only when ``SCAN_RATE`` is not zero and no SCAN
+idle slot, each only when no operation of its kind is in P0 to P5 (Interface, Internal
+operations). A SCAN takes idle slots, and books one only when ``SCAN_RATE`` is not zero and no SCAN
 has run for ``SCAN_RATE`` cycles. An ACCESS books the next slot.
 
 Hazards and forwarding
@@ -723,14 +724,19 @@ latency does not vary.
 Throughput
 ~~~~~~~~~~
 
-With no new flows and no internal work every cycle carries a descriptor while the hits spread over
-both bank halves. One flow at full rate does not stall, because its state is forwarded instead of
-read (hazard rule 3). When every hit falls in one bank half, each hit reads and writes a state macro
-of that half, and a run of reads of one macro leaves its writes waiting in the buffer. The two state
-drains of the half then go to the other macros. The state hold of eleven entries is set for this
-case. Random hits over 600 flows with every candidate in bank 0 run without a stall for 20,000
-cycles on seeds 1 to 40. 48 flows in one state macro, which every hit both reads and writes, run at
-0.64 to 0.75 descriptors per cycle.
+With no new flows and no internal work a cycle carries a descriptor unless the hits read one state
+macro in most cycles of a stretch. One flow at full rate does not stall, because its state is
+forwarded instead of read (hazard rule 3). Each hit reads and writes a state macro. The two state
+drains of each bank half write macros that are not read in that cycle, and the state hold of eleven
+entries is set for hits that all fall in one bank half. Each state macro takes one access per
+cycle, so hits that read one macro in most cycles of a stretch leave its writes waiting, and
+``in_ready`` falls while the state buffer holds eleven. Random hits over flows whose candidates all
+lie in one bank half stall rarely, and 48 flows in one state macro run at about one descriptor per
+two cycles when hit in turn (0.53) and at 0.61 when hit at random. In 20,000 cycles of random hits
+from a core reset on seeds 1 to 300, 600 flows with every candidate in bank 0 stalled in 6 runs,
+for 1 to 11 cycles, and 1,200 random flows in 1 run, for 3 cycles. The single-port state macros of
+the requirements bound any design here. Each of these is a listed shortfall against one descriptor
+per cycle.
 
 With new flows, KICK and RETRY take at most one slot in ``INTERNAL_SHARE`` (12) while
 descriptors wait, so descriptors get at least 11 of every 12 slots (0.917) in any state of the

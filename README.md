@@ -89,7 +89,7 @@ end (`runs/r35_drains_and_trim.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| descriptors per cycle, no new flows | 1.0 | 1.0 on the workload, and with every hit in one bank half (no stall in 20,000 cycles on seeds 1 to 40, `test=bank_pair`); 0.643 to 0.748 with 48 flows in one state macro, a listed shortfall | `make ci` on 6bcf903; seeds 1 to 40 on b5b8e14 |
+| descriptors per cycle, no new flows | 1.0 | 1.0 on the workload; with every hit in one bank half, no stall in 294 of 300 runs of 20,000 cycles and 1 to 11 stall cycles in the other 6; 0.53 with 48 flows in one state macro hit in turn and 0.61 hit at random; listed shortfalls | `make ci` on 6bcf903; throughput probe on 6fdbd1f (runs/throughput_probe.rst) |
 | descriptors per cycle, 2% new flows | at least 0.9 | 0.9696 | `make ci` on 6bcf903, `test=workload` |
 | result latency | at most 11 cycles | 9 | same |
 | mutants caught, all and control | 85% and 70% | met: 93.3% and 90.0% (28 of 30 and 18 of 20), 4 survivors (below) | `make ci` on 6bcf903; `make check-design` on 8553a76 |
@@ -158,9 +158,10 @@ Since run r32 the RTL, constraints and flow have changed as follows. Run r34
   different macros, through two ports that choose their macros a cycle ahead (commits 9326336 to
   b5b8e14), with 18 entries and the hold at eleven, and each port's entry select in four copies
   that each drive a quarter of the data word (commit 6fdbd1f). One staged drain a half had fallen behind one
-  state write per cycle. Hits over 600 flows whose candidates all lie in bank half 0 now run
-  without a stall for 20,000 cycles on seeds 1 to 40 (before: 11 to 105 stall cycles, and 5,020
-  before commit 42a5849). `test=bank_pair`'s crowded-hits phase fails on the RTL before it. A
+  state write per cycle. Hits over 600 flows whose candidates all lie in bank half 0 ran
+  without a stall for 20,000 cycles on seeds 1 to 40 of `test=bank_pair` (before: 11 to 105 stall
+  cycles, and 5,020 before commit 42a5849); from a core reset, 6 of seeds 1 to 300 stall 1 to 11
+  cycles (runs/throughput_probe.rst). `test=bank_pair`'s crowded-hits phase fails on the RTL before it. A
   drain port for every state macro (commit 7db0d16) met the same figure but added 1,800 um2 of
   synthesized area, more than the fixed outline takes within its utilization band; the two ports
   add 519 um2 (39,706 um2 with the macros, 119,916 cells).
@@ -202,9 +203,14 @@ Open, each with its reason in `signoff/pending`:
   report read +5.2 ps setup and +3.8 ps hold, `make clock-report-revb` and `make revb-compare`
   passed, and 219 pins stayed over the slew limit, which Rev B's global route stage now repairs
   (commit 41fdf51, not yet run).
-- 48 flows in one state macro, which every hit both reads and writes, run at 0.643 to 0.748
-  descriptors per cycle on seeds 1 to 40, a shortfall against one descriptor per cycle with no
-  new flows. A single-port macro read in every cycle can't take the hits' writes as well.
+- Shortfalls against one descriptor per cycle with no new flows, all where hits read one state
+  macro in most cycles of a stretch, which the single-port state macros bound
+  (runs/throughput_probe.rst, RTL of commit 6fdbd1f): 48 flows in one state macro run at 0.529
+  descriptors per cycle when hit in turn and 0.615 to 0.619 when hit at random; in 20,000 cycles
+  of random hits from a core reset on seeds 1 to 300, 600 flows with every candidate in bank 0
+  stall in 6 runs (1 to 11 cycles) and 1,200 random flows in 1 run (3 cycles).
+  `test=bank_pair`'s crowded-hits phase, which requires no stall, passes on the bench's seed
+  and fails on those 7 seeds when run from a core reset.
 - The ECO stage's buffer round (`ECO_ROUNDS`) stays off by default and has not run to its end on
   a routed database (run r31: DRT-1231, then a route that did not end within an hour).
 - The top-count rows' clock-gate enables still launch a sub-tree late; the gates were not put at
