@@ -286,8 +286,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   read_extracted
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts $log [format "round %d  setup %.1f ps  hold %.1f ps" $round $setup $hold]
-  if {$setup >= 0 && $hold >= 0 && [llength $violation_nets] == 0} break
+  set slew_pins [slew_violators]
+  puts $log [format "round %d  setup %.1f ps  hold %.1f ps  %d pins over the slew limit" $round $setup $hold \
+    [llength $slew_pins]]
+  if {$setup >= 0 && $hold >= 0 && [llength $slew_pins] == 0 && [llength $violation_nets] == 0} break
 
   # repair on extracted parasitics
   set before [placement_snapshot]
@@ -297,15 +299,33 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     # 494 ps); each load gets a tie cell of its own beside it
     split_tie_nets
   }
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+  # A round changes only what misses: the slew and capacitance limits with ECO_SLEW_MARGIN, and
+  # setup or hold only where they are missed, so that few nets lose their wires. Run r37's ECO
+  # stage left two pins of one net at 334 ps against 320 ps, a BUFx3 of the fastest flavour
+  # driving three loads, two of them 100 um away across the macro rows, which no swap mends.
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   if {$setup < 0 && $::env(SETUP_REPAIR_PASSES) > 0} {
     repair_setup 5 $::env(SETUP_REPAIR_PASSES)
   }
-  unset_dont_use {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-  set_dont_use {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+  if {$hold < 0} {
+    unset_dont_use {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+    set_dont_use {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  }
+  # only new and resized cells move: the others are locked around the legalisation
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] &&
+        [dict get $before [$inst getName]] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
   # nets on new, moved or resized cells lose their wires and are routed again
   # the router would otherwise keep wires that no longer reach a moved pin (DRT-1231)
@@ -414,8 +434,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 }
 if {$::env(ECO_ROUNDS) > 0} {
   read_extracted
-  puts $log [format "after %d rounds  setup %.1f ps  hold %.1f ps" $::env(ECO_ROUNDS) \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts $log [format "after %d rounds  setup %.1f ps  hold %.1f ps  %d pins over the slew limit" $::env(ECO_ROUNDS) \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [llength [slew_violators]]]
 }
 
 # wire edits

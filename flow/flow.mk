@@ -60,11 +60,16 @@ GRT_ADJUST_GAP ?= 0
 # DRT_END_ITER, when above 0, is the detailed router's last pass (passes count from 0); 0 leaves its own bound
 DRT_END_ITER ?= 0
 # ECO_ROUNDS bounds the ECO stage's repair rounds, each with new buffers and a detailed route on the
-# routed database; a round runs only while setup or hold is missed or the route left a violation.
-# Run r31's round (266 cells changed, 2,641 nets rerouted) stopped on DRT-1231 after 5 minutes of
-# route, and its second route had not ended after an hour when it was stopped
-# (runs/r31_gate_width.rst), so none runs by default
+# routed database; a round runs only while setup or hold is missed, a pin is over the slew limit or
+# the route left a violation. Run r31's round (266 cells changed, 2,641 nets rerouted, hold repaired
+# to a 5 ps margin and slew with a 20% margin) stopped on DRT-1231 after 5 minutes of route, and its
+# second route had not ended after an hour when it was stopped (runs/r31_gate_width.rst). A round
+# now repairs only what misses, with ECO_SLEW_MARGIN on the slew and capacitance limits, and
+# moves only new and resized cells. On run r37 such a round changed 4 cells and 61 nets, but its
+# route grew to 47.5 GB beside the session's timing data and was stopped (runs/r37_select_copies.rst),
+# so none runs by default until the round's route runs in a session of its own.
 ECO_ROUNDS ?= 0
+ECO_SLEW_MARGIN ?= 0
 # WIRE_EDITS names a file of the ECO stage's wire edits, written for one detailed route
 WIRE_EDITS ?=
 PYTHON_EXE ?= python3
@@ -74,7 +79,7 @@ FLOW_ENV := BUILD_DIR=$(FLOW_BUILD) FLOW_DIR=flow THREADS=$(THREADS) \
   PLACE_DENSITY=$(PLACE_DENSITY) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES) GRT_SETUP_REPAIR_PASSES=$(GRT_SETUP_REPAIR_PASSES) \
   GRT_HOLD_BUFFER_PERCENT=$(GRT_HOLD_BUFFER_PERCENT) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_HOLD_MARGIN=$(GRT_HOLD_MARGIN) SCAN_IN_HOLD_MARGIN=$(SCAN_IN_HOLD_MARGIN) \
-  SLEW_MARGIN=$(SLEW_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) PYTHON_EXE=$(PYTHON_EXE) \
+  SLEW_MARGIN=$(SLEW_MARGIN) ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) PYTHON_EXE=$(PYTHON_EXE) \
   GRT_ADJUST_M2=$(GRT_ADJUST_M2) GRT_ADJUST_M3=$(GRT_ADJUST_M3) GRT_ADJUST_M4=$(GRT_ADJUST_M4) GRT_ADJUST_UPPER=$(GRT_ADJUST_UPPER) GRT_ADJUST_GAP=$(GRT_ADJUST_GAP) CLOCK_TREE=$(CLOCK_TREE) GATE_SLEW_SS=$(GATE_SLEW_SS) GATE_HPWL=$(GATE_HPWL) DRT_END_ITER=$(DRT_END_ITER) RAIL_STUB_MAX=$(RAIL_STUB_MAX) WIRE_EDITS=$(WIRE_EDITS)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
@@ -137,7 +142,7 @@ $(FLOW_BUILD)/route.sum: FORCE
 	$(call content_stamp,flow/detail_route.tcl flow/v1_keepouts.tcl,$(DRT_END_ITER))
 
 $(FLOW_BUILD)/eco.sum: FORCE
-	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
+	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
 
 $(FLOW_BUILD)/finish.sum: FORCE
 	$(call content_stamp,flow/finish.tcl flow/stream_gds.py $(SDC_FILE),)
@@ -304,7 +309,7 @@ $(REVB_BUILD)/revb_route.sum: FORCE
 # only on the route they were written on, the V1 pair check), run in the Rev B folder
 $(REVB_BUILD)/revb_eco.sum: FORCE
 	@mkdir -p $(REVB_BUILD)
-	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(SDC_FILE) $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
+	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(SDC_FILE) $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
 
 $(REVB_BUILD)/5_1_revb.odb: $(FLOW_BUILD)/5_3_eco.odb $(REVB_BUILD)/revb.sum
 	$(REVB_ENV) $(OPENROAD) -log $(REVB_BUILD)/5_1_revb.log flow/revb.tcl

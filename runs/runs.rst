@@ -444,3 +444,13 @@ area reported by the placer.
      - not routed
      - 39,706 synthesized, with macros
 
+   * - r37
+     - commit 6fdbd1f from synthesis: the state drains' select in four copies, the flow of commit
+       ab62e73 (``runs/r37_select_copies.rst``)
+     - final database; the ECO stage's repair round for two slew pins stopped in its route
+     - +5.2 (finish report; -58.9 after the tree, +4.8 after the global-route repairs)
+     - 0.0
+     - +2.9 (finish report)
+     - 0 at global route, 1,948,465 um
+     - 1 router violation against the stage's own V2 keep-out, 54 nm from an SRAM
+     - 43,847 design area with macros, 53.06% of the core
