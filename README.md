@@ -66,8 +66,7 @@ margin on the scan inputs and V1 keep-outs at the ICGx8DC clock pins (`runs/r31_
 its final database was read by `signoff run --only drc,lvs` and `--only clocks,electrical`.
 Run r32 takes run r31's detailed route through the ECO stage with the wire edit of commit b956f04
 and finish, on the same machine, and was judged by a full sign-off run (`make
-signoff-flow_cache`, commit 1574694, `runs/r32_signoff.rst`), whose `runs/signoff.csv` is the
-committed one.
+signoff-flow_cache`, commit 1574694, `runs/r32_signoff.rst`).
 Run r33 is the grid of commit a4a9ee0 from global placement through the global-route repairs
 (`runs/r33_grid.rst`): placement and tree as run r31's, no overflow, 0.75% more wire, +33.4 ps
 setup and +9.0 ps hold after the repairs; it has no detailed route.
@@ -79,13 +78,15 @@ r34t is run r34's route through the ECO stage and finish of commit ab62e73, with
 the sign-off checks other than the function checks read run r34 with `--only`. Run r35 built the
 drain-per-macro RTL of commit 1a42103 through the global route and was stopped for its area, and
 run r36 built commit b5b8e14 from synthesis through the global-route repairs and was stopped in its
-detailed route for the select copies of commit 6fdbd1f, which run r37 builds
-(`runs/r35_drains_and_trim.rst`).
+detailed route for the select copies of commit 6fdbd1f (`runs/r35_drains_and_trim.rst`). Run r37
+builds commit 6fdbd1f from synthesis with the flow of commit ab62e73 to a final database
+(`runs/r37_select_copies.rst`), judged by a full sign-off run (`make signoff-flow_cache`,
+commit 3f5397e), whose figures are the committed `runs/signoff.csv`.
 
 Rows that name run r34 or earlier runs are of the RTL before the two state drains of commit
 b5b8e14, and rows that name run r32 or earlier also of the RTL before commits 683ac21 and 280c3bf
-and the constraints before commit 97fb1cc. No run has laid out the RTL of commit 6fdbd1f to the
-end (`runs/r35_drains_and_trim.rst`).
+and the constraints before commit 97fb1cc. Rows that name run r37 are of the RTL of commit 6fdbd1f,
+the one that stands.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -97,20 +98,20 @@ end (`runs/r35_drains_and_trim.rst`).
 | core clock, placed | within 50 ps of 1.0 ns at SS, 5% OCV | met: -7.6 ps (TNS -12.3 ps) after placement repair with SLVT freed for setup repair, ideal clocks; -10.4 ps with the P3 key copies (run r23); -32.3 ps before SLVT (run r15) | r22 |
 | core clock, after the tree | 1.0 GHz at SS, hold at FF | not met: +0.1 ps setup and -20.2 ps hold after the tree's repairs with the SLVT tree (run r22); -3.1 ps and +0.1 ps with the P3 key copies and the chains re-ordered by clock leaf (run r23, 4,877 hold buffers); -81.1 ps and -22.5 ps in run r19 | r22, r23 |
 | core clock, global route | 1.0 GHz at SS, hold at FF | met on global-route parasitics: -17.8 ps setup and -15.2 ps hold before repair on run r23's tree (run r23e), +29.3 ps and +9.8 ps after the setup repair with a 40 ps margin, the hold repair with a 17 ps margin (2,958 buffers) and the slew repair (run r25); run r22 read +10.2 ps and +2.6 ps after its repairs | r25; r22 |
-| core clock, routed | 1.0 GHz at SS, hold at FF | not met on run r34: sign-off's `slack` (`--only`) passes 66 of 69 items, with +5.5 ps setup and -2.7 ps hold at FF in every mode, `scan_in[2]` into a key copy's scan input (2 endpoints). Run r34t's finish report reads +5.6 ps and +0.1 ps after the clock trim; no sign-off check read it. Met on run r32 (69 of 69 items, +5.1 ps setup, +2.3 ps hold at FF) | r34 (`--only`); r34t; r32 sign-off |
-| slew, ports | 320 ps, a buffer at every port | met: sign-off's `electrical` passes (19 of 19 items) on run r32: 319.1 ps worst at SS (the test enable of a clock gate copy), 312.4 ps at TT and 311.0 ps at FF, after the ECO stage's slew swap (6 drivers); every port buffered | r32 sign-off |
-| utilization | 50% | 49.79% at global placement (floorplan check); 51.76% routed, before fill (`layout-checks` on run r32) | `make ci` on e6fd257; r32 |
+| core clock, routed | 1.0 GHz at SS, hold at FF | met on run r37: sign-off's `slack` passes every timing item (its one failure is the stale pending row); its reports read +4.6 ps setup at SS and +2.9 ps hold at FF in the mission mode, +0.5 ps hold at FF in capture and shift; the finish report reads +5.2 ps and +2.9 ps. Run r34 missed hold by 2.7 ps at FF (`--only`) | r37 sign-off; r34 |
+| slew, ports | 320 ps, a buffer at every port | not met on run r37: sign-off's `electrical` passes 16 of 19 items; two loads of one net are at 334.0 ps at SS in each mode, driven by an SLVT BUFx3 100 um away across the macro rows. Run r32 passed 19 of 19 (319.1 ps worst) | r37 sign-off; r32 sign-off |
+| utilization | 50% | not met within the project's band of 50 +/- 3%: 53.06% routed, before fill (`layout-checks` on run r37, LAYOUT FAIL; 12,518 hold buffers take 730 um2, 0.88% of the core); 53.0% estimated at the floorplan; 50.76% at global placement (floorplan check, `make ci` on 6bcf903). Run r32: 51.76% | r37; `make ci` on 6bcf903; r32 |
 | Rev B strip | at most 5% of the cells | 1.65% at global placement; 1.90% of the routed cells (2,438 of 128,593) moved by the outline step on run r32's database (`make revb-compare`, REVB PASS on run r32's Rev B) | `make ci` on e6fd257; r32 |
-| standard cells | about 48,000, corrected to a planned 114,000 synthesized (sign-off's size bar 1.5 times that, 171,000) | 114,807 synthesized (run r34's synthesis report); 113,892 on run r32 (sign-off's figure), 128,593 instances routed, before fill | r34; r32 sign-off |
-| insertion delay, skew | 350 ps, 80 ps | met on run r34t (run r34's route with the clock trim): 337.5 ps and 65.5 ps at SS, 233.3 ps and 59.5 ps at FF after routing (`make clock-report`'s script). Run r34 without the trim: 362.0 ps and 97.2 ps at SS after routing, 360.0 ps after the tree. Run r32: 331.8 ps and 78.0 ps | r34t; r34; r32 |
-| clock pins | sign-off's `clocks` | not met on run r34: 23 of 24 items pass, port-register skew 57.3 ps at SS against 50 ps (`u_buffer_key_copy/q[6]` at 334.6 ps, mean 277.3 ps, 4 of 18,871 registers over), clock-pin slew passes; the trim of run r34t was not read by sign-off. Run r32 passed 24 of 24 (25.1 ps port-register skew) | r34 (`--only`); r32 sign-off |
-| global route | no overflow | 0 overflowed edges at 25.70% usage after 12 extra passes (run r22), 0 at 25.98% after 15 on run r23's tree (run r23e); 126 with the gap's capacity cut (run r23d) | r22; r23e |
-| detailed route | no violation | not met on run r34: one M2 spacing at the export SRAM's pin `rd_out[207]` (sign-off's `routing`, 4 of 5 items), the class of run r31's one violation, for which the route now keeps V2 off the last track beside each SRAM's pin edge. Run r32 passed (run r31's route with a wire edit) | r34 (`--only`); r32 sign-off |
-| SLVT share | at most 25% | 3.04% of 129,730 cells, 51.88% utilization (`layout-checks`, LAYOUT PASS); run r32: 3.14% | r34; r32 |
+| standard cells | about 48,000, corrected to a planned 114,000 synthesized (sign-off's size bar 1.5 times that, 171,000) | 121,971 synthesized (run r37's synthesis report; sign-off's size passes), 142,433 instances routed, before fill; run r32: 113,892 and 128,593 | r37; r32 sign-off |
+| insertion delay, skew | 350 ps, 80 ps | met on run r37 (`make clock-report`, CLOCK PASS): 329.2 ps and 57.2 ps at SS, 225.6 ps and 48.8 ps at FF after routing; 341.7 ps and 40.5 ps at SS after the tree. Run r34 without the trim: 362.0 ps and 97.2 ps at SS after routing | r37; r34 |
+| clock pins | sign-off's `clocks` | met on run r37: every item passes, port-register skew 33.9 ps at SS, 30.6 ps at TT and 28.8 ps at FF against 50 ps, clock-pin slew 55.5 ps at TT against 60 ps (its one failure is the stale pending row). Run r34 missed the skew (57.3 ps) before the clock trim | r37 sign-off; r34 |
+| global route | no overflow | met: 0 overflowed edges at 27.30% usage, 1,948,465 um (run r37); 0 at 25.70% after 12 extra passes (run r22); 126 with the gap's capacity cut (run r23d) | r37; r22 |
+| detailed route | no violation | met on run r37: sign-off's `routing` reads 0 violations, 0 shorts and 0 opens of 144,996 signal nets (its one failure is the stale pending row); the router's own report keeps 1 cut spacing against the stage's V2 keep-out, which is taken out before the database is written. Run r34 left one M2 spacing at the export SRAM's pin | r37 sign-off; r34 |
+| SLVT share | at most 25% | met: 2.49% of 142,433 cells (`layout-checks` on run r37, whose utilization misses); run r34: 3.04% | r37; r34 |
 | pin placement | sides of the plan | 583 pins on their sides (`layout-checks`) | r25 |
-| scan chains | 16, chain 0 on `hclk`, balanced | 16 chains of 104 and 1,258 flops, re-ordered by clock leaf after the tree; `make scan-shift` flushed every chain of run r34's hand-off netlist with no mismatch | r34 |
-| static IR drop | 3% | met on run r34, the first route of the grid of commit a4a9ee0: 1.60% on VDD (11.2 mV) and 1.54% on VSS (sign-off's `ir`, `--only` run). Run r32 read 3.208% and 3.015% on the grid before it | r34 (`--only`); r32 sign-off |
-| DRC, LVS, sign-off | SIGNOFF PASS | not met: no full sign-off run since run r32 (SIGNOFF FAIL, ir alone). On run r34 (`--only`, no sign-off) drc passes 3 of 3 items on 175 of the die's 875 windows, lvs 7 of 7, and 17 checks pass; clocks, routing and slack miss as in their rows | r34 (`--only`); r32 sign-off |
+| scan chains | 16, chain 0 on `hclk`, balanced | 16 chains: chain 0 of 104 flops on `hclk`, 15 of 1,291 or 1,292 on `clk`, re-ordered by clock leaf after the tree; `make scan-shift` flushed every chain of run r37's hand-off netlist (2,648 shift cycles) with no mismatch | r37 |
+| static IR drop | 3% | met on run r37: 1.47% on VDD and 1.41% on VSS (sign-off's `ir`, 2 of 2 items); run r34: 1.60% and 1.54% (`--only`); both on the grid of commit a4a9ee0. Run r32 read 3.208% on the grid before it | r37 sign-off; r34 |
+| DRC, LVS, sign-off | SIGNOFF PASS | not met: run r37's full sign-off run is SIGNOFF FAIL, 23 checks passed (drc 3 of 3 items on 175 of 875 windows, lvs 7 of 7, ir, crossings, power, macros among them), electrical failed on two slew pins, and gatesim, routing, slack and clocks only on their stale pending rows | r37 sign-off |
 
 ## Status
 
@@ -184,20 +185,30 @@ Since run r32 the RTL, constraints and flow have changed as follows. Run r34
 - Rev B's global route stage repairs slew, setup and hold with Rev A's margins, by buffers and
   sizes only (commit 41fdf51). No run has used it.
 
-Sign-off checks have read run r34 (`--only`, no sign-off): the grid of commit a4a9ee0 passes
-static IR drop at 1.60% on VDD and 1.54% on VSS, and 17 checks pass (drc, lvs, crossings,
-electrical, power, macros among them). Its clock port skew (57.3 ps against 50 ps), hold (-2.7 ps
-at FF) and router violation failed; the clock trim and the keep-outs above are written for them.
+- The ECO stage's repair round changes only what misses, with `ECO_SLEW_MARGIN` on the slew and
+  capacitance limits, and moves only new and resized cells; rounds stay off by default
+  (commit 3f5397e), since run r37's round route grew to 47.5 GB beside the session's timing data.
+
+Run r37 (`runs/r37_select_copies.rst`) laid out the RTL of commit 6fdbd1f with the flow of commit
+ab62e73 to a final database, and a full sign-off run read it (`make signoff-flow_cache`, commit
+3f5397e): SIGNOFF FAIL, 23 checks passed; failed: gatesim, routing, slack, clocks and electrical.
+The first four failed only on their pending rows, whose items all pass, and those rows are
+removed; electrical misses the slew limit at two pins. routing reads 0 violations, 0 shorts and
+0 opens of 144,996 nets, clocks 33.9 ps of port-register skew at SS.
+drc (175 of 875 windows), lvs, ir (1.47% on VDD, 1.41% on VSS), crossings, power, grid, macros,
+equiv, rtl, bench, coverage and mutants pass. `make clock-report`, `make scan-shift` on the
+hand-off netlist and `make four-state` pass on it; `make layout-checks` fails on utilization
+(53.06%).
 
 Open, each with its reason in `signoff/pending`:
 
-- Rev A is not signed off, and no run has laid out the RTL and flow above to the end. Run r36
-  (commit b5b8e14) reached the detailed route with no overflow, +1.5 ps setup and -13.7 ps hold
-  after the global-route repairs, the hold miss on a clock gate's test enable from `scan_en`. Its
-  tree stage showed the state drains' select loading 128 data bits (-33.6 ps at the macros' write
-  data), so it was stopped for the select copies of commit 6fdbd1f, and run r37 builds that
-  commit from synthesis.
-- Rev B has no sign-off run and has not been built on runs r34 to r37. Run r32's Rev B (its ECO
+- Rev A is not signed off. Run r37's sign-off run misses the slew limit at two pins of one net
+  (334.0 ps against 320 ps), which the ECO stage's swaps cannot mend and its repair round, whose
+  route ran out of memory's room, is written for; the pending rows of gatesim, routing, slack and
+  clocks, whose items now pass, are removed. Utilization is 53.06%, outside the project's band of
+  50 +/- 3% (`make layout-checks`), with 12,518 hold buffers.
+- Rev B has no sign-off run and has not been built on runs r34 to r37; it starts from run r37's
+  ECO stage. Run r32's Rev B (its ECO
   stage Rev A's, commit 34e17c4; its global route a stage of its own, commit 7627d5b; run r32's
   grid) reached a final database: the outline step moved 1.90% of the standard cells, its finish
   report read +5.2 ps setup and +3.8 ps hold, `make clock-report-revb` and `make revb-compare`
@@ -215,9 +226,9 @@ Open, each with its reason in `signoff/pending`:
   a routed database (run r31: DRT-1231, then a route that did not end within an hour).
 - The top-count rows' clock-gate enables still launch a sub-tree late; the gates were not put at
   the leaf level.
-- Continuous integration: `.ci/run` on a clean clone with an empty HOME passed on commit 6bcf903
-  (the RTL of commit 6fdbd1f) in 14 minutes 17 seconds beside run r37's synthesis and placement,
-  and on commit c867699 in 11 minutes 45 seconds. Its function checks pass bench, coverage (99.6%
+- Continuous integration: `.ci/run` on a clean clone with an empty HOME passed on commit 3f5397e
+  in 19 minutes beside run r37's sign-off run, on commit 6bcf903 (the RTL of commit 6fdbd1f) in
+  14 minutes 17 seconds, and on commit c867699 in 11 minutes 45 seconds. Its function checks pass bench, coverage (99.6%
   line, 98.3% branch) and mutants (93.3% and 90.0%, the four survivors below).
 - No `make signoff` has run from a clean checkout; the full runs of Rev A so far were made by
   `make signoff-flow_cache` on databases that the flow had built stage by stage.
