@@ -75,3 +75,28 @@ since the stage catches the router's output in a string. It was stopped before m
 and run r37's database without the round (the stage's own output with ``ECO_ROUNDS=0``, which
 the round code does not touch) went to sign-off. The round's route belongs in a session of its
 own at fewer threads.
+
+Sign-off
+--------
+
+``make -j 5 signoff-flow_cache signoff-clock-report signoff-layout-checks signoff-scan-shift
+signoff-four-state SIGNOFF_STEPS= SIGNOFF_RECORD=--record ECO_ROUNDS=0`` at commit 3f5397e on
+the database without the round (7,382 s):
+
+.. code-block:: text
+
+   SIGNOFF FAIL flow_cache (not signed off): 23 passed; failed: gatesim, routing, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  electrical   16 of 19 items passed
+         fail slew/func/SS: 2 pins over; worst u_pipeline/_092240_/A2 0.334 ns (at most 0.32),
+         u_pipeline/_090891_/A2 0.3339 ns (at most 0.32)   (the same in capture and shift)
+
+gatesim, routing, slack and clocks failed only on their pending rows ("nothing fails under the
+pending row"), which are removed. Every other item of them passes: routing 0 violations, 0 shorts
+and 0 opens of 144,996 signal nets; slack +4.6 ps setup at SS and +2.9 ps hold at FF in the
+mission mode, +0.5 ps hold at FF in capture and shift; clocks 33.9 ps port-register skew at SS
+against 50 ps and 55.5 ps clock-pin slew at TT against 60 ps. ir reads 1.47% on VDD and 1.41% on
+VSS; drc (3 of 3 items, 175 of 875 windows), lvs (7 of 7), crossings, power, grid, macros, equiv
+and rtl pass. Own checks: ``make clock-report`` CLOCK PASS (329.2 ps and 57.2 ps at SS, 225.6 ps
+and 48.8 ps at FF after routing), ``make scan-shift`` PASS on the hand-off netlist (16 chains, no
+mismatch), ``make four-state`` PASS, ``make layout-checks`` LAYOUT FAIL on utilization (53.06%).
