@@ -1,7 +1,15 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/ties.tcl
 
-read_db $out/5_2_route.odb
+# a repair round ends its session after its global route, and flow/eco_route.tcl routes it in a
+# session of its own, since beside this session's timing data run r37's round route outgrew the
+# machine's 47 GB; the next session starts from that route
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  read_db $out/5_2_route.odb
+} else {
+  read_db $out/5_3_eco_routed[expr {$round - 1}].odb
+}
 read_timing
 
 set ::scan_pins_free 1
@@ -23,12 +31,6 @@ foreach inst [$block getInsts] {
     }
     puts "eco: instance $name renamed ${name}_buffer, since a net has its name"
   }
-}
-
-set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1]
-# the router's pass bound of the detailed-route stage holds here too
-if {$::env(DRT_END_ITER) > 0} {
-  lappend route_args -droute_end_iter $::env(DRT_END_ITER)
 }
 
 
@@ -73,7 +75,8 @@ proc data_cells {path_end} {
   return $cells
 }
 
-set log [open $reports/eco.txt w]
+set log [open $reports/eco.txt [expr {$round == 1 ? "w" : "a"}]]
+puts $log "session $round"
 fconfigure $log -buffering line
 
 # Vt swaps
@@ -270,28 +273,85 @@ proc violation_count {report} {
   return $count
 }
 
-# repair rounds with new buffers and sizes, each followed by a detailed route
-# The detailed route can end with a violation or two that its last passes do not clear (run r31:
-# one M2 spacing at an SRAM pin after 64 passes); the first round takes the wires off the nets
-# that the route's report names, so the round's route draws them afresh. A round is run while
-# setup or hold is missed or such a net exists.
-set route_report $reports/route_drc.rpt
+# buffers for far loads
+# repair_design judges slew on its own wire estimate, which left run r37's two pins at 334 ps on
+# the extracted parasitics: 50 fF of routed wire from an SLVT BUFx3 to two loads 100 um away.
+# The loads over the limit on each such net are driven by a new buffer, placed halfway between
+# the driver and them.
+proc buffer_far_loads {pins} {
+  global block log
+  set nets {}
+  foreach name $pins {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} continue
+    dict lappend nets [get_full_name [get_nets -of_objects $pin]] $name
+  }
+  dict for {net loads} $nets {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts $log "far loads  $net left, [llength $driver] drivers"
+      continue
+    }
+    set x 0
+    set y 0
+    foreach name [concat [list [get_full_name $driver]] $loads] {
+      lassign [[$block findITerm $name] getAvgXY] found pin_x pin_y
+      if {!$found} {
+        error "eco: no location for pin $name"
+      }
+      if {$name eq [get_full_name $driver]} {
+        set driver_x $pin_x
+        set driver_y $pin_y
+      } else {
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+      }
+    }
+    set count [llength $loads]
+    set micron [$block getDbUnitsPerMicron]
+    set x [expr {($driver_x + $x / double($count)) / 2.0 / $micron}]
+    set y [expr {($driver_y + $y / double($count)) / 2.0 / $micron}]
+    # the resizer's insert_buffer crashed here in makeNewInstName (run r38), so the cell is made in odb
+    incr ::far_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] eco_far_buffer_${::round}_$::far_buffers]
+    set far_net [odb::dbNet_create $block eco_far_net_${::round}_$::far_buffers]
+    foreach name $loads {
+      set load [$block findITerm $name]
+      $load disconnect
+      $load connect $far_net
+    }
+    [$buffer findITerm A] connect [$block findNet $net]
+    [$buffer findITerm Y] connect $far_net
+    $buffer setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    $buffer setPlacementStatus PLACED
+    puts $log [format "far loads  %s  %d loads on eco_far_buffer_%d_%d at (%.1f, %.1f)" $net $count $::round $::far_buffers $x $y]
+  }
+  global_connect
+}
+set far_buffers 0
+
+# repair round
+# A round runs while setup or hold is missed, a pin is over the slew limit or the route left a
+# violation, with new buffers and sizes, and its session ends after the global route. The detailed
+# route can end with a violation or two that its last passes do not clear (run r31: one M2 spacing
+# at an SRAM pin after 64 passes), so the round also takes the wires off the nets that the route's
+# report names, for its route to draw afresh.
+set route_report [expr {$round == 1 ? "$reports/route_drc.rpt" : "$reports/eco_drc.rpt"}]
 if {![file exists $route_report]} {
   error "eco: no report of the detailed route ($route_report)"
 }
 set violation_nets [violation_nets $route_report]
 puts $log "detailed route  [violation_count $route_report] violations on [llength $violation_nets] nets: $violation_nets"
-source $::env(FLOW_DIR)/v1_keepouts.tcl
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  read_extracted
-  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set slew_pins [slew_violators]
-  puts $log [format "round %d  setup %.1f ps  hold %.1f ps  %d pins over the slew limit" $round $setup $hold \
-    [llength $slew_pins]]
-  if {$setup >= 0 && $hold >= 0 && [llength $slew_pins] == 0 && [llength $violation_nets] == 0} break
-
-  # repair on extracted parasitics
+# After run r38's slew swaps the session read -926.6 ps of setup, where a fresh session on the same
+# database and parasitics read +5.2 ps, so the parasitics are read afresh here.
+read_extracted
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_pins [slew_violators]
+puts $log [format "session %d  setup %.1f ps  hold %.1f ps  %d pins over the slew limit" $round $setup $hold \
+  [llength $slew_pins]]
+if {$round <= $::env(ECO_ROUNDS) &&
+    ($setup < 0 || $hold < 0 || [llength $slew_pins] > 0 || [llength $violation_nets] > 0)} {
   set before [placement_snapshot]
   global_route -start_incremental
   if {$round == 1} {
@@ -299,10 +359,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     # 494 ps); each load gets a tie cell of its own beside it
     split_tie_nets
   }
+  buffer_far_loads $slew_pins
   # A round changes only what misses: the slew and capacitance limits with ECO_SLEW_MARGIN, and
-  # setup or hold only where they are missed, so that few nets lose their wires. Run r37's ECO
-  # stage left two pins of one net at 334 ps against 320 ps, a BUFx3 of the fastest flavour
-  # driving three loads, two of them 100 um away across the macro rows, which no swap mends.
+  # setup or hold only where they are missed, so that few nets lose their wires.
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   if {$setup < 0 && $::env(SETUP_REPAIR_PASSES) > 0} {
     repair_setup 5 $::env(SETUP_REPAIR_PASSES)
@@ -313,6 +372,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set_dont_use {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   }
+
   # only new and resized cells move: the others are locked around the legalisation
   set locked {}
   foreach inst [$block getInsts] {
@@ -337,6 +397,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
     lappend changed $inst
+  }
+  foreach inst $changed {
+    set location [$inst getLocation]
+    puts $log [format "round %d  %s (%s) at (%.1f, %.1f)" $round [$inst getName] [[$inst getMaster] getName] \
+      [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}] \
+      [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]]
   }
   set bin [expr {5 * [$block getDbUnitsPerMicron]}]
   set bins {}
@@ -385,7 +451,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
     dict set touched $name $net
   }
-  set violation_nets {}
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -394,49 +459,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   puts $log "round $round  [dict size $touched] nets rerouted"
   global_route -end_incremental -resistance_aware
+  close $log
   write_db $out/5_3_eco_round$round.odb
-  # the keep-outs of the detailed-route stage hold for this route too (flow/v1_keepouts.tcl)
-  set keepouts [v1_keepouts_add ICGx8DC* 5]
-  lappend keepouts {*}[macro_keepouts_add 45]
-  # The router can stop with DRT-1231 on a pin without an access point on a net that the round did
-  # not touch (run r31: the SE pin of a top-count flop, 5 minutes into the first pass). That net's
-  # wire is then taken off too and the route run again, up to five times; the pin is read from the
-  # router's output, since the error's message holds only its number.
-  for {set attempt 1} {1} {incr attempt} {
-    # the router's output is caught in a string, since the log file is not yet written out when
-    # the error returns; it is printed to the log after
-    utl::redirectStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set output [utl::redirectStringEnd]
-    puts $output
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {$attempt > 5 || [llength $pins] == 0} {
-      error "eco: round $round detailed route, attempt $attempt: $message"
-    }
-    set pin_name [lindex $pins end]
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: DRT-1231 names $pin_name, whose instance the database does not hold"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    global_route -start_incremental
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    global_route -end_incremental -resistance_aware
-    puts $log "round $round  route attempt $attempt stopped on $pin_name (DRT-1231); [$net getName] rerouted"
-  }
-  v1_keepouts_remove $keepouts
-  puts $log "round $round  [violation_count $reports/eco_drc.rpt] router violations after its route"
-}
-if {$::env(ECO_ROUNDS) > 0} {
-  read_extracted
-  puts $log [format "after %d rounds  setup %.1f ps  hold %.1f ps  %d pins over the slew limit" $::env(ECO_ROUNDS) \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    [llength [slew_violators]]]
+  exit
 }
 
 # wire edits

@@ -65,10 +65,9 @@ DRT_END_ITER ?= 0
 # to a 5 ps margin and slew with a 20% margin) stopped on DRT-1231 after 5 minutes of route, and its
 # second route had not ended after an hour when it was stopped (runs/r31_gate_width.rst). A round
 # now repairs only what misses, with ECO_SLEW_MARGIN on the slew and capacitance limits, and
-# moves only new and resized cells. On run r37 such a round changed 4 cells and 61 nets, but its
-# route grew to 47.5 GB beside the session's timing data and was stopped (runs/r37_select_copies.rst),
-# so none runs by default until the round's route runs in a session of its own.
-ECO_ROUNDS ?= 0
+# moves only new and resized cells; its detailed route runs in a session of its own, since run r37's
+# grew to 47.5 GB beside the session's timing data (runs/r37_select_copies.rst).
+ECO_ROUNDS ?= 1
 ECO_SLEW_MARGIN ?= 0
 # WIRE_EDITS names a file of the ECO stage's wire edits, written for one detailed route
 WIRE_EDITS ?=
@@ -142,7 +141,7 @@ $(FLOW_BUILD)/route.sum: FORCE
 	$(call content_stamp,flow/detail_route.tcl flow/v1_keepouts.tcl,$(DRT_END_ITER))
 
 $(FLOW_BUILD)/eco.sum: FORCE
-	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
+	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
 
 $(FLOW_BUILD)/finish.sum: FORCE
 	$(call content_stamp,flow/finish.tcl flow/stream_gds.py $(SDC_FILE),)
@@ -183,8 +182,21 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_0_groute.odb $(FLOW_BUILD)/grt_repair
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/route.sum
 	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/5_2_route.log flow/detail_route.tcl
 
+# ECO stage: a session of flow/eco.tcl that ends on a repair round's global route (5_3_eco_roundN.odb)
+# is followed by that round's detailed route in a session of its own (flow/eco_route.tcl) and then
+# by the next session, which starts from the route; $(1) is the build folder, $(2) the environment
+define eco_stage
+	rm -f $(1)/5_3_eco_round*.odb $(1)/5_3_eco_routed*.odb
+	round=1; while :; do \
+	  $(2) ECO_ROUND=$$round $(OPENROAD) -log $(1)/5_3_eco_$$round.log flow/eco.tcl || exit 1; \
+	  test -f $(1)/5_3_eco_round$$round.odb || break; \
+	  $(2) ECO_ROUND=$$round $(OPENROAD) -log $(1)/5_3_eco_route$$round.log flow/eco_route.tcl || exit 1; \
+	  round=$$((round + 1)); \
+	done
+endef
+
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/eco.sum
-	$(FLOW_ENV) $(OPENROAD) -log $(FLOW_BUILD)/5_3_eco.log flow/eco.tcl
+	$(call eco_stage,$(FLOW_BUILD),$(FLOW_ENV))
 
 # a failed stream or extraction removes the database, so that make runs the stage again
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/finish.sum
@@ -309,7 +321,7 @@ $(REVB_BUILD)/revb_route.sum: FORCE
 # only on the route they were written on, the V1 pair check), run in the Rev B folder
 $(REVB_BUILD)/revb_eco.sum: FORCE
 	@mkdir -p $(REVB_BUILD)
-	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(SDC_FILE) $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
+	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(SDC_FILE) $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
 
 $(REVB_BUILD)/5_1_revb.odb: $(FLOW_BUILD)/5_3_eco.odb $(REVB_BUILD)/revb.sum
 	$(REVB_ENV) $(OPENROAD) -log $(REVB_BUILD)/5_1_revb.log flow/revb.tcl
@@ -321,7 +333,7 @@ $(REVB_BUILD)/5_2_route.odb: $(REVB_BUILD)/5_2_groute.odb $(REVB_BUILD)/revb_rou
 	$(REVB_ENV) $(OPENROAD) -log $(REVB_BUILD)/5_2_route.log flow/revb_route.tcl || { rm -f $@; exit 1; }
 
 $(REVB_BUILD)/5_3_eco.odb: $(REVB_BUILD)/5_2_route.odb $(REVB_BUILD)/revb_eco.sum
-	$(REVB_ENV) $(OPENROAD) -log $(REVB_BUILD)/5_3_eco.log flow/eco.tcl
+	$(call eco_stage,$(REVB_BUILD),$(REVB_ENV))
 
 # Rev A's finish stage, run in the Rev B folder
 $(REVB_BUILD)/6_final.odb: $(REVB_BUILD)/5_3_eco.odb $(FLOW_BUILD)/finish.sum
