@@ -298,7 +298,10 @@ layout-checks-bad:
 # REVB_STRIP is the strip taken off the north edge, 83 rows sized at RTL freeze
 REVB_BUILD := $(BUILD)/flow_cache_revb
 REVB_STRIP ?= 22.410
-REVB_ENV := $(FLOW_ENV) BUILD_DIR=$(REVB_BUILD) REVB_START=$(FLOW_BUILD)/5_3_eco.odb REVB_STRIP=$(REVB_STRIP)
+# REVB_BAND_DENSITY is the placer's target density for the cells above the macros (flow/revb.tcl)
+REVB_BAND_DENSITY ?= 0.65
+REVB_ENV := $(FLOW_ENV) BUILD_DIR=$(REVB_BUILD) REVB_START=$(FLOW_BUILD)/5_3_eco.odb REVB_STRIP=$(REVB_STRIP) \
+  REVB_BAND_DENSITY=$(REVB_BAND_DENSITY)
 
 .PHONY: revb revb-handoff revb-compare revb-compare-bad
 
@@ -307,7 +310,7 @@ revb-handoff: $(HANDOFF_VIEWS:%=$(REVB_BUILD)/handoff/%)
 
 $(REVB_BUILD)/revb.sum: FORCE
 	@mkdir -p $(REVB_BUILD)
-	$(call content_stamp,flow/revb.tcl flow/pdn.tcl flow/platform.tcl,$(REVB_STRIP) $(RAIL_STUB_MAX))
+	$(call content_stamp,flow/revb.tcl flow/pdn.tcl flow/platform.tcl,$(REVB_STRIP) $(REVB_BAND_DENSITY) $(RAIL_STUB_MAX))
 
 $(REVB_BUILD)/revb_groute.sum: FORCE
 	@mkdir -p $(REVB_BUILD)

@@ -181,6 +181,38 @@ if {!$held} {
   puts $log "no free sites near some strip cells, so their neighbors are moved too"
   detailed_placement
 }
+# band above the macros
+# The band between the upper macro row and the new top holds what the strip held, and the nearest
+# free sites leave it about 90% full from x = 40 to 180 um, where run r38's global route
+# overflowed 8,931 edges (Rev A none), while its east end stood almost empty. Its cells are
+# spread again by global placement, with every other cell held in place.
+set macro_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
+  }
+}
+set statuses {}
+set band 0
+foreach inst [$block getInsts] {
+  if {![is_standard_cell $inst]} continue
+  dict set statuses $inst [$inst getPlacementStatus]
+  if {[[$inst getBBox] yMin] >= $macro_top} {
+    $inst setPlacementStatus PLACED
+    incr band
+  } else {
+    $inst setPlacementStatus FIRM
+  }
+}
+# the incremental mode places only unplaced cells, so the placer starts from where they stand
+global_placement -skip_initial_place -skip_io -density $::env(REVB_BAND_DENSITY)
+detailed_placement
+dict for {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+puts $log [format "%d cells above the macros at %.2f um spread at a density of %s" $band \
+  [expr {double($macro_top) / $dbu}] $::env(REVB_BAND_DENSITY)]
+
 utl::redirectStringBegin
 check_placement -verbose
 set placement_log [string trim [utl::redirectStringEnd]]
