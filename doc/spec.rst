@@ -651,15 +651,20 @@ the same shapes below the strip as before. It moves every north pin down by the 
 layer, size and x, and stops if a west, east or south pin, a macro or a placement blockage reaches
 into the strip. The cells that stood in the strip are put just below the new top and legalized
 with every other cell held in place, and only when no free site is found are their neighbors
-released. The wires of every net on a moved cell or pin, and of every net with wires or guides
+released. The nearest free sites leave the band between the upper macro row and the new top
+about 90% full over most of its width, so every cell in that band is then placed again by
+global placement at a target density of 0.65 (``REVB_BAND_DENSITY``), with every other cell held
+in place. On run r37's database this moves 27,137 of 142,438 standard cells (19.05%), within the
+fifth allowed, and the global route has no overflow, against 8,931 overflowed edges without it.
+The wires of every net on a moved cell or pin, and of every net with wires or guides
 above the new top, are removed. The second and third stages (``flow/revb_groute.tcl``,
 ``flow/revb_route.tcl``) take every signal wire off and route the design afresh, globally and
 then in detail, with Rev A's layer adjustments and the
 V1 keep-outs at the clock gates' clock pins, since a detailed route started on a routed database
 of this design redid the track assignment of every guide at the cost of a full route. The fourth
 is Rev A's ECO stage (``flow/eco.tcl``) run in the Rev B folder: Vt, hold and slew swaps that keep
-every wire, on parasitics extracted in a session of its own, and the check for routed V1 cuts
-near a cell's own V1. Rev A's finish stage then fills Rev B and writes its GDS and views into
+every wire, on parasitics extracted in a session of its own, a repair round where a limit is
+still missed, and the check for routed V1 cuts near a cell's own V1. Rev A's finish stage then fills Rev B and writes its GDS and views into
 ``build/flow_cache_revb/``.
 
 Power grid
@@ -709,6 +714,19 @@ time, in the clock tree builder's buffers and the split clock gates, and in the 
 each LVT or RVT cell on a path under a 5 ps margin takes its SLVT flavour unless the hold slack at
 its output is under 10 ps. The flavours differ only in their implant layers, so the ECO swap keeps
 every routed wire. SLVT cells must be at most 25% of all cells (``make layout-checks``).
+
+ECO stage
+~~~~~~~~~
+
+The ECO stage works on the routed database, with parasitics extracted in a session of its own,
+and first repairs setup, hold and slew by the Vt swaps above and a clock trim, which keep every
+wire. Where a limit is still missed or the route left a violation, a repair round follows
+(``ECO_ROUNDS``, one by default). Each net whose loads are over the slew limit on the extracted
+parasitics gets a ``BUFx4f`` halfway from its driver to those loads, ``repair_design`` and, where
+missed, setup and hold repair add buffers and sizes, only new and resized cells are legalized, and
+the nets of changed cells and of their neighbors are routed again. The round's detailed route
+runs in a session of its own, because beside the session's timing data it needs more than the
+47 GB of the build machine, and the stage then extracts and judges the new route.
 
 Sizes and margins
 -----------------

@@ -454,3 +454,13 @@ area reported by the placer.
      - 0 at global route, 1,948,465 um
      - 1 router violation against the stage's own V2 keep-out, 54 nm from an SRAM
      - 43,847 design area with macros, 53.06% of the core
+   * - r38
+     - commit 6fdbd1f, run r37's detailed route through the ECO stage and finish of commit 587f08d
+       (``runs/r38_eco_round.rst``)
+     - final database; one ECO repair round (5 new cells, 72 nets routed again)
+     - +5.5 (finish report)
+     - 0.0
+     - +3.3 (finish report)
+     - run r37's
+     - 0 after the round's route
+     - 53.07% of the core (``make layout-checks``)
