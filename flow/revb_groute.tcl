@@ -44,6 +44,11 @@ global_route -congestion_iterations 20 -allow_congestion -resistance_aware \
 set_cell_rules
 set_parasitics
 estimate_parasitics -global_routing
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 if {$::env(GRT_SETUP_REPAIR_PASSES) > 0} {
   allow_slvt
@@ -60,8 +65,22 @@ if {$::env(GRT_HOLD_BUFFER_PERCENT) > 0} {
   set_dont_use {HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
 }
+# only new and resized cells move, since the outline step has already moved nearly a fifth of the
+# cells, all that Rev B may move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 global_route -start_incremental
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental -resistance_aware -congestion_report_file $reports/revb_congestion_repair.rpt
 check_placement -verbose
 
