@@ -74,3 +74,32 @@ went from 23 violations to 0 in its third pass, and run r37's V2 keep-out violat
 
 Not checked here: the sign-off run on this database is recorded in ``runs/signoff.csv`` and the
 README.
+
+Rev B outline step and global route
+-----------------------------------
+
+Rev B had not been built on the RTL of commit 6fdbd1f. A trial of the outline step and the global
+route of Rev B's global-route stage, at 4 threads in a scratch folder on run r37's ECO database
+before the round, moved the strip's 6,960 cells (4.89%) to the nearest free sites and overflowed:
+
+.. code-block:: text
+
+   M2             1275645        512281           40.16%            11 /  1 / 2160
+   M4             1417612        499762           35.25%            14 /  1 / 2651
+   M6             1442079        549307           38.09%            11 /  1 / 1940
+   Total          9310845       3233985           34.73%            39 / 41 / 8931
+   [INFO GRT-0018] Total wirelength: 2210161 um
+
+Of the 8,931 overflowed edges, 8,929 lay between x = 100 and 180 um above the upper macro row
+(y = 196.3 um), where the cell area filled 87% to 97% of each 20 by 10 um bin from x = 40 to
+180 um, while the band's east end, beyond x = 280 um, held no cells. Commit 7c0701b places the
+27,140 cells of that band again by global placement at a target density of 0.65, with every
+other cell held in place. On the same database the band then read at most about 60% in each bin
+and the global route had no overflow (1,997,623 um, 31.50% usage, 25 min 47 s).
+
+On run r38's ECO database the outline step moved 27,137 of 142,438 standard cells (19.05%), and
+the global route had no overflow (1,980,686 um, 18 min 14 s). Its repair found 217 slew and one
+capacitance violation and inserted 357 buffers. The first attempt of that stage was stopped in
+its hold repair, since its legalization after the repairs could move any cell, and the outline
+step leaves room for about 1,350 more moved cells within the fifth; commit ed89250 locks every
+cell but the new and resized ones around it.

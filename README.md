@@ -81,11 +81,14 @@ run r36 built commit b5b8e14 from synthesis through the global-route repairs and
 detailed route for the select copies of commit 6fdbd1f (`runs/r35_drains_and_trim.rst`). Run r37
 builds commit 6fdbd1f from synthesis with the flow of commit ab62e73 to a final database
 (`runs/r37_select_copies.rst`), judged by a full sign-off run (`make signoff-flow_cache`,
-commit 3f5397e), whose figures are the committed `runs/signoff.csv`.
+commit 3f5397e). Run r38 takes run r37's detailed route through the ECO stage of commit 587f08d,
+whose repair round buffers two far loads over the slew limit and routes in a session of its own,
+and finish (`runs/r38_eco_round.rst`). A full sign-off run read it (`make signoff-flow_cache`,
+commit 6fa977d), and its figures are the committed `runs/signoff.csv`.
 
 Rows that name run r34 or earlier runs are of the RTL before the two state drains of commit
 b5b8e14, and rows that name run r32 or earlier also of the RTL before commits 683ac21 and 280c3bf
-and the constraints before commit 97fb1cc. Rows that name run r37 are of the RTL of commit 6fdbd1f,
+and the constraints before commit 97fb1cc. Rows that name runs r37 and r38 are of the RTL of commit 6fdbd1f,
 the one that stands.
 
 | target | specification | measured | run |
@@ -98,20 +101,20 @@ the one that stands.
 | core clock, placed | within 50 ps of 1.0 ns at SS, 5% OCV | met: -7.6 ps (TNS -12.3 ps) after placement repair with SLVT freed for setup repair, ideal clocks; -10.4 ps with the P3 key copies (run r23); -32.3 ps before SLVT (run r15) | r22 |
 | core clock, after the tree | 1.0 GHz at SS, hold at FF | not met: +0.1 ps setup and -20.2 ps hold after the tree's repairs with the SLVT tree (run r22); -3.1 ps and +0.1 ps with the P3 key copies and the chains re-ordered by clock leaf (run r23, 4,877 hold buffers); -81.1 ps and -22.5 ps in run r19 | r22, r23 |
 | core clock, global route | 1.0 GHz at SS, hold at FF | met on global-route parasitics: -17.8 ps setup and -15.2 ps hold before repair on run r23's tree (run r23e), +29.3 ps and +9.8 ps after the setup repair with a 40 ps margin, the hold repair with a 17 ps margin (2,958 buffers) and the slew repair (run r25); run r22 read +10.2 ps and +2.6 ps after its repairs | r25; r22 |
-| core clock, routed | 1.0 GHz at SS, hold at FF | met on run r37: sign-off's `slack` passes every timing item (its one failure is the stale pending row); its reports read +4.6 ps setup at SS and +2.9 ps hold at FF in the mission mode, +0.5 ps hold at FF in capture and shift; the finish report reads +5.2 ps and +2.9 ps. Run r34 missed hold by 2.7 ps at FF (`--only`) | r37 sign-off; r34 |
-| slew, ports | 320 ps, a buffer at every port | not met on run r37: sign-off's `electrical` passes 16 of 19 items; two loads of one net are at 334.0 ps at SS in each mode, driven by an SLVT BUFx3 100 um away across the macro rows. Run r32 passed 19 of 19 (319.1 ps worst) | r37 sign-off; r32 sign-off |
-| utilization | 50% | not met within the project's band of 50 +/- 3%: 53.06% routed, before fill (`layout-checks` on run r37, LAYOUT FAIL; 12,518 hold buffers take 730 um2, 0.88% of the core); 53.0% estimated at the floorplan; 50.76% at global placement (floorplan check, `make ci` on 6bcf903). Run r32: 51.76% | r37; `make ci` on 6bcf903; r32 |
-| Rev B strip | at most 5% of the cells | 1.65% at global placement; 1.90% of the routed cells (2,438 of 128,593) moved by the outline step on run r32's database (`make revb-compare`, REVB PASS on run r32's Rev B) | `make ci` on e6fd257; r32 |
+| core clock, routed | 1.0 GHz at SS, hold at FF | met on run r38: sign-off's `slack` passes 69 of 69 items, +5.5 ps setup at SS, hold +3.3 ps at FF in the mission mode and +0.9 ps at FF in capture and shift; the finish report reads +5.5 ps and +3.3 ps. Run r37 read +4.6 ps and +2.9 ps | r38 sign-off; r37 |
+| slew, ports | 320 ps, a buffer at every port | met on run r38: sign-off's `electrical` passes 19 of 19 items, after the ECO stage's repair round put a buffer halfway along the one net whose two far loads run r37 left at 334.0 ps | r38 sign-off; r37 sign-off |
+| utilization | 50% | not met within the project's band of 50 +/- 3%: 53.07% routed, before fill (`layout-checks` on run r38, LAYOUT FAIL; run r37 53.06%, with 12,518 hold buffers taking 730 um2, 0.88% of the core); 53.0% estimated at the floorplan; 50.76% at global placement (floorplan check, `make ci` on 6bcf903). Run r32: 51.76% | r38; r37; `make ci` on 6bcf903; r32 |
+| Rev B strip | at most 5% of the cells in the strip, at most a fifth moved | 4.89% of the cells stood in the strip; with the band above the macros spread again, the outline step moved 27,137 of 142,438 standard cells (19.05%) on run r38's database, and its global route had no overflow. Run r32: 1.90% moved (`make revb-compare`, REVB PASS) | r38 Rev B; r32 |
 | standard cells | about 48,000, corrected to a planned 114,000 synthesized (sign-off's size bar 1.5 times that, 171,000) | 121,971 synthesized (run r37's synthesis report; sign-off's size passes), 142,433 instances routed, before fill; run r32: 113,892 and 128,593 | r37; r32 sign-off |
-| insertion delay, skew | 350 ps, 80 ps | met on run r37 (`make clock-report`, CLOCK PASS): 329.2 ps and 57.2 ps at SS, 225.6 ps and 48.8 ps at FF after routing; 341.7 ps and 40.5 ps at SS after the tree. Run r34 without the trim: 362.0 ps and 97.2 ps at SS after routing | r37; r34 |
-| clock pins | sign-off's `clocks` | met on run r37: every item passes, port-register skew 33.9 ps at SS, 30.6 ps at TT and 28.8 ps at FF against 50 ps, clock-pin slew 55.5 ps at TT against 60 ps (its one failure is the stale pending row). Run r34 missed the skew (57.3 ps) before the clock trim | r37 sign-off; r34 |
+| insertion delay, skew | 350 ps, 80 ps | met on run r38 (`make clock-report`, CLOCK PASS): 329.1 ps and 57.0 ps at SS, 225.5 ps and 48.8 ps at FF after routing; 341.7 ps and 40.5 ps at SS after the tree. Run r34 without the trim: 362.0 ps and 97.2 ps at SS after routing | r38; r34 |
+| clock pins | sign-off's `clocks` | met on run r38: 24 of 24 items, port-register skew 33.9 ps at SS against 50 ps, clock-pin slew 55.5 ps against 60 ps. Run r34 missed the skew (57.3 ps) before the clock trim | r38 sign-off; r34 |
 | global route | no overflow | met: 0 overflowed edges at 27.30% usage, 1,948,465 um (run r37); 0 at 25.70% after 12 extra passes (run r22); 126 with the gap's capacity cut (run r23d) | r37; r22 |
-| detailed route | no violation | met on run r37: sign-off's `routing` reads 0 violations, 0 shorts and 0 opens of 144,996 signal nets (its one failure is the stale pending row); the router's own report keeps 1 cut spacing against the stage's V2 keep-out, which is taken out before the database is written. Run r34 left one M2 spacing at the export SRAM's pin | r37 sign-off; r34 |
+| detailed route | no violation | met on run r38: sign-off's `routing` passes 5 of 5 items with 0 router violations, shorts and opens; the ECO round's route ended with 0 violations, and run r37's one cut spacing against the stage's V2 keep-out was drawn afresh without one | r38 sign-off; r37 |
 | SLVT share | at most 25% | met: 2.49% of 142,433 cells (`layout-checks` on run r37, whose utilization misses); run r34: 3.04% | r37; r34 |
 | pin placement | sides of the plan | 583 pins on their sides (`layout-checks`) | r25 |
-| scan chains | 16, chain 0 on `hclk`, balanced | 16 chains: chain 0 of 104 flops on `hclk`, 15 of 1,291 or 1,292 on `clk`, re-ordered by clock leaf after the tree; `make scan-shift` flushed every chain of run r37's hand-off netlist (2,648 shift cycles) with no mismatch | r37 |
-| static IR drop | 3% | met on run r37: 1.47% on VDD and 1.41% on VSS (sign-off's `ir`, 2 of 2 items); run r34: 1.60% and 1.54% (`--only`); both on the grid of commit a4a9ee0. Run r32 read 3.208% on the grid before it | r37 sign-off; r34 |
-| DRC, LVS, sign-off | SIGNOFF PASS | not met: run r37's full sign-off run is SIGNOFF FAIL, 23 checks passed (drc 3 of 3 items on 175 of 875 windows, lvs 7 of 7, ir, crossings, power, macros among them), electrical failed on two slew pins, and gatesim, routing, slack and clocks only on their stale pending rows | r37 sign-off |
+| scan chains | 16, chain 0 on `hclk`, balanced | 16 chains: chain 0 of 104 flops on `hclk`, 15 of 1,291 or 1,292 on `clk`, re-ordered by clock leaf after the tree; `make scan-shift` flushed every chain of run r38's hand-off netlist (2,648 shift cycles) with no mismatch | r38 |
+| static IR drop | 3% | met on run r38: 1.47% worst rail (sign-off's `ir`, 2 of 2 items); run r37: 1.47% on VDD and 1.41% on VSS; both on the grid of commit a4a9ee0. Run r32 read 3.208% on the grid before it | r38 sign-off; r37 |
+| DRC, LVS, sign-off | SIGNOFF PASS | Rev A met on run r38: SIGNOFF PASS flow_cache, 28 checks passed (drc 3 of 3 items on 175 of 875 windows, lvs 7 of 7); `make layout-checks` fails on utilization. Rev B not run | r38 sign-off |
 
 ## Status
 
@@ -183,32 +186,36 @@ Since run r32 the RTL, constraints and flow have changed as follows. Run r34
   them by default up to commit f44a145, and `make final WIRE_EDITS=flow/wire_edits_r31.tcl` runs
   them on that route (commit 36dba77).
 - Rev B's global route stage repairs slew, setup and hold with Rev A's margins, by buffers and
-  sizes only (commit 41fdf51). No run has used it.
-
+  sizes only (commit 41fdf51), and moves only new and resized cells (commit ed89250).
 - The ECO stage's repair round changes only what misses, with `ECO_SLEW_MARGIN` on the slew and
-  capacitance limits, and moves only new and resized cells; rounds stay off by default
-  (commit 3f5397e), since run r37's round route grew to 47.5 GB beside the session's timing data.
+  capacitance limits, moves only new and resized cells (commit 3f5397e), drives loads over the
+  slew limit on the extracted parasitics from a buffer halfway from their driver, and routes in a
+  session of its own (commit 587f08d). One round runs by default.
+- Rev B's outline step spreads the cells of the band above the macros again by global placement
+  (commit 7c0701b), which took its global route on run r37's database from 8,931 overflowed edges
+  to none.
 
 Run r37 (`runs/r37_select_copies.rst`) laid out the RTL of commit 6fdbd1f with the flow of commit
-ab62e73 to a final database, and a full sign-off run read it (`make signoff-flow_cache`, commit
-3f5397e): SIGNOFF FAIL, 23 checks passed; failed: gatesim, routing, slack, clocks and electrical.
-The first four failed only on their pending rows, whose items all pass, and those rows are
-removed; electrical misses the slew limit at two pins. routing reads 0 violations, 0 shorts and
-0 opens of 144,996 nets, clocks 33.9 ps of port-register skew at SS.
-drc (175 of 875 windows), lvs, ir (1.47% on VDD, 1.41% on VSS), crossings, power, grid, macros,
-equiv, rtl, bench, coverage and mutants pass. `make clock-report`, `make scan-shift` on the
-hand-off netlist and `make four-state` pass on it; `make layout-checks` fails on utilization
-(53.06%).
+ab62e73 to a final database, which missed the slew limit at two pins. Run r38
+(`runs/r38_eco_round.rst`) took its route through the ECO stage's repair round of commit 587f08d
+and finish, and a full sign-off run read it (`make signoff-flow_cache`, commit 6fa977d, 7,100 s):
+SIGNOFF PASS flow_cache, 28 checks passed, among them slack (+5.5 ps setup at SS, +0.9 ps hold at
+FF), electrical (19 of 19), clocks (33.9 ps port-register skew), routing (0 violations), drc
+(175 of 875 windows), lvs, ir (1.47%), crossings, power, equiv, rtl, bench, coverage and mutants.
+`make clock-report`, `make scan-shift` on the hand-off netlist and `make four-state` pass on it;
+`make layout-checks` fails on utilization (53.07%).
 
 Open, each with its reason in `signoff/pending`:
 
-- Rev A is not signed off. Run r37's sign-off run misses the slew limit at two pins of one net
-  (334.0 ps against 320 ps), which the ECO stage's swaps cannot mend and its repair round, whose
-  route ran out of memory's room, is written for; the pending rows of gatesim, routing, slack and
-  clocks, whose items now pass, are removed. Utilization is 53.06%, outside the project's band of
-  50 +/- 3% (`make layout-checks`), with 12,518 hold buffers.
-- Rev B has no sign-off run and has not been built on runs r34 to r37; it starts from run r37's
-  ECO stage. Run r32's Rev B (its ECO
+- Rev A passes sign-off (run r38) but not all of the project's own checks: utilization is
+  53.07%, outside the project's band of 50 +/- 3% (`make layout-checks`). The RTL of commit
+  6fdbd1f gives 53.0% at the floorplan estimate on the frozen outline, and 12,518 hold buffers take
+  0.88% of the core.
+- Rev B has no sign-off run and has not been built to a final database on runs r34 to r38; it
+  starts from run r38's ECO stage. On run r38's database its outline step moved 19.05% of the
+  standard cells and its global route had no overflow (1,980,686 um); its repairs, detailed route,
+  ECO stage and finish had not ended when this README was written. Run r38's 43,851 um2 of cells and macros take 58.5% of Rev B's core, so Rev A's
+  cells are above the 55% that the strip was sized for. Run r32's Rev B (its ECO
   stage Rev A's, commit 34e17c4; its global route a stage of its own, commit 7627d5b; run r32's
   grid) reached a final database: the outline step moved 1.90% of the standard cells, its finish
   report read +5.2 ps setup and +3.8 ps hold, `make clock-report-revb` and `make revb-compare`
@@ -222,12 +229,11 @@ Open, each with its reason in `signoff/pending`:
   stall in 6 runs (1 to 11 cycles) and 1,200 random flows in 1 run (3 cycles).
   `test=bank_pair`'s crowded-hits phase, which requires no stall, passes on the bench's seed
   and fails on those 7 seeds when run from a core reset.
-- The ECO stage's buffer round (`ECO_ROUNDS`) stays off by default and has not run to its end on
-  a routed database (run r31: DRT-1231, then a route that did not end within an hour).
 - The top-count rows' clock-gate enables still launch a sub-tree late; the gates were not put at
   the leaf level.
-- Continuous integration: `.ci/run` on a clean clone with an empty HOME passed on commit 3f5397e
-  in 19 minutes beside run r37's sign-off run, on commit 6bcf903 (the RTL of commit 6fdbd1f) in
+- Continuous integration: `.ci/run` on a clean clone with an empty HOME passed on commit 6fa977d
+  in 17 minutes 37 seconds beside run r38's sign-off run, on commit 3f5397e in 19 minutes beside
+  run r37's sign-off run, on commit 6bcf903 (the RTL of commit 6fdbd1f) in
   14 minutes 17 seconds, and on commit c867699 in 11 minutes 45 seconds. Its function checks pass bench, coverage (99.6%
   line, 98.3% branch) and mutants (93.3% and 90.0%, the four survivors below).
 - No `make signoff` has run from a clean checkout; the full runs of Rev A so far were made by
@@ -283,7 +289,8 @@ takes a swap to move its branch by a third of the cell's delay and reads the arr
 round, for at most eight rounds; it leaves a sink outside its window where no buffer above it has
 a flavour left that keeps the rest of its branch inside.
 
-The design is not signed off.
+The design is not signed off: Rev A gives SIGNOFF PASS but misses the utilization band of the
+project's own layout check, and Rev B has no sign-off run.
 
 ## Building
 
