@@ -19,7 +19,7 @@ stage's DEF.
 
 ![routed](runs/routed.png)
 
-The second picture is run r34's final GDS, which sign-off read only in a run with `--only`: M2 light blue, M3
+The second picture is run r38's final GDS, which a full sign-off run read (SIGNOFF PASS): M2 light blue, M3
 green and M4 orange drawn solid, M5 to M7 (with the power straps) in stipples, and the SRAM
 macros white. It is drawn by `scripts/gds_picture.py` (`make routed-picture`).
 
