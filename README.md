@@ -231,8 +231,9 @@ Open, each with its reason in `signoff/pending`:
   and fails on those 7 seeds when run from a core reset.
 - The top-count rows' clock-gate enables still launch a sub-tree late; the gates were not put at
   the leaf level.
-- Continuous integration: `.ci/run` on a clean clone with an empty HOME passed on commit 6fa977d
-  in 17 minutes 37 seconds beside run r38's sign-off run, on commit 3f5397e in 19 minutes beside
+- Continuous integration: `.ci/run` on a clean clone with an empty HOME passed on commit 7bdccdf
+  in 12 minutes 40 seconds beside Rev B's global-route stage, on commit 6fa977d in 17 minutes 37
+  seconds beside run r38's sign-off run, on commit 3f5397e in 19 minutes beside
   run r37's sign-off run, on commit 6bcf903 (the RTL of commit 6fdbd1f) in
   14 minutes 17 seconds, and on commit c867699 in 11 minutes 45 seconds. Its function checks pass bench, coverage (99.6%
   line, 98.3% branch) and mutants (93.3% and 90.0%, the four survivors below).
