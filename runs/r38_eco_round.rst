@@ -102,4 +102,17 @@ the global route had no overflow (1,980,686 um, 18 min 14 s). Its repair found 2
 capacitance violation and inserted 357 buffers. The first attempt of that stage was stopped in
 its hold repair, since its legalization after the repairs could move any cell, and the outline
 step leaves room for about 1,350 more moved cells within the fifth; commit ed89250 locks every
-cell but the new and resized ones around it.
+cell but the new and resized ones around it. The stage run again with it (4 threads, 1 h 35 min)
+repaired setup from -50.6 ps (2,761 endpoints; 856 cells resized, 799 of them Vt swaps) and hold
+with 220 buffers, and read on global-route parasitics:
+
+.. code-block:: text
+
+   worst slack max 12.5
+   tns max 0.0
+   worst slack min 18.7
+   tns min 0.0
+   Design area 44163 um^2 59% utilization.
+
+Hold repair stopped under its 22 ps margin (RSZ-0064) with no endpoint below +18.7 ps, and no pin
+is over a slew or capacitance limit.
