@@ -102,7 +102,7 @@ the global route had no overflow (1,980,686 um, 18 min 14 s). Its repair found 2
 capacitance violation and inserted 357 buffers. The first attempt of that stage was stopped in
 its hold repair, since its legalization after the repairs could move any cell, and the outline
 step leaves room for about 1,350 more moved cells within the fifth; commit ed89250 locks every
-cell but the new and resized ones around it. The stage run again with it (4 threads, 1 h 35 min)
+cell but the new and resized ones around it. The stage run again with it (4 threads, about 1 h 35 min)
 repaired setup from -50.6 ps (2,761 endpoints; 856 cells resized, 799 of them Vt swaps) and hold
 with 220 buffers, and read on global-route parasitics:
 
