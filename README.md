@@ -210,7 +210,11 @@ Open, each with its reason in `signoff/pending`:
 - Rev A passes sign-off (run r38) but not all of the project's own checks: utilization is
   53.07%, outside the project's band of 50 +/- 3% (`make layout-checks`). The RTL of commit
   6fdbd1f gives 53.0% at the floorplan estimate on the frozen outline, and 12,518 hold buffers take
-  0.88% of the core.
+  0.88% of the core. Counted by cell name on run r38's ECO database, the standard cells take
+  19,820 um2: logic 9,073, flops 7,009, repair buffers 1,457 (14,851 cells), hold buffers 944,
+  clock gate copies 499 (713 ICGx8DC), clock buffers 388 and taps 361. Both revisions' bands
+  need about 400 um2 less, which only a new build from placement can give (smaller clock gate
+  copies, the hold and slew repair margins).
 - Rev B has no sign-off run and has not been built to a final database on runs r34 to r38; it
   starts from run r38's ECO stage. On run r38's database its outline step moved 19.05% of the
   standard cells and its global route had no overflow (1,980,686 um); after its repairs (220
