@@ -219,8 +219,9 @@ Open, each with its reason in `signoff/pending`:
   starts from run r38's ECO stage. On run r38's database its outline step moved 19.05% of the
   standard cells and its global route had no overflow (1,980,686 um); after its repairs (220
   hold buffers) it read +12.5 ps setup and +18.7 ps hold on global-route parasitics, with 44,163
-  um2 of cells and macros, 58.9% of Rev B's core. Its detailed route, ECO stage and finish had not
-  ended when this README was written. Rev A's cells and macros alone (run r38's
+  um2 of cells and macros, 58.9% of Rev B's core. Its detailed route ended with 0 violations
+  (1 h 13 min, 45.7 GB peak at 12 threads); its ECO stage and finish had not ended when this
+  README was written. Rev A's cells and macros alone (run r38's
   43,851 um2) take 58.5% of Rev B's core, above the 55% that the strip was sized for. Run r32's Rev B (its ECO
   stage Rev A's, commit 34e17c4; its global route a stage of its own, commit 7627d5b; run r32's
   grid) reached a final database: the outline step moved 1.90% of the standard cells, its finish
