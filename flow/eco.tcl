@@ -141,6 +141,13 @@ source $::env(FLOW_DIR)/clock_balance.tcl
 set trimmed [clock_vt_trim clk 272 338 8]
 puts $log [format "clock trim  %d buffers  setup %.1f ps  hold %.1f ps" $trimmed \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+# A leaf buffer whose loads lie far apart sets sinks late that no swap brings inside the window.
+# Rev B's outline step places the cells of the band above the macros again, and on run r38's
+# database it left the loads of clkbuf_leaf_153_clk_regs in the channels on both sides of two
+# state SRAMs, 49 by 29 um apart, with 16 sinks over 338 ps and the latest at 352.5 ps at SS after
+# the trim. The repair round splits each such buffer in two by the places of its loads.
+set late_leaves [clock_late_leaves clk 338 20]
+puts $log "clock leaves  [llength $late_leaves] buffers drive a sink over 338 ps and loads over 20 um apart: $late_leaves"
 puts $log [format "vt swap  setup %.1f ps  hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 setup_swaps "setup swap"
@@ -331,11 +338,12 @@ proc buffer_far_loads {pins} {
 set far_buffers 0
 
 # repair round
-# A round runs while setup or hold is missed, a pin is over the slew limit or the route left a
-# violation, with new buffers and sizes, and its session ends after the global route. The detailed
-# route can end with a violation or two that its last passes do not clear (run r31: one M2 spacing
-# at an SRAM pin after 64 passes), so the round also takes the wires off the nets that the route's
-# report names, for its route to draw afresh.
+# A round runs while setup or hold is missed, a pin is over the slew limit, a clock leaf buffer
+# with late sinks has its loads far apart or the route left a violation, with new buffers and
+# sizes, and its session ends after the global route. The detailed route can end with a violation
+# or two that its last passes do not clear (run r31: one M2 spacing at an SRAM pin after 64
+# passes), so the round also takes the wires off the nets that the route's report names, for its
+# route to draw afresh.
 set route_report [expr {$round == 1 ? "$reports/route_drc.rpt" : "$reports/eco_drc.rpt"}]
 if {![file exists $route_report]} {
   error "eco: no report of the detailed route ($route_report)"
@@ -351,7 +359,8 @@ set slew_pins [slew_violators]
 puts $log [format "session %d  setup %.1f ps  hold %.1f ps  %d pins over the slew limit" $round $setup $hold \
   [llength $slew_pins]]
 if {$round <= $::env(ECO_ROUNDS) &&
-    ($setup < 0 || $hold < 0 || [llength $slew_pins] > 0 || [llength $violation_nets] > 0)} {
+    ($setup < 0 || $hold < 0 || [llength $slew_pins] > 0 || [llength $late_leaves] > 0 ||
+     [llength $violation_nets] > 0)} {
   set before [placement_snapshot]
   global_route -start_incremental
   if {$round == 1} {
@@ -360,6 +369,9 @@ if {$round <= $::env(ECO_ROUNDS) &&
     split_tie_nets
   }
   buffer_far_loads $slew_pins
+  foreach split [clock_leaves_split $late_leaves eco_clock_leaf_$round] {
+    puts $log [format "clock leaf split  %s: %s drives %d of its loads at (%.1f, %.1f)" {*}$split]
+  }
   # A round changes only what misses: the slew and capacitance limits with ECO_SLEW_MARGIN, and
   # setup or hold only where they are missed, so that few nets lose their wires.
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)

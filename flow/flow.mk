@@ -406,7 +406,6 @@ route-demand: $(FLOW_BUILD)/5_0_groute.odb
 	  $(OPENROAD) scripts/route_demand.tcl
 	python3 scripts/route_demand.py $(FLOW_BUILD)/route_demand.txt --png $(FLOW_BUILD)/route_demand.png
 
-# picture of the routing layers of the final GDS, committed as runs/routed.png
 # the flow's own static IR estimate (scripts/ir_estimate.tcl), no sign-off figure: by default on the
 # final database with the powers of its last sign-off run; IR_GRID=flow/pdn.tcl rebuilds the grid
 # first, to judge a grid change on a placement that has been through sign-off's power check
@@ -418,6 +417,12 @@ ir-estimate:
 	$(FLOW_ENV) IR_DB=$(IR_DB) IR_POWER=$(IR_POWER) IR_GRID=$(IR_GRID) IR_OUT=$(FLOW_BUILD)/ir_estimate \
 	  $(OPENROAD) scripts/ir_estimate.tcl
 
+# picture of the routing layers of each revision's final GDS, committed as runs/routed.png and
+# runs/routed_revb.png
 .PHONY: routed-picture
 routed-picture: $(FLOW_BUILD)/6_final.gds
 	$(PYTHON_EXE) scripts/gds_picture.py $(FLOW_BUILD)/6_final.gds runs/routed.png --width 800
+
+.PHONY: routed-picture-revb
+routed-picture-revb: $(REVB_BUILD)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py $(REVB_BUILD)/6_final.gds runs/routed_revb.png --width 800
