@@ -397,6 +397,8 @@ revb-compare-bad:
 	done; \
 	if ! echo "$$out" | grep -q "^MISS cell c10 changed function"; then echo "revb bad pair: BUFx4f to INVx4 not caught"; exit 1; fi; \
 	if echo "$$out" | grep -q "^MISS cell c11 "; then echo "revb bad pair: a flavour change of BUFx6f taken as a miss"; exit 1; fi; \
+	if echo "$$out" | grep -q "^MISS cell c12 "; then echo "revb bad pair: HB1xp67 to BUFx2 taken as a miss"; exit 1; fi; \
+	if ! echo "$$out" | grep -q "^MISS cell c13 changed function"; then echo "revb bad pair: HB1xp67 to INVx1 not caught"; exit 1; fi; \
 	echo "revb bad pair fails as expected"
 
 # route demand by layer from the global route, as a table and a map

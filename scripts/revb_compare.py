@@ -9,7 +9,9 @@ MAX_MOVED_SHARE = 0.2
 TOLERANCE_UM = 0.0005
 BUFFER_CELL = re.compile(r"^(BUF|HB\d)")
 # a cell's function is its name before the drive strength, which may end in f (BUFx6f) or DC
-# (ICGx8DC); the flavour (R, L, SL) and the strength may change, the function may not
+# (ICGx8DC); the flavour (R, L, SL) and the strength may change, the function may not. Buffers and
+# hold buffers share one function, Y = A, so a resize between them is a size change (Rev B's global
+# route repair took four HB1xp67 to BUFx2 on run r38).
 CELL_FUNCTION = re.compile(r"^(\w+?)x(p?\d+(?:f|DC)?)_ASAP7_75t_[A-Z]+$")
 
 
@@ -28,6 +30,8 @@ def same(first, second):
 
 
 def function_of(master):
+    if BUFFER_CELL.match(master):
+        return "buffer"
     match = CELL_FUNCTION.match(master)
     return match.group(1) if match else master
 
