@@ -6,12 +6,6 @@ if {![grt::have_routes]} {
   error "eco_route: 5_3_eco_round$round.odb holds no global routes"
 }
 
-# timing data, for the global router's resistance-aware layer choice on a repeated route
-read_timing
-set ::scan_pins_free 1
-set ::clock_tree_built 1
-read_sdc_strict $::env(SDC_FILE)
-set_parasitics
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
 set block [ord::get_db_block]
@@ -51,6 +45,15 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco_route: DRT-1231 names $pin_name, whose instance the database does not hold"
   }
   set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  # timing data, for the global router's resistance-aware layer choice, is read only for a repeated
+  # route: beside the router it took Rev B's round route on run r38 over the machine's 47 GB
+  if {$attempt == 1} {
+    read_timing
+    set ::scan_pins_free 1
+    set ::clock_tree_built 1
+    read_sdc_strict $::env(SDC_FILE)
+    set_parasitics
+  }
   global_route -start_incremental
   set wire [$net getWire]
   if {$wire ne "NULL"} {
