@@ -138,6 +138,7 @@ read_extracted
 # after the tree), so the branches outside the window take a faster or slower flavour of a buffer
 # above them. The window keeps 12 ps of the insertion limit and 14 ps of the skew limit.
 source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/clock_leaves.tcl
 set trimmed [clock_vt_trim clk 272 338 8]
 puts $log [format "clock trim  %d buffers  setup %.1f ps  hold %.1f ps" $trimmed \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

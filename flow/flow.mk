@@ -145,7 +145,7 @@ $(FLOW_BUILD)/route.sum: FORCE
 	$(call content_stamp,flow/detail_route.tcl flow/v1_keepouts.tcl,$(DRT_END_ITER))
 
 $(FLOW_BUILD)/eco.sum: FORCE
-	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_ROUTE_THREADS) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
+	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_ROUTE_THREADS) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
 
 $(FLOW_BUILD)/finish.sum: FORCE
 	$(call content_stamp,flow/finish.tcl flow/stream_gds.py $(SDC_FILE),)
@@ -329,7 +329,7 @@ $(REVB_BUILD)/revb_route.sum: FORCE
 # only on the route they were written on, the V1 pair check), run in the Rev B folder
 $(REVB_BUILD)/revb_eco.sum: FORCE
 	@mkdir -p $(REVB_BUILD)
-	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(SDC_FILE) $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_ROUTE_THREADS) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
+	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(SDC_FILE) $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_ROUTE_THREADS) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
 
 $(REVB_BUILD)/5_1_revb.odb: $(FLOW_BUILD)/5_3_eco.odb $(REVB_BUILD)/revb.sum
 	$(REVB_ENV) $(OPENROAD) -log $(REVB_BUILD)/5_1_revb.log flow/revb.tcl
