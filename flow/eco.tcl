@@ -338,10 +338,95 @@ proc buffer_far_loads {pins} {
 }
 set far_buffers 0
 
+# Hold at FF in each of sign-off's modes, as flow/mode_hold.tcl reads it in a session of its own on a
+# snapshot of the database and the session's extracted parasitics; returns each endpoint under
+# margin with its worst slack over the modes, and logs each mode's count.
+proc mode_hold_violators {margin} {
+  global out log
+  write_db $out/mode_hold.odb
+  set violators {}
+  foreach mode {func capture shift} {
+    set ::env(MODE_HOLD_DB) $out/mode_hold.odb
+    set ::env(MODE_HOLD_SDC) [file dirname $::env(SDC_FILE)]/$mode.sdc
+    set ::env(MODE_HOLD_SPEF) $out/eco.spef
+    set ::env(MODE_HOLD_MARGIN) $margin
+    set ::env(MODE_HOLD_OUT) $out/mode_hold_$mode.txt
+    exec openroad -no_init -no_splash -threads $::env(THREADS) -exit -log $out/mode_hold_$mode.log \
+      $::env(FLOW_DIR)/mode_hold.tcl >@ stdout 2>@ stderr
+    set file [open $out/mode_hold_$mode.txt]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    set worst ""
+    foreach line $lines {
+      if {$line eq ""} continue
+      if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+        error "eco: unread line in $out/mode_hold_$mode.txt: $line"
+      }
+      lassign $line pin slack
+      if {![dict exists $violators $pin] || $slack < [dict get $violators $pin]} {
+        dict set violators $pin $slack
+      }
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    puts $log [format "mode hold  %s  %d endpoints under %.1f ps at FF%s" $mode [llength [lsearch -all -inline -not $lines ""]] \
+      $margin [expr {$worst eq "" ? "" : ", worst [format %.1f $worst] ps"}]]
+  }
+  file delete $out/mode_hold.odb
+  return $violators
+}
+
+# Each endpoint of violators gets a chain of HB1xp67 cells ahead of it, one for each 12 ps that it
+# lacks of target (one takes 14.3 ps at FF on average on run r38's Rev A), unless the setup slack at
+# the pin is under twice that delay and the setup guard; the cells are made in odb at the pin's
+# place, for the legalizer.
+proc hold_delay_pins {violators target} {
+  global block log setup_guard
+  set master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+  set micron [$block getDbUnitsPerMicron]
+  dict for {name slack} $violators {
+    set count [expr {int(ceil(($target - $slack) / 12.0))}]
+    # a bus bit's brackets in a name are escaped, or the pattern takes them for a set of characters
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      error "eco: mode hold endpoint $name matches [llength $pin] pins"
+    }
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup < 2 * 12.0 * $count + $setup_guard} {
+      puts $log [format "mode hold  %s left at %.1f ps: setup slack %.1f ps" $name $slack $setup]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "eco: no location for pin $name"
+    }
+    set net [$iterm getNet]
+    for {set i 0} {$i < $count} {incr i} {
+      incr ::hold_delays
+      set cell [odb::dbInst_create $block $master eco_hold_buffer_${::round}_$::hold_delays]
+      set delayed [odb::dbNet_create $block eco_hold_net_${::round}_$::hold_delays]
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $delayed
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      set net $delayed
+    }
+    $iterm disconnect
+    $iterm connect $net
+    puts $log [format "mode hold  %s at %.1f ps: %d HB1xp67 ahead of it at (%.1f, %.1f)" $name $slack $count \
+      [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+  }
+  global_connect
+}
+set hold_delays 0
+
 # repair round
 # A round runs while setup or hold is missed, a pin is over the slew limit, a clock leaf buffer
-# with late sinks has its loads far apart or the route left a violation, with new buffers and
-# sizes, and its session ends after the global route. The detailed route can end with a violation
+# with late sinks has its loads far apart, an endpoint is under 2 ps of hold at FF in one of
+# sign-off's modes or the route left a violation, with new buffers and sizes, and its session
+# ends after the global route. The detailed route can end with a violation
 # or two that its last passes do not clear (run r31: one M2 spacing at an SRAM pin after 64
 # passes), so the round also takes the wires off the nets that the route's report names, for its
 # route to draw afresh.
@@ -359,9 +444,11 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_pins [slew_violators]
 puts $log [format "session %d  setup %.1f ps  hold %.1f ps  %d pins over the slew limit" $round $setup $hold \
   [llength $slew_pins]]
+# sign-off's modes at FF: endpoints under 2 ps in any of them get delay up to 5 ps in the round
+set mode_holds [mode_hold_violators 2]
 if {$round <= $::env(ECO_ROUNDS) &&
     ($setup < 0 || $hold < 0 || [llength $slew_pins] > 0 || [llength $late_leaves] > 0 ||
-     [llength $violation_nets] > 0)} {
+     [dict size $mode_holds] > 0 || [llength $violation_nets] > 0)} {
   set before [placement_snapshot]
   global_route -start_incremental
   if {$round == 1} {
@@ -373,6 +460,7 @@ if {$round <= $::env(ECO_ROUNDS) &&
   foreach split [clock_leaves_split $late_leaves eco_clock_leaf_$round] {
     puts $log [format "clock leaf split  %s: %s drives %d of its loads at (%.1f, %.1f)" {*}$split]
   }
+  hold_delay_pins $mode_holds 5
   # A round changes only what misses: the slew and capacitance limits with ECO_SLEW_MARGIN, and
   # setup or hold only where they are missed, so that few nets lose their wires.
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)

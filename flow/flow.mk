@@ -61,8 +61,8 @@ GRT_ADJUST_GAP ?= 0
 DRT_END_ITER ?= 0
 # ECO_ROUNDS bounds the ECO stage's repair rounds, each with new buffers and a detailed route on the
 # routed database; a round runs only while setup or hold is missed, a pin is over the slew limit, a
-# clock leaf buffer with a sink over the trim window has its loads far apart or the route left a
-# violation. Run r31's round (266 cells changed, 2,641 nets rerouted, hold repaired
+# clock leaf buffer with a sink over the trim window has its loads far apart, an endpoint is under
+# 2 ps of hold at FF in one of sign-off's modes (flow/mode_hold.tcl) or the route left a violation. Run r31's round (266 cells changed, 2,641 nets rerouted, hold repaired
 # to a 5 ps margin and slew with a 20% margin) stopped on DRT-1231 after 5 minutes of route, and its
 # second route had not ended after an hour when it was stopped (runs/r31_gate_width.rst). A round
 # now repairs only what misses, with ECO_SLEW_MARGIN on the slew and capacitance limits, and
@@ -145,7 +145,7 @@ $(FLOW_BUILD)/route.sum: FORCE
 	$(call content_stamp,flow/detail_route.tcl flow/v1_keepouts.tcl,$(DRT_END_ITER))
 
 $(FLOW_BUILD)/eco.sum: FORCE
-	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_ROUTE_THREADS) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
+	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/mode_hold.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(SDC_FILE) constraints/capture.sdc constraints/shift.sdc $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_ROUTE_THREADS) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
 
 $(FLOW_BUILD)/finish.sum: FORCE
 	$(call content_stamp,flow/finish.tcl flow/stream_gds.py $(SDC_FILE),)
@@ -329,7 +329,7 @@ $(REVB_BUILD)/revb_route.sum: FORCE
 # only on the route they were written on, the V1 pair check), run in the Rev B folder
 $(REVB_BUILD)/revb_eco.sum: FORCE
 	@mkdir -p $(REVB_BUILD)
-	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(SDC_FILE) $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_ROUTE_THREADS) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
+	$(call content_stamp,flow/platform.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/mode_hold.tcl flow/extract.tcl flow/wires.tcl flow/v1_pairs.py flow/ties.tcl flow/v1_keepouts.tcl $(SDC_FILE) constraints/capture.sdc constraints/shift.sdc $(WIRE_EDITS),$(SETUP_REPAIR_PASSES) $(ECO_ROUNDS) $(ECO_SLEW_MARGIN) $(ECO_ROUTE_THREADS) $(DRT_END_ITER) $(SLEW_MARGIN) $(WIRE_EDITS))
 
 $(REVB_BUILD)/5_1_revb.odb: $(FLOW_BUILD)/5_3_eco.odb $(REVB_BUILD)/revb.sum
 	$(REVB_ENV) $(OPENROAD) -log $(REVB_BUILD)/5_1_revb.log flow/revb.tcl
