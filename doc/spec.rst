@@ -724,9 +724,12 @@ wire. Where a limit is still missed or the route left a violation, a repair roun
 (``ECO_ROUNDS``, one by default). Each net whose loads are over the slew limit on the extracted
 parasitics gets a ``BUFx4f`` halfway from its driver to those loads, ``repair_design`` and, where
 missed, setup and hold repair add buffers and sizes, only new and resized cells are legalized, and
-the nets of changed cells and of their neighbors are routed again. The round's detailed route
-runs in a session of its own, because beside the session's timing data it needs more than the
-47 GB of the build machine, and the stage then extracts and judges the new route.
+the nets of changed cells and of their neighbors are routed again. A clock leaf buffer that drives
+a sink over the trim window and whose loads lie more than 20 um apart also starts a round, which
+splits it in two by the places of its loads, with a copy on the same input at the centre of the
+farther group. The round's detailed route runs in a session of its own at 8 threads, and reads timing
+data only to route again after a pin without access (DRT-1231), because beside the timing data it
+needs more than the 47 GB of the build machine; the stage then extracts and judges the new route.
 
 Sizes and margins
 -----------------

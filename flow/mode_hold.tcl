@@ -1,8 +1,11 @@
 # Hold at FF in one of sign-off's modes, in a session of its own with only FF timing loaded, as
-# sign-off judges it: MODE_HOLD_SDC is the mode's SDC, read without the flow's scan_pins_free, so
-# that test_mode is held as at sign-off. The ECO stage times the flow's view of the mission mode
-# only, and run r38's Rev B passed it with +0.1 ps while this view read -1.7 ps at a scan enable
-# pin in the mission mode and -16.2 ps at the reset synchronizer in capture mode.
+# sign-off times it: MODE_HOLD_SDC is the mode's SDC, read without the flow's scan_pins_free, so
+# that test_mode is held as at sign-off. The parasitics are the flow's own extraction, not
+# sign-off's FF one, so the register that at_mean_arrival takes as the inputs' reference can
+# differ. The ECO stage times the flow's view of the mission mode only, and run r38's Rev B passed
+# it with +0.1 ps, while sign-off read -3.1 ps at the reset synchronizer in capture and shift
+# mode, and this view -16.2 ps there and -1.7 ps at a scan enable pin in the mission mode (where
+# sign-off read +6.2 ps).
 # Writes each endpoint under MODE_HOLD_MARGIN as "pin slack" (ps) to MODE_HOLD_OUT.
 source $::env(FLOW_DIR)/platform.tcl
 

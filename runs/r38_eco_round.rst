@@ -119,7 +119,7 @@ is over a slew or capacitance limit.
 
 Rev B's detailed route (``make revb THREADS=12``) took 1 h 13 min (12 h 41 min of CPU) and peaked
 at 45.7 GB of the machine's 47. It went from 53,442 violations after its first pass to 0, with
-1,691,195 um of wire. The ECO stage, finish, ``make clock-report-revb``, ``make revb-compare`` and
-Rev B's sign-off had not run when this record was written. A count of the standard cells' places
+1,691,195 um of wire. Rev B's ECO stage, finish, checks and sign-off are recorded in
+``runs/r38_revb.rst``. A count of the standard cells' places
 on the global-route database against Rev A's ECO database found 27,166 of 142,438 moved
 (19.07%).

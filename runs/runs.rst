@@ -464,3 +464,15 @@ area reported by the placer.
      - run r37's
      - 0 after the round's route
      - 53.07% of the core (``make layout-checks``)
+   * - r38 Rev B
+     - commit 6fdbd1f, run r38's ECO database through Rev B's outline step (commit 7c0701b), its
+       global-route stage (commit ed89250), detailed route, and the ECO stage of commits 16cb32a
+       and 8b3a5a4 (``runs/r38_eco_round.rst``, ``runs/r38_revb.rst``)
+     - final database; one ECO repair round (a clock leaf split, 11 cells new, 141 nets routed
+       again)
+     - +5.4 (finish report; +12.5 on global-route parasitics after its repairs)
+     - 0.0
+     - +6.2 (finish report)
+     - 0 at global route, 1,980,686 um
+     - 0 after the detailed route and after the round's route
+     - 58.88% of Rev B's core (``scripts/layout_report.tcl`` by hand)

@@ -23,6 +23,11 @@ The second picture is run r38's final GDS, which a full sign-off run read (SIGNO
 green and M4 orange drawn solid, M5 to M7 (with the power straps) in stipples, and the SRAM
 macros white. It is drawn by `scripts/gds_picture.py` (`make routed-picture`).
 
+![routed Rev B](runs/routed_revb.png)
+
+The third picture is Rev B's final GDS of run r38 (`runs/r38_revb.rst`), 22.41 um lower, drawn
+the same way (`scripts/gds_picture.py` on it, as `make routed-picture-revb` does).
+
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`. The function figures are
@@ -84,7 +89,12 @@ builds commit 6fdbd1f from synthesis with the flow of commit ab62e73 to a final 
 commit 3f5397e). Run r38 takes run r37's detailed route through the ECO stage of commit 587f08d,
 whose repair round buffers two far loads over the slew limit and routes in a session of its own,
 and finish (`runs/r38_eco_round.rst`). A full sign-off run read it (`make signoff-flow_cache`,
-commit 6fa977d), and its figures are the committed `runs/signoff.csv`.
+commit 6fa977d), and its figures are Rev A's rows of the committed `runs/signoff.csv`. Rev B of run
+r38 takes run r38's ECO database through Rev B's outline step (commit 7c0701b), its global-route
+stage (commit ed89250) and detailed route (`runs/r38_eco_round.rst`), and the ECO stage of commits
+16cb32a and 8b3a5a4, whose repair round splits a clock leaf, and finish (`runs/r38_revb.rst`);
+a full sign-off run read it (`make signoff-flow_cache_revb`, commit 8b3a5a4) and wrote Rev B's
+rows of `runs/signoff.csv`.
 
 Rows that name run r34 or earlier runs are of the RTL before the two state drains of commit
 b5b8e14, and rows that name run r32 or earlier also of the RTL before commits 683ac21 and 280c3bf
@@ -101,20 +111,21 @@ the one that stands.
 | core clock, placed | within 50 ps of 1.0 ns at SS, 5% OCV | met: -7.6 ps (TNS -12.3 ps) after placement repair with SLVT freed for setup repair, ideal clocks; -10.4 ps with the P3 key copies (run r23); -32.3 ps before SLVT (run r15) | r22 |
 | core clock, after the tree | 1.0 GHz at SS, hold at FF | not met: +0.1 ps setup and -20.2 ps hold after the tree's repairs with the SLVT tree (run r22); -3.1 ps and +0.1 ps with the P3 key copies and the chains re-ordered by clock leaf (run r23, 4,877 hold buffers); -81.1 ps and -22.5 ps in run r19 | r22, r23 |
 | core clock, global route | 1.0 GHz at SS, hold at FF | met on global-route parasitics: -17.8 ps setup and -15.2 ps hold before repair on run r23's tree (run r23e), +29.3 ps and +9.8 ps after the setup repair with a 40 ps margin, the hold repair with a 17 ps margin (2,958 buffers) and the slew repair (run r25); run r22 read +10.2 ps and +2.6 ps after its repairs | r25; r22 |
-| core clock, routed | 1.0 GHz at SS, hold at FF | met on run r38: sign-off's `slack` passes 69 of 69 items, +5.5 ps setup at SS, hold +3.3 ps at FF in the mission mode and +0.9 ps at FF in capture and shift; the finish report reads +5.5 ps and +3.3 ps. Run r37 read +4.6 ps and +2.9 ps | r38 sign-off; r37 |
-| slew, ports | 320 ps, a buffer at every port | met on run r38: sign-off's `electrical` passes 19 of 19 items, after the ECO stage's repair round put a buffer halfway along the one net whose two far loads run r37 left at 334.0 ps | r38 sign-off; r37 sign-off |
+| core clock, routed | 1.0 GHz at SS, hold at FF | Rev A met on run r38: sign-off's `slack` passes 69 of 69 items, +5.5 ps setup at SS, hold +3.3 ps at FF in the mission mode and +0.9 ps at FF in capture and shift; the finish report reads +5.5 ps and +3.3 ps. Run r37 read +4.6 ps and +2.9 ps. Rev B not met on run r38: sign-off's `slack` passes 67 of 69 items, +5.4 ps setup at SS and +6.2 ps hold at FF in the mission mode, and misses removal at FF in capture and shift by 3.1 ps at the reset synchronizer (2 endpoints, from rst_n) | r38 sign-off; r38 Rev B sign-off; r37 |
+| slew, ports | 320 ps, a buffer at every port | met on run r38: sign-off's `electrical` passes 19 of 19 items, after the ECO stage's repair round put a buffer halfway along the one net whose two far loads run r37 left at 334.0 ps; Rev B met, 19 of 19 (worst 0.319 ns at SS) | r38 sign-off; r38 Rev B sign-off; r37 sign-off |
 | utilization | 50% | not met within the project's band of 50 +/- 3%: 53.07% routed, before fill (`layout-checks` on run r38, LAYOUT FAIL; run r37 53.06%, with 12,518 hold buffers taking 730 um2, 0.88% of the core); 53.0% estimated at the floorplan; 50.76% at global placement (floorplan check, `make ci` on 6bcf903). Run r32: 51.76% | r38; r37; `make ci` on 6bcf903; r32 |
-| Rev B strip | at most 5% of the cells in the strip, at most a fifth moved | 4.89% of the cells stood in the strip; with the band above the macros spread again, the outline step moved 27,137 of 142,438 standard cells (19.05%) on run r38's database, and its global route had no overflow. Run r32: 1.90% moved (`make revb-compare`, REVB PASS) | r38 Rev B; r32 |
+| Rev B strip | at most 5% of the cells in the strip, at most a fifth moved | met on run r38's Rev B (`make revb-compare`, REVB PASS): 4.89% of the cells stood in the strip; with the band above the macros spread again, 27,166 of 142,438 standard cells moved (19.07%), 1,194 were resized and 5,164 added, and the 93 north pins kept their order and x positions. Run r32: 1.90% moved | r38 Rev B; r32 |
+| Rev B utilization | 55%, the strip's sizing | not met: 58.88% of Rev B's core before fill (`scripts/layout_report.tcl` on Rev B's ECO database, run by hand; no make target checks it) | r38 Rev B |
 | standard cells | about 48,000, corrected to a planned 114,000 synthesized (sign-off's size bar 1.5 times that, 171,000) | 121,971 synthesized (run r37's synthesis report; sign-off's size passes), 142,433 instances routed, before fill; run r32: 113,892 and 128,593 | r37; r32 sign-off |
-| insertion delay, skew | 350 ps, 80 ps | met on run r38 (`make clock-report`, CLOCK PASS): 329.1 ps and 57.0 ps at SS, 225.5 ps and 48.8 ps at FF after routing; 341.7 ps and 40.5 ps at SS after the tree. Run r34 without the trim: 362.0 ps and 97.2 ps at SS after routing | r38; r34 |
-| clock pins | sign-off's `clocks` | met on run r38: 24 of 24 items, port-register skew 33.9 ps at SS against 50 ps, clock-pin slew 55.5 ps against 60 ps. Run r34 missed the skew (57.3 ps) before the clock trim | r38 sign-off; r34 |
+| insertion delay, skew | 350 ps, 80 ps | met on run r38 (`make clock-report`, CLOCK PASS): 329.1 ps and 57.0 ps at SS, 225.5 ps and 48.8 ps at FF after routing; 341.7 ps and 40.5 ps at SS after the tree. Met on run r38's Rev B (`make clock-report-revb`, CLOCK PASS): 328.1 ps and 56.0 ps at SS, 222.8 ps and 47.6 ps at FF, after the ECO round split the clock leaf that had left 16 sinks up to 352.5 ps. Run r34 without the trim: 362.0 ps and 97.2 ps at SS after routing | r38; r38 Rev B; r34 |
+| clock pins | sign-off's `clocks` | met on run r38: 24 of 24 items, port-register skew 33.9 ps at SS against 50 ps, clock-pin slew 55.5 ps against 60 ps. Run r34 missed the skew (57.3 ps) before the clock trim. Rev B not met on run r38: 21 of 24 items, the clock-pin slew at TT 103.4 ps at 51 pins of one leaf; port skew 34.1 ps | r38 sign-off; r38 Rev B sign-off; r34 |
 | global route | no overflow | met: 0 overflowed edges at 27.30% usage, 1,948,465 um (run r37); 0 at 25.70% after 12 extra passes (run r22); 126 with the gap's capacity cut (run r23d) | r37; r22 |
-| detailed route | no violation | met on run r38: sign-off's `routing` passes 5 of 5 items with 0 router violations, shorts and opens; the ECO round's route ended with 0 violations, and run r37's one cut spacing against the stage's V2 keep-out was drawn afresh without one | r38 sign-off; r37 |
+| detailed route | no violation | met on run r38: sign-off's `routing` passes 5 of 5 items with 0 router violations, shorts and opens; the ECO round's route ended with 0 violations, and run r37's one cut spacing against the stage's V2 keep-out was drawn afresh without one. Rev B met on run r38: `routing` 5 of 5, 0 violations after its detailed route and after its ECO round's route | r38 sign-off; r38 Rev B sign-off; r37 |
 | SLVT share | at most 25% | met: 2.49% of 142,433 cells (`layout-checks` on run r37, whose utilization misses); run r34: 3.04% | r37; r34 |
 | pin placement | sides of the plan | 583 pins on their sides (`layout-checks`) | r25 |
-| scan chains | 16, chain 0 on `hclk`, balanced | 16 chains: chain 0 of 104 flops on `hclk`, 15 of 1,291 or 1,292 on `clk`, re-ordered by clock leaf after the tree; `make scan-shift` flushed every chain of run r38's hand-off netlist (2,648 shift cycles) with no mismatch | r38 |
-| static IR drop | 3% | met on run r38: 1.47% worst rail (sign-off's `ir`, 2 of 2 items); run r37: 1.47% on VDD and 1.41% on VSS; both on the grid of commit a4a9ee0. Run r32 read 3.208% on the grid before it | r38 sign-off; r37 |
-| DRC, LVS, sign-off | SIGNOFF PASS | Rev A met on run r38: SIGNOFF PASS flow_cache, 28 checks passed (drc 3 of 3 items on 175 of 875 windows, lvs 7 of 7); `make layout-checks` fails on utilization. Rev B not run | r38 sign-off |
+| scan chains | 16, chain 0 on `hclk`, balanced | 16 chains: chain 0 of 104 flops on `hclk`, 15 of 1,291 or 1,292 on `clk`, re-ordered by clock leaf after the tree; `make scan-shift` flushed every chain of run r38's hand-off netlist (2,648 shift cycles) with no mismatch, and of Rev B's (`signoff-scan-shift-revb`) | r38; r38 Rev B |
+| static IR drop | 3% | met on run r38: 1.47% worst rail (sign-off's `ir`, 2 of 2 items); run r37: 1.47% on VDD and 1.41% on VSS; both on the grid of commit a4a9ee0. Run r32 read 3.208% on the grid before it. Rev B met on run r38: 1.46% on VDD, 1.40% on VSS | r38 sign-off; r38 Rev B sign-off; r37 |
+| DRC, LVS, sign-off | SIGNOFF PASS | Rev A met on run r38: SIGNOFF PASS flow_cache, 28 checks passed (drc 3 of 3 items on 175 of 875 windows, lvs 7 of 7); `make layout-checks` fails on utilization. Rev B not met on run r38: SIGNOFF FAIL flow_cache_revb, 27 checks passed (drc 3 of 3, lvs 7 of 7, routing 0 violations, electrical 19 of 19, ir 1.46%, frozen) and slack and clocks failed | r38 sign-off; r38 Rev B sign-off |
 
 ## Status
 
@@ -194,6 +205,24 @@ Since run r32 the RTL, constraints and flow have changed as follows. Run r34
 - Rev B's outline step spreads the cells of the band above the macros again by global placement
   (commit 7c0701b), which took its global route on run r37's database from 8,931 overflowed edges
   to none.
+- The ECO stage's repair round splits a clock leaf buffer that drives a sink over the trim window
+  (338 ps) and whose loads lie over 20 um apart, by the places of its loads (commit 16cb32a; its
+  procedures are in `flow/clock_leaves.tcl` since commit 45b665e). The round's detailed route
+  reads timing data only for a repeated route and runs at `ECO_ROUTE_THREADS` (8), since at 12
+  threads beside the timing data Rev B's round route outgrew the machine's 47 GB (commit 8b3a5a4).
+- `make revb-compare` gives buffers and hold buffers one function, so that a resize between them
+  is a size change (commit 01fa728).
+- The ECO stage also times hold at FF in each of sign-off's modes, a session a mode with only FF
+  timing and the mode's SDC as sign-off reads it (`flow/mode_hold.tcl`), and an endpoint under
+  2 ps starts a repair round, which puts HB1xp67 cells ahead of it up to 5 ps (commit 7c87402).
+  It has run only through a round's global route, on a copy of Rev B's route from run r38, where
+  it found a scan enable pin at -1.6 ps in the mission mode and the reset synchronizer at -16.3
+  ps in capture mode and -5.4 ps in shift mode, and put 6 cells ahead of 4 pins; no database made
+  with it has been routed or signed off.
+- The ECO stage's new lines change the content stamps of both revisions' ECO stages, so `make`
+  at commit 16cb32a or later makes Rev A's ECO database again and Rev B from it, which has not
+  run. Rev A's figures are run r38's, made by the ECO stage of commit 587f08d; Rev B's are made by
+  the ECO stage of commits 16cb32a and 8b3a5a4, before the mode hold of commit 7c87402.
 
 Run r37 (`runs/r37_select_copies.rst`) laid out the RTL of commit 6fdbd1f with the flow of commit
 ab62e73 to a final database, which missed the slew limit at two pins. Run r38
@@ -205,6 +234,17 @@ FF), electrical (19 of 19), clocks (33.9 ps port-register skew), routing (0 viol
 `make clock-report`, `make scan-shift` on the hand-off netlist and `make four-state` pass on it;
 `make layout-checks` fails on utilization (53.07%).
 
+Rev B of run r38 (`runs/r38_revb.rst`) went through the ECO stage's repair round, which split the
+clock leaf whose loads Rev B's outline step had spread 49 by 29 um apart on either side of two
+state SRAMs, with 16 sinks up to 352.5 ps at SS. Its round route (8 threads) ended with 0
+violations, and the finish report reads +5.4 ps setup and +6.2 ps hold. `make clock-report-revb`
+passes (328.1 ps and 56.0 ps at SS), `make revb-compare` passes (19.07% of the standard cells
+moved), and `make scan-shift` on its hand-off netlist passes. A full sign-off run read it (`make signoff-flow_cache_revb`, commit 8b3a5a4,
+6,246 s): SIGNOFF FAIL flow_cache_revb, 27 checks passed, among them frozen, equiv, rtl, routing
+(0 violations), drc, lvs, electrical (19 of 19), ir (1.46%) and crossings; slack misses removal at
+FF in capture and shift by 3.1 ps at the reset synchronizer, and clocks misses the clock-pin slew
+limit at TT (103.4 ps against 60 ps, 51 pins on one leaf whose loads the outline step spread).
+
 Open, each with its reason in `signoff/pending`:
 
 - Rev A passes sign-off (run r38) but not all of the project's own checks: utilization is
@@ -212,22 +252,21 @@ Open, each with its reason in `signoff/pending`:
   6fdbd1f gives 53.0% at the floorplan estimate on the frozen outline, and 12,518 hold buffers take
   0.88% of the core. Counted by cell name on run r38's ECO database, the standard cells take
   19,820 um2: logic 9,073, flops 7,009, repair buffers 1,457 (14,851 cells), hold buffers 944,
-  clock gate copies 499 (713 ICGx8DC), clock buffers 388 and taps 361. Both revisions' bands
-  need about 400 um2 less, which only a new build from placement can give (smaller clock gate
-  copies, the hold and slew repair margins).
-- Rev B has no sign-off run and has not been built to a final database on runs r34 to r38; it
-  starts from run r38's ECO stage. On run r38's database its outline step moved 19.05% of the
-  standard cells and its global route had no overflow (1,980,686 um); after its repairs (220
-  hold buffers) it read +12.5 ps setup and +18.7 ps hold on global-route parasitics, with 44,163
-  um2 of cells and macros, 58.9% of Rev B's core. Its detailed route ended with 0 violations
-  (1 h 13 min, 45.7 GB peak at 12 threads); its ECO stage and finish had not ended when this
-  README was written. Rev A's cells and macros alone (run r38's
-  43,851 um2) take 58.5% of Rev B's core, above the 55% that the strip was sized for. Run r32's Rev B (its ECO
-  stage Rev A's, commit 34e17c4; its global route a stage of its own, commit 7627d5b; run r32's
-  grid) reached a final database: the outline step moved 1.90% of the standard cells, its finish
-  report read +5.2 ps setup and +3.8 ps hold, `make clock-report-revb` and `make revb-compare`
-  passed, and 219 pins stayed over the slew limit, which Rev B's global route stage now repairs
-  (commit 41fdf51, not yet run).
+  clock gate copies 499 (713 ICGx8DC), clock buffers 388 and taps 361. Rev A's band needs about
+  60 um2 less, and Rev B, at 58.88%, about 660 um2 less to come within 3 points of its 55%; only a
+  new build from placement can give that (smaller clock gate copies, the hold and slew repair
+  margins).
+- Rev B is not signed off (run r38, `runs/r38_revb.rst`): removal at FF in capture and shift
+  misses by 3.1 ps from rst_n at both reset synchronizer flops, and 51 clock pins on
+  `clkbuf_leaf_168_clk_regs`, whose 30 loads the outline step spread from 41 by 20 um to 77 by
+  65 um, are at up to 103.4 ps of slew at TT against 60 ps. The ECO stage's hold in sign-off's
+  modes (commit 7c87402) puts delay ahead of the two reset pins but has not been routed; the leaf
+  split does not yet act on slew. Rev B's ECO stage must run again with both, then finish, its
+  checks and a full sign-off run.
+- Rev B's cells, taps and macros take 58.88% of its core on run r38 (before fill), above the 55%
+  that the strip was sized for: Rev A's cells and macros alone (run r38's 43,851 um2) take 58.5%
+  of Rev B's core, and Rev B's repairs added 5,164 cells. No make target checks Rev B's
+  utilization; the figure is `scripts/layout_report.tcl` on Rev B's ECO database, run by hand.
 - Shortfalls against one descriptor per cycle with no new flows, all where hits read one state
   macro in most cycles of a stretch, which the single-port state macros bound
   (runs/throughput_probe.rst, RTL of commit 6fdbd1f): 48 flows in one state macro run at 0.529
@@ -298,7 +337,7 @@ round, for at most eight rounds; it leaves a sink outside its window where no bu
 a flavour left that keeps the rest of its branch inside.
 
 The design is not signed off: Rev A gives SIGNOFF PASS but misses the utilization band of the
-project's own layout check, and Rev B has no sign-off run.
+project's own layout check, and Rev B gives SIGNOFF FAIL on slack and clocks (run r38).
 
 ## Building
 
@@ -323,7 +362,8 @@ Stages are redone when the content of their inputs changes. Thread counts are pi
 checksum of its inputs, and a later session reuses each result whose inputs are unchanged in
 content, a failed one too (`flow/signoff.mk`). One job of 12 cores (a flow stage or a full
 `signoff run`) runs at a time under a lock, with one job of 3 cores beside it, and nothing runs
-beside a detailed route, which peaks at 38 GB of the machine's 47 (run r20). Rev B's route waits
+beside a detailed route, which peaks at 38 GB of the machine's 47 (run r20), and at 45.7 GB (12
+threads) and 46.4 GB by the router's own count (the ECO round's, 8 threads) on run r38's Rev B. Rev B's route waits
 for Rev A's full sign-off run and its clock, layout and scan-shift checks, so Rev A's results
 never wait for Rev B. A level passes only on SIGNOFF PASS of one full run (a run with `--only` is no sign-off),
 and `make signoff` exits non-zero while any result failed or was not reached. It ends with a
@@ -336,8 +376,11 @@ about 12 hours: for Rev A 2 hours 19 minutes from synthesis through the detailed
 threads in an empty build folder (run r31: placement 11 minutes, the tree 15, global route and
 its repairs 40, detailed route 1 hour 6 minutes), 4 minutes for the ECO stage, 13 for finish and
 7 for the hand-off views (run r32), and 1 hour 53 minutes for the full sign-off run (run r32);
-for Rev B about 2 hours of flow (its global route 19 minutes, its detailed route a route from no
-wires) and another full sign-off run. A sign-off run cannot run beside a detailed route: run
+for Rev B about 4 hours of flow on run r38 (its outline step and global route about 20 minutes,
+its global-route repairs 1 hour 35 minutes at 4 threads, its detailed route 1 hour 13 minutes,
+its ECO stage with a round about 1 hour: 10 minutes, the round's route 38 minutes at 8 threads
+and 8 minutes, before the mode hold of commit 7c87402, which adds three timing sessions to each of
+its sessions; finish 8 minutes) and another full sign-off run. A sign-off run cannot run beside a detailed route: run
 r32's routing check took 11 to 15 GB beside a route at 29 to 37 GB, of the machine's 47.
 
 ## Tools
