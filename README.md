@@ -218,7 +218,8 @@ Since run r32 the RTL, constraints and flow have changed as follows. Run r34
   It has run only through a round's global route, on a copy of Rev B's route from run r38, where
   it found a scan enable pin at -1.6 ps in the mission mode and the reset synchronizer at -16.3
   ps in capture mode and -5.4 ps in shift mode, and put 6 cells ahead of 4 pins; no database made
-  with it has been routed or signed off.
+  with it has been routed or signed off. It reads the flow's own extraction: on its own FF
+  extraction sign-off read the reset synchronizer at -3.1 ps and no miss at that scan enable pin.
 - The ECO stage's new lines change the content stamps of both revisions' ECO stages, so `make`
   at commit 16cb32a or later makes Rev A's ECO database again and Rev B from it, which has not
   run. Rev A's figures are run r38's, made by the ECO stage of commit 587f08d; Rev B's are made by
@@ -239,8 +240,8 @@ clock leaf whose loads Rev B's outline step had spread 49 by 29 um apart on eith
 state SRAMs, with 16 sinks up to 352.5 ps at SS. Its round route (8 threads) ended with 0
 violations, and the finish report reads +5.4 ps setup and +6.2 ps hold. `make clock-report-revb`
 passes (328.1 ps and 56.0 ps at SS), `make revb-compare` passes (19.07% of the standard cells
-moved), and `make scan-shift` on its hand-off netlist passes. A full sign-off run read it (`make signoff-flow_cache_revb`, commit 8b3a5a4,
-6,246 s): SIGNOFF FAIL flow_cache_revb, 27 checks passed, among them frozen, equiv, rtl, routing
+moved), and `make scan-shift` on its hand-off netlist passes. A full sign-off run read it
+(`make signoff-flow_cache_revb`, commit 8b3a5a4, 6,246 s): SIGNOFF FAIL flow_cache_revb, 27 checks passed, among them frozen, equiv, rtl, routing
 (0 violations), drc, lvs, electrical (19 of 19), ir (1.46%) and crossings; slack misses removal at
 FF in capture and shift by 3.1 ps at the reset synchronizer, and clocks misses the clock-pin slew
 limit at TT (103.4 ps against 60 ps, 51 pins on one leaf whose loads the outline step spread).
@@ -277,8 +278,9 @@ Open, each with its reason in `signoff/pending`:
   and fails on those 7 seeds when run from a core reset.
 - The top-count rows' clock-gate enables still launch a sub-tree late; the gates were not put at
   the leaf level.
-- Continuous integration: `.ci/run` on a clean clone with an empty HOME passed on commit 7bdccdf
-  in 12 minutes 40 seconds beside Rev B's global-route stage, on commit 6fa977d in 17 minutes 37
+- Continuous integration: `.ci/run` on a clean clone with an empty HOME passed on commit 9cd6857
+  in 9 minutes 58 seconds and on commit 8b3a5a4 in 11 minutes 42 seconds, each beside Rev B's
+  full sign-off run, on commit 7bdccdf in 12 minutes 40 seconds beside Rev B's global-route stage, on commit 6fa977d in 17 minutes 37
   seconds beside run r38's sign-off run, on commit 3f5397e in 19 minutes beside
   run r37's sign-off run, on commit 6bcf903 (the RTL of commit 6fdbd1f) in
   14 minutes 17 seconds, and on commit c867699 in 11 minutes 45 seconds. Its function checks pass bench, coverage (99.6%
